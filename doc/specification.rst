@@ -1,0 +1,414 @@
+ANTHEM-MLSE specification
+=========================
+
+ANTHEM-MLSE is the FFE, post-filter and MLSE equalizer engine of a 100G PAM4
+direct-detect DSP. It takes one 6-bit sample per core cycle in blocks of 512
+samples and returns 448 two-bit PAM4 decisions per block, in stream order,
+followed by a status record. The DSP places 64 copies of the engine, 32 per
+26.5625 GBd carrier, on interleaved overlapping blocks. The receiver follows
+the partial-response approach of *Advanced Modulation Formats and MLSE DSP for
+100G Optical Fibers* (MLSE section): a feed-forward equalizer shapes the
+channel to a 1+D response, an adaptive post-filter whitens the noise, and a
+16-state Viterbi decoder resolves the resulting three-tap response.
+
+The level is ``anthem_mlse``. It is implemented flat in ASAP7 and holds eight
+``fakeram7_256x32`` SRAMs. The port list and the port timing are in the
+interface specification. This document gives the function bit for bit, the
+clocking, the reset and the schedule. The Python reference model
+(``model/anthem_model.py``) implements exactly this text, and the testbench
+compares every output cycle with it.
+
+Parameters and constants
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``FFE_TAPS``
+     - 31 (odd, 23 to 39)
+     - FFE length N. ``C = (N-1)/2`` is the centre tap.
+   * - ``LAT_FIRST``
+     - 1152 core cycles
+     - From the cycle that carries ``w_sob`` on the west port to the cycle
+       that carries ``e_sob`` on the east port.
+   * - Latency
+     - 1088 core cycles
+     - From a block's last sample (cycle 511) to its last decision (cycle
+       ``LAT_FIRST + 447``). The requirements bound it at 1,200.
+   * - ``D``
+     - 4 blocks
+     - An adaptation update measured on block k is used from block k+4.
+   * - ``PORT_READY``
+     - 24 core cycles
+     - With r the first cycle in which ``rst_n`` is high after being low, the
+       west port ignores every word before cycle r + 24.
+
+Clocks
+------
+
+``clk_core`` (941.176 ps) is the master. ``u_clk`` selects the source (``tck``
+when ``test_mode`` is 1) and drives three roots through three identical
+integrated clock gates (ICG). The core gate is always enabled from a register.
+A two-bit divider counter ``div_phase`` in the core domain enables the
+``clk_div2`` gate in core cycles with ``div_phase[0] = 1`` and the ``clk_div4``
+gate in core cycles with ``div_phase = 3``. The gated clock therefore rises on
+the core edge that starts a cycle with ``div_phase[0] = 0`` (``clk_div2``) or
+``div_phase = 0`` (``clk_div4``), and is high for one core half period. Every
+``clk_div4`` rising edge is a ``clk_div2`` rising edge, and every ``clk_div2``
+rising edge is a ``clk_core`` rising edge. The counter register is off the
+clock path, so the three roots have the same insertion delay.
+
+All three functional clocks are timed as one synchronous system. A transfer
+from a core register into a divided domain is launched by the core edge before
+the capturing divided edge, and a transfer back is captured one core period
+after the divided edge. No unit relies on a multicycle path.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk_core`` and active low. No clock domain is
+reset alone. While ``rst_n`` is sampled low, and until the release edge below,
+the three internal resets (core, div2, div4) are asserted. ``div_phase`` is
+cleared in the first cycle in which ``rst_n`` is sampled low and counts freely
+after that, so the divided clocks keep running during reset and every domain
+sees its reset on at least two of its own rising edges.
+
+Let r be the first cycle in which ``rst_n`` is high after being low (the
+engine samples it on edge r+1). The internal resets are released together on
+the first core edge that is a ``clk_div4`` rising edge and comes at least 16
+core cycles after edge r+1. The west port ignores every word in the cycles
+before r + ``PORT_READY`` (r + 24), which is after the release for every
+divider phase, and accepts the word of cycle r + 24. A reset clears all
+blocks in flight, all configuration (back to the reset values below), the
+adaptation state and the status counters. If ``rst_n`` is low in cycle c, the
+east outputs are 0 from cycle c + 4 until the first decision of a new block;
+in cycles c to c + 3 they are not specified.
+
+Framing
+-------
+
+Samples and packet words arrive on the west port, one word per core cycle with
+``w_valid = 1``. A word with ``w_cfg = 1`` is a packet word. A word with
+``w_cfg = 0`` is a sample; ``w_sob`` is read only on samples.
+
+A block is 512 samples on consecutive cycles, the first with ``w_sob = 1``.
+Sub-block A is samples 0 to 255 and sub-block B is samples 256 to 511. Each
+sub-block is decoded alone in 256 steps: steps 0 to 15 are pre-roll, steps 16
+to 239 are decided (224 decisions), and steps 240 to 255 are post-roll. Step n
+of sub-block A is sample n, and step n of sub-block B is sample 256 + n. The
+distributor overlaps A and B by 32 stream samples and starts the next block 32
+samples before the end of B (stride 448), so the 448 decisions of a block are
+contiguous in the stream.
+
+A block is complete when its sample 511 is accepted. A block that breaks
+framing is aborted in every unit on the cycle that shows the fault and yields
+no output. Four faults are framing errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Seen as
+     - Action
+   * - Gap
+     - ``w_valid = 0`` inside a block
+     - Abort the block.
+   * - Early ``w_sob``
+     - a sample with ``w_sob = 1`` inside a block
+     - Abort the block; the sample starts a new block.
+   * - Packet inside a block
+     - a packet word inside a block
+     - Abort the block; discard the packet up to the next word with
+       ``w_cfg = 0`` or ``w_valid = 0``.
+   * - Missing ``w_sob``
+     - a sample outside a block with ``w_sob = 0``
+     - Drop the sample. A run of such samples counts as one error.
+
+Blocks are numbered by a two-bit block number that advances only when a block
+completes. A new block after an abort takes the aborted block's number, its
+history ring quarter, its survivor banks and its settings slot. The
+adaptation rule "from block k + 4" counts complete blocks only.
+
+Framing errors go into a four-bit saturating count. Each ``w_sob`` takes the
+count into the new block and clears it. If that block is aborted, its taken
+count plus one for the abort goes back into the running count. The count is
+therefore reported in the status record of the first complete block whose
+``w_sob`` comes at or after the error, and never in the record of a block that
+was already in flight.
+
+Configuration packets
+---------------------
+
+A packet is a run of consecutive packet words outside a block. Its first word
+is a register address. Each following pair of words (high six bits, then low
+six bits) forms a 12-bit value, written to the address and then to the
+following addresses (the address wraps at 64). An unpaired last word is
+ignored. A write to an address not in the table is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Reset value
+   * - 0 to N-1
+     - FFE tap ``c_j``
+     - [7:0] signed
+     - 64 at j = C and j = C+1, else 0
+   * - 40
+     - post-filter tap ``p`` (sets the target)
+     - [7:0] signed, Q0.7
+     - 0
+   * - 41
+     - ``mu_ffe``, FFE step shift
+     - [3:0]
+     - 10
+   * - 42
+     - ``mu_pf``, post-filter step
+     - [2:0]
+     - 1
+   * - 43
+     - ``err_threshold``
+     - [7:0] unsigned
+     - 24
+   * - 44
+     - ``err_limit``
+     - [8:0] unsigned
+     - 64
+   * - 45
+     - ``occ_min``
+     - [8:0] unsigned
+     - 32
+   * - 46
+     - control: bit 0 ``freeze`` (1 stops adaptation)
+     - [0]
+     - 0
+
+A write belongs to the next block. At each ``w_sob`` the values written since
+the previous ``w_sob`` replace the adaptive state (taps and ``p``) and the
+settings, and every unit takes the new values when that block's first sample
+reaches it. Each block keeps its own copy of the settings (step sizes,
+thresholds, ``p``, freeze) until its status counters are complete.
+
+Every written register, and a change of ``freeze``, is a configuration change.
+At a ``w_sob`` that takes a configuration change, every update of a block that
+started before it and has not been used yet is dropped.
+
+Datapath
+--------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(floor division by a power of two). ``sat_k(v)`` clamps v to the range of a
+k-bit signed number.
+
+Samples and levels
+   ``x(i)`` is the 6-bit signed sample i of the block. A decision ``d`` in 0 to
+   3 stands for the PAM4 level ``a = 2d - 3`` (levels -3, -1, 1, 3) and is sent
+   on ``e_dec`` as d.
+
+FFE
+   For step n of a sub-block, with ``x_s(k)`` the sample at step k of the same
+   sub-block and 0 for k outside 0 to 255::
+
+      acc(n) = sum over j = 0..N-1 of c_j * x_s(n + C - j)
+      z(n)   = sat_8((acc(n) + 16) >>> 5)
+
+   Tap ``c_C`` multiplies the sample of step n. All z of a block use that
+   block's taps ``c_j = bank_j >>> 8``. The taps equalize the channel to a
+   1+D response with a gain of 16 per level unit: for the reset taps and
+   ``x = 8a``, ``z(n) = 16 (a(n) + a(n-1))``. Where N > 33, the outermost taps
+   of the first and last decided steps see zeros.
+
+Post-filter
+   With ``p`` the block's post-filter tap (8-bit signed) and ``z(-1) = 0``::
+
+      y(n) = z(n) + ((p * z(n-1) + 64) >>> 7)
+
+   y is 9-bit signed and never saturates.
+
+Target and branch metrics
+   The decoder's target is derived from the block's ``p``:
+   ``h = (128, 128 + p, p)`` in units of 1/128. For the hypothesis
+   ``i = 16 d0 + 4 d1 + d2`` (symbols at steps n, n-1, n-2)::
+
+      r_i     = 128 a(d0) + (128 + p) a(d1) + p a(d2)      (12-bit signed)
+      E_i     = (r_i * r_i) >>> 9                          (13-bit unsigned)
+      BM_i(n) = E_i - ((y(n) * r_i) >>> 5)                 (16-bit signed)
+
+   This is the Euclidean distance ``(y - r_i/8)^2`` scaled by 1/8, less the
+   term ``y^2/8`` that is common to all hypotheses. The decoder forms
+   ``y * r_i`` from the three products ``128 y``, ``(128 + p) y`` and ``p y``.
+
+Add-compare-select
+   State ``s = 4 d0 + d1`` holds the symbols of steps n and n-1. Path metrics
+   are 18 bits wide and wrap modulo 2^18. ``u < v`` means that
+   ``(u - v) mod 2^18 >= 2^17``. All 16 path metrics are 0 before step 0. At
+   each step n = 0 to 255, for each state ``s = 4 d0 + d1`` and each candidate
+   j = 0 to 3 (``d2 = j``, predecessor state ``4 d1 + j``)::
+
+      cand_j = (PM[4 d1 + j] + BM_(16 d0 + 4 d1 + j)(n)) mod 2^18
+      j01    = 1 if cand_1 < cand_0 else 0
+      j23    = 3 if cand_3 < cand_2 else 2
+      win    = j23 if cand_j23 < cand_j01 else j01
+      PM'[s] = cand_win ; survivor(n, s) = win
+
+   The 32-bit survivor word of step n holds ``survivor(n, s)`` in bits
+   ``[2s+1:2s]``.
+
+Traceback
+   After step 255 the start state is the best path metric: scan s = 0 to 15
+   and replace the best only when ``PM[s] < PM[best]``. Then for n = 255 down
+   to 0: ``d(n) = s >> 2`` and ``s = 4 (s & 3) + survivor(n, s)``. The
+   decisions of steps 16 to 239 are sent.
+
+Adaptation
+----------
+
+The engine adapts the FFE taps and ``p`` from its own decisions. Let ``a(n)``
+be the decided level at step n and, for n = 17 to 239 of each sub-block::
+
+   e_z(n) = z(n) - 16 (a(n) + a(n-1))                        (9-bit signed)
+   e_y(n) = e_z(n) + ((p * e_z(n-1) + 64) >>> 7)              (for n >= 18)
+
+FFE gradient
+   Over the subsampled steps ``n = 16 + C + 4k <= 239 - C`` of both
+   sub-blocks (31, 35, ... 223 at N = 31; 98 errors a block), whose window lies
+   wholly inside the decided steps::
+
+      G_j = sum of e_z(n) * x_s(n + C - j)
+      U_j = sat_12(G_j >>> mu_ffe)
+
+Post-filter gradient (sign-sign)
+   Over n = 18 to 239 of both sub-blocks::
+
+      S_p = sum of sgn(e_y(n)) * sgn(e_z(n-1))     (sgn(0) = 0)
+      V_p = -mu_pf * sgn(S_p)
+
+Update rule
+   The adaptive state is a bank of 16-bit taps (``bank_j``, a written tap
+   sets ``bank_j = c_j * 256``) and ``p``. The update of block k (``U``,
+   ``V_p``, with block k's step sizes) is applied when block k+3 completes::
+
+      bank_j = sat_16(bank_j - U_j)
+      p      = clamp(p + V_p, -128, 127)
+
+   so it is used from block k+4 on. It is not computed when block k was
+   frozen, and it is dropped when a configuration change was taken at a
+   ``w_sob`` after block k's ``w_sob`` and before its use. Written values
+   taken at block k+4's own ``w_sob`` replace the updated ones.
+
+Status counters
+   For each block, with its own ``err_threshold``, ``err_limit`` and
+   ``occ_min``:
+
+   * ``err_count``: steps n = 17 to 239 of both sub-blocks with
+     ``|e_z(n)| > err_threshold`` (9 bits).
+   * ``occ_d``: decisions equal to d among the block's 448 (four 9-bit
+     counts).
+   * ``fail``: ``err_count > err_limit`` or any ``occ_d < occ_min``.
+
+East output
+-----------
+
+Each complete block yields 480 consecutive output cycles. ``e_sob`` comes
+``LAT_FIRST`` core cycles after the block's ``w_sob``. The 448 decisions come
+first (sub-block A steps 16 to 239, then sub-block B steps 16 to 239), with
+``e_valid = 1`` and ``e_sob = 1`` on the first. The 32 words of the status
+record follow with ``e_valid = 1`` and ``e_stat = 1``. Outside these cycles
+all east outputs are 0. Blocks are at least 512 cycles apart, so their output
+windows never overlap.
+
+The record of block k carries the counters of the block completed before it
+(block k-1), because block k's own counters are complete only after its slot.
+It is 64 bits wide and sent most significant pair first (word w carries bits
+``[63-2w : 62-2w]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:55
+     - ``err_count`` of block k-1
+   * - 54:19
+     - ``occ_0`` to ``occ_3`` of block k-1, 9 bits each, ``occ_0`` highest
+   * - 18
+     - ``fail`` of block k-1
+   * - 17:14
+     - framing errors taken at block k's ``w_sob``
+   * - 13:6
+     - ``p`` used by block k-1
+   * - 5
+     - 1 when block k-1 exists since the last reset
+   * - 4:0
+     - 0
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Clock
+     - Use
+   * - ``u_surv_a0``, ``u_surv_a1``
+     - ``clk_div2``
+     - survivor ping-pong of decoder A
+   * - ``u_surv_b0``, ``u_surv_b1``
+     - ``clk_div2``
+     - survivor ping-pong of decoder B
+   * - ``u_hist_x0``, ``u_hist_x1``
+     - ``clk_div2``
+     - input-sample ring, 512 words of four samples
+   * - ``u_hist_z0``, ``u_hist_z1``
+     - ``clk_div2``
+     - FFE-output ring, 512 words of four samples
+
+Each forward pass writes step n at address n of one survivor bank, one write
+per half-rate cycle. The traceback of the previous sub-block reads the other
+bank at one address per half-rate cycle. The bank toggles when a forward pass
+finishes for a complete block; an aborted pass leaves it, so the restarted
+sub-block writes the same bank. Read data is registered in the cycle after the
+read and is never used after ``ce_in`` falls.
+
+The history rings hold four blocks. Word ``128 b + w`` (``b`` the block
+number) holds samples 4w to 4w+3 of the block; words 0 to 255 are in ``*_0``
+and 256 to 511 in ``*_1``. Writes take the even half-rate slot and reads the
+odd one, so reads at decision time never meet a write. Reads follow the
+decision order and give ``u_lms`` the x and z values of the decided steps.
+Block k's quarter is written again by block k+4, at least 2,048 cycles after
+block k's ``w_sob`` and after its last read.
+
+Schedule
+--------
+
+Cycle 0 is the cycle that carries ``w_sob``. The schedule below holds for every
+divider phase; the steps inside the engine move by up to 3 cycles with the
+phase, and ``u_out`` takes up the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Event
+   * - 0 to 511
+     - samples on the west port
+   * - about 20 to 540
+     - decoder A forward pass (one step per half-rate cycle)
+   * - about 280 to 800
+     - decoder B forward pass
+   * - about 540 to 1060
+     - decoder A traceback
+   * - about 800 to 1320
+     - decoder B traceback
+   * - 1152 to 1599
+     - decisions on the east port
+   * - 1600 to 1631
+     - status record on the east port
+   * - about 1650
+     - block's update and counters complete

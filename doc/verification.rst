@@ -1,0 +1,99 @@
+ANTHEM-MLSE verification plan
+=============================
+
+The testbench ``tb/anthem_tb.sv`` drives ``anthem_mlse`` from stimulus files
+and compares every east output cycle with the expected file that the reference
+model wrote. The files are made by ``tests/gen_cases.py`` and committed in
+``tests/cases/``.
+
+Vector files
+------------
+
+A run named ``NAME`` reads two files, one word per core cycle.
+
+``tests/cases/NAME.stim.hex`` holds three hex digits a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 11
+     - end of the run (the line carries no other bit)
+   * - 10
+     - ``rst_n``
+   * - 9
+     - ``w_valid``
+   * - 8
+     - ``w_sob``
+   * - 7
+     - ``w_cfg``
+   * - 6
+     - 0
+   * - 5:0
+     - ``w_data``
+
+``tests/cases/NAME.exp.hex`` holds two hex digits a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 7
+     - compare this cycle (0: the outputs are not compared)
+   * - 6:5
+     - 0
+   * - 4
+     - ``e_valid``
+   * - 3
+     - ``e_sob``
+   * - 2
+     - ``e_stat``
+   * - 1:0
+     - ``e_dec``
+
+Cycle c is the time between rising clock edges c and c+1. The testbench
+applies stimulus word c at the falling edge inside cycle c, so the engine
+samples it on edge c+1, and compares the outputs with expected word c at the
+same falling edge. A sample with ``w_sob`` in cycle t yields ``e_sob`` in cycle
+``t + LAT_FIRST``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``test=workload``
+     - ten blocks back to back on a channel case with adaptation on; prints
+       ``FIGURE samples_per_kcycle`` and ``FIGURE latency_cycles``
+   * - ``test=spacing``
+     - 61/62-cycle gaps, packets of odd lengths, ``w_sob`` on all four divider
+       phases; latency equal to the workload's (DR-1)
+   * - ``test=config_inflight``
+     - tap and target writes between back-to-back blocks while updates are in
+       flight, freeze on and off (DR-2, DR-9)
+   * - ``test=framing``
+     - gap, early ``w_sob``, missing ``w_sob``, packet inside a block, aborts
+       back to back; error counts in the right record (DR-8)
+   * - ``test=reset``
+     - reset at each divider phase and in mid-block, a block in the first
+       accepted cycle after reset; latency repeats, outputs 0 (DR-6)
+   * - ``test=test_mode``
+     - the same traffic clocked from ``tck`` with ``test_mode = 1``
+   * - ``test=lms_converge``
+     - wrong starting taps on a channel case; the error count falls
+   * - ``test=fail_flag``
+     - a channel that raises the failing-channel flag, and thresholds that
+       clear it
+   * - ``test=whitening``
+     - coloured noise moves ``p`` and the decoders' target with it
+   * - ``test=noiseless``
+     - noiseless sequences decode without error at every level pattern (DR-3)
+
+The testbench fails on any compared cycle that differs, on an ``e_sob`` that
+does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its
+watchdog.
