@@ -83,7 +83,7 @@ core cycles after edge r+1. The west port ignores every word in the cycles
 before r + ``PORT_READY`` (r + 24), which is after the release for every
 divider phase, and accepts the word of cycle r + 24. A reset clears all
 blocks in flight, all configuration (back to the reset values below), the
-adaptation state and the status counters. If ``rst_n`` is low in cycle c, the
+adaptation state and the status counters. If ``rst_n`` is first low in cycle c, the
 east outputs are 0 from cycle c + 4 until the first decision of a new block;
 in cycles c to c + 3 they are not specified.
 
@@ -264,6 +264,13 @@ Traceback
    and replace the best only when ``PM[s] < PM[best]``. Then for n = 255 down
    to 0: ``d(n) = s >> 2`` and ``s = 4 (s & 3) + survivor(n, s)``. The
    decisions of steps 16 to 239 are sent.
+
+   The decoder starts from equal path metrics, so the starting state is
+   unknown. A 1+D response gives equal samples for every sequence with the
+   same ``a(n) + a(n-1)``: a sub-block of constant +1 and one that alternates
+   +3 and -1 cannot be told apart, and the decoder may return either. Random
+   data breaks the tie within a few steps, since any +3 or -3 fixes the
+   state.
 
 Adaptation
 ----------

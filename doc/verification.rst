@@ -92,7 +92,8 @@ Runs
    * - ``test=whitening``
      - coloured noise moves ``p`` and the decoders' target with it
    * - ``test=noiseless``
-     - noiseless sequences decode without error at every level pattern (DR-3)
+     - noiseless sequences decode without error for every three-symbol
+       pattern and several values of ``p`` (DR-3)
 
 The testbench fails on any compared cycle that differs, on an ``e_sob`` that
 does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its

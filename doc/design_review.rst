@@ -1,0 +1,140 @@
+ANTHEM-MLSE design review
+=========================
+
+The plan was reviewed against the requirements before any RTL, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in the specification and the test or run that shows it handled. The
+state column says what has been run.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - DR-1
+     - With 61/62-cycle gaps ``w_sob`` meets all four divider phases and the
+       last decision moved by 1 to 3 cycles.
+     - high
+     - Latency is a fixed count of core cycles from ``w_sob``; ``u_out``
+       releases on that count with slack over the latest data.
+     - bench ``test=spacing``; latency check in every run
+     - STATE_DR1
+   * - DR-2
+     - A target written at ``w_sob`` changed about 100 decisions of the block
+       still in the decoder.
+     - high
+     - Each unit takes a block's values when that block's first sample
+       reaches it.
+     - bench ``test=config_inflight``
+     - STATE_DR2
+   * - DR-3
+     - A branch metric without the energy term decodes a noiseless
+       (1, 1, 1) as (3, 3, 3).
+     - high
+     - ``BM = E - y r / 32`` with ``E = r^2 / 512`` per hypothesis.
+     - model test ``test_noiseless``; bench ``test=noiseless``
+     - STATE_DR3
+   * - DR-4
+     - Divider clock-to-Q put 71 to 88 ps between core and divided registers.
+     - high
+     - Three equal root gates on one source; the counter drives only the
+       enables.
+     - skew script at every crossing pair, SS and FF
+     - STATE_DR4
+   * - DR-5
+     - A trunk fed from the west edge spread arrivals by about 120 ps.
+     - high
+     - Trunks to the centre, then equal branches; gated branches balanced.
+     - skew script; signoff clocks
+     - STATE_DR5
+   * - DR-6
+     - Divided domains left reset after the core domain, so an early packet
+       was lost and outputs were unknown.
+     - high
+     - All domains take reset on their own edges and leave it on one div4
+       edge; the port waits 24 cycles.
+     - bench ``test=reset``
+     - STATE_DR6
+   * - DR-7
+     - A block's error count is not complete in its own status slot.
+     - medium
+     - Block k's record carries block k-1's counters.
+     - every record compared in ``test=workload``
+     - STATE_DR7
+   * - DR-8
+     - An early ``w_sob`` made two blocks' outputs collide.
+     - high
+     - A broken block is aborted in every unit and yields no slot.
+     - bench ``test=framing``
+     - STATE_DR8
+   * - DR-9
+     - Updates measured before a write or a freeze were added after it.
+     - medium
+     - A configuration change drops every update of an earlier block.
+     - model test ``test_update_dropped``; bench ``test=config_inflight``
+     - STATE_DR9
+   * - DR-10
+     - Gradient windows reached samples that are never read.
+     - medium
+     - FFE errors only at steps 16+C to 239-C; post-filter sum from step 18.
+     - model test ``test_error_positions``; bench ``test=lms_converge``
+     - STATE_DR10
+   * - DR-11
+     - 170 x 85 um at 54% left less area a cell than the smallest gate.
+     - high
+     - Outline sized from the first synthesis with flops as scan flops.
+     - floorplan generator and utilization script
+     - STATE_DR11
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - R2-1
+     - With ``p`` adapting and the target written only by packet, the
+       decoders kept a stale target and clean data decoded wrongly.
+     - high
+     - The target is derived from the block's ``p``, ``h = (1, 1+p, p)``;
+       a target write sets the starting ``p``.
+     - model test ``test_target_follows_p``; bench ``test=whitening``
+     - STATE_R21
+   * - R2-2
+     - One shadow copy in ``u_lms`` was overwritten by the next packet before
+       its block's decisions arrived.
+     - medium
+     - Four settings slots, one per block number.
+     - model test ``test_settings_per_block``; bench
+       ``test=config_inflight``
+     - STATE_R22
+   * - R2-3
+     - Aborted blocks broke the k+D rule and let a good block overwrite a
+       history quarter still to be read.
+     - high
+     - Blocks are numbered by completion; a restart reuses the number, ring
+       quarter, survivor bank and settings slot.
+     - bench ``test=framing``
+     - STATE_R23
+   * - R2-4
+     - Two rules put a framing error in records three blocks apart.
+     - medium
+     - One rule: the first complete block whose ``w_sob`` comes at or after
+       the error reports it.
+     - model test ``test_framing_error_record``; bench ``test=framing``
+     - STATE_R24

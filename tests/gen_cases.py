@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+# ANTHEM-MLSE test-vector generator
+
+import argparse
+import os
+import pathlib
+import sys
+
+# Pin the BLAS thread pool before numpy loads it
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from anthem_model import (  # noqa: E402
+    ADDRESS_CONTROL,
+    ADDRESS_ERR_LIMIT,
+    ADDRESS_ERR_THRESHOLD,
+    ADDRESS_MU_FFE,
+    ADDRESS_MU_PF,
+    ADDRESS_OCC_MIN,
+    ADDRESS_P,
+    FFE_TAPS,
+    RECORD_START,
+    simulate,
+    write_exp_hex,
+    write_stim_hex,
+)
+from anthem_traffic import (  # noqa: E402
+    SEGMENT,
+    SegmentStream,
+    Traffic,
+    channel_stream,
+    de_bruijn_4_3,
+    least_squares_taps,
+    write_taps_packet,
+)
+
+CYCLE_BUDGET = 12000
+
+
+# Runs
+
+def run_workload(rng):
+    stream = channel_stream(rng, 10, noise_sigma=1.2)
+    taps = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.2))
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.idle(2)
+    for b in range(10):
+        traffic.block(b)
+    traffic.finish()
+    return traffic, {}
+
+
+def spacing_traffic(rng, blocks):
+    stream = channel_stream(rng, blocks, noise_sigma=1.2)
+    taps = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.2))
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.idle(3)
+
+    # Packets of odd lengths, an unpaired word, a wrapped address and unused addresses
+    centre = (FFE_TAPS - 1) // 2
+    packets = [
+        traffic.packet_words(ADDRESS_ERR_THRESHOLD, []),
+        traffic.packet_words(ADDRESS_ERR_THRESHOLD, [30]),
+        traffic.packet_words(ADDRESS_ERR_THRESHOLD, [24, 80]),
+        traffic.packet_words(ADDRESS_ERR_LIMIT, [64, 32, 0]),
+        traffic.packet_words(ADDRESS_OCC_MIN, [32], unpaired=5),
+        traffic.packet_words(63, [0, taps[0] & 0xFF]),
+        traffic.packet_words(FFE_TAPS, [7, 9]),
+        traffic.packet_words(50, [1]),
+        traffic.packet_words(ADDRESS_MU_PF, [1, 24, 64, 32, 0]),
+        traffic.packet_words(centre, [taps[centre] & 0xFF]),
+        traffic.packet_words(ADDRESS_MU_FFE, [10]),
+    ]
+    gaps = [61, 61, 61, 62, 61, 62, 61, 62, 61, 61, 62]
+    for b in range(blocks):
+        traffic.block(b)
+        if b == blocks - 1:
+            break
+        gap = gaps[b % len(gaps)]
+        packet = packets[b % len(packets)]
+
+        # Even blocks put the packet at the start of the gap, odd ones right before w_sob
+        if b % 2 == 0:
+            traffic.words.extend(packet)
+            traffic.idle(gap - len(packet))
+        else:
+            traffic.idle(gap - len(packet))
+            traffic.words.extend(packet)
+    traffic.finish()
+    return traffic
+
+
+def run_spacing(rng):
+    return spacing_traffic(rng, 12), {"phases": True}
+
+
+def run_test_mode(rng):
+    return spacing_traffic(rng, 4), {"phases": True}
+
+
+def run_config_inflight(rng):
+    stream = channel_stream(rng, 18, noise_sigma=1.6)
+    taps = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.6))
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.packet(ADDRESS_MU_FFE, [6, 3])
+
+    # Packets between blocks, each ending in the cycle before the next w_sob
+    centre = (FFE_TAPS - 1) // 2
+    between = {
+        4: traffic.packet_words(centre + 1, [(taps[centre + 1] - 6) & 0xFF]),
+        8: traffic.packet_words(ADDRESS_P, [(-20) & 0xFF, 7]),
+        10: traffic.packet_words(ADDRESS_CONTROL, [1]),
+        12: traffic.packet_words(ADDRESS_CONTROL, [0]),
+    }
+    for b in range(17):
+        traffic.block(b)
+        if b in between:
+            traffic.words.extend(between[b])
+
+    # A write taken at the w_sob of an attempt that is then aborted
+    traffic.packet(ADDRESS_ERR_THRESHOLD, [20])
+    traffic.block(17, stop=5, expect=False)
+    traffic.idle(3)
+    traffic.block(17)
+    traffic.finish()
+    return traffic, {"updates": True}
+
+
+def run_framing(rng):
+    stream = channel_stream(rng, 22, noise_sigma=1.2)
+    taps = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.2))
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.idle(2)
+
+    # Complete block, then a gap at sample 100 whose tail is a missing w_sob run
+    traffic.block(0)
+    traffic.idle(10)
+    traffic.block(1, gap_at=100, expect=False)
+    traffic.idle(10)
+    traffic.block(2)
+
+    # Early w_sob at sample 300
+    traffic.block(3, stop=300, expect=False)
+    traffic.block(4)
+    traffic.idle(5)
+
+    # Packet inside a block (a write of p that must be discarded)
+    inside = traffic.packet_words(ADDRESS_P, [40])
+    traffic.block(5, packet_at=200, packet=inside, expect=False)
+    traffic.idle(20)
+
+    # A whole block without w_sob
+    traffic.loose_samples(6, 512)
+    traffic.idle(3)
+    traffic.block(7)
+
+    # Aborts back to back: early w_sob after 10, 3 and 1 samples
+    traffic.block(8, stop=10, expect=False)
+    traffic.block(8, stop=3, expect=False)
+    traffic.block(8, stop=1, expect=False)
+    traffic.block(8)
+
+    # Gap where sample 511 belongs, then early w_sob where sample 511 belongs
+    traffic.block(9, stop=511, expect=False)
+    traffic.idle(1)
+    traffic.block(10, stop=511, expect=False)
+    traffic.block(11)
+
+    # Packet on sample 1 and a gap right after w_sob
+    traffic.block(12, stop=1, expect=False)
+    traffic.packet(ADDRESS_ERR_THRESHOLD, [99])
+    traffic.idle(4)
+    traffic.block(12, stop=1, expect=False)
+    traffic.idle(4)
+    traffic.block(12)
+
+    # Twenty missing w_sob runs saturate the count at 15
+    for _ in range(20):
+        traffic.loose_samples(13, 2)
+        traffic.idle(1)
+    traffic.block(13)
+
+    # Errors while a complete block is still in flight go to the next record
+    traffic.loose_samples(14, 5)
+    traffic.idle(2)
+    traffic.block(14)
+    traffic.finish()
+    return traffic, {"framing": True}
+
+
+def run_reset(rng):
+    # Reset taps equalize this channel, so blocks right after a reset decode
+    stream = channel_stream(rng, 11, noise_sigma=1.2, channel=[0.0, 1.0])
+    traffic = Traffic(stream)
+
+    # Block in the first accepted cycle; the next block is cut by a one-cycle reset
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.block(0)
+    traffic.block(1, stop=200, expect=False)
+    traffic.reset(1)
+
+    # Reset of two cycles while the first block's decisions leave
+    traffic.idle_until(traffic.ready)
+    first = traffic.block(2)
+    traffic.block(3, expect=False)
+    traffic.idle_until(first + 1152 + 100)
+    traffic.reset(2)
+
+    # Reset of three cycles in the middle of the second block's record
+    traffic.idle_until(traffic.ready)
+    traffic.block(4)
+    second = traffic.block(5)
+    traffic.idle_until(second + RECORD_START + 16)
+    traffic.reset(3)
+
+    # Reset of four cycles in the middle of a block
+    traffic.idle_until(traffic.ready)
+    traffic.block(6)
+    traffic.block(7, stop=300, expect=False)
+    traffic.reset(4)
+
+    # A w_sob one cycle before the port is ready is ignored; its samples are one error
+    traffic.idle_until(traffic.ready - 1)
+    traffic.block(8, expect=False)
+    traffic.idle(5)
+    traffic.block(9)
+    traffic.block(10)
+    traffic.finish()
+    return traffic, {"phases": True, "resets": True, "framing": True}
+
+
+def run_lms_converge(rng):
+    stream = channel_stream(rng, 17, noise_sigma=1.2)
+    good = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.2))
+
+    # Start with 35 % excess gain and a large FFE step
+    wrong = [round(1.35 * t) for t in good]
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(wrong))
+    traffic.packet(ADDRESS_MU_FFE, [4])
+    for b in range(17):
+        traffic.block(b)
+    traffic.finish()
+    return traffic, {"err_count": True}
+
+
+def run_fail_flag(rng):
+    stream = channel_stream(rng, 11, noise_sigma=1.5)
+    good = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.5))
+
+    # Frozen taps with 40 % excess gain leave large errors at the outer levels
+    taps = [round(1.4 * t) for t in good]
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.packet(ADDRESS_CONTROL, [1])
+
+    # Default limits fail; a wider threshold clears it; a high occ_min raises it again
+    between = {
+        3: traffic.packet_words(ADDRESS_ERR_THRESHOLD, [48]),
+        6: traffic.packet_words(ADDRESS_OCC_MIN, [120]),
+        8: traffic.packet_words(ADDRESS_OCC_MIN, [32]),
+    }
+    for b in range(11):
+        traffic.block(b)
+        if b in between:
+            traffic.words.extend(between[b])
+            traffic.idle(2)
+    traffic.finish()
+    return traffic, {"fail": True}
+
+
+def run_whitening(rng):
+    colour = [1.0, 0.9, 0.5]
+    stream = channel_stream(rng, 16, noise_sigma=1.0, colour=colour)
+    taps = least_squares_taps(channel_stream(rng, 8, noise_sigma=1.0, colour=colour))
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.packet(ADDRESS_MU_PF, [6])
+    for b in range(16):
+        traffic.block(b)
+    traffic.finish()
+    return traffic, {"p": True}
+
+
+def noiseless_segments(rng):
+    de_bruijn = de_bruijn_4_3()
+    repeated = (de_bruijn * 8)[:SEGMENT]
+    # Each level on even and odd steps, so the sequence has no alternating twin
+    staircase = ([0, 0, 1, 1, 2, 2, 3, 3] * 60)[:SEGMENT]
+    segments = [
+        ("random", 0, rng.integers(0, 4, SEGMENT)),
+        ("de Bruijn", 0, repeated),
+        ("de Bruijn", 32, repeated),
+        ("constant 3", 32, [3] * SEGMENT),
+        ("constant -3", -32, [0] * SEGMENT),
+        ("de Bruijn", -32, repeated),
+        ("random", 64, rng.integers(0, 4, SEGMENT)),
+        ("double staircase", -64, staircase),
+        ("de Bruijn", 96, repeated),
+        ("random", -96, rng.integers(0, 4, SEGMENT)),
+        ("de Bruijn", 127, repeated),
+        ("random", 127, rng.integers(0, 4, SEGMENT)),
+    ]
+    return segments
+
+
+def run_noiseless(rng):
+    segments = noiseless_segments(rng)
+    stream = SegmentStream([segment for _, _, segment in segments])
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(ADDRESS_CONTROL, [1])
+    for b, (_, p, _) in enumerate(segments):
+        traffic.packet(ADDRESS_P, [p & 0xFF])
+        traffic.block(b)
+    traffic.finish()
+    labels = [f"{name} p={p}" for name, p, _ in segments]
+    return traffic, {"labels": labels}
+
+
+RUNS = {
+    "workload": run_workload,
+    "spacing": run_spacing,
+    "config_inflight": run_config_inflight,
+    "framing": run_framing,
+    "reset": run_reset,
+    "test_mode": run_test_mode,
+    "lms_converge": run_lms_converge,
+    "fail_flag": run_fail_flag,
+    "whitening": run_whitening,
+    "noiseless": run_noiseless,
+}
+
+SEEDS = {name: 4100 + i for i, name in enumerate(RUNS)}
+
+
+# Summary
+
+def decision_errors(traffic, engine):
+    per_block = []
+    for log in engine.blocks:
+        b = traffic.intended.get(log.sob_cycle)
+        if b is None:
+            continue
+        truth = traffic.stream.block_decisions(b)
+        per_block.append(int(np.sum(log.result["decisions"] != truth)))
+    return per_block
+
+
+def divider_phases(traffic, engine):
+    phases = set()
+    for log in engine.blocks:
+        starts = [c for c in traffic.reset_starts if c < log.sob_cycle]
+        phases.add((log.sob_cycle - starts[-1]) % 4)
+    return sorted(phases)
+
+
+def record_fields(record):
+    return {
+        "err": (record >> 55) & 0x1FF,
+        "fail": (record >> 18) & 1,
+        "fe": (record >> 14) & 0xF,
+        "p": ((record >> 6) & 0xFF) - (256 if (record >> 13) & 1 else 0),
+        "exists": (record >> 5) & 1,
+    }
+
+
+def summarize(name, traffic, engine, cycles, extra):
+    errors = decision_errors(traffic, engine)
+    decided = 448 * len(errors)
+    print(f"run {name}: {cycles} cycles, {len(engine.blocks)} complete blocks, "
+          f"{len(engine.aborts)} aborted blocks")
+    print(f"  decision errors against true symbols: {sum(errors)} of {decided}, "
+          f"per block {errors}")
+    records = [record_fields(log.record) for log in engine.blocks]
+    if extra.get("phases"):
+        print(f"  w_sob divider phases of complete blocks: {divider_phases(traffic, engine)}")
+    if extra.get("framing"):
+        print(f"  framing errors per record: {[r['fe'] for r in records]}")
+        print(f"  aborts: {[a.fault for a in engine.aborts]}")
+    if extra.get("err_count"):
+        print(f"  err_count per block: {[log.result['counters']['err_count'] for log in engine.blocks]}")
+    if extra.get("fail"):
+        counters = [log.result["counters"] for log in engine.blocks]
+        print(f"  err_count per block: {[c['err_count'] for c in counters]}")
+        print(f"  fail per block: {[c['fail'] for c in counters]}")
+    if extra.get("p"):
+        print(f"  p per block: {[log.settings.p for log in engine.blocks]}")
+    if extra.get("updates"):
+        states = [log.update_state[0] for log in engine.blocks]
+        print(f"  updates (a applied, d dropped, f frozen, p pending): {''.join(states)}")
+        print(f"  p per block: {[log.settings.p for log in engine.blocks]}")
+    if extra.get("labels"):
+        print("  blocks: " + ", ".join(
+            f"{label}: {count}" for label, count in zip(extra["labels"], errors)))
+    if extra.get("resets"):
+        starts = traffic.reset_starts
+        phases = [(b - a) % 4 for a, b in zip(starts, starts[1:])]
+        print(f"  reset starts {starts}, divider phase at each later reset {phases}")
+
+
+def generate(name, out_dir):
+    rng = np.random.default_rng(SEEDS[name])
+    traffic, extra = RUNS[name](rng)
+    expected, engine = simulate(traffic.words)
+    cycles = len(traffic.words)
+    if cycles > CYCLE_BUDGET:
+        raise SystemExit(f"run {name} takes {cycles} cycles, over {CYCLE_BUDGET}")
+    write_stim_hex(out_dir / f"{name}.stim.hex", traffic.words)
+    write_exp_hex(out_dir / f"{name}.exp.hex", expected)
+    summarize(name, traffic, engine, cycles, extra)
+    return cycles
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the stimulus and expected files of each bench run.")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="output folder")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+
+    out_dir = pathlib.Path(arguments.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    names = arguments.runs or list(RUNS)
+    total = 0
+    for name in names:
+        if name not in RUNS:
+            raise SystemExit(f"unknown run {name}; runs are {', '.join(RUNS)}")
+        total += generate(name, out_dir)
+    print(f"total: {total} cycles in {len(names)} runs")
+
+
+if __name__ == "__main__":
+    main()
