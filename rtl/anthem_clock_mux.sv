@@ -1,0 +1,12 @@
+// Clock source select
+
+module anthem_clock_mux (
+  input  logic clk_functional,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_functional;
+
+endmodule

@@ -1,0 +1,336 @@
+// Adaptation: tap bank, block settings, updates and status
+
+module anthem_lms #(
+  parameter int FFE_TAPS = 31
+) (
+  input  logic                    clk,
+  input  logic                    clk_div4,
+  input  logic                    rst_n,
+  input  logic                    rst_div4_n,
+  input  logic [1:0]              div_phase,
+  input  logic                    start_req4,
+  input  logic [1:0]              blk_num,
+  input  logic                    done_req4,
+  input  logic [1:0]              done_num,
+  input  logic [FFE_TAPS*8-1:0]   cfg_tap,
+  input  logic [FFE_TAPS-1:0]     cfg_tap_wr,
+  input  logic [7:0]              cfg_p,
+  input  logic                    cfg_p_wr,
+  input  logic [3:0]              cfg_mu_ffe,
+  input  logic [2:0]              cfg_mu_pf,
+  input  logic [7:0]              cfg_err_threshold,
+  input  logic [8:0]              cfg_err_limit,
+  input  logic [8:0]              cfg_occ_min,
+  input  logic                    cfg_freeze,
+  input  logic                    cfg_change,
+  input  logic                    lms_valid,
+  input  logic [1:0]              lms_dec,
+  input  logic [7:0]              lms_step,
+  input  logic                    lms_sub,
+  input  logic [1:0]              lms_num,
+  input  logic [5:0]              hist_x,
+  input  logic [7:0]              hist_z,
+  output logic [FFE_TAPS*8-1:0]   tap_next,
+  output logic [7:0]              p_next,
+  output logic [8:0]              st_err_count,
+  output logic [8:0]              st_occ0,
+  output logic [8:0]              st_occ1,
+  output logic [8:0]              st_occ2,
+  output logic [8:0]              st_occ3,
+  output logic                    st_fail,
+  output logic [7:0]              st_p,
+  output logic                    st_valid
+);
+
+  localparam int CENTRE = (FFE_TAPS - 1) / 2;
+  localparam logic signed [16:0] BANK_MAX = 32767;
+  localparam logic signed [16:0] BANK_MIN = -32768;
+  localparam logic signed [8:0]  P_MAX = 127;
+  localparam logic signed [8:0]  P_MIN = -128;
+
+  // Core-domain front end
+  logic [3:0]       front_valid;
+  logic [3:0][8:0]  front_error;
+  logic [3:0][1:0]  front_dec;
+  logic [3:0][5:0]  front_x;
+  logic [3:0]       front_count_error;
+  logic [3:0]       front_count_sign;
+  logic [3:0]       front_first;
+  logic [3:0]       front_last;
+  logic [1:0]       front_num;
+  logic             front_grad_valid;
+  logic [8:0]       front_grad_error;
+  logic             front_grad_first;
+
+  // Quad as taken by the div4 edge
+  logic [3:0]       quad_valid;
+  logic [3:0][8:0]  quad_error;
+  logic [3:0][1:0]  quad_dec;
+  logic [3:0][5:0]  quad_x;
+  logic [3:0]       quad_count_error;
+  logic [3:0]       quad_count_sign;
+  logic [3:0]       quad_first;
+  logic [3:0]       quad_last;
+  logic [1:0]       quad_num;
+  logic             grad_valid;
+  logic [8:0]       grad_error;
+  logic             grad_first;
+
+  // Per-block settings, indexed by block number
+  logic [3:0][3:0]  set_mu_ffe;
+  logic [3:0][2:0]  set_mu_pf;
+  logic [3:0][7:0]  set_threshold;
+  logic [3:0][8:0]  set_limit;
+  logic [3:0][8:0]  set_occ_min;
+  logic [3:0][7:0]  set_p;
+
+  // Adaptive state and stored updates
+  logic [FFE_TAPS-1:0][15:0]       bank;
+  logic [7:0]                      p_state;
+  logic [3:0]                      live;
+  logic [3:0]                      live_next;
+  logic [1:0][FFE_TAPS-1:0][11:0]  slot_update;
+  logic [1:0][3:0]                 slot_vp;
+  logic [3:0]                      vp_pending;
+  logic                            blk_parity_seen;
+
+  logic                            stats_finish;
+  logic [3:0]                      stats_vp;
+  logic                            grad_move;
+  logic                            grad_move_slot;
+  logic [FFE_TAPS-1:0][11:0]       grad_update;
+
+  logic                            apply_slot;
+  logic [FFE_TAPS-1:0][15:0]       bank_applied;
+  logic [7:0]                      p_applied;
+  logic                            apply_now;
+  logic [1:0]                      apply_num;
+  logic [FFE_TAPS-1:0][15:0]       bank_base;
+  logic [7:0]                      p_base;
+  logic [7:0]                      p_merged;
+  logic [16:0]                     bank_diff [FFE_TAPS];
+  logic [8:0]                      p_sum;
+
+  anthem_lms_front #(
+    .FFE_TAPS(FFE_TAPS)
+  ) u_front (
+    .clk(clk),
+    .rst_n(rst_n),
+    .div_phase(div_phase),
+    .lms_valid(lms_valid),
+    .lms_dec(lms_dec),
+    .lms_step(lms_step),
+    .lms_sub(lms_sub),
+    .lms_num(lms_num),
+    .hist_x(hist_x),
+    .hist_z(hist_z),
+    .quad_valid(front_valid),
+    .quad_error(front_error),
+    .quad_dec(front_dec),
+    .quad_x(front_x),
+    .quad_count_error(front_count_error),
+    .quad_count_sign(front_count_sign),
+    .quad_first(front_first),
+    .quad_last(front_last),
+    .quad_num(front_num),
+    .grad_valid(front_grad_valid),
+    .grad_error(front_grad_error),
+    .grad_first(front_grad_first)
+  );
+
+  // Take the quad on the div4 edge
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      quad_valid <= '0;
+      grad_valid <= 1'b0;
+    end else begin
+      quad_valid <= front_valid;
+      grad_valid <= front_grad_valid;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    quad_error <= front_error;
+    quad_dec <= front_dec;
+    quad_x <= front_x;
+    quad_count_error <= front_count_error;
+    quad_count_sign <= front_count_sign;
+    quad_first <= front_first;
+    quad_last <= front_last;
+    quad_num <= front_num;
+    grad_error <= front_grad_error;
+    grad_first <= front_grad_first;
+  end
+
+  anthem_lms_stats u_stats (
+    .clk(clk_div4),
+    .rst_n(rst_div4_n),
+    .quad_valid(quad_valid),
+    .quad_error(quad_error),
+    .quad_dec(quad_dec),
+    .quad_count_error(quad_count_error),
+    .quad_count_sign(quad_count_sign),
+    .quad_first(quad_first),
+    .quad_last(quad_last),
+    .block_p(set_p[quad_num]),
+    .block_threshold(set_threshold[quad_num]),
+    .block_limit(set_limit[quad_num]),
+    .block_occ_min(set_occ_min[quad_num]),
+    .block_mu_pf(set_mu_pf[quad_num]),
+    .st_err_count(st_err_count),
+    .st_occ0(st_occ0),
+    .st_occ1(st_occ1),
+    .st_occ2(st_occ2),
+    .st_occ3(st_occ3),
+    .st_fail(st_fail),
+    .st_p(st_p),
+    .st_valid(st_valid),
+    .finish(stats_finish),
+    .finish_vp(stats_vp)
+  );
+
+  anthem_lms_grad #(
+    .FFE_TAPS(FFE_TAPS)
+  ) u_grad (
+    .clk(clk_div4),
+    .rst_n(rst_div4_n),
+    .quad_valid(quad_valid),
+    .quad_x(quad_x),
+    .quad_last(quad_last),
+    .quad_slot(quad_num[0]),
+    .grad_valid(grad_valid),
+    .grad_error(grad_error),
+    .grad_first(grad_first),
+    .block_mu_ffe(set_mu_ffe[quad_num]),
+    .move(grad_move),
+    .move_slot(grad_move_slot),
+    .move_update(grad_update)
+  );
+
+  // Update slots: block k's update sits in slot k[0] from block k+1's first
+  // gradient step until block k+3 completes.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      vp_pending <= '0;
+    end else if (stats_finish) begin
+      vp_pending <= stats_vp;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (grad_move) begin
+      slot_update[grad_move_slot] <= grad_update;
+      slot_vp[grad_move_slot] <= vp_pending;
+    end
+  end
+
+  // Update applied at a completion. The block in flight when done_req4 is
+  // taken is the one that completed, so the slot is known one div4 cycle
+  // ahead and the subtraction runs from div4 registers only.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      blk_parity_seen <= 1'b0;
+    end else begin
+      blk_parity_seen <= blk_num[0];
+    end
+  end
+
+  always_comb begin
+    apply_slot = ~blk_parity_seen;
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      bank_diff[j] = {bank[j][15], bank[j]} - 17'($signed(slot_update[apply_slot][j]));
+      if ($signed(bank_diff[j]) > BANK_MAX) begin
+        bank_applied[j] = 16'h7fff;
+      end else if ($signed(bank_diff[j]) < BANK_MIN) begin
+        bank_applied[j] = 16'h8000;
+      end else begin
+        bank_applied[j] = bank_diff[j][15:0];
+      end
+    end
+    p_sum = {p_state[7], p_state} + 9'($signed(slot_vp[apply_slot]));
+    if ($signed(p_sum) > P_MAX) begin
+      p_applied = 8'h7f;
+    end else if ($signed(p_sum) < P_MIN) begin
+      p_applied = 8'h80;
+    end else begin
+      p_applied = p_sum[7:0];
+    end
+  end
+
+  // Completion first, then the new block's written values
+  always_comb begin
+    apply_num = done_num + 2'd1;
+    apply_now = done_req4 && live[apply_num];
+    bank_base = apply_now ? bank_applied : bank;
+    p_base = apply_now ? p_applied : p_state;
+    p_merged = cfg_p_wr ? cfg_p : p_base;
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        bank[j] <= ((j == CENTRE) || (j == CENTRE + 1)) ? 16'd16384 : 16'd0;
+      end
+      p_state <= '0;
+    end else if (start_req4) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        bank[j] <= cfg_tap_wr[j] ? {cfg_tap[8 * j +: 8], 8'd0} : bank_base[j];
+      end
+      p_state <= p_merged;
+    end else begin
+      bank <= bank_base;
+      p_state <= p_base;
+    end
+  end
+
+  // Settings snapshot of the starting block
+  always_ff @(posedge clk_div4) begin
+    if (start_req4) begin
+      set_mu_ffe[blk_num] <= cfg_mu_ffe;
+      set_mu_pf[blk_num] <= cfg_mu_pf;
+      set_threshold[blk_num] <= cfg_err_threshold;
+      set_limit[blk_num] <= cfg_err_limit;
+      set_occ_min[blk_num] <= cfg_occ_min;
+      set_p[blk_num] <= p_merged;
+    end
+  end
+
+  // Live updates: set at a block's start unless frozen, cleared when used
+  // or when a later start takes a configuration change
+  always_comb begin
+    live_next = live;
+    if (done_req4) begin
+      live_next[apply_num] = 1'b0;
+    end
+    if (start_req4) begin
+      if (cfg_change) begin
+        live_next = '0;
+      end
+      live_next[blk_num] = !cfg_freeze;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      live <= '0;
+    end else begin
+      live <= live_next;
+    end
+  end
+
+  // Core copies beside u_lms, loaded one core period after the div4 edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        tap_next[8 * j +: 8] <= ((j == CENTRE) || (j == CENTRE + 1)) ? 8'd64 : 8'd0;
+      end
+      p_next <= '0;
+    end else if (div_phase == 2'd0) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        tap_next[8 * j +: 8] <= bank[j][15:8];
+      end
+      p_next <= p_state;
+    end
+  end
+
+endmodule

@@ -1,0 +1,115 @@
+// FFE gradient accumulators
+
+module anthem_lms_grad #(
+  parameter int FFE_TAPS = 31
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [3:0]                  quad_valid,
+  input  logic [3:0][5:0]             quad_x,
+  input  logic [3:0]                  quad_last,
+  input  logic                        quad_slot,
+  input  logic                        grad_valid,
+  input  logic [8:0]                  grad_error,
+  input  logic                        grad_first,
+  input  logic [3:0]                  block_mu_ffe,
+  output logic                        move,
+  output logic                        move_slot,
+  output logic [FFE_TAPS-1:0][11:0]   move_update
+);
+
+  // G_j = sum of e_z(n) * x(n + C - j); the largest block sum at 23 taps is
+  // 102 * 224 * 32 = 731,136, inside 21 bits.
+  localparam int ACC_BITS = 21;
+  localparam int HISTORY = FFE_TAPS - 4;
+  localparam logic signed [ACC_BITS-1:0] UPDATE_MAX = 2047;
+  localparam logic signed [ACC_BITS-1:0] UPDATE_MIN = -2048;
+
+  logic [HISTORY-1:0][5:0]           x_history;
+  logic [FFE_TAPS-1:0][5:0]          window;
+  logic [FFE_TAPS-1:0][ACC_BITS-1:0] acc;
+  logic [FFE_TAPS-1:0][ACC_BITS-1:0] acc_base;
+  logic [FFE_TAPS-1:0][14:0]         product;
+  logic [3:0]                        shift_left;
+  logic                              holding;
+  logic                              acc_slot;
+
+  // Window of the gradient step in lane 0: window[j] = x(s - j)
+  always_comb begin
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      if (j < 4) begin
+        window[j] = quad_x[j];
+      end else begin
+        window[j] = x_history[j - 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|quad_valid) begin
+      for (int j = 0; j < HISTORY; j++) begin
+        x_history[j] <= window[j];
+      end
+    end
+  end
+
+  // Products and accumulation, one gradient step per div4 cycle
+  always_comb begin
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      product[j] = 15'($signed(grad_error) * $signed(window[j]));
+      acc_base[j] = grad_first ? '0 : acc[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grad_valid) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        acc[j] <= acc_base[j] + ACC_BITS'($signed(product[j]));
+      end
+    end else if (shift_left != 4'd0) begin
+      for (int j = 0; j < FFE_TAPS; j++) begin
+        acc[j] <= ACC_BITS'($signed(acc[j]) >>> 1);
+      end
+    end
+  end
+
+  // After the block's last quad, shift by mu_ffe one bit a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_left <= '0;
+      holding <= 1'b0;
+      acc_slot <= 1'b0;
+    end else begin
+      if (|(quad_valid & quad_last)) begin
+        shift_left <= block_mu_ffe;
+        holding <= 1'b1;
+      end else if (!grad_valid && (shift_left != 4'd0)) begin
+        shift_left <= shift_left - 4'd1;
+      end
+      if (grad_valid && grad_first) begin
+        holding <= 1'b0;
+        acc_slot <= quad_slot;
+      end
+    end
+  end
+
+  // The finished update leaves when the next block's first gradient step
+  // clears the accumulators.
+  always_comb begin
+    move = grad_valid && grad_first && holding;
+    move_slot = acc_slot;
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      if ($signed(acc[j]) > UPDATE_MAX) begin
+        move_update[j] = 12'h7ff;
+      end else if ($signed(acc[j]) < UPDATE_MIN) begin
+        move_update[j] = 12'h800;
+      end else begin
+        move_update[j] = acc[j][11:0];
+      end
+    end
+  end
+
+  // The shift by mu_ffe ends before the next block's first gradient step
+  shift_done_in_time: assert property (@(posedge clk) disable iff (!rst_n) !grad_valid || (shift_left == 4'd0));
+
+endmodule

@@ -1,0 +1,158 @@
+// Block counters and post-filter sign sum
+
+module anthem_lms_stats (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       quad_valid,
+  input  logic [3:0][8:0]  quad_error,
+  input  logic [3:0][1:0]  quad_dec,
+  input  logic [3:0]       quad_count_error,
+  input  logic [3:0]       quad_count_sign,
+  input  logic [3:0]       quad_first,
+  input  logic [3:0]       quad_last,
+  input  logic [7:0]       block_p,
+  input  logic [7:0]       block_threshold,
+  input  logic [8:0]       block_limit,
+  input  logic [8:0]       block_occ_min,
+  input  logic [2:0]       block_mu_pf,
+  output logic [8:0]       st_err_count,
+  output logic [8:0]       st_occ0,
+  output logic [8:0]       st_occ1,
+  output logic [8:0]       st_occ2,
+  output logic [8:0]       st_occ3,
+  output logic             st_fail,
+  output logic [7:0]       st_p,
+  output logic             st_valid,
+  output logic             finish,
+  output logic [3:0]       finish_vp
+);
+
+  logic [8:0]        last_error;
+  logic [8:0]        err_acc;
+  logic [3:0][8:0]   occ_acc;
+  logic [9:0]        sign_acc;
+
+  logic              quad_any;
+  logic              quad_starts;
+  logic              quad_ends;
+  logic [3:0][8:0]   prev_error;
+  logic [3:0][16:0]  pf_product;
+  logic [3:0][9:0]   pf_term;
+  logic [3:0][10:0]  post_error;
+  logic [3:0][1:0]   sign_term;
+  logic [3:0]        error_hit;
+  logic [3:0][8:0]   error_mag;
+
+  logic [8:0]        err_next;
+  logic [3:0][8:0]   occ_next;
+  logic [9:0]        sign_next;
+  logic              fail_next;
+  logic [3:0]        vp_next;
+
+  // Lanes in stream order: lane 3 is the oldest
+  always_comb begin
+    quad_any = |quad_valid;
+    quad_starts = |(quad_valid & quad_first);
+    quad_ends = |(quad_valid & quad_last);
+    prev_error[3] = last_error;
+    prev_error[2] = quad_error[3];
+    prev_error[1] = quad_error[2];
+    prev_error[0] = quad_error[1];
+  end
+
+  // e_y(n) = e_z(n) + ((p * e_z(n-1) + 64) >>> 7), then sgn(e_y(n)) * sgn(e_z(n-1))
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pf_product[i] = 17'($signed(block_p) * $signed(prev_error[i]));
+      pf_term[i] = 10'(($signed(pf_product[i]) + 17'sd64) >>> 7);
+      post_error[i] = 11'($signed(quad_error[i])) + 11'($signed(pf_term[i]));
+      sign_term[i] = 2'd0;
+      if (quad_valid[i] && quad_count_sign[i] && (post_error[i] != 11'd0) && (prev_error[i] != 9'd0)) begin
+        if (post_error[i][10] == prev_error[i][8]) begin
+          sign_term[i] = 2'b01;
+        end else begin
+          sign_term[i] = 2'b11;
+        end
+      end
+      error_mag[i] = quad_error[i][8] ? 9'(-quad_error[i]) : quad_error[i];
+      error_hit[i] = quad_valid[i] && quad_count_error[i] && (error_mag[i] > {1'b0, block_threshold});
+    end
+  end
+
+  // Accumulate; a quad holding the first decision starts from zero
+  always_comb begin
+    err_next = quad_starts ? 9'd0 : err_acc;
+    sign_next = quad_starts ? 10'd0 : sign_acc;
+    for (int d = 0; d < 4; d++) begin
+      occ_next[d] = quad_starts ? 9'd0 : occ_acc[d];
+    end
+    for (int i = 0; i < 4; i++) begin
+      err_next = err_next + 9'(error_hit[i]);
+      sign_next = sign_next + {{8{sign_term[i][1]}}, sign_term[i]};
+      for (int d = 0; d < 4; d++) begin
+        occ_next[d] = occ_next[d] + 9'(quad_valid[i] && (quad_dec[i] == 2'(d)));
+      end
+    end
+  end
+
+  always_comb begin
+    fail_next = err_next > block_limit;
+    for (int d = 0; d < 4; d++) begin
+      if (occ_next[d] < block_occ_min) begin
+        fail_next = 1'b1;
+      end
+    end
+    // V_p = -mu_pf * sgn(S_p)
+    if (sign_next == 10'd0) begin
+      vp_next = 4'd0;
+    end else if (sign_next[9]) begin
+      vp_next = {1'b0, block_mu_pf};
+    end else begin
+      vp_next = 4'(-{1'b0, block_mu_pf});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_error <= '0;
+      err_acc <= '0;
+      occ_acc <= '0;
+      sign_acc <= '0;
+    end else if (quad_any) begin
+      last_error <= quad_valid[0] ? quad_error[0] : last_error;
+      err_acc <= err_next;
+      occ_acc <= occ_next;
+      sign_acc <= sign_next;
+    end
+  end
+
+  // Publish the block's counters with its last quad
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_err_count <= '0;
+      st_occ0 <= '0;
+      st_occ1 <= '0;
+      st_occ2 <= '0;
+      st_occ3 <= '0;
+      st_fail <= 1'b0;
+      st_p <= '0;
+      st_valid <= 1'b0;
+      finish <= 1'b0;
+      finish_vp <= '0;
+    end else begin
+      finish <= quad_ends;
+      if (quad_ends) begin
+        st_err_count <= err_next;
+        st_occ0 <= occ_next[0];
+        st_occ1 <= occ_next[1];
+        st_occ2 <= occ_next[2];
+        st_occ3 <= occ_next[3];
+        st_fail <= fail_next;
+        st_p <= block_p;
+        st_valid <= 1'b1;
+        finish_vp <= vp_next;
+      end
+    end
+  end
+
+endmodule
