@@ -116,9 +116,12 @@ Signals between units
        ``blk_num``
 
 The abort travels in band through the datapath: ``u_ffe`` delays ``x_abort``
-with the samples (``z_abort``), and ``u_pf`` turns it into ``ya_abort``
-(always) and ``yb_abort`` (only when the aborted attempt had reached sample
-256). A decoder that receives an abort token drops the sub-block it received
+with the samples (``z_abort``), and ``u_pf`` turns it into ``ya_abort`` or
+``yb_abort`` for each decoder that has already received a pair of the aborted
+attempt. Pairs of that attempt still queued in ``u_pf`` are deleted. An abort
+token that needs its own half-rate slot delays the next attempt's pairs by
+one half-rate cycle until the next gap in traffic; the release schedule has
+slack for it. A decoder that receives an abort token drops the sub-block it received
 last, whether it is still arriving, buffered or in its forward pass. A
 sub-block of an earlier complete block is never touched, because its abort
 token would have come before the next sub-block.

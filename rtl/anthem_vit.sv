@@ -23,15 +23,9 @@ module anthem_vit (
   output logic [447:0] rev1
 );
 
-  // Timing from the cycle T that carries y_first:
-  //   T + 1 + n   sample n leaves the input buffer
-  //   T + 4 + n   add-compare-select of step n
-  //   T + 6 + n   survivor word of step n written (SRAM edge)
-  //   T + 260     traceback starts from the final path metrics
-  //   T + 280     first reversal entry written (step 239)
-  //   T + 503     last reversal entry written (step 16)
-  // A sub-block's y_first comes at least 256 cycles after the previous one unless that one was
-  // aborted, so the forward passes never overlap.
+  // Step n of a sub-block whose y_first comes in cycle T is compared in cycle T + 4 + n. The
+  // next y_first comes at least 256 cycles later unless the sub-block was aborted, so two forward
+  // passes never overlap and the traceback of a pass ends before the next pass ends.
 
   logic start;
   logic [1:0] newest_generation;
@@ -82,6 +76,7 @@ module anthem_vit (
     end
   end
 
+  // Hold the tap and bank of the newest sub-block
   always_ff @(posedge clk) begin
     if (start) begin
       tap_next <= y_p;
@@ -109,7 +104,7 @@ module anthem_vit (
     sample_tap <= tap_next;
   end
 
-  // Branch metrics
+  // Form the branch metrics
   anthem_vit_bm u_bm (
     .clk(clk),
     .rst_n(rst_n),
@@ -128,7 +123,7 @@ module anthem_vit (
     .metric(metric)
   );
 
-  // Add-compare-select
+  // Extend the paths
   anthem_vit_acs u_acs (
     .clk(clk),
     .metric_valid(metric_valid),
@@ -138,7 +133,7 @@ module anthem_vit (
     .survivor_word(survivor_word)
   );
 
-  // End of a forward pass
+  // Detect the end of a forward pass
   // An abort in the cycle of step 255 still drops the pass, so the bank does not toggle.
   assign step_live = metric_valid & ~(y_abort & (metric_generation == newest_generation));
   assign forward_done = step_live & (metric_step == 8'd255);
@@ -162,7 +157,7 @@ module anthem_vit (
     end
   end
 
-  // Traceback
+  // Trace back
   anthem_vit_traceback u_traceback (
     .clk(clk),
     .rst_n(rst_n),
@@ -177,7 +172,7 @@ module anthem_vit (
     .rev1(rev1)
   );
 
-  // Survivor bank requests
+  // Drive the survivor banks
   assign write_bank0 = step_live & ~forward_bank;
   assign write_bank1 = step_live & forward_bank;
   assign read_bank0 = read_request & ~traceback_bank;
@@ -240,7 +235,7 @@ module anthem_vit (
     end
   end
 
-  // Interface checks
+  // Check the interface
   assert property (@(posedge clk) disable iff (!rst_n) !(y_abort && y_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_bank0 && read_bank0));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_bank1 && read_bank1));

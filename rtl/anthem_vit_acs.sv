@@ -12,7 +12,7 @@ module anthem_vit_acs (
   logic [15:0][17:0] previous_metric;
   logic [15:0][17:0] next_metric;
 
-  // Modulo order of path metrics: u < v when (u - v) mod 2^18 >= 2^17
+  // Order path metrics modulo 2^18: u < v when (u - v) mod 2^18 >= 2^17
   function automatic logic precedes(input logic [17:0] u, input logic [17:0] v);
     logic [17:0] difference;
     difference = u - v;
@@ -30,7 +30,7 @@ module anthem_vit_acs (
     end
   end
 
-  // One unit per state s = 4 d0 + d1, candidate j from predecessor 4 d1 + j
+  // Build one unit per state s = 4 d0 + d1, candidate j from predecessor 4 d1 + j
   // The branch of (d0, d1, j) belongs to class alpha = d0 + d1 - 3, beta = d1 + j - 3.
   for (genvar state = 0; state < 16; state++) begin : g_state
     localparam int D0 = state / 4;
@@ -68,7 +68,7 @@ module anthem_vit_acs (
     end
   end
 
-  // Path metric register
+  // Register the path metrics
   // It holds after the last step, so the traceback reads the final metrics in the next cycle.
   always_ff @(posedge clk) begin
     if (metric_valid) begin

@@ -26,7 +26,7 @@ module anthem_vit_bm (
   //   (y r) >>> 5      = 8 alpha y + ((beta p y) >>> 4)
   // and E of (-alpha, -beta) equals E of (alpha, beta).
 
-  // Class exists when some a1 leaves a0 and a2 on the levels
+  // Test whether some a1 leaves a0 and a2 on the levels
   function automatic logic class_used(input int alpha, input int beta);
     logic used;
     used = 1'b0;
@@ -57,7 +57,7 @@ module anthem_vit_bm (
   assign kill_product = abort & (sample_generation == newest_generation);
   assign kill_metric = abort & (product_generation == newest_generation);
 
-  // Stage one: products of y and the target energies
+  // Form the products of y
   assign tap_product = sample_tap * sample;
   assign tap_square = sample_tap * sample_tap;
 
@@ -102,7 +102,7 @@ module anthem_vit_bm (
     end
   end
 
-  // Stage two: one metric per class
+  // Form one metric per class
   for (genvar alpha_index = 0; alpha_index < 7; alpha_index++) begin : g_metric_alpha
     for (genvar beta_index = 0; beta_index < 7; beta_index++) begin : g_metric_beta
       localparam int ALPHA = alpha_index - 3;
@@ -119,7 +119,7 @@ module anthem_vit_bm (
         logic signed [17:0] metric_exact;
         logic [15:0] class_metric;
 
-        // Energy of the class
+        // Pick the class energy
         if (BETA == 0) begin : g_energy_constant
           assign class_energy = 18'(128 * ALPHA * ALPHA);
         end else if ((ALPHA > 0) || ((ALPHA == 0) && (BETA > 0))) begin : g_energy_same
@@ -128,7 +128,7 @@ module anthem_vit_bm (
           assign class_energy = 18'({1'b0, energy[6 - alpha_index][6 - beta_index]});
         end
 
-        // Magnitude of 8 alpha y
+        // Scale y by 8 |alpha|
         if (ALPHA_SIZE == 0) begin : g_level_zero
           assign level_term = 18'sd0;
         end else if (ALPHA_SIZE == 1) begin : g_level_one
@@ -139,7 +139,7 @@ module anthem_vit_bm (
           assign level_term = 18'(level_triple) <<< 3;
         end
 
-        // Magnitude of beta p y
+        // Scale p y by |beta|
         if (BETA_SIZE == 0) begin : g_tap_zero
           assign tap_multiple = 18'sd0;
         end else if (BETA_SIZE == 1) begin : g_tap_one
@@ -153,7 +153,8 @@ module anthem_vit_bm (
         assign tap_floor = tap_multiple >>> 4;
         assign tap_remainder = |tap_multiple[3:0];
 
-        // Negative beta uses (-v) >>> 4 = -(v >>> 4) - (v mod 16 != 0)
+        // Sum the terms with their signs
+        // A negative beta uses (-v) >>> 4 = -(v >>> 4) - (v mod 16 != 0).
         if ((ALPHA >= 0) && (BETA >= 0)) begin : g_sum_plus_plus
           assign metric_exact = class_energy - level_term - tap_floor;
         end else if ((ALPHA >= 0) && (BETA < 0)) begin : g_sum_plus_minus
@@ -175,6 +176,7 @@ module anthem_vit_bm (
     end
   end
 
+  // Pass the tags
   always_ff @(posedge clk) begin
     metric_step <= product_step;
     metric_generation <= product_generation;

@@ -120,4 +120,9 @@ module anthem_vit_buffer (
     end
   end
 
+  // Stream contract: consecutive pairs, and a new sub-block only after the last one has left
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_active && !y_valid && !y_abort));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && write_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && read_active && (read_step != 8'd255)));
+
 endmodule

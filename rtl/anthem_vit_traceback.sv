@@ -15,7 +15,8 @@ module anthem_vit_traceback (
 );
 
   // Cycle k after start (start is k = 0, path_metric holds the final metrics only then):
-  //   k = 0 .. 238    read request for step 255 - k (steps 16 and below are never needed)
+  //   k = 0 .. 238    read request for step 255 - k (the survivors of step 16 and below lead
+  //                   only to decisions that are not sent)
   //   k = 0, 1        best final metric, four groups and then one winner
   //   k = 3 .. 241    survivor word of step 258 - k is registered, state moves to step 257 - k
   //   k = 19 .. 242   decision of step 258 - k goes to bank entry 242 - k
@@ -27,6 +28,8 @@ module anthem_vit_traceback (
   logic [7:0] count;
   logic [7:0] cycle_index;
   logic bank;
+  logic [3:0][17:0] group_best_metric;
+  logic [3:0][1:0] group_best_index;
   logic [3:0][17:0] group_metric;
   logic [3:0][1:0] group_index;
   logic [3:0] best_state;
@@ -39,7 +42,7 @@ module anthem_vit_traceback (
   logic [15:0] column_select;
   logic [223:0] entry_write;
 
-  // Modulo order of path metrics, as in the add-compare-select
+  // Order path metrics modulo 2^18, as in the add-compare-select
   function automatic logic precedes(input logic [17:0] u, input logic [17:0] v);
     logic [17:0] difference;
     difference = u - v;
@@ -62,12 +65,14 @@ module anthem_vit_traceback (
     end
   end
 
+  // Latch the reversal bank
   always_ff @(posedge clk) begin
     if (start) begin
       bank <= start_bank;
     end
   end
 
+  // Index the cycle from start
   always_comb begin
     if (active) begin
       cycle_index = count;
@@ -80,34 +85,40 @@ module anthem_vit_traceback (
   assign read_request = (start | active) & (cycle_index <= 8'(LAST_READ));
   assign read_address = ~cycle_index;
 
-  // Find the best final metric
+  // Keep the best final metric of each group of four
   // The specification scans s = 0 to 15 and replaces the best only on a strictly smaller metric.
   // Every state is reached from every state two steps back, so the final metrics lie within two
   // steps' branch-metric spread (at most 2 x 24,480 over all p and y) of each other. The modulo
   // order is then a total order on them, and a tree that keeps the lower index on a tie returns
   // the same state as the scan.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int group = 0; group < 4; group++) begin
-        logic low_pick;
-        logic high_pick;
-        logic [17:0] low_best;
-        logic [17:0] high_best;
-        low_pick = precedes(path_metric[4 * group + 1], path_metric[4 * group]);
-        high_pick = precedes(path_metric[4 * group + 3], path_metric[4 * group + 2]);
-        low_best = low_pick ? path_metric[4 * group + 1] : path_metric[4 * group];
-        high_best = high_pick ? path_metric[4 * group + 3] : path_metric[4 * group + 2];
-        if (precedes(high_best, low_best)) begin
-          group_metric[group] <= high_best;
-          group_index[group] <= {1'b1, high_pick};
-        end else begin
-          group_metric[group] <= low_best;
-          group_index[group] <= {1'b0, low_pick};
-        end
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      logic low_pick;
+      logic high_pick;
+      logic [17:0] low_best;
+      logic [17:0] high_best;
+      low_pick = precedes(path_metric[4 * group + 1], path_metric[4 * group]);
+      high_pick = precedes(path_metric[4 * group + 3], path_metric[4 * group + 2]);
+      low_best = low_pick ? path_metric[4 * group + 1] : path_metric[4 * group];
+      high_best = high_pick ? path_metric[4 * group + 3] : path_metric[4 * group + 2];
+      if (precedes(high_best, low_best)) begin
+        group_best_metric[group] = high_best;
+        group_best_index[group] = {1'b1, high_pick};
+      end else begin
+        group_best_metric[group] = low_best;
+        group_best_index[group] = {1'b0, low_pick};
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      group_metric <= group_best_metric;
+      group_index <= group_best_index;
+    end
+  end
+
+  // Pick the best of the four groups
   always_comb begin
     logic low_pick;
     logic high_pick;
