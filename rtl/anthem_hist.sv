@@ -48,7 +48,7 @@ module anthem_hist (
   // Read lead: the first sample leaves 12 cycles after hist_start. The first
   // word reaches the FIFO 7 to 10 cycles after hist_start, whatever the
   // divider phase, so two FIFO entries always suffice.
-  localparam logic [3:0] OUT_LEAD = 4'd10;
+  localparam logic [3:0] STREAM_LEAD = 4'd10;
   localparam logic [8:0] STREAM_LAST = 9'd447;
 
   logic [5:0]  x_lane [3];
@@ -68,12 +68,12 @@ module anthem_hist (
   logic [8:0]  read_addr;
 
   logic        read_issued;
-  logic        read_issued_sel;
+  logic        read_issued_upper;
   logic        read_done;
-  logic        read_done_sel;
-  logic        rd_fresh;
-  logic [23:0] rd_x_word;
-  logic [31:0] rd_z_word;
+  logic        read_done_upper;
+  logic        read_fresh;
+  logic [23:0] read_x_word;
+  logic [31:0] read_z_word;
 
   logic [7:0]  x_pin_addr;
   logic [23:0] x_pin_wd;
@@ -90,8 +90,8 @@ module anthem_hist (
 
   logic        lead_active;
   logic [3:0]  lead_count;
-  logic        out_active;
-  logic [8:0]  out_count;
+  logic        stream_active;
+  logic [8:0]  stream_count;
 
   // Pack x into words
   always_ff @(posedge clk) begin
@@ -227,27 +227,27 @@ module anthem_hist (
     if (!rst_div2_n) begin
       read_issued <= 1'b0;
       read_done <= 1'b0;
-      rd_fresh <= 1'b0;
+      read_fresh <= 1'b0;
     end else begin
       read_issued <= (div_phase == 2'd3) && read_request;
       read_done <= read_issued;
-      rd_fresh <= read_done;
+      read_fresh <= read_done;
     end
   end
 
   always_ff @(posedge clk_div2) begin
-    read_issued_sel <= read_addr[8];
-    read_done_sel <= read_issued_sel;
+    read_issued_upper <= read_addr[8];
+    read_done_upper <= read_issued_upper;
     if (read_done) begin
-      rd_x_word <= read_done_sel ? hx1_rd[23:0] : hx0_rd[23:0];
-      rd_z_word <= read_done_sel ? hz1_rd : hz0_rd;
+      read_x_word <= read_done_upper ? hx1_rd[23:0] : hx0_rd[23:0];
+      read_z_word <= read_done_upper ? hz1_rd : hz0_rd;
     end
   end
 
   // Word FIFO in the core domain, filled one core period after the div2 edge
   always_comb begin
-    fifo_push = (div_phase == 2'd0) && rd_fresh;
-    fifo_pop = out_active && (out_count[1:0] == 2'd3);
+    fifo_push = (div_phase == 2'd0) && read_fresh;
+    fifo_pop = stream_active && (stream_count[1:0] == 2'd3);
   end
 
   always_ff @(posedge clk) begin
@@ -257,11 +257,11 @@ module anthem_hist (
     end
     if (fifo_push) begin
       if ((fifo_count == 2'd0) || ((fifo_count == 2'd1) && fifo_pop)) begin
-        fifo_x[0] <= rd_x_word;
-        fifo_z[0] <= rd_z_word;
+        fifo_x[0] <= read_x_word;
+        fifo_z[0] <= read_z_word;
       end else begin
-        fifo_x[1] <= rd_x_word;
-        fifo_z[1] <= rd_z_word;
+        fifo_x[1] <= read_x_word;
+        fifo_z[1] <= read_z_word;
       end
     end
   end
@@ -281,41 +281,41 @@ module anthem_hist (
     if (!rst_n) begin
       lead_active <= 1'b0;
       lead_count <= '0;
-      out_active <= 1'b0;
-      out_count <= '0;
+      stream_active <= 1'b0;
+      stream_count <= '0;
     end else begin
       if (hist_start) begin
         lead_active <= 1'b1;
         lead_count <= 4'd1;
       end else if (lead_active) begin
         lead_count <= lead_count + 4'd1;
-        if (lead_count == OUT_LEAD) begin
+        if (lead_count == STREAM_LEAD) begin
           lead_active <= 1'b0;
-          out_active <= 1'b1;
-          out_count <= '0;
+          stream_active <= 1'b1;
+          stream_count <= '0;
         end
       end
-      if (out_active) begin
-        out_count <= out_count + 9'd1;
-        if (out_count == STREAM_LAST) begin
-          out_active <= 1'b0;
+      if (stream_active) begin
+        stream_count <= stream_count + 9'd1;
+        if (stream_count == STREAM_LAST) begin
+          stream_active <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !out_active) begin
+    if (!rst_n || !stream_active) begin
       hist_x <= '0;
       hist_z <= '0;
     end else begin
-      hist_x <= fifo_x[0][6 * out_count[1:0] +: 6];
-      hist_z <= fifo_z[0][8 * out_count[1:0] +: 8];
+      hist_x <= fifo_x[0][6 * stream_count[1:0] +: 6];
+      hist_z <= fifo_z[0][8 * stream_count[1:0] +: 8];
     end
   end
 
   // Two FIFO entries cover every divider phase
-  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !out_active || (fifo_count != 2'd0));
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !stream_active || (fifo_count != 2'd0));
   fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !fifo_push || fifo_pop || (fifo_count != 2'd2));
 
 endmodule

@@ -89,10 +89,12 @@ module anthem_lms #(
   logic [7:0]                      p_state;
   logic [3:0]                      live;
   logic [3:0]                      live_next;
-  logic [1:0][FFE_TAPS-1:0][11:0]  slot_update;
+  logic [FFE_TAPS-1:0][11:0]       slot_update_even;
+  logic [FFE_TAPS-1:0][11:0]       slot_update_odd;
   logic [1:0][3:0]                 slot_vp;
   logic [3:0]                      vp_pending;
-  logic                            blk_parity_seen;
+  logic [1:0]                      blk_num_seen;
+  logic                            apply_live;
 
   logic                            stats_finish;
   logic [3:0]                      stats_vp;
@@ -101,6 +103,9 @@ module anthem_lms #(
   logic [FFE_TAPS-1:0][11:0]       grad_update;
 
   logic                            apply_slot;
+  logic                            bank_apply_pending;
+  logic                            bank_apply_slot;
+  logic [FFE_TAPS-1:0]             bank_written;
   logic [FFE_TAPS-1:0][15:0]       bank_applied;
   logic [7:0]                      p_applied;
   logic                            apply_now;
@@ -108,7 +113,9 @@ module anthem_lms #(
   logic [FFE_TAPS-1:0][15:0]       bank_base;
   logic [7:0]                      p_base;
   logic [7:0]                      p_merged;
-  logic [16:0]                     bank_diff [FFE_TAPS];
+  logic [FFE_TAPS-1:0][11:0]       update_to_apply;
+  logic [FFE_TAPS*8-1:0]           tap_of_bank;
+  logic [FFE_TAPS-1:0][16:0]       bank_diff;
   logic [8:0]                      p_sum;
 
   anthem_lms_front #(
@@ -218,35 +225,31 @@ module anthem_lms #(
   end
 
   always_ff @(posedge clk_div4) begin
+    if (grad_move && !grad_move_slot) begin
+      slot_update_even <= grad_update;
+    end
+    if (grad_move && grad_move_slot) begin
+      slot_update_odd <= grad_update;
+    end
     if (grad_move) begin
-      slot_update[grad_move_slot] <= grad_update;
       slot_vp[grad_move_slot] <= vp_pending;
     end
   end
 
   // Update applied at a completion. The block in flight when done_req4 is
-  // taken is the one that completed, so the slot is known one div4 cycle
-  // ahead and the subtraction runs from div4 registers only.
+  // taken is the one that completed, so the slot and its live bit are known
+  // from div4 registers; only done_req4 itself comes from the core domain.
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
-      blk_parity_seen <= 1'b0;
+      blk_num_seen <= '0;
     end else begin
-      blk_parity_seen <= blk_num[0];
+      blk_num_seen <= blk_num;
     end
   end
 
   always_comb begin
-    apply_slot = ~blk_parity_seen;
-    for (int j = 0; j < FFE_TAPS; j++) begin
-      bank_diff[j] = {bank[j][15], bank[j]} - 17'($signed(slot_update[apply_slot][j]));
-      if ($signed(bank_diff[j]) > BANK_MAX) begin
-        bank_applied[j] = 16'h7fff;
-      end else if ($signed(bank_diff[j]) < BANK_MIN) begin
-        bank_applied[j] = 16'h8000;
-      end else begin
-        bank_applied[j] = bank_diff[j][15:0];
-      end
-    end
+    apply_slot = ~blk_num_seen[0];
+    apply_live = live[blk_num_seen + 2'd1];
     p_sum = {p_state[7], p_state} + 9'($signed(slot_vp[apply_slot]));
     if ($signed(p_sum) > P_MAX) begin
       p_applied = 8'h7f;
@@ -257,11 +260,46 @@ module anthem_lms #(
     end
   end
 
-  // Completion first, then the new block's written values
+  // bank_j = sat_16(bank_j - U_j)
+  for (genvar j = 0; j < FFE_TAPS; j++) begin : tap_apply
+    always_comb begin
+      update_to_apply[j] = bank_apply_slot ? slot_update_odd[j] : slot_update_even[j];
+      bank_diff[j] = {bank[j][15], bank[j]} - 17'($signed(update_to_apply[j]));
+      if ($signed(bank_diff[j]) > BANK_MAX) begin
+        bank_applied[j] = 16'h7fff;
+      end else if ($signed(bank_diff[j]) < BANK_MIN) begin
+        bank_applied[j] = 16'h8000;
+      end else begin
+        bank_applied[j] = bank_diff[j][15:0];
+      end
+    end
+  end
+
+  // The taps take the update one div4 cycle after the completion, so that
+  // done_req4 drives a few registers instead of every bank bit. A tap
+  // written at a start on that same edge keeps its written value, which
+  // keeps the order "update, then written values". p takes its update at
+  // once because the starting block's settings need it.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      bank_apply_pending <= 1'b0;
+      bank_apply_slot <= 1'b0;
+      bank_written <= '0;
+    end else begin
+      bank_apply_pending <= apply_now;
+      if (done_req4) begin
+        bank_apply_slot <= apply_slot;
+      end
+      bank_written <= start_req4 ? cfg_tap_wr : '0;
+    end
+  end
+
   always_comb begin
     apply_num = done_num + 2'd1;
-    apply_now = done_req4 && live[apply_num];
-    bank_base = apply_now ? bank_applied : bank;
+    apply_now = done_req4 && apply_live;
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      bank_base[j] = (bank_apply_pending && !bank_written[j]) ? bank_applied[j] : bank[j];
+    end
     p_base = apply_now ? p_applied : p_state;
     p_merged = cfg_p_wr ? cfg_p : p_base;
   end
@@ -318,19 +356,26 @@ module anthem_lms #(
     end
   end
 
-  // Core copies beside u_lms, loaded one core period after the div4 edge
+  for (genvar j = 0; j < FFE_TAPS; j++) begin : tap_copy
+    assign tap_of_bank[8 * j +: 8] = bank[j][15:8];
+  end
+
+  // Core copies beside u_lms. The bank moves only on div4 edges, so the
+  // copy loads every core cycle without an enable and follows one core
+  // period after the edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int j = 0; j < FFE_TAPS; j++) begin
         tap_next[8 * j +: 8] <= ((j == CENTRE) || (j == CENTRE + 1)) ? 8'd64 : 8'd0;
       end
       p_next <= '0;
-    end else if (div_phase == 2'd0) begin
-      for (int j = 0; j < FFE_TAPS; j++) begin
-        tap_next[8 * j +: 8] <= bank[j][15:8];
-      end
+    end else begin
+      tap_next <= tap_of_bank;
       p_next <= p_state;
     end
   end
+
+  // The block that completes is the one whose number the div4 domain holds
+  done_matches_block: assert property (@(posedge clk_div4) disable iff (!rst_div4_n) !done_req4 || (done_num == blk_num_seen));
 
 endmodule

@@ -33,7 +33,6 @@ module anthem_lms_front #(
   localparam logic [7:0] WINDOW_STEP_FIRST = 8'(16 + 2 * CENTRE);
   localparam logic [1:0] GRAD_STEP_PHASE = 2'(CENTRE % 4);
   localparam logic [1:0] WINDOW_STEP_PHASE = 2'((2 * CENTRE) % 4);
-  localparam logic [7:0] CENTRE_STEPS = 8'(CENTRE);
 
   // Quads are taken by the div4 edge after a phase-3 cycle, so lane 0 holds
   // the record pushed at the end of a phase-2 cycle. Each block's stream is
@@ -42,30 +41,47 @@ module anthem_lms_front #(
   logic [1:0]  align_delay;
   logic        stream_first;
 
+  // Step flags, decoded at the input so the delay line carries bits only
+  logic        in_count_error;
+  logic        in_count_sign;
+  logic        in_first;
+  logic        in_last;
+  logic        in_grad_step;
+  logic        in_window_step;
+  logic        in_window_first;
+
   logic [3:0]       stage_valid;
   logic [3:0][1:0]  stage_dec;
-  logic [3:0][7:0]  stage_step;
-  logic [3:0]       stage_sub;
   logic [3:0][1:0]  stage_num;
   logic [3:0][5:0]  stage_x;
-  logic [3:0][7:0]  stage_z;
+  logic [3:0][8:0]  stage_error;
+  logic [3:0]       stage_count_error;
+  logic [3:0]       stage_count_sign;
+  logic [3:0]       stage_first;
+  logic [3:0]       stage_last;
+  logic [3:0]       stage_grad_step;
+  logic [3:0]       stage_window_step;
+  logic [3:0]       stage_window_first;
 
-  logic        sel_valid;
-  logic [1:0]  sel_dec;
-  logic [7:0]  sel_step;
-  logic        sel_sub;
-  logic [1:0]  sel_num;
-  logic [5:0]  sel_x;
-  logic [7:0]  sel_z;
+  logic        aligned_valid;
+  logic [1:0]  aligned_dec;
+  logic [1:0]  aligned_num;
+  logic [5:0]  aligned_x;
+  logic [8:0]  aligned_error;
+  logic        aligned_count_error;
+  logic        aligned_count_sign;
+  logic        aligned_first;
+  logic        aligned_last;
+  logic        aligned_grad_step;
+  logic        aligned_window_step;
+  logic        aligned_window_first;
 
-  logic [1:0]  prev_dec;
+  logic [1:0]  previous_dec;
   logic [2:0]  level_sum;
-  logic [9:0]  error_wide;
-  logic [8:0]  error;
-  logic        grad_step;
-  logic        window_step;
-  logic [7:0]  window_centre;
+  logic [8:0]  in_error;
   logic [8:0]  error_ring [8];
+  logic [2:0]  ring_write;
+  logic [2:0]  ring_read;
 
   // Alignment for the next stream, set as its first decision arrives
   assign stream_first = lms_valid && !lms_sub && (lms_step == 8'd16);
@@ -75,6 +91,31 @@ module anthem_lms_front #(
       align_delay <= '0;
     end else if (stream_first) begin
       align_delay <= 2'd1 - div_phase - 2'(2 * CENTRE);
+    end
+  end
+
+  // Step flags
+  always_comb begin
+    in_count_error = lms_step >= 8'd17;
+    in_count_sign = lms_step >= 8'd18;
+    in_first = !lms_sub && (lms_step == 8'd16);
+    in_last = lms_sub && (lms_step == 8'd239);
+    in_grad_step = (lms_step >= GRAD_STEP_FIRST) && (lms_step <= GRAD_STEP_LAST) && (lms_step[1:0] == GRAD_STEP_PHASE);
+    in_window_step = (lms_step >= WINDOW_STEP_FIRST) && (lms_step[1:0] == WINDOW_STEP_PHASE);
+    in_window_first = !lms_sub && (lms_step == WINDOW_STEP_FIRST);
+  end
+
+  // Error against the 1+D target: e_z = z - 16 (a(n) + a(n-1)) with a = 2d - 3
+  always_comb begin
+    level_sum = {1'b0, lms_dec} + {1'b0, previous_dec};
+    in_error = {hist_z[7], hist_z} + 9'd96 - {1'b0, level_sum, 5'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_dec <= '0;
+    end else if (lms_valid) begin
+      previous_dec <= lms_dec;
     end
   end
 
@@ -89,48 +130,53 @@ module anthem_lms_front #(
 
   always_ff @(posedge clk) begin
     stage_dec <= {stage_dec[2:0], lms_dec};
-    stage_step <= {stage_step[2:0], lms_step};
-    stage_sub <= {stage_sub[2:0], lms_sub};
     stage_num <= {stage_num[2:0], lms_num};
     stage_x <= {stage_x[2:0], hist_x};
-    stage_z <= {stage_z[2:0], hist_z};
+    stage_error <= {stage_error[2:0], in_error};
+    stage_count_error <= {stage_count_error[2:0], in_count_error};
+    stage_count_sign <= {stage_count_sign[2:0], in_count_sign};
+    stage_first <= {stage_first[2:0], in_first};
+    stage_last <= {stage_last[2:0], in_last};
+    stage_grad_step <= {stage_grad_step[2:0], in_grad_step};
+    stage_window_step <= {stage_window_step[2:0], in_window_step};
+    stage_window_first <= {stage_window_first[2:0], in_window_first};
   end
 
   always_comb begin
-    sel_valid = stage_valid[align_delay];
-    sel_dec = stage_dec[align_delay];
-    sel_step = stage_step[align_delay];
-    sel_sub = stage_sub[align_delay];
-    sel_num = stage_num[align_delay];
-    sel_x = stage_x[align_delay];
-    sel_z = stage_z[align_delay];
+    aligned_valid = stage_valid[align_delay];
+    aligned_dec = stage_dec[align_delay];
+    aligned_num = stage_num[align_delay];
+    aligned_x = stage_x[align_delay];
+    aligned_error = stage_error[align_delay];
+    aligned_count_error = stage_count_error[align_delay];
+    aligned_count_sign = stage_count_sign[align_delay];
+    aligned_first = stage_first[align_delay];
+    aligned_last = stage_last[align_delay];
+    aligned_grad_step = stage_grad_step[align_delay];
+    aligned_window_step = stage_window_step[align_delay];
+    aligned_window_first = stage_window_first[align_delay];
   end
 
-  // Error against the 1+D target: e_z = z - 16 (a(n) + a(n-1)) with a = 2d - 3
-  always_comb begin
-    level_sum = {1'b0, sel_dec} + {1'b0, prev_dec};
-    error_wide = {{2{sel_z[7]}}, sel_z} + 10'd96 - {2'b00, level_sum, 5'd0};
-    error = error_wide[8:0];
+  // Errors of the gradient steps wait C steps for the end of their window.
+  // Every error written is read in order before the sub-block ends, so the
+  // ring works as a FIFO of up to five entries.
+  always_ff @(posedge clk) begin
+    if (aligned_valid && aligned_grad_step) begin
+      error_ring[ring_write] <= aligned_error;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prev_dec <= '0;
-    end else if (sel_valid) begin
-      prev_dec <= sel_dec;
-    end
-  end
-
-  // Errors of the gradient steps wait C steps for the end of their window
-  always_comb begin
-    grad_step = (sel_step >= GRAD_STEP_FIRST) && (sel_step <= GRAD_STEP_LAST) && (sel_step[1:0] == GRAD_STEP_PHASE);
-    window_step = (sel_step >= WINDOW_STEP_FIRST) && (sel_step[1:0] == WINDOW_STEP_PHASE);
-    window_centre = sel_step - CENTRE_STEPS;
-  end
-
-  always_ff @(posedge clk) begin
-    if (sel_valid && grad_step) begin
-      error_ring[sel_step[4:2]] <= error;
+      ring_write <= '0;
+      ring_read <= '0;
+    end else begin
+      if (aligned_valid && aligned_grad_step) begin
+        ring_write <= ring_write + 3'd1;
+      end
+      if (aligned_valid && aligned_window_step) begin
+        ring_read <= ring_read + 3'd1;
+      end
     end
   end
 
@@ -139,13 +185,13 @@ module anthem_lms_front #(
       grad_valid <= 1'b0;
       grad_first <= 1'b0;
     end else begin
-      grad_valid <= sel_valid && window_step;
-      grad_first <= sel_valid && !sel_sub && (sel_step == WINDOW_STEP_FIRST);
+      grad_valid <= aligned_valid && aligned_window_step;
+      grad_first <= aligned_valid && aligned_window_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    grad_error <= error_ring[window_centre[4:2]];
+    grad_error <= error_ring[ring_read];
   end
 
   // Quad of step records, newest in lane 0
@@ -156,24 +202,24 @@ module anthem_lms_front #(
       quad_last <= '0;
       quad_num <= '0;
     end else begin
-      quad_valid <= {quad_valid[2:0], sel_valid};
-      quad_first <= {quad_first[2:0], sel_valid && !sel_sub && (sel_step == 8'd16)};
-      quad_last <= {quad_last[2:0], sel_valid && sel_sub && (sel_step == 8'd239)};
-      if (sel_valid) begin
-        quad_num <= sel_num;
+      quad_valid <= {quad_valid[2:0], aligned_valid};
+      quad_first <= {quad_first[2:0], aligned_valid && aligned_first};
+      quad_last <= {quad_last[2:0], aligned_valid && aligned_last};
+      if (aligned_valid) begin
+        quad_num <= aligned_num;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    quad_error <= {quad_error[2:0], error};
-    quad_dec <= {quad_dec[2:0], sel_dec};
-    quad_x <= {quad_x[2:0], sel_x};
-    quad_count_error <= {quad_count_error[2:0], sel_step >= 8'd17};
-    quad_count_sign <= {quad_count_sign[2:0], sel_step >= 8'd18};
+    quad_error <= {quad_error[2:0], aligned_error};
+    quad_dec <= {quad_dec[2:0], aligned_dec};
+    quad_x <= {quad_x[2:0], aligned_x};
+    quad_count_error <= {quad_count_error[2:0], aligned_count_error};
+    quad_count_sign <= {quad_count_sign[2:0], aligned_count_sign};
   end
 
   // Gradient steps meet the div4 edge in lane 0
-  window_in_lane0: assert property (@(posedge clk) disable iff (!rst_n) !(sel_valid && window_step) || (div_phase == 2'd2));
+  window_in_lane0: assert property (@(posedge clk) disable iff (!rst_n) !(aligned_valid && aligned_window_step) || (div_phase == 2'd2));
 
 endmodule

@@ -20,19 +20,19 @@ module anthem_lms_grad #(
 
   // G_j = sum of e_z(n) * x(n + C - j); the largest block sum at 23 taps is
   // 102 * 224 * 32 = 731,136, inside 21 bits.
-  localparam int ACC_BITS = 21;
+  localparam int SUM_BITS = 21;
   localparam int HISTORY = FFE_TAPS - 4;
-  localparam logic signed [ACC_BITS-1:0] UPDATE_MAX = 2047;
-  localparam logic signed [ACC_BITS-1:0] UPDATE_MIN = -2048;
+  localparam logic signed [SUM_BITS-1:0] UPDATE_MAX = 2047;
+  localparam logic signed [SUM_BITS-1:0] UPDATE_MIN = -2048;
 
   logic [HISTORY-1:0][5:0]           x_history;
   logic [FFE_TAPS-1:0][5:0]          window;
-  logic [FFE_TAPS-1:0][ACC_BITS-1:0] acc;
-  logic [FFE_TAPS-1:0][ACC_BITS-1:0] acc_base;
+  logic [FFE_TAPS-1:0][SUM_BITS-1:0] gradient;
+  logic [FFE_TAPS-1:0][SUM_BITS-1:0] gradient_base;
   logic [FFE_TAPS-1:0][14:0]         product;
   logic [3:0]                        shift_left;
   logic                              holding;
-  logic                              acc_slot;
+  logic                              gradient_slot;
 
   // Window of the gradient step in lane 0: window[j] = x(s - j)
   always_comb begin
@@ -57,28 +57,30 @@ module anthem_lms_grad #(
   always_comb begin
     for (int j = 0; j < FFE_TAPS; j++) begin
       product[j] = 15'($signed(grad_error) * $signed(window[j]));
-      acc_base[j] = grad_first ? '0 : acc[j];
+      gradient_base[j] = grad_first ? '0 : gradient[j];
     end
   end
 
   always_ff @(posedge clk) begin
     if (grad_valid) begin
       for (int j = 0; j < FFE_TAPS; j++) begin
-        acc[j] <= acc_base[j] + ACC_BITS'($signed(product[j]));
+        gradient[j] <= gradient_base[j] + SUM_BITS'($signed(product[j]));
       end
     end else if (shift_left != 4'd0) begin
       for (int j = 0; j < FFE_TAPS; j++) begin
-        acc[j] <= ACC_BITS'($signed(acc[j]) >>> 1);
+        gradient[j] <= SUM_BITS'($signed(gradient[j]) >>> 1);
       end
     end
   end
 
-  // After the block's last quad, shift by mu_ffe one bit a cycle
+  // After the block's last quad, shift by mu_ffe one bit a cycle. The shift
+  // takes up to 15 div4 cycles; the next block's first gradient step comes
+  // at least 80 core cycles (20 div4 cycles) after the last quad.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift_left <= '0;
       holding <= 1'b0;
-      acc_slot <= 1'b0;
+      gradient_slot <= 1'b0;
     end else begin
       if (|(quad_valid & quad_last)) begin
         shift_left <= block_mu_ffe;
@@ -88,7 +90,7 @@ module anthem_lms_grad #(
       end
       if (grad_valid && grad_first) begin
         holding <= 1'b0;
-        acc_slot <= quad_slot;
+        gradient_slot <= quad_slot;
       end
     end
   end
@@ -97,14 +99,17 @@ module anthem_lms_grad #(
   // clears the accumulators.
   always_comb begin
     move = grad_valid && grad_first && holding;
-    move_slot = acc_slot;
-    for (int j = 0; j < FFE_TAPS; j++) begin
-      if ($signed(acc[j]) > UPDATE_MAX) begin
+    move_slot = gradient_slot;
+  end
+
+  for (genvar j = 0; j < FFE_TAPS; j++) begin : tap
+    always_comb begin
+      if ($signed(gradient[j]) > UPDATE_MAX) begin
         move_update[j] = 12'h7ff;
-      end else if ($signed(acc[j]) < UPDATE_MIN) begin
+      end else if ($signed(gradient[j]) < UPDATE_MIN) begin
         move_update[j] = 12'h800;
       end else begin
-        move_update[j] = acc[j][11:0];
+        move_update[j] = gradient[j][11:0];
       end
     end
   end

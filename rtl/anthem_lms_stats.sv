@@ -28,18 +28,20 @@ module anthem_lms_stats (
 );
 
   logic [8:0]        last_error;
-  logic [8:0]        err_acc;
-  logic [3:0][8:0]   occ_acc;
-  logic [9:0]        sign_acc;
+  logic [8:0]        err_sum;
+  logic [3:0][8:0]   occ_sum;
+  logic [9:0]        sign_sum;
 
   logic              quad_any;
   logic              quad_starts;
   logic              quad_ends;
-  logic [3:0][8:0]   prev_error;
+  logic [3:0][8:0]   previous_error;
   logic [3:0][16:0]  pf_product;
   logic [3:0][9:0]   pf_term;
   logic [3:0][10:0]  post_error;
-  logic [3:0][1:0]   sign_term;
+  logic [3:0]        sign_counted;
+  logic [3:0]        sign_agree;
+  logic [3:0][9:0]   sign_step;
   logic [3:0]        error_hit;
   logic [3:0][8:0]   error_mag;
 
@@ -54,41 +56,34 @@ module anthem_lms_stats (
     quad_any = |quad_valid;
     quad_starts = |(quad_valid & quad_first);
     quad_ends = |(quad_valid & quad_last);
-    prev_error[3] = last_error;
-    prev_error[2] = quad_error[3];
-    prev_error[1] = quad_error[2];
-    prev_error[0] = quad_error[1];
+    previous_error[3] = last_error;
+    previous_error[2] = quad_error[3];
+    previous_error[1] = quad_error[2];
+    previous_error[0] = quad_error[1];
   end
 
   // e_y(n) = e_z(n) + ((p * e_z(n-1) + 64) >>> 7), then sgn(e_y(n)) * sgn(e_z(n-1))
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      pf_product[i] = 17'($signed(block_p) * $signed(prev_error[i]));
-      pf_term[i] = 10'(($signed(pf_product[i]) + 17'sd64) >>> 7);
-      post_error[i] = 11'($signed(quad_error[i])) + 11'($signed(pf_term[i]));
-      sign_term[i] = 2'd0;
-      if (quad_valid[i] && quad_count_sign[i] && (post_error[i] != 11'd0) && (prev_error[i] != 9'd0)) begin
-        if (post_error[i][10] == prev_error[i][8]) begin
-          sign_term[i] = 2'b01;
-        end else begin
-          sign_term[i] = 2'b11;
-        end
-      end
-      error_mag[i] = quad_error[i][8] ? 9'(-quad_error[i]) : quad_error[i];
-      error_hit[i] = quad_valid[i] && quad_count_error[i] && (error_mag[i] > {1'b0, block_threshold});
-    end
+  for (genvar i = 0; i < 4; i++) begin : lane
+    assign pf_product[i] = 17'($signed(block_p) * $signed(previous_error[i]));
+    assign pf_term[i] = 10'(($signed(pf_product[i]) + 17'sd64) >>> 7);
+    assign post_error[i] = 11'($signed(quad_error[i])) + 11'($signed(pf_term[i]));
+    assign sign_counted[i] = quad_valid[i] && quad_count_sign[i] && (post_error[i] != 11'd0) && (previous_error[i] != 9'd0);
+    assign sign_agree[i] = post_error[i][10] == previous_error[i][8];
+    assign sign_step[i] = !sign_counted[i] ? 10'd0 : (sign_agree[i] ? 10'd1 : 10'h3ff);
+    assign error_mag[i] = quad_error[i][8] ? 9'(-quad_error[i]) : quad_error[i];
+    assign error_hit[i] = quad_valid[i] && quad_count_error[i] && (error_mag[i] > {1'b0, block_threshold});
   end
 
   // Accumulate; a quad holding the first decision starts from zero
   always_comb begin
-    err_next = quad_starts ? 9'd0 : err_acc;
-    sign_next = quad_starts ? 10'd0 : sign_acc;
+    err_next = quad_starts ? 9'd0 : err_sum;
+    sign_next = quad_starts ? 10'd0 : sign_sum;
     for (int d = 0; d < 4; d++) begin
-      occ_next[d] = quad_starts ? 9'd0 : occ_acc[d];
+      occ_next[d] = quad_starts ? 9'd0 : occ_sum[d];
     end
     for (int i = 0; i < 4; i++) begin
       err_next = err_next + 9'(error_hit[i]);
-      sign_next = sign_next + {{8{sign_term[i][1]}}, sign_term[i]};
+      sign_next = sign_next + sign_step[i];
       for (int d = 0; d < 4; d++) begin
         occ_next[d] = occ_next[d] + 9'(quad_valid[i] && (quad_dec[i] == 2'(d)));
       end
@@ -115,14 +110,14 @@ module anthem_lms_stats (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_error <= '0;
-      err_acc <= '0;
-      occ_acc <= '0;
-      sign_acc <= '0;
+      err_sum <= '0;
+      occ_sum <= '0;
+      sign_sum <= '0;
     end else if (quad_any) begin
       last_error <= quad_valid[0] ? quad_error[0] : last_error;
-      err_acc <= err_next;
-      occ_acc <= occ_next;
-      sign_acc <= sign_next;
+      err_sum <= err_next;
+      occ_sum <= occ_next;
+      sign_sum <= sign_next;
     end
   end
 

@@ -1,4 +1,4 @@
-// East output sequencer
+// East output release
 
 module anthem_out (
   input  logic         clk,
@@ -34,46 +34,46 @@ module anthem_out (
 );
 
   // Release schedule. blk_start is w_sob + 2. The head entry falls due at
-  // w_sob + 1138, the sequencer counts 0 from w_sob + 1139, u_hist gets its
+  // w_sob + 1138, the release counter is 0 at w_sob + 1139, u_hist gets its
   // start at w_sob + 1140 (12 cycles of read lead), chunk 0 and the record
   // load at the end of w_sob + 1150, and e_sob leaves at w_sob + 1152.
   localparam logic [10:0] RELEASE_AGE = 11'd1136;
-  localparam logic [8:0]  SEQ_HIST = 9'd0;
-  localparam logic [8:0]  SEQ_LOAD = 9'd11;
-  localparam logic [8:0]  SEQ_EAST_FIRST = 9'd12;
-  localparam logic [8:0]  SEQ_EAST_LAST = 9'd491;
+  localparam logic [8:0]  RELEASE_HIST = 9'd0;
+  localparam logic [8:0]  RELEASE_LOAD = 9'd11;
+  localparam logic [8:0]  RELEASE_EAST_FIRST = 9'd12;
+  localparam logic [8:0]  RELEASE_EAST_LAST = 9'd491;
   localparam logic [8:0]  DECISIONS = 9'd448;
 
   logic [10:0] cycle_count;
-  logic [10:0] queue_stamp [3];
-  logic [1:0]  queue_num [3];
-  logic [3:0]  queue_fe [3];
+  logic [2:0][10:0] queue_stamp;
+  logic [2:0][1:0]  queue_num;
+  logic [2:0][3:0]  queue_fe;
   logic [1:0]  queue_count;
   logic        attempt_open;
 
-  logic [10:0] next_stamp [3];
-  logic [1:0]  next_num [3];
-  logic [3:0]  next_fe [3];
+  logic [2:0][10:0] next_stamp;
+  logic [2:0][1:0]  next_num;
+  logic [2:0][3:0]  next_fe;
   logic [1:0]  next_count;
   logic [10:0] head_age;
   logic        release_due;
 
-  logic        seq_active;
-  logic [8:0]  seq_count;
-  logic [1:0]  seq_num;
-  logic [3:0]  seq_fe;
+  logic        release_active;
+  logic [8:0]  release_count;
+  logic [1:0]  release_num;
+  logic [3:0]  release_fe;
 
   logic        east_load;
-  logic [8:0]  east_pos;
+  logic [8:0]  east_position;
   logic        decision_phase;
   logic        chunk_load;
-  logic        chunk_sub;
-  logic [3:0]  chunk_word;
-  logic [447:0] chunk_bank;
+  logic [13:0] chunk_word_select;
+  logic [3:0]  chunk_bank_select;
+  logic [3:0][31:0] bank_word;
   logic [31:0] chunk_data;
   logic [31:0] dec_chunk;
   logic [63:0] record;
-  logic [8:0]  step_of_pos;
+  logic [7:0]  step_of_position;
 
   // Free-running cycle stamp
   always_ff @(posedge clk) begin
@@ -120,11 +120,9 @@ module anthem_out (
     if (!rst_n) begin
       queue_count <= '0;
       attempt_open <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
-        queue_stamp[i] <= '0;
-        queue_num[i] <= '0;
-        queue_fe[i] <= '0;
-      end
+      queue_stamp <= '0;
+      queue_num <= '0;
+      queue_fe <= '0;
     end else begin
       queue_stamp <= next_stamp;
       queue_num <= next_num;
@@ -138,63 +136,71 @@ module anthem_out (
     end
   end
 
-  // Sequencer for one block's release
+  // Release counter of one block
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_active <= 1'b0;
-      seq_count <= '0;
-      seq_num <= '0;
-      seq_fe <= '0;
+      release_active <= 1'b0;
+      release_count <= '0;
+      release_num <= '0;
+      release_fe <= '0;
     end else if (release_due) begin
-      seq_active <= 1'b1;
-      seq_count <= '0;
-      seq_num <= queue_num[0];
-      seq_fe <= queue_fe[0];
-    end else if (seq_active) begin
-      seq_count <= seq_count + 9'd1;
-      if (seq_count == SEQ_EAST_LAST) begin
-        seq_active <= 1'b0;
+      release_active <= 1'b1;
+      release_count <= '0;
+      release_num <= queue_num[0];
+      release_fe <= queue_fe[0];
+    end else if (release_active) begin
+      release_count <= release_count + 9'd1;
+      if (release_count == RELEASE_EAST_LAST) begin
+        release_active <= 1'b0;
       end
     end
   end
 
   always_comb begin
-    east_load = seq_active && (seq_count >= SEQ_EAST_FIRST) && (seq_count <= SEQ_EAST_LAST);
-    east_pos = seq_count - SEQ_EAST_FIRST;
-    decision_phase = east_pos < DECISIONS;
-    chunk_load = seq_active && ((seq_count == SEQ_LOAD) || (east_load && decision_phase && (east_pos[3:0] == 4'd15)));
-    if (east_pos < 9'd224) begin
-      step_of_pos = east_pos + 9'd16;
+    east_load = release_active && (release_count >= RELEASE_EAST_FIRST) && (release_count <= RELEASE_EAST_LAST);
+    east_position = release_count - RELEASE_EAST_FIRST;
+    decision_phase = east_position < DECISIONS;
+    chunk_load = release_active && ((release_count == RELEASE_LOAD) || (east_load && decision_phase && (east_position[3:0] == 4'd15)));
+    if (east_position < 9'd224) begin
+      step_of_position = 8'(east_position + 9'd16);
     end else begin
-      step_of_pos = east_pos - 9'd208;
+      step_of_position = 8'(east_position - 9'd208);
     end
   end
 
   // Chunk of 16 decisions from the reversal bank. The banks are div2
   // registers that hold still through the release, so this wide mux is a
-  // plain one-core-period path.
+  // plain one-core-period path; one-hot selects keep it to an AND-OR tree.
   always_comb begin
-    if (chunk_sub) begin
-      chunk_bank = seq_num[0] ? rev_b1 : rev_b0;
-    end else begin
-      chunk_bank = seq_num[0] ? rev_a1 : rev_a0;
+    bank_word = '0;
+    for (int w = 0; w < 14; w++) begin
+      if (chunk_word_select[w]) begin
+        bank_word[0] = bank_word[0] | rev_a0[32 * w +: 32];
+        bank_word[1] = bank_word[1] | rev_a1[32 * w +: 32];
+        bank_word[2] = bank_word[2] | rev_b0[32 * w +: 32];
+        bank_word[3] = bank_word[3] | rev_b1[32 * w +: 32];
+      end
     end
-    chunk_data = chunk_bank[32 * chunk_word +: 32];
+    chunk_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (chunk_bank_select[b]) begin
+        chunk_data = chunk_data | bank_word[b];
+      end
+    end
   end
 
+  // Select order: words 0 to 13 of bank A, then of bank B, same parity
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk_sub <= 1'b0;
-      chunk_word <= '0;
+      chunk_word_select <= 14'd1;
+      chunk_bank_select <= '0;
     end else if (release_due) begin
-      chunk_sub <= 1'b0;
-      chunk_word <= '0;
+      chunk_word_select <= 14'd1;
+      chunk_bank_select <= queue_num[0][0] ? 4'b0010 : 4'b0001;
     end else if (chunk_load) begin
-      if (chunk_word == 4'd13) begin
-        chunk_sub <= 1'b1;
-        chunk_word <= '0;
-      end else begin
-        chunk_word <= chunk_word + 4'd1;
+      chunk_word_select <= {chunk_word_select[12:0], chunk_word_select[13]};
+      if (chunk_word_select[13]) begin
+        chunk_bank_select <= {chunk_bank_select[1:0], 2'b00};
       end
     end
   end
@@ -209,8 +215,8 @@ module anthem_out (
 
   // Status record, most significant pair first
   always_ff @(posedge clk) begin
-    if (seq_active && (seq_count == SEQ_LOAD)) begin
-      record <= {st_err_count, st_occ0, st_occ1, st_occ2, st_occ3, st_fail, seq_fe, st_p, st_valid, 5'd0};
+    if (release_active && (release_count == RELEASE_LOAD)) begin
+      record <= {st_err_count, st_occ0, st_occ1, st_occ2, st_occ3, st_fail, release_fe, st_p, st_valid, 5'd0};
     end else if (east_load && !decision_phase) begin
       record <= record << 2;
     end
@@ -225,7 +231,7 @@ module anthem_out (
       e_stat <= 1'b0;
     end else begin
       e_valid <= east_load;
-      e_sob <= east_load && (east_pos == 9'd0);
+      e_sob <= east_load && (east_position == 9'd0);
       e_stat <= east_load && !decision_phase;
       if (!east_load) begin
         e_dec <= '0;
@@ -248,9 +254,9 @@ module anthem_out (
     end else begin
       lms_valid <= east_load && decision_phase;
       lms_dec <= dec_chunk[1:0];
-      lms_step <= step_of_pos[7:0];
-      lms_sub <= east_pos >= 9'd224;
-      lms_num <= seq_num;
+      lms_step <= step_of_position;
+      lms_sub <= east_position >= 9'd224;
+      lms_num <= release_num;
     end
   end
 
@@ -260,13 +266,13 @@ module anthem_out (
       hist_start <= 1'b0;
       hist_num <= '0;
     end else begin
-      hist_start <= seq_active && (seq_count == SEQ_HIST);
-      hist_num <= seq_num;
+      hist_start <= release_active && (release_count == RELEASE_HIST);
+      hist_num <= release_num;
     end
   end
 
   // At most two complete blocks wait beside the open attempt
   queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !blk_start || (queue_count != 2'd3) || release_due || blk_abort);
-  release_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !release_due || !seq_active);
+  release_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !release_due || !release_active);
 
 endmodule
