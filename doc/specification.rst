@@ -28,8 +28,10 @@ Parameters and constants
      - Value
      - Meaning
    * - ``FFE_TAPS``
-     - 31 (odd, 23 to 39)
-     - FFE length N. ``C = (N-1)/2`` is the centre tap.
+     - 23 (odd, 23 to 39)
+     - FFE length N. ``C = (N-1)/2`` is the centre tap. The first synthesis
+       at N = 31 gave 134,661 cells, far above the 50,000 planned, so N is
+       the smallest value of the accepted range.
    * - ``LAT_FIRST``
      - 1152 core cycles
      - From the cycle that carries ``w_sob`` on the west port to the cycle
@@ -283,8 +285,8 @@ be the decided level at step n and, for n = 17 to 239 of each sub-block::
 
 FFE gradient
    Over the subsampled steps ``n = 16 + C + 4k <= 239 - C`` of both
-   sub-blocks (31, 35, ... 223 at N = 31; 98 errors a block), whose window lies
-   wholly inside the decided steps::
+   sub-blocks (27, 31, ... 227 at N = 23; 102 errors a block), whose window
+   lies wholly inside the decided steps::
 
       G_j = sum of e_z(n) * x_s(n + C - j)
       U_j = sat_12(G_j >>> mu_ffe)

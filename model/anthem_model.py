@@ -24,7 +24,7 @@ from anthem_datapath import (
     to_signed,
 )
 
-FFE_TAPS = 31
+FFE_TAPS = 23
 LAT_FIRST = 1152
 RECORD_START = LAT_FIRST + DECISIONS_PER_BLOCK
 PORT_READY = 24

@@ -1,7 +1,7 @@
 // Feed-forward equalizer
 
 module anthem_ffe #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic clk,
   input  logic rst_n,

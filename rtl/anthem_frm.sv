@@ -1,7 +1,7 @@
 // West port framer
 
 module anthem_frm #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,7 +1,7 @@
 // Adaptation: tap bank, block settings, updates and status
 
 module anthem_lms #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic                    clk,
   input  logic                    clk_div4,

@@ -1,7 +1,7 @@
 // LMS error samples and quad packing
 
 module anthem_lms_front #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // FFE gradient accumulators
 
 module anthem_lms_grad #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

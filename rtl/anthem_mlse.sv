@@ -1,7 +1,7 @@
 // ANTHEM-MLSE equalizer engine
 
 module anthem_mlse #(
-  parameter int FFE_TAPS = 31
+  parameter int FFE_TAPS = 23
 ) (
   input  logic       clk_core,
   input  logic       rst_n,
