@@ -163,5 +163,37 @@ after its ``w_sob``, and unchanged until ``LAT_FIRST + 448``.
 
 ``u_out`` reads the reversal banks directly from the core domain at the
 release schedule, snapshots ``st_*`` at the start of each release, and sends
-the decision stream (``dec_valid``, ``dec_value[1:0]``, ``dec_step``,
-``dec_sub``, ``dec_num``) to ``u_lms`` and its read schedule to ``u_hist``.
+the decision stream (``lms_valid``, ``lms_dec[1:0]``, ``lms_step[7:0]``,
+``lms_sub``, ``lms_num[1:0]``) to ``u_lms`` and the read start
+(``hist_start``, ``hist_num[1:0]``, 12 cycles before the first decision) to
+``u_hist``. ``u_hist`` returns ``hist_x`` and ``hist_z`` of each decided step
+in the same cycle as its decision on ``lms_dec``.
+
+Measured margins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Measured
+     - Bound
+   * - ``w_sob`` to ``ya_first``
+     - 30 to 31 core cycles at N = 31
+     - none
+   * - decoder A reversal bank complete
+     - at most 1036 core cycles after ``w_sob``
+     - 1149
+   * - decoder B reversal bank complete
+     - at most 1292 core cycles after ``w_sob``
+     - 1373
+   * - first rewrite of a reversal bank
+     - at least 1613 core cycles after ``w_sob``
+     - 1600
+   * - status counters published
+     - 1606 to 1611 core cycles after ``w_sob``
+     - 1660
+
+These figures come from the unit runs and the integrated bench at 31 taps.
+At 23 taps the FFE is 8 cycles shorter, which moves the decoder events 8
+cycles earlier; the bench passes at 23 taps with the same schedule.

@@ -1,0 +1,111 @@
+# ANTHEM-MLSE build
+
+# Every target runs from the project's root. ORFS keeps one database per stage
+# under build/flow/results.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PYTHON   ?= python3
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+CONFIG       = signoff/anthem_mlse.toml
+FLOW_CONFIG  = flow/config.mk
+WORK_HOME    = build/flow
+RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
+NETLIST      = $(RESULTS)/1_2_yosys.v
+PLACED_ODB   = $(RESULTS)/3_place.odb
+PLACED_DEF   = $(RESULTS)/3_5_place_dp.def
+FLOORPLAN    = build/floorplan
+MEASURE      = build/measure
+EARLY        = build/early
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF     = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin; without it flops map to DFFHQN.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# limits of the project's own measures
+# Utilization starts at 54% in the floorplan; ports, ties, taps and repair
+# may add up to 11 points by the end of placement.
+MAX_CELLS           = 50000
+MAX_SLVT_PCT        = 32
+MAX_UTILIZATION_PCT = 65
+
+.PHONY: all synth floorplan place finish early measure measure_cells measure_utilization measure_slvt
+.PHONY: check_floorplan test ci signoff clean
+
+all: place
+
+# synthesis
+synth:
+	$(ORFS) synth
+
+# floorplan from the synthesized netlist
+floorplan: synth
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(SRAM_LEF) --out $(FLOORPLAN)
+	$(ORFS) floorplan
+
+# global placement, resizing and legalization
+place: floorplan
+	$(ORFS) place
+
+# clock tree, routing and the final database
+finish: place
+	$(ORFS) finish
+
+# sign-off checks on the placed database
+early: place
+	mkdir -p $(EARLY)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) 2>&1 | tee $(EARLY)/early.log
+
+# the project's own measures
+# Each measure is its own target, so 'make -k measure' reports all three.
+measure: measure_cells measure_utilization measure_slvt
+
+measure_cells: place
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/count_cells.py $(PLACED_DEF) --max $(MAX_CELLS) | tee $(MEASURE)/cells.txt
+
+measure_utilization: place
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/utilization.py $(PLACED_DEF) --lef $(CELL_LEFS) $(SRAM_LEF) --max $(MAX_UTILIZATION_PCT) | tee $(MEASURE)/utilization.txt
+
+measure_slvt: place
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF) --max $(MAX_SLVT_PCT) | tee $(MEASURE)/slvt.txt
+
+# the placed design against the floorplan and scan targets
+check_floorplan: place
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(PLACED_ODB) --plan $(FLOORPLAN)/floorplan.json --config $(FLOW_CONFIG) \
+	  --max-utilization $(MAX_UTILIZATION_PCT)
+
+# unit tests of the model and the scripts
+test:
+	$(PYTHON) -m pytest -q tests model
+
+# continuous integration
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) test
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+# everything, from a clean checkout to the sign-off verdict
+signoff: finish
+	$(MAKE) test
+	$(MAKE) early
+	$(MAKE) check_floorplan
+	$(MAKE) -k measure
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(WORK_HOME) $(FLOORPLAN) $(MEASURE) $(EARLY)

@@ -1,0 +1,77 @@
+# ANTHEM-MLSE flow settings
+
+# Paths are relative to the project's root, where make runs.
+
+# design
+export PLATFORM        = asap7
+export DESIGN_NAME     = anthem_mlse
+export DESIGN_NICKNAME = anthem_mlse
+
+# sources
+# The RTL list comes from design.json. The two clock wrappers are replaced by
+# their kit-cell versions, which synthesis must not rebuild from gates.
+RTL_FILES      := $(shell jq -r '.files[]' design.json)
+CLOCK_WRAPPERS  = rtl/anthem_clock_gate.sv rtl/anthem_clock_mux.sv
+CELL_WRAPPERS   = flow/cells/anthem_clock_gate.v flow/cells/anthem_clock_mux.v
+export VERILOG_FILES      = $(filter-out $(CLOCK_WRAPPERS),$(RTL_FILES)) $(CELL_WRAPPERS)
+export SYNTH_HDL_FRONTEND = slang
+
+# constraints
+export SDC_FILE        = constraints/anthem_mlse_func.sdc
+export ANTHEM_FUNC_SDC = constraints/anthem_mlse_func.sdc
+
+# cells and corners
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# synthesis
+# Every module is kept, so cells carry their unit's name into the layout.
+export SYNTH_SCRIPT            = flow/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+# An enable with fewer registers than this keeps its multiplexer.
+export CLOCK_GATE_MIN_FLOPS    = 8
+
+# floorplan
+# flow/floorplan.py writes these three from the synthesized netlist.
+FLOORPLAN_DIR = build/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(FLOORPLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/hooks/post_floorplan.tcl
+export ANTHEM_SCAN_SWAP    = flow/scan_swap.tcl
+export PDN_TCL             = flow/hooks/pdn.tcl
+
+# placement
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = flow/hooks/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = flow/hooks/post_detail_place.tcl
+
+# clock tree
+# Port budgets follow the built tree, so the SDC is read again after CTS and
+# timing is repaired there (flow/hooks/post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# run control
+# Metrics reports are skipped: report_checks from an input that selects the
+# clock (test_mode) can run without end.
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
+export OR_SEED             = 7

@@ -1,0 +1,82 @@
+# ANTHEM-MLSE synthesis
+
+# The stock script has no step between flop mapping and its preparation, and
+# clock gates must be inferred there; this script follows it otherwise.
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+# read the canonical RTL
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
+
+# hold the core gate's enable register
+# The core root gate is always open, but its enable must come from a register:
+# timing passes no edge through a gate whose enable is a constant. Yosys folds
+# a register with a constant input, keep attribute or not, unless its start
+# value differs, so the register carries a start value of 0 until it is mapped.
+# The clock unit's module name carries its instance path (anthem_clk$...).
+setattr -set init 1'b0 {anthem_clk$*/w:core_enable}
+
+# keep the units as modules
+synth -run :fine
+convert_liberty_areas
+keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+
+# map for speed
+# SYNTH_ARGS holds -noabc: the generic ABC pass is skipped, and ABC runs once
+# below with the delay script and the libraries.
+set synth_args [concat $::env(SYNTH_ARGS) \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+# stop on large inferred memories
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# drop simulation-only cells
+chformal -remove
+delete t:\$print
+
+# name registers after their outputs
+yosys rename -wire
+opt -purge
+
+# infer clock gates
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# map latches and flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset init
+opt
+setundef -zero
+
+# map logic
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# check the core gate's enable register
+if {$::env(DESIGN_NAME) == "anthem_mlse"} {
+  select -assert-min 1 {anthem_clk$*/w:core_enable} %ci6 {anthem_clk$*/t:DFFHQN*} %i
+  select -clear
+}
+
+# add ties and port buffers
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# report
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+# write the netlist
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -1,0 +1,370 @@
+# Placed design against the floorplan and scan targets
+
+# Run inside OpenROAD for its database module:
+#   openroad -python -no_splash -exit scripts/check_floorplan.py --odb ... --plan ... --config ...
+
+import argparse
+import json
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    print("check_floorplan: FAIL, run this script with 'openroad -python'")
+    sys.exit(2)
+
+FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+SCAN_FLOP = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^BUF")
+TIE_HIGH = re.compile(r"^TIEHI")
+LAYER_NUMBER = re.compile(r"^M(\d+)$")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, message):
+        if passed:
+            print(f"check_floorplan: PASS {message}")
+        else:
+            print(f"check_floorplan: FAIL {message}")
+            self.failures += 1
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return [microns(block, box.xMin()), microns(block, box.yMin()), microns(block, box.xMax()), microns(block, box.yMax())]
+
+
+def overlaps(first, second, tolerance=0.0005):
+    # Boxes that only touch, within rounding from database units, do not overlap.
+    return (
+        first[0] < second[2] - tolerance
+        and second[0] < first[2] - tolerance
+        and first[1] < second[3] - tolerance
+        and second[1] < first[3] - tolerance
+    )
+
+
+def near(first, second, tolerance=0.0015):
+    return abs(first - second) <= tolerance
+
+
+def layer_number(name):
+    match = LAYER_NUMBER.match(name)
+    if match is None:
+        return None
+    return int(match.group(1))
+
+
+def read_config_value(path, name):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"^\s*export\s+{name}\s*[:?]?=\s*(\S+)", line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def check_outline(report, block, plan):
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    report.check(all(near(a, b) for a, b in zip(die, plan["die"])), f"die {die} matches the plan")
+    report.check(all(near(a, b) for a, b in zip(core, plan["core"])), f"core {core} matches the plan")
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    report.check(near(width / height, 2.0, 0.02), f"core {width:.3f} x {height:.3f} um is 2:1, long side east-west")
+    return core
+
+
+def check_utilization(report, block, core, plan, max_utilization):
+    target = 100.0 * plan["target_utilization"]
+    start = 100.0 * plan["summary"]["utilization"]
+    report.check(target - 1.0 <= start <= target, f"floorplan utilization {start:.1f}% within 1 point under {target:.0f}%")
+
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if FILL_MASTER.match(master.getName()):
+            continue
+        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    placed = 100.0 * area / core_area
+    report.check(placed <= max_utilization, f"placed utilization {placed:.1f}%, limit {max_utilization:g}%")
+
+
+def check_srams(report, block, core, plan):
+    srams = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != plan["sram_master"]:
+            continue
+        match = re.search(r"([A-Za-z0-9_]+)[./]u_macro$", inst.getName())
+        if match is None:
+            report.check(False, f"SRAM {inst.getName()} is a wrapper's u_macro")
+            continue
+        srams[match.group(1)] = inst
+    report.check(sorted(srams) == sorted(plan["srams"]), f"{len(srams)} SRAMs found by master, {len(plan['srams'])} planned")
+
+    middle_x = (core[0] + core[2]) / 2
+    boxes = {}
+    for name, place in sorted(plan["srams"].items()):
+        if name not in srams:
+            continue
+        inst = srams[name]
+        box = box_um(block, inst.getBBox())
+        boxes[name] = box
+        orientation = inst.getOrient()
+        report.check(orientation in ("R0", "MY"), f"{name} upright ({orientation})")
+        report.check(orientation == place["orientation"], f"{name} orientation {orientation}, planned {place['orientation']}")
+        report.check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed ({inst.getPlacementStatus()})")
+
+        if place["edge"] == "north":
+            flush = near(box[3], core[3])
+        else:
+            flush = near(box[1], core[1])
+        report.check(flush, f"{name} flush with the {place['edge']} core edge")
+
+        if place["half"] == "west":
+            inside = box[2] <= middle_x
+        else:
+            inside = box[0] >= middle_x
+        report.check(inside, f"{name} in the {place['half']} half")
+
+        # find the pin side from the placed pins
+        pin_x = []
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin_box = box_um(block, iterm.getBBox())
+            pin_x.append((pin_box[0] + pin_box[2]) / 2)
+        if all(abs(x - box[0]) < 0.1 for x in pin_x):
+            side = "west"
+        elif all(abs(x - box[2]) < 0.1 for x in pin_x):
+            side = "east"
+        else:
+            side = "mixed"
+        report.check(side == place["pin_side"], f"{name} pins face {side}, planned {place['pin_side']}")
+    return boxes
+
+
+def check_keepouts(report, block, plan, sram_boxes):
+    halo_x, halo_y = plan["halo_um"]
+    halos = {}
+    for name, box in sram_boxes.items():
+        halos[name] = [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]
+
+    intruders = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = box_um(block, inst.getBBox())
+        for name, halo in halos.items():
+            if overlaps(box, halo):
+                intruders.append(f"{inst.getName()} in {name}")
+    report.check(not intruders, f"no cell inside an SRAM halo of {halo_x} x {halo_y} um ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+
+    for channel in plan["channels"]:
+        blockers = [name for name, box in sram_boxes.items() if name != channel["sram"] and overlaps(box, channel["box"])]
+        report.check(not blockers, f"pin channel of {channel['sram']} clear of other SRAMs")
+
+
+def check_pins(report, block, plan):
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    placed = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            report.check(False, f"port {bterm.getName()} has a pin")
+            continue
+        box = boxes[0]
+        placed[bterm.getName()] = (box_um(block, box), box.getTechLayer().getName())
+
+    report.check(sorted(placed) == sorted(plan["pins"]), f"{len(placed)} ports placed, {len(plan['pins'])} planned")
+    wrong_side = []
+    wrong_layer = []
+    for name, side in plan["pins"].items():
+        if name not in placed:
+            continue
+        box, layer = placed[name]
+        if side == "west" and not near(box[0], die[0]):
+            wrong_side.append(name)
+        if side == "east" and not near(box[2], die[2]):
+            wrong_side.append(name)
+        if layer != plan["pin_layer"]:
+            wrong_layer.append(f"{name} on {layer}")
+    report.check(not wrong_side, f"every port on its planned side{': ' + ', '.join(wrong_side) if wrong_side else ''}")
+    report.check(not wrong_layer, f"every port on {plan['pin_layer']}{': ' + ', '.join(wrong_layer) if wrong_layer else ''}")
+
+    clock = plan["clock_pin"]
+    if clock in placed:
+        centre = (placed[clock][0][1] + placed[clock][0][3]) / 2
+        middle = (core[1] + core[3]) / 2
+        report.check(abs(centre - middle) <= 0.5, f"{clock} at {centre:.3f} um, mid-height {middle:.3f} um")
+
+    heights = [(placed[name][0][1] + placed[name][0][3]) / 2 for name in plan["east_order"] if name in placed]
+    ordered = all(upper > lower for upper, lower in zip(heights, heights[1:]))
+    report.check(ordered and len(heights) == len(plan["east_order"]), f"east outputs in bus order from the top: {', '.join(plan['east_order'])}")
+
+
+def check_layers(report, block, config_path, top_layer):
+    configured = read_config_value(config_path, "MAX_ROUTING_LAYER")
+    report.check(configured == top_layer, f"MAX_ROUTING_LAYER {configured} in {config_path}, planned {top_layer}")
+    top_number = layer_number(top_layer)
+
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        if net is None:
+            report.check(False, f"supply net {net_name} exists")
+            continue
+        numbers = set()
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    continue
+                number = layer_number(wire.getTechLayer().getName())
+                if number is not None:
+                    numbers.add(number)
+        highest = max(numbers) if numbers else None
+        report.check(highest == top_number, f"{net_name} straps reach M{highest}, planned {top_layer}")
+
+    above = []
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                number = layer_number(box.getTechLayer().getName())
+                if number is not None and number > top_number:
+                    above.append(bterm.getName())
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            number = layer_number(layer.getName()) if layer is not None else None
+            if number is not None and number > top_number:
+                above.append(net.getName())
+                break
+    report.check(not above, f"no pin or signal wire above {top_layer}{': ' + ', '.join(above[:5]) if above else ''}")
+
+
+def source_port(net, port_name, memo, depth=0):
+    if net is None or depth > 32:
+        return False
+    key = net.getName()
+    if key in memo:
+        return memo[key]
+    found = any(bterm.getName() == port_name for bterm in net.getBTerms())
+    if not found:
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            driver = iterm.getInst()
+            if BUFFER.match(driver.getMaster().getName()):
+                found = source_port(driver.findITerm("A").getNet(), port_name, memo, depth + 1)
+    memo[key] = found
+    return found
+
+
+def driven_by_tie_high(net):
+    if net is None:
+        return False
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and TIE_HIGH.match(iterm.getInst().getMaster().getName()):
+            return True
+    return False
+
+
+def check_scan(report, block):
+    memo = {}
+    plain = []
+    scan_flops = 0
+    enable_off = []
+    floating_input = []
+    gates = 0
+    gate_faults = []
+    for inst in block.getInsts():
+        master_name = inst.getMaster().getName()
+        if PLAIN_FLOP.match(master_name):
+            plain.append(inst.getName())
+        elif SCAN_FLOP.match(master_name):
+            scan_flops += 1
+            if not source_port(inst.findITerm("SE").getNet(), "scan_en", memo):
+                enable_off.append(inst.getName())
+            if inst.findITerm("SI").getNet() is None:
+                floating_input.append(inst.getName())
+        elif CLOCK_GATE.match(master_name):
+            gates += 1
+            if not source_port(inst.findITerm("SE").getNet(), "scan_en", memo):
+                gate_faults.append(f"{inst.getName()} SE")
+            if driven_by_tie_high(inst.findITerm("ENA").getNet()):
+                gate_faults.append(f"{inst.getName()} ENA tied high")
+
+    print(f"check_floorplan: {scan_flops} scan flops, {len(plain)} plain registers, {gates} clock gates")
+    report.check(scan_flops > 0 and not plain, f"every register is a scan flop{': ' + ', '.join(plain[:5]) if plain else ''}")
+    report.check(not enable_off, f"every scan flop's SE on scan_en ({len(enable_off)} not)")
+    report.check(not floating_input, f"no scan flop's SI floats ({len(floating_input)} do)")
+    report.check(not gate_faults, f"every clock gate opens on scan_en and has a live enable{': ' + ', '.join(gate_faults[:5]) if gate_faults else ''}")
+
+    for port in ("scan_in", "scan_out"):
+        bits = [bterm for bterm in block.getBTerms() if re.match(rf"^{port}\[\d+\]$", bterm.getName())]
+        report.check(len(bits) == 8, f"{len(bits)} {port} ports, 8 chains planned")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--plan", required=True, help="floorplan.json from flow/floorplan.py")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--max-utilization", type=float, required=True, help="placed utilization limit, in percent")
+    parser.add_argument("--top-layer", default="M7")
+    args = parser.parse_args()
+
+    print(f"check_floorplan: reading {args.odb}")
+    try:
+        with open(args.plan) as handle:
+            plan = json.load(handle)
+        if not os.path.isfile(args.odb):
+            raise OSError(f"no file {args.odb}")
+        database = odb.dbDatabase.create()
+        if odb.read_db(database, args.odb) is None:
+            raise OSError(f"cannot read {args.odb}")
+        block = database.getChip().getBlock()
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"check_floorplan: FAIL, cannot read the inputs: {error}")
+        return 2
+
+    report = Report()
+    core = check_outline(report, block, plan)
+    check_utilization(report, block, core, plan, args.max_utilization)
+    sram_boxes = check_srams(report, block, core, plan)
+    check_keepouts(report, block, plan, sram_boxes)
+    check_pins(report, block, plan)
+    check_layers(report, block, args.config, args.top_layer)
+    check_scan(report, block)
+
+    if report.failures:
+        print(f"check_floorplan: FAIL, {report.failures} checks failed")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
