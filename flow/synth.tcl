@@ -29,6 +29,15 @@ keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run coarse:fine {*}$synth_args
+
+# map the half- and quarter-rate units with plain adders
+# The decoders run at 1882 ps and the gradient and counters at 3765 ps, so
+# their adders keep yosys's Brent-Kung carry network; the Kogge-Stone map
+# below serves the core-clock units only.
+select -set slow_units anthem_vit* anthem_lms_grad* anthem_lms_stats*
+memory_map @slow_units
+opt -full @slow_units
+techmap @slow_units
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 # stop on large inferred memories
@@ -56,7 +65,14 @@ opt
 setundef -zero
 
 # map logic
-abc {*}$abc_args
+# The half- and quarter-rate units map for area at their own period and
+# without SLVT cells, which keeps the SLVT share for the core-clock paths.
+set area_script $::env(SCRIPTS_DIR)/abc_area.script
+set slow_args [list -script $area_script {*}$lib_args {*}$lib_dont_use_args \
+  -dont_use *_ASAP7_75t_SL -constr $::env(OBJECTS_DIR)/abc.constr]
+abc {*}$slow_args -D 1882 anthem_vit*
+abc {*}$slow_args -D 3765 anthem_lms_grad* anthem_lms_stats*
+abc {*}$abc_args * @slow_units %d
 splitnets
 opt_clean -purge
 
