@@ -60,7 +60,8 @@
       "+test=lms_converge",
       "+test=fail_flag",
       "+test=whitening",
-      "+test=noiseless"
+      "+test=noiseless",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,7 @@ Findings of the first review
      - Latency is a fixed count of core cycles from ``w_sob``; ``u_out``
        releases on that count with slack over the latest data.
      - bench ``test=spacing``; latency check in every run
-     - STATE_DR1
+     - closed: ``test=spacing`` passes, latency 1088 on all four phases
    * - DR-2
      - A target written at ``w_sob`` changed about 100 decisions of the block
        still in the decoder.
@@ -34,27 +34,27 @@ Findings of the first review
      - Each unit takes a block's values when that block's first sample
        reaches it.
      - bench ``test=config_inflight``
-     - STATE_DR2
+     - closed: passes
    * - DR-3
      - A branch metric without the energy term decodes a noiseless
        (1, 1, 1) as (3, 3, 3).
      - high
      - ``BM = E - y r / 32`` with ``E = r^2 / 512`` per hypothesis.
-     - model test ``test_noiseless``; bench ``test=noiseless``
-     - STATE_DR3
+     - model tests ``test_noiseless_decodes_without_error`` and ``test_energy_term_is_needed``; bench ``test=noiseless``
+     - closed: both pass
    * - DR-4
      - Divider clock-to-Q put 71 to 88 ps between core and divided registers.
      - high
      - Three equal root gates on one source; the counter drives only the
        enables.
      - skew script at every crossing pair, SS and FF
-     - STATE_DR4
+     - open: clock trees not built yet
    * - DR-5
      - A trunk fed from the west edge spread arrivals by about 120 ps.
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - STATE_DR5
+     - open: clock trees not built yet
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.
@@ -62,37 +62,37 @@ Findings of the first review
      - All domains take reset on their own edges and leave it on one div4
        edge; the port waits 24 cycles.
      - bench ``test=reset``
-     - STATE_DR6
+     - closed: passes
    * - DR-7
      - A block's error count is not complete in its own status slot.
      - medium
      - Block k's record carries block k-1's counters.
      - every record compared in ``test=workload``
-     - STATE_DR7
+     - closed: passes
    * - DR-8
      - An early ``w_sob`` made two blocks' outputs collide.
      - high
      - A broken block is aborted in every unit and yields no slot.
      - bench ``test=framing``
-     - STATE_DR8
+     - closed: passes
    * - DR-9
      - Updates measured before a write or a freeze were added after it.
      - medium
      - A configuration change drops every update of an earlier block.
-     - model test ``test_update_dropped``; bench ``test=config_inflight``
-     - STATE_DR9
+     - model test ``test_update_dropped_by_write_taken_in_between``; bench ``test=config_inflight``
+     - closed: both pass
    * - DR-10
      - Gradient windows reached samples that are never read.
      - medium
      - FFE errors only at steps 16+C to 239-C; post-filter sum from step 18.
-     - model test ``test_error_positions``; bench ``test=lms_converge``
-     - STATE_DR10
+     - model tests ``test_gradient_windows_inside_decided_steps`` and ``test_error_terms_use_steps_17_and_18``; bench ``test=lms_converge``
+     - closed: both pass
    * - DR-11
      - 170 x 85 um at 54% left less area a cell than the smallest gate.
      - high
      - Outline sized from the first synthesis with flops as scan flops.
      - floorplan generator and utilization script
-     - STATE_DR11
+     - closed: 53.7% on a 257.0 x 128.5 um core
 
 Findings of the second review
 -----------------------------
@@ -113,28 +113,29 @@ Findings of the second review
      - high
      - The target is derived from the block's ``p``, ``h = (1, 1+p, p)``;
        a target write sets the starting ``p``.
-     - model test ``test_target_follows_p``; bench ``test=whitening``
-     - STATE_R21
+     - model tests ``test_target_follows_p`` and ``test_whitening_moves_p_and_the_target``; bench ``test=whitening``
+     - closed: both pass; p moves from 0 to -72
    * - R2-2
      - One shadow copy in ``u_lms`` was overwritten by the next packet before
        its block's decisions arrived.
      - medium
      - Four settings slots, one per block number.
-     - model test ``test_settings_per_block``; bench
-       ``test=config_inflight``
-     - STATE_R22
+     - model test ``test_threshold_written_for_next_block_keeps_this_block``; bench ``test=spacing``
+       (thresholds written between blocks in flight)
+     - closed: both pass
    * - R2-3
      - Aborted blocks broke the k+D rule and let a good block overwrite a
        history quarter still to be read.
      - high
      - Blocks are numbered by completion; a restart reuses the number, ring
        quarter, survivor bank and settings slot.
-     - bench ``test=framing``
-     - STATE_R23
+     - bench ``test=framing`` (a complete block, then three early
+       ``w_sob`` after 10, 3 and 1 samples, then a complete block)
+     - closed: passes
    * - R2-4
      - Two rules put a framing error in records three blocks apart.
      - medium
      - One rule: the first complete block whose ``w_sob`` comes at or after
        the error reports it.
-     - model test ``test_framing_error_record``; bench ``test=framing``
-     - STATE_R24
+     - model test ``test_framing_error_goes_to_first_block_at_or_after_it``; bench ``test=framing``
+     - closed: both pass

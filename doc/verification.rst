@@ -94,6 +94,8 @@ Runs
    * - ``test=noiseless``
      - noiseless sequences decode without error for every three-symbol
        pattern and several values of ``p`` (DR-3)
+   * - ``test=saturation``
+     - a weak channel drives the centre tap bank to its positive limit
 
 The testbench fails on any compared cycle that differs, on an ``e_sob`` that
 does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its

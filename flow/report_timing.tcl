@@ -73,10 +73,18 @@ set text [sta::redirect_string_end]
 puts $out [format "%-21s %10s" hold_all [worst_slack_line $text]]
 close $out
 
-# write the worst paths of each capture clock
-foreach capture $clocks {
-  report_checks -path_delay max -to [get_clocks $capture] -group_path_count 3 \
-    -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
-    > [file rootname $report_file]_paths_$capture.txt
+# write the worst path of each clock pair
+set paths_file [file rootname $report_file]_paths.txt
+set paths_out [open $paths_file w]
+foreach launch $clocks {
+  foreach capture $clocks {
+    sta::redirect_string_begin
+    report_checks -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
+      -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    set text [sta::redirect_string_end]
+    puts $paths_out "==== $launch to $capture"
+    puts $paths_out $text
+  }
 }
+close $paths_out
 puts "wrote $report_file"

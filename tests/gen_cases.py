@@ -343,6 +343,25 @@ def run_noiseless(rng):
     return traffic, {"labels": labels}
 
 
+def run_saturation(rng):
+    # A weak channel wants centre taps above 127, so the tap bank climbs to
+    # its positive limit of 32767 and stays there
+    stream = channel_stream(rng, 8, noise_sigma=0.8, channel=[0.0, 0.45])
+    centre = (FFE_TAPS - 1) // 2
+    taps = [0] * FFE_TAPS
+    taps[centre] = 127
+    taps[centre + 1] = 127
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(*write_taps_packet(taps))
+    traffic.packet(ADDRESS_MU_FFE, [0])
+    for b in range(8):
+        traffic.block(b)
+    traffic.finish()
+    return traffic, {"bank": True}
+
+
 RUNS = {
     "workload": run_workload,
     "spacing": run_spacing,
@@ -354,6 +373,7 @@ RUNS = {
     "fail_flag": run_fail_flag,
     "whitening": run_whitening,
     "noiseless": run_noiseless,
+    "saturation": run_saturation,
 }
 
 SEEDS = {name: 4100 + i for i, name in enumerate(RUNS)}
@@ -409,6 +429,9 @@ def summarize(name, traffic, engine, cycles, extra):
         counters = [log.result["counters"] for log in engine.blocks]
         print(f"  err_count per block: {[c['err_count'] for c in counters]}")
         print(f"  fail per block: {[c['fail'] for c in counters]}")
+    if extra.get("bank"):
+        centre = (FFE_TAPS - 1) // 2
+        print(f"  centre tap bank per block: {[log.settings.bank[centre] for log in engine.blocks]}")
     if extra.get("p"):
         print(f"  p per block: {[log.settings.p for log in engine.blocks]}")
     if extra.get("updates"):

@@ -1,0 +1,122 @@
+# ANTHEM-MLSE
+
+ANTHEM-MLSE is the FFE, post-filter and MLSE equalizer engine of a 100G PAM4
+direct-detect DSP. It takes one 6-bit sample per core cycle in blocks of 512
+samples and returns 448 PAM4 decisions per block with a status record, at a
+fixed latency. A 23-tap FFE equalizes to a 1+D response, an adaptive two-tap
+post-filter whitens the noise, and two 16-state Viterbi decoders resolve the
+three-tap target on alternate sub-blocks. Block LMS adapts the taps and a
+sign-sign update adapts the post-filter at quarter rate. The chip places 64
+copies. The level is `anthem_mlse`, one flat block in ASAP7 with eight
+`fakeram7_256x32` SRAMs, `clk_core` at 1.0625 GHz and two divided clocks.
+
+![Placement at the trial netlist](doc/images/placement.png)
+
+Placement of the trial netlist (run `trial-place`, 257.0 x 128.5 um core).
+Green: FFE. Magenta: adaptation (`u_lms`). Red: history. Blue:
+post-filter. Yellow and cyan: decoders A and B. Dark green: output. The
+eight SRAMs stand at the north and south edges.
+
+## State
+
+The design is **not signed off**. It is at the trial-netlist milestone: the
+RTL is complete at full size and passes its testbench, and the netlist is
+placed on the designed floorplan with every clock pair meeting setup at the
+slow corner. Clock trees, scan stitching, routing, GDS and the full sign-off
+run are the next pass. The RTL is not frozen.
+
+Figures below come from commit `FIGURES_COMMIT` unless a row says otherwise.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | 1000 samples per 1000 cycles | 1000 | bench `test=workload` |
+| Latency, last sample to last decision | at most 1,200 cycles, fixed | 1,088 in every block of every run | bench, all ten runs |
+| Bench runs against the model | all pass | 10 of 10 | `signoff run --only lock,design,bench` |
+| Coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 control | `signoff run --only mutants` (open) |
+| Instances | about 50,000 | 113,225 placed, 116,633 synthesized | `trial-place`, `scripts/count_cells.py` (open) |
+| Setup slack at SS, placement, ideal clocks | at least -47 ps (milestone) | +196.3 ps worst (clk_core to clk_div4) | `trial-place`, `flow/report_timing.tcl` |
+| Hold slack at SS, placement, ideal clocks | not negative | +9.4 ps | `trial-place` |
+| SLVT share | at most 32% | 6.6% | `trial-place`, `scripts/slvt_share.py` |
+| Utilization at the floorplan | 54% | 53.7% (53.0% after placement) | `trial-place`, `scripts/utilization.py` |
+| Outline | 2:1, long side east-west | 259.2 x 130.7 um die, 257.0 x 128.5 um core | `flow/floorplan.py` |
+| Constraints, early sign-off | nothing failing | PARTIAL, nothing failing | `signoff run --early` on the placed database |
+| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not run | next pass |
+
+Worst setup slack per clock pair at placement (SS, 0.63 V, 100 C, 5% OCV,
+uncertainties in, scan flops and clock gates in, ideal clocks):
+
+| Launch | Capture | Worst slack (ps) |
+|---|---|---|
+| clk_core | clk_core | +218.2 |
+| clk_core | clk_div2 | +226.2 |
+| clk_core | clk_div4 | +196.3 |
+| clk_div2 | clk_core | +429.0 |
+| clk_div2 | clk_div2 | +302.2 |
+| clk_div4 | clk_core | +632.6 |
+| clk_div4 | clk_div4 | +1572.2 |
+
+No path runs between clk_div2 and clk_div4. The worst paths are in
+`runs/reports/trial_place_paths_ss.txt`.
+
+### Size
+
+The first synthesis at 31 taps gave 134,661 standard cells (SRAMs apart),
+2.7 times the 50,000 planned. Every tap count of the accepted range (23 to
+39) stays far above the plan, so `FFE_TAPS` is 23, the nearest. The
+decoders (about 31,000 cells each), the quarter-rate gradient bank (about
+32,000 with its counters) and the FFE (11,500) make up the size. The figure
+stays open: no function is cut to reach it.
+
+| Synthesis | FFE_TAPS | Cells |
+|---|---|---|
+| all units mapped for speed | 31 | 134,661 |
+| all units mapped for speed | 23 | 123,740 |
+| half- and quarter-rate units mapped for area at their own period | 23 | 116,633 |
+
+## Open items
+
+Listed in `signoff/pending` with their figures and causes:
+
+- Mutants: 22 of 30 caught against 26. Five survivors change no output; three
+  want better tests.
+- Instance count: 113,225 against about 50,000 planned (within the locked
+  ceiling of 1.5 x 100,000 synthesized cells).
+- Not yet built: scan chain stitching, the clock trees of the plan, routing,
+  GDS, the full sign-off run in both modes, power and IR drop.
+
+## Running
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+tool on the function checks, the model and script tests, the flow to global
+placement, `signoff run --early` on the placed database and the floorplan
+check.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI checks above, about 50 minutes on 8 threads |
+| `scripts/run_bench.sh` | the ten bench runs in Verilator |
+| `python3 -m pytest -q model tests` | model and script tests |
+| `python3 tests/gen_cases.py` | rewrite the vector files in `tests/cases/` |
+| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make signoff` | everything to the full sign-off run |
+
+The project needs these tools, all found on the build machine: the sign-off
+tool `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and
+Yosys (read_slang built in), Verilator 5, Python 3.11 with numpy and pytest,
+and jq. `.ci/run` installs pytest and jq where they are missing.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, microarchitecture, verification plan, model guide, design review |
+| `rtl/` | SystemVerilog, one module a file |
+| `tb/` | testbench and the plain-write SRAM model |
+| `model/` | bit-true Python model and its tests |
+| `tests/` | vector generator, vectors, measure-script tests |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration, synthesis script, hooks, floorplan generator, scan swap, reports |
+| `scripts/` | bench runner and the project's own measures |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table, run records and report excerpts |
