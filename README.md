@@ -25,7 +25,10 @@ placed on the designed floorplan with every clock pair meeting setup at the
 slow corner. Clock trees, scan stitching, routing, GDS and the full sign-off
 run are the next pass. The RTL is not frozen.
 
-Figures below come from commit `FIGURES_COMMIT` unless a row says otherwise.
+Figures below come from commit `0f0be24` (RTL, constraints and flow as now)
+unless a row says otherwise. Run names refer to `runs/runs.csv`. A clean
+`make ci` at commit `446d189` (29 min 33 s on 8 threads) gave the same placed
+database figures, timing table included.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -94,7 +97,7 @@ check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks above, about 50 minutes on 8 threads |
+| `make ci` | the CI checks above, 30 minutes on 8 threads |
 | `scripts/run_bench.sh` | the ten bench runs in Verilator |
 | `python3 -m pytest -q model tests` | model and script tests |
 | `python3 tests/gen_cases.py` | rewrite the vector files in `tests/cases/` |
