@@ -61,7 +61,8 @@
       "+test=fail_flag",
       "+test=whitening",
       "+test=noiseless",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=twins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,7 +95,16 @@ Runs
      - noiseless sequences decode without error for every three-symbol
        pattern and several values of ``p`` (DR-3)
    * - ``test=saturation``
-     - a weak channel drives the centre tap bank to its positive limit
+     - a weak channel drives the centre tap bank to its positive limit of
+       32767; the same channel delayed by 7 symbols drives bank 4 there, and
+       at full gain pulls it back in steps of 2047 (``mu_ffe = 0``), so a
+       wrong limit value moves tap 4 (120, not 119)
+   * - ``test=twins``
+     - noiseless sub-blocks whose even symbols avoid -3 and odd symbols avoid
+       +3, at ``p`` from 64 to 127: each has a twin, 2 lower on even steps and
+       2 higher on odd ones, with the same branch metrics at every ``p``, so
+       the decisions show the state at which the traceback starts and the
+       first survivor word it reads
 
 The testbench fails on any compared cycle that differs, on an ``e_sob`` that
 does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its

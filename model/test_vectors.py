@@ -28,7 +28,7 @@ CASES = ROOT / "tests" / "cases"
 RUN_NAMES = [
     "workload", "spacing", "config_inflight", "framing", "reset",
     "test_mode", "lms_converge", "fail_flag", "whitening", "noiseless",
-    "saturation",
+    "saturation", "twins",
 ]
 
 

@@ -42,6 +42,21 @@ from anthem_traffic import (  # noqa: E402
 CYCLE_BUDGET = 12000
 
 
+class JoinedStream:
+    """Blocks taken in turn from several streams: (stream, block) per block."""
+
+    def __init__(self, parts):
+        self.parts = parts
+
+    def block_samples(self, b):
+        stream, index = self.parts[b]
+        return stream.block_samples(index)
+
+    def block_decisions(self, b):
+        stream, index = self.parts[b]
+        return stream.block_decisions(index)
+
+
 # Runs
 
 def run_workload(rng):
@@ -346,7 +361,20 @@ def run_noiseless(rng):
 def run_saturation(rng):
     # A weak channel wants centre taps above 127, so the tap bank climbs to
     # its positive limit of 32767 and stays there
-    stream = channel_stream(rng, 8, noise_sigma=0.8, channel=[0.0, 0.45])
+    centre_stream = channel_stream(rng, 8, noise_sigma=0.8, channel=[0.0, 0.45])
+
+    # Delayed by 7 symbols, the weak channel is equalized by taps 4 and 5 and
+    # one update (U = -2048 at mu_ffe = 0) takes their banks to the limit. At
+    # full gain it then pulls them back by 2047 a block, so a wrong limit
+    # value shows in the taps (120, not 119, after the first step).
+    delay = [0.0] * 8
+    weak_stream = channel_stream(rng, 1, noise_sigma=0.8, channel=delay + [0.45])
+    strong_stream = channel_stream(rng, 7, noise_sigma=0.8, channel=delay + [1.0])
+    parts = [(centre_stream, b) for b in range(8)]
+    parts += [(weak_stream, 0)]
+    parts += [(strong_stream, b) for b in range(7)]
+    stream = JoinedStream(parts)
+
     centre = (FFE_TAPS - 1) // 2
     taps = [0] * FFE_TAPS
     taps[centre] = 127
@@ -358,8 +386,46 @@ def run_saturation(rng):
     traffic.packet(ADDRESS_MU_FFE, [0])
     for b in range(8):
         traffic.block(b)
+
+    # New taps for the delayed channel, taken at the next w_sob
+    delayed_taps = [0] * FFE_TAPS
+    delayed_taps[4] = 127
+    delayed_taps[5] = 127
+    traffic.words.extend(traffic.packet_words(*write_taps_packet(delayed_taps)))
+    for b in range(8, len(parts)):
+        traffic.block(b)
     traffic.finish()
     return traffic, {"bank": True}
+
+
+def twin_segment(rng):
+    """Even symbols avoid -3 and odd ones +3, so the sequence that is 2 lower
+    on even steps and 2 higher on odd ones is also on the levels."""
+    even = rng.integers(1, 4, SEGMENT)
+    odd = rng.integers(0, 3, SEGMENT)
+    return np.where(np.arange(SEGMENT) % 2 == 0, even, odd)
+
+
+def run_twins(rng):
+    # A random block first, so that decoder B has a finished pass before the
+    # twin blocks. The target (1+D)(128 + pD) cancels a difference that
+    # alternates in sign, so a twin has the same branch metrics at every p and
+    # the decisions follow the state at which the traceback starts and the
+    # first survivor word it reads.
+    segments = [(0, rng.integers(0, 4, SEGMENT))]
+    for p in (127, 96, 127, 64, 127, 96, 127):
+        segments.append((p, twin_segment(rng)))
+    stream = SegmentStream([segment for _, segment in segments])
+    traffic = Traffic(stream)
+    traffic.reset()
+    traffic.idle_until(traffic.ready)
+    traffic.packet(ADDRESS_CONTROL, [1])
+    for b, (p, _) in enumerate(segments):
+        traffic.packet(ADDRESS_P, [p & 0xFF])
+        traffic.block(b)
+    traffic.finish()
+    labels = ["random p=0"] + [f"twin p={p}" for p, _ in segments[1:]]
+    return traffic, {"labels": labels}
 
 
 RUNS = {
@@ -374,6 +440,7 @@ RUNS = {
     "whitening": run_whitening,
     "noiseless": run_noiseless,
     "saturation": run_saturation,
+    "twins": run_twins,
 }
 
 SEEDS = {name: 4100 + i for i, name in enumerate(RUNS)}
@@ -432,6 +499,7 @@ def summarize(name, traffic, engine, cycles, extra):
     if extra.get("bank"):
         centre = (FFE_TAPS - 1) // 2
         print(f"  centre tap bank per block: {[log.settings.bank[centre] for log in engine.blocks]}")
+        print(f"  tap 4 bank per block: {[log.settings.bank[4] for log in engine.blocks]}")
     if extra.get("p"):
         print(f"  p per block: {[log.settings.p for log in engine.blocks]}")
     if extra.get("updates"):

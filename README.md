@@ -33,10 +33,11 @@ database figures, timing table included.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 samples per 1000 cycles | 1000 | bench `test=workload` |
-| Latency, last sample to last decision | at most 1,200 cycles, fixed | 1,088 in every block of every run | bench, all ten runs |
-| Bench runs against the model | all pass | 10 of 10 | `signoff run --only lock,design,bench` |
+| Latency, last sample to last decision | at most 1,200 cycles, fixed | 1,088 in every block of every run | bench, all runs |
+| Bench runs against the model | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
 | Coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30, 17 of 20 control | `signoff run --only mutants` (open) |
+| Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 11 of 11 runs pass (run `test=twins` added after) | `signoff run --only gatesim` at `a289334` (final netlist not built) |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 control | `signoff run --only bench,mutants` (open) |
 | Instances | about 50,000 | 113,225 placed, 116,633 synthesized | `trial-place`, `scripts/count_cells.py` (open) |
 | Setup slack at SS, placement, ideal clocks | at least -47 ps (milestone) | +196.3 ps worst (clk_core to clk_div4) | `trial-place`, `flow/report_timing.tcl` |
 | Hold slack at SS, placement, ideal clocks | not negative | +9.4 ps | `trial-place` |
@@ -81,8 +82,8 @@ stays open: no function is cut to reach it.
 
 Listed in `signoff/pending` with their figures and causes:
 
-- Mutants: 22 of 30 caught against 26. Five survivors change no output; three
-  want better tests.
+- Mutants: 25 of 30 caught against 26. The five survivors change no output
+  (each reason is in the pending row), so no test can catch them.
 - Instance count: 113,225 against about 50,000 planned (within the locked
   ceiling of 1.5 x 100,000 synthesized cells).
 - Not yet built: scan chain stitching, the clock trees of the plan, routing,
