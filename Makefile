@@ -39,7 +39,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place finish early measure measure_cells measure_utilization measure_slvt
-.PHONY: check_floorplan test ci signoff clean
+.PHONY: check_floorplan scan_flush test ci signoff clean
 
 all: place
 
@@ -87,6 +87,13 @@ check_floorplan: place
 	  --odb $(PLACED_ODB) --plan $(FLOORPLAN)/floorplan.json --config $(FLOW_CONFIG) \
 	  --max-utilization $(MAX_UTILIZATION_PCT)
 
+# scan chain flush on the placed netlist
+PLACED_NETLIST = $(RESULTS)/3_place.v
+SCAN_PLAN      = $(RESULTS)/scan_chains.json
+scan_flush: place
+	ANTHEM_ODB=$(PLACED_ODB) ANTHEM_NETLIST=$(PLACED_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(PLACED_NETLIST) $(SCAN_PLAN) build/scan_flush
+
 # unit tests of the model and the scripts
 test:
 	$(PYTHON) -m pytest -q tests model
@@ -98,6 +105,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) scan_flush
 
 # everything, from a clean checkout to the sign-off verdict
 signoff: finish

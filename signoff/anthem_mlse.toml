@@ -26,4 +26,4 @@ model = ["tb/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the scan enable of inferred clock gates are added at the floorplan by flow/scan_swap.tcl; chains are stitched after global placement"
+reason = "scan flops and the scan enable of inferred clock gates are added at the floorplan by flow/scan_swap.tcl; flow/scan_stitch.tcl stitches eight chains after global placement, and scan_out is an AND of the last flop with scan_en"

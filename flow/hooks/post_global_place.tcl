@@ -1,5 +1,15 @@
 # Post-global-placement hook
 
+# stitch the scan chains
+# Stitching comes first, so that the scan_in ports have their loads when the
+# ports are buffered below. The script sits beside the hooks' folder.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scan_stitch.tcl]
+
+# estimate the parasitics again
+# The stitch edits the netlist in odb, and insert_buffer below stopped with
+# EST-0104 (inconsistent parasitics state) until the estimate was redone.
+estimate_parasitics -placement
+
 # buffer the ports that buffer_ports skipped
 # buffer_ports leaves out inputs under case analysis (test_mode, scan_en),
 # and every port that switches in some mode needs its own buffer.
