@@ -48,13 +48,17 @@ Findings of the first review
      - Three equal root gates on one source; the counter drives only the
        enables.
      - skew script at every crossing pair, SS and FF
-     - open: clock trees not built yet
+       (``flow/clock_report.tcl``)
+     - open: the stock tree puts clk_div2 765 ps after clk_core at SS;
+       the project's trees (run ``trees4``) hold every crossing pair within
+       80 ps at SS and FF but are not in the flow yet
    * - DR-5
      - A trunk fed from the west edge spread arrivals by about 120 ps.
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - open: clock trees not built yet
+     - open: insertion (up to 632 ps) and skew within a clock (97 to
+       174 ps) still exceed 350/420 ps and 80 ps in run ``trees4``
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.
