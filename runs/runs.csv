@@ -4,6 +4,6 @@ place-31-speed,482b122,31,all speed,placement,186,0,,,,275.4x137.7,37924,139336,
 place-23-speed,aac3bc2,23,all speed,placement,206,0,6,,,262.44x131.22,34437,123748,117729,29.2,SLVT share near its limit
 trial-place,0f0be24,23,slow units for area,placement,196.3,0,9.4,,,257.04x128.52,33035,116633,113225,6.6,trial-netlist milestone
 cts-stock,0f0be24,23,slow units for area,clock tree (stopped in hold repair),-474.8,-562393.5,-1006.9,,,257.04x128.52,33035,116633,,,stock tree; crossings fail; planned trees needed
-scan-stitch-place,78c26cb+stitch,23,slow units for area,placement with 8 scan chains,204.1,0,11.4,,,257.04x128.52,33035,116633,113242,,chains 1185/1185 core 1731x4 div2 982/982 div4; flush passes
+scan-stitch-place,1282e9b,23,slow units for area,placement with 8 scan chains,204.1,0,11.4,,,257.04x128.52,33035,116633,113242,6.6,chains 1185/1185 core 1731x4 div2 982/982 div4; flush passes
 cts-stock-h8,0f0be24,23,slow units for area,clock tree (no repair),-447,,-830,,,257.04x128.52,33035,116633,,,stock tree: div2 765 ps and div4 646 ps after core at SS
 trees4,0f0be24,23,slow units for area,clock tree (no repair),-122,,-290,,,257.04x128.52,33035,116633,,,own trees: crossing pairs within 80 ps at SS and FF; insertion and in-clock skew over limits

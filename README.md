@@ -10,9 +10,10 @@ sign-sign update adapts the post-filter at quarter rate. The chip places 64
 copies. The level is `anthem_mlse`, one flat block in ASAP7 with eight
 `fakeram7_256x32` SRAMs, `clk_core` at 1.0625 GHz and two divided clocks.
 
-![Placement at the trial netlist](doc/images/placement.png)
+![Placement of the trial netlist](doc/images/placement.png)
 
-Placement of the trial netlist (run `trial-place`, 257.0 x 128.5 um core).
+Placement of the trial netlist with its scan chains (run `scan-stitch-place`,
+257.0 x 128.5 um core).
 Green: FFE. Magenta: adaptation (`u_lms`). Red: history. Blue:
 post-filter. Yellow and cyan: decoders A and B. Dark green: output. The
 eight SRAMs stand at the north and south edges.
@@ -21,14 +22,15 @@ eight SRAMs stand at the north and south edges.
 
 The design is **not signed off**. It is at the trial-netlist milestone: the
 RTL is complete at full size and passes its testbench, and the netlist is
-placed on the designed floorplan with every clock pair meeting setup at the
-slow corner. Clock trees, scan stitching, routing, GDS and the full sign-off
-run are the next pass. The RTL is not frozen.
+placed on the designed floorplan, with eight scan chains, and every clock pair
+meets setup at the slow corner. A first study of the planned clock trees
+holds every crossing pair within 80 ps but not yet the insertion and skew
+limits; it is not in the flow. Routing, GDS and the full sign-off run are the
+next pass. The RTL is not frozen.
 
-Figures below come from commit `0f0be24` (RTL, constraints and flow as now)
-unless a row says otherwise. Run names refer to `runs/runs.csv`. A clean
-`make ci` at commit `446d189` (29 min 33 s on 8 threads) gave the same placed
-database figures, timing table included.
+Figures below come from a clean `make ci` at commit `1282e9b` (RTL,
+constraints and flow as now; 35 min 42 s on 8 threads) unless a row says
+otherwise. Run names refer to `runs/runs.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -38,30 +40,34 @@ database figures, timing table included.
 | Coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
 | Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 11 of 11 runs pass (run `test=twins` added after) | `signoff run --only gatesim` at `a289334` (final netlist not built) |
 | Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 control | `signoff run --only bench,mutants` (open) |
-| Instances | about 50,000 | 113,225 placed, 116,633 synthesized | `trial-place`, `scripts/count_cells.py` (open) |
-| Setup slack at SS, placement, ideal clocks | at least -47 ps (milestone) | +196.3 ps worst (clk_core to clk_div4) | `trial-place`, `flow/report_timing.tcl` |
-| Hold slack at SS, placement, ideal clocks | not negative | +9.4 ps | `trial-place` |
-| SLVT share | at most 32% | 6.6% | `trial-place`, `scripts/slvt_share.py` |
-| Utilization at the floorplan | 54% | 53.7% (53.0% after placement) | `trial-place`, `scripts/utilization.py` |
+| Instances | about 50,000 | 113,242 placed, 116,633 synthesized | `scripts/count_cells.py` (open) |
+| Setup slack at SS, placement, ideal clocks | at least -47 ps (milestone) | +204.1 ps worst (clk_core to clk_div4) | `flow/report_timing.tcl` |
+| Hold slack at SS, placement, ideal clocks | not negative | +11.4 ps | `flow/report_timing.tcl` |
+| SLVT share | at most 32% | 6.6% | `scripts/slvt_share.py` |
+| Utilization at the floorplan | 54% | 53.7% (53.0% after placement) | `flow/floorplan.py`, `scripts/utilization.py` |
 | Outline | 2:1, long side east-west | 259.2 x 130.7 um die, 257.0 x 128.5 um core | `flow/floorplan.py` |
-| Constraints, early sign-off | nothing failing | PARTIAL, nothing failing | `signoff run --early` on the placed database |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not run | next pass |
+| Constraints, early sign-off | nothing failing | PARTIAL, nothing failing, both modes | `signoff run --early` on the synthesized and the placed netlist |
+| Scan chains | 8, each within one tree | 2 x 1185 (core), 4 x 1731 (div2), 2 x 982 (div4); flush passes | `scripts/scan_flush.sh` on the placed netlist |
+| Skew at crossing pairs | at most 80 ps | within 80 ps at SS and FF (study run `trees4`, not in the flow) | `flow/clock_report.tcl` |
+| Insertion delay, skew within a clock | 350/420 ps, 80 ps | up to 632 ps, 97 to 174 ps (`trees4`) | `flow/clock_report.tcl` (open) |
+| Routing, IR drop, DRC, LVS, power | see the specification | not run | next pass |
 
 Worst setup slack per clock pair at placement (SS, 0.63 V, 100 C, 5% OCV,
 uncertainties in, scan flops and clock gates in, ideal clocks):
 
 | Launch | Capture | Worst slack (ps) |
 |---|---|---|
-| clk_core | clk_core | +218.2 |
-| clk_core | clk_div2 | +226.2 |
-| clk_core | clk_div4 | +196.3 |
-| clk_div2 | clk_core | +429.0 |
-| clk_div2 | clk_div2 | +302.2 |
-| clk_div4 | clk_core | +632.6 |
-| clk_div4 | clk_div4 | +1572.2 |
+| clk_core | clk_core | +205.6 |
+| clk_core | clk_div2 | +225.9 |
+| clk_core | clk_div4 | +204.1 |
+| clk_div2 | clk_core | +422.3 |
+| clk_div2 | clk_div2 | +304.8 |
+| clk_div4 | clk_core | +627.6 |
+| clk_div4 | clk_div4 | +1570.5 |
 
 No path runs between clk_div2 and clk_div4. The worst paths are in
-`runs/reports/trial_place_paths_ss.txt`.
+`runs/reports/place_paths_ss.txt`; the placement before the scan chains
+(`trial-place`) is in `runs/reports/trial_place_paths_ss.txt`.
 
 ### Size
 
@@ -84,21 +90,29 @@ Listed in `signoff/pending` with their figures and causes:
 
 - Mutants: 25 of 30 caught against 26. The five survivors change no output
   (each reason is in the pending row), so no test can catch them.
-- Instance count: 113,225 against about 50,000 planned (within the locked
-  ceiling of 1.5 x 100,000 synthesized cells).
-- Not yet built: scan chain stitching, the clock trees of the plan, routing,
-  GDS, the full sign-off run in both modes, power and IR drop.
+- Instance count: 113,242 against about 50,000 planned (the synthesized
+  netlist is within the locked ceiling of 1.5 x 100,000 cells: `signoff run
+  --only size` passes).
+- Clock trees: the flow's stock tree puts clk_div2 765 ps after clk_core
+  (`runs/cts-stock.rst`, `runs/clock-trees.rst`). The project's tree builder
+  meets the crossing skew but not insertion or skew within a clock, and is
+  not yet in the flow.
+- Not yet built: routing, GDS, hand-off views, the full sign-off run in both
+  modes, power and IR drop. The RTL is not frozen.
+- RTL assertions can fire from a random start before reset acts (seen with
+  `+verilator+rand+reset+1` in `anthem_lms_grad`); sign-off's checks run
+  without them and are not affected.
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-tool on the function checks, the model and script tests, the flow to global
-placement, `signoff run --early` on the placed database and the floorplan
-check.
+tool on the function checks (lock, design, bench, mutants), the model and
+script tests, the flow to global placement, `signoff run --early` on the
+placed database, the floorplan check and the scan flush.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks above, 30 minutes on 8 threads |
+| `make ci` | the CI checks above, 36 minutes on 8 threads |
 | `scripts/run_bench.sh` | the ten bench runs in Verilator |
 | `python3 -m pytest -q model tests` | model and script tests |
 | `python3 tests/gen_cases.py` | rewrite the vector files in `tests/cases/` |
