@@ -2,7 +2,7 @@ Clock trees against the plan (DR-4, DR-5)
 =========================================
 
 All runs start from the committed placement (``3_place.odb`` and
-``3_place.sdc`` of the lead's flow3 build, copied unchanged). Each tree was
+``3_place.sdc`` of the trial-place build, copied unchanged). Each tree was
 built in one openroad session with both corners loaded, as the flow's clock
 tree step does, on 4 threads, with the platform's dont-use list plus
 ``DFFHQx4*``. Each result was then judged in separate sessions, one corner a
@@ -36,7 +36,7 @@ clk_div4 against clk_core.
 
 It exits with 1 when a section can't be computed. Seen failing:
 
-- missing database (``CLOCK_REPORT_ODB=/tmp/h8_cts/missing.odb``): ORD-0007, exit 1;
+- missing database (``CLOCK_REPORT_ODB=/tmp/missing.odb``): ORD-0007, exit 1;
 - no Liberty list (``CLOCK_REPORT_LIBS=""``): ``FAIL setup``, exit 1;
 - its first version on run ``cts-stock-h8``: 11,128 register clock pins on no
   tree and 2,334 capture registers without a tree sink (odb escapes bus

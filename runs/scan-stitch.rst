@@ -5,7 +5,7 @@ Scan chain stitching and chain flush
 hook. ``scripts/scan_flush.sh`` shifts a pattern through them on a netlist
 written from the placed database. Runs: ``scan-stitch-dev`` on a copy of the
 committed flow's ``3_3_place_gp.odb``, and ``scan-stitch-place``, the flow from
-a fresh floorplan with the hook (``make ... FLOORPLAN_DIR=build/h7/floorplan
+a fresh floorplan with the hook (``make ... FLOORPLAN_DIR=build/scan/floorplan
 NUM_CORES=8 place``, synthesized netlist of the committed flow). Threads: 8 for
 the flow, 2 for the rest, 4 for the early sign-off run.
 
