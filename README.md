@@ -37,8 +37,8 @@ otherwise. Run names refer to `runs/runs.csv`.
 | Throughput | 1000 samples per 1000 cycles | 1000 | bench `test=workload` |
 | Latency, last sample to last decision | at most 1,200 cycles, fixed | 1,088 in every block of every run | bench, all runs |
 | Bench runs against the model | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
-| Coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
-| Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 11 of 11 runs pass (run `test=twins` added after) | `signoff run --only gatesim` at `a289334` (final netlist not built) |
+| Coverage, lines and branches | 90% | passes | `signoff run --only coverage` at `159b71c` |
+| Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 12 of 12 runs pass | `signoff run --only gatesim` at `159b71c` (final netlist not built) |
 | Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 control | `signoff run --only bench,mutants` (open) |
 | Instances | about 50,000 | 113,242 placed, 116,633 synthesized | `scripts/count_cells.py` (open) |
 | Setup slack at SS, placement, ideal clocks | at least -47 ps (milestone) | +204.1 ps worst (clk_core to clk_div4) | `flow/report_timing.tcl` |
