@@ -38,7 +38,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place finish early measure measure_cells measure_utilization measure_slvt
+.PHONY: all synth floorplan place cts route finish clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
 .PHONY: check_floorplan scan_flush test ci signoff clean
 
 all: place
@@ -56,9 +56,45 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-# clock tree, routing and the final database
-finish: place
+# clock trees (flow/clock_trees.tcl) and timing repair on them
+cts: place
+	$(ORFS) cts
+
+# global route with repair, then detailed route
+route: cts
+	$(ORFS) route
+
+# fill, the final database and its GDS
+finish: route
 	$(ORFS) finish
+
+# the project's clock report, one corner a session
+# Placed trees are judged on the placement estimate with M5 clock wires;
+# the final database on its extracted parasitics.
+CTS_ODB     = $(RESULTS)/4_cts.odb
+FINAL_ODB   = $(RESULTS)/6_final.odb
+FINAL_SPEF  = $(RESULTS)/6_final.spef
+CLOCKS      = build/clocks
+LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIB    = $(LIB_DIR)/fakeram7_256x32.lib
+corner_libs = $(wildcard $(foreach vt,L R SL,$(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*)) $(SRAM_LIB)
+
+clock_report_cts: cts
+	mkdir -p $(CLOCKS)
+	for corner in SS FF; do \
+	  CLOCK_REPORT_ODB=$(CTS_ODB) CLOCK_REPORT_CORNER=$$corner \
+	  CLOCK_REPORT_RC=flow/clock_rc_m5.tcl \
+	  CLOCK_REPORT_LIBS="$(call corner_libs,$$corner)" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/cts_$$corner.txt || exit 1; \
+	done
+
+clock_report_final: finish
+	mkdir -p $(CLOCKS)
+	for corner in SS FF; do \
+	  CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(FINAL_SPEF) \
+	  CLOCK_REPORT_LIBS="$(call corner_libs,$$corner)" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || exit 1; \
+	done
 
 # sign-off checks on the placed database
 early: place
@@ -94,6 +130,13 @@ scan_flush: place
 	ANTHEM_ODB=$(PLACED_ODB) ANTHEM_NETLIST=$(PLACED_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
 	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(PLACED_NETLIST) $(SCAN_PLAN) build/scan_flush
 
+# scan chain flush on the final netlist
+FINAL_NETLIST = $(RESULTS)/6_final_scan.v
+scan_flush_final: finish
+	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_NETLIST=$(FINAL_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(FINAL_NETLIST) $(SCAN_PLAN) build/scan_flush_final
+
+
 # unit tests of the model and the scripts
 test:
 	$(PYTHON) -m pytest -q tests model
@@ -113,6 +156,12 @@ signoff: finish
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	$(MAKE) -k measure
+	$(MAKE) clock_report_cts
+	$(MAKE) clock_report_final
+	$(MAKE) scan_flush_final
+	$(MAKE) clock_report_cts
+	$(MAKE) clock_report_final
+	$(MAKE) scan_flush_final
 	$(SIGNOFF) run $(CONFIG)
 
 clean:

@@ -109,3 +109,48 @@ Runs
 The testbench fails on any compared cycle that differs, on an ``e_sob`` that
 does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its
 watchdog.
+
+Coverage
+--------
+
+Run ``signoff run signoff/anthem_mlse.toml --only coverage`` (at the
+commit that adds this section, 23 s): 1,261 of 1,278 lines (98.7%) and
+454 of 462 branches (98.3%) are reached by the twelve runs, against 90%. The
+tool lists its misses in ``coverage/uncovered.txt`` of its output folder.
+The eight branches that no run reaches, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Branch
+     - Why no run reaches it
+   * - ``anthem_frm`` line 118
+     - framing count saturates on an abort
+     - needs the framing count and the aborted block's own count to sum
+       past 15; ``test=framing`` aborts blocks at counts of a few errors
+   * - ``anthem_lms`` line 254
+     - ``p`` saturates at +127
+     - needs ``p`` within one update of +127 and an update that pushes it
+       up; ``test=whitening`` moves ``p`` from 0 to -72 only
+   * - ``anthem_lms`` line 256
+     - ``p`` saturates at -128
+     - as above, at -128
+   * - ``anthem_lms`` line 270
+     - a bank saturates at -32768
+     - ``test=saturation`` drives bank 4 to +32767 only
+   * - ``anthem_pf`` line 171, else
+     - a kept tail token meets a held head
+     - needs two queued tokens held over one cycle; the runs never hold
+       more than one
+   * - ``anthem_pf`` line 183, both arms
+     - a new token meets a full or half-full queue
+     - as above: no run queues a token behind two held ones
+   * - ``anthem_pf`` line 195, else
+     - a pair meets a full queue (``queue_overflow``)
+     - the queue is sized so that it never fills; the branch raises
+       ``queue_overflow``, which an assertion in ``anthem_pf`` checks on
+       every cycle of every run
+
+The five points that the tool leaves out lie in constant functions or in
+code that parameters switch off. No run was written for these branches.

@@ -49,9 +49,18 @@ foreach liberty_file $liberty_files {
 read_db $odb_file
 set ::clock_tree_built 1
 source $sdc_file
-source $rc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# routed: the extracted parasitics; placed: the placement estimate with the RC file
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
+    puts "FAIL setup: no parasitics file $::env(CLOCK_REPORT_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+  source $rc_file
+  estimate_parasitics -placement
+}
 
 # late rising arrival at a pin (ps)
 proc late_arrival {pin} {

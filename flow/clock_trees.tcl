@@ -13,6 +13,9 @@ namespace eval clock_trees {
   variable sram_clock_pins {}
   variable sram_clock_net ""
   variable build_arguments {}
+  # the source registers' delay chain
+  variable source_buffer BUFx4_ASAP7_75t_L
+  variable source_chain {}
 }
 
 # nets below a root gate that need a tree: the root net and each clock gate's output
@@ -106,7 +109,7 @@ proc clock_trees_build {} {
     }
   }
   puts "clock_trees: [llength $tree_nets] nets below the root gates"
-  clock_tree_synthesis \
+  clock_trees_stock_builder \
     -clk_nets $tree_nets \
     -buf_list $::clock_trees::tree_buffer \
     -root_buf $::clock_trees::tree_buffer \
@@ -210,7 +213,11 @@ proc clock_trees_match_roots {} {
     dict set means $clock_name [clock_trees_mean_arrival $clock_name]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  puts "clock_trees: mean arrivals before matching $means"
+  set text {}
+  dict for {clock_name mean} $means {
+    lappend text "$clock_name [format %.1f $mean]"
+  }
+  puts "clock_trees: mean arrivals before matching [join $text {, }] ps"
 
   dict for {clock_name root_instance} $::clock_trees::root_gates {
     set now [dict get $means $clock_name]
@@ -235,7 +242,135 @@ proc clock_trees_match_roots {} {
   }
 }
 
+# registers clocked from the source net, ahead of the root gates
+# The walk starts at the clk_core port and passes buffers and the test clock mux; it stops at
+# registers and clock gates.
+proc clock_trees_source_registers {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk_core]
+  if {$port eq "NULL"} {
+    error "clock_trees: no clk_core port"
+  }
+  set registers {}
+  set pending [list [$port getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $iterm
+      } elseif {![string match ICG* $master] && ![[$load getMaster] isBlock]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# mean late arrival at a list of clock pins (odb iterms, ps)
+proc clock_trees_pin_mean {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# one more buffer between the source registers and the net that clocks them
+proc clock_trees_add_source_buffer {iterms} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_trees::source_buffer]
+  set index [llength $::clock_trees::source_chain]
+  set driving_net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $master clock_source_delay_$index]
+  set delayed_net [odb::dbNet_create $block clock_source_delay_net_$index]
+  $delayed_net setSigType CLOCK
+  [$buffer findITerm A] connect $driving_net
+  [$buffer findITerm Y] connect $delayed_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $delayed_net
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_trees::source_chain [$buffer getName]
+}
+
+# source registers clocked at the core tree's mean arrival
+# They take rst_n from a port, whose budget counts from the mean arrival of clk_core, and sign-off
+# holds registers on port paths to within 5% of the period of that mean. Left on the source net
+# they are clocked about 380 ps early. A chain of equal buffers delays them; its length is set
+# from the delay that the first buffers measure, so that only three timing updates are needed.
+proc clock_trees_delay_source_registers {} {
+  set registers [clock_trees_source_registers]
+  if {[llength $registers] == 0 || [llength $registers] > 8} {
+    error "clock_trees: [llength $registers] source registers, expected 1 to 8"
+  }
+  estimate_parasitics -placement
+  set target [clock_trees_mean_arrival clk_core]
+  set start [clock_trees_pin_mean $registers]
+  puts [format "clock_trees: %d source registers at %.1f ps, clk_core mean %.1f ps" \
+    [llength $registers] $start $target]
+  set first_count 4
+  for {set i 0} {$i < $first_count} {incr i} {
+    clock_trees_add_source_buffer $registers
+  }
+  estimate_parasitics -placement
+  set now [clock_trees_pin_mean $registers]
+  set per_buffer [expr {($now - $start) / $first_count}]
+  if {$per_buffer <= 1.0} {
+    error "clock_trees: a source delay buffer adds [format %.1f $per_buffer] ps"
+  }
+  # The first buffer also takes the registers' load off the source net, so later buffers add
+  # less: the chain is measured again after each addition and stops within half a buffer.
+  while {$target - $now > $per_buffer / 2} {
+    set more [expr {max(1, int(floor(($target - $now) / $per_buffer)))}]
+    for {set i 0} {$i < $more} {incr i} {
+      clock_trees_add_source_buffer $registers
+    }
+    set before $now
+    estimate_parasitics -placement
+    set now [clock_trees_pin_mean $registers]
+    set per_buffer [expr {($now - $before) / $more}]
+    if {$per_buffer <= 1.0 || [llength $::clock_trees::source_chain] > 40} {
+      error "clock_trees: the source delay chain stopped at [format %.1f $now] ps"
+    }
+  }
+  puts [format "clock_trees: %d source delay buffers of %.1f ps, source registers at %.1f ps" \
+    [llength $::clock_trees::source_chain] $per_buffer $now]
+}
+
 proc clock_trees_after {} {
   clock_trees_hang_srams
   clock_trees_match_roots
+  clock_trees_delay_source_registers
+  global_connect
+}
+
+# the flow's own builder call
+# ORFS calls clock_tree_synthesis after the PRE_CTS hook. The trees exist by then, and a second
+# call would buffer them again, so the call is replaced by a note.
+proc clock_trees_skip_stock_builder {} {
+  if {[info commands ::clock_trees_stock_builder] ne ""} {
+    return
+  }
+  rename ::clock_tree_synthesis ::clock_trees_stock_builder
+  proc ::clock_tree_synthesis {args} {
+    puts "clock_trees: the trees were built in the PRE_CTS hook; the stock call ($args) is skipped"
+  }
 }

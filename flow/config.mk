@@ -62,6 +62,9 @@ export POST_DETAIL_PLACE_TCL  = flow/hooks/post_detail_place.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there (flow/hooks/post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
+export ANTHEM_CLOCK_TREES     = flow/clock_trees.tcl
+export ANTHEM_FLOW_SDC        = constraints/anthem_mlse_flow.sdc
+export PRE_CTS_TCL            = flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
