@@ -77,7 +77,10 @@ FINAL_SPEF  = $(RESULTS)/6_final.spef
 CLOCKS      = build/clocks
 LIB_DIR     = $(PLATFORM_DIR)/lib/NLDM
 SRAM_LIB    = $(LIB_DIR)/fakeram7_256x32.lib
-corner_libs = $(wildcard $(foreach vt,L R SL,$(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*)) $(SRAM_LIB)
+# the platform's own file versions (config.mk of asap7)
+LIB_VERSIONS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+               SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+corner_libs = $(foreach vt,L R SL,$(foreach file,$(LIB_VERSIONS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(file))))) $(SRAM_LIB)
 
 clock_report_cts: cts
 	mkdir -p $(CLOCKS)

@@ -67,6 +67,8 @@ export ANTHEM_FLOW_SDC        = constraints/anthem_mlse_flow.sdc
 export PRE_CTS_TCL            = flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+# the tree before repair, as 4_1_pre_repair_hold_setup.odb
+export CTS_SNAPSHOTS          = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -8,14 +8,11 @@ set corner $::env(ANTHEM_CORNER)
 set report_file $::env(ANTHEM_OUT)
 
 # read the libraries of one corner
+# The platform's own file versions (config.mk of asap7); SIMPLE RVT has a second, later one.
 foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-  foreach lib [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib*] {
-    read_liberty $lib
+  foreach {group version extension} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz \
+                                      SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${version}${extension}
   }
 }
 read_liberty $lib_dir/fakeram7_256x32.lib

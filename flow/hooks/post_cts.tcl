@@ -14,7 +14,11 @@ set ::clock_tree_built 1
 source $::env(ANTHEM_FLOW_SDC)
 estimate_parasitics -placement
 
-# repair setup and hold against those budgets
-repair_timing_helper
+# repair setup, then hold against those budgets
+# Hold repair stalled in its third pass on this design: after about 4,500
+# buffers each further buffer gained under 1 ps of total slack (run cts-try2).
+# The bound stops it there; what is left is repaired after global routing.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
