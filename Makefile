@@ -14,6 +14,8 @@ CONFIG       = signoff/anthem_mlse.toml
 FLOW_CONFIG  = flow/config.mk
 WORK_HOME    = build/flow
 RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
+LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
+ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
 NETLIST      = $(RESULTS)/1_2_yosys.v
 PLACED_ODB   = $(RESULTS)/3_place.odb
 PLACED_DEF   = $(RESULTS)/3_5_place_dp.def
@@ -38,7 +40,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts route finish clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
 .PHONY: check_floorplan scan_flush test ci signoff clean
 
 all: place
@@ -56,17 +58,43 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-# clock trees (flow/clock_trees.tcl) and timing repair on them
+# clock trees (flow/clock_trees.tcl), setup repair, then the hold ECO
 cts: place
+	$(ORFS) cts
+	$(MAKE) cts_hold
+
+# hold ECO on the trees' database, one corner a session: FF, then SS
+# flow/eco_hold.tcl puts buffers in front of scan inputs that miss hold by
+# the margin. Its result replaces the copy of 4_1_cts.odb that ORFS made, so
+# the next stage starts from it.
+HOLD_MARGIN = 20
+ECO_THREADS = 8
+HOLD_ECO    = $(RESULTS)/4_2_hold_ss.odb
+cts_hold: $(HOLD_ECO)
+$(HOLD_ECO): $(RESULTS)/4_1_cts.odb flow/eco_hold.tcl
+	ECO_HOLD_IN=$(RESULTS)/4_1_cts.odb ECO_HOLD_OUT=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_CORNER=FF \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ff.log
+	ECO_HOLD_IN=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_OUT=$(HOLD_ECO) ECO_HOLD_CORNER=SS \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ss.log
+	cp $(HOLD_ECO) $(RESULTS)/4_cts.odb
+
+# the CTS step's repair again, from its snapshot, keeping the trees
+cts_resume:
+	$(ORFS) run RUN_SCRIPT=flow/resume_cts.tcl RUN_LOG_NAME_STEM=4_1_cts_resume
 	$(ORFS) cts
 
 # global route with repair, then detailed route
+# Routing takes 12 of the machine's 15 threads, leaving three for reports; the
+# count is pinned, since the detailed router's result follows it.
+ROUTE_THREADS = 12
 route: cts
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 # fill, the final database and its GDS
 finish: route
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 # the project's clock report, one corner a session
 # Placed trees are judged on the placement estimate with M5 clock wires;
@@ -80,7 +108,7 @@ SRAM_LIB    = $(LIB_DIR)/fakeram7_256x32.lib
 # the platform's own file versions (config.mk of asap7)
 LIB_VERSIONS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
                SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
-corner_libs = $(foreach vt,L R SL,$(foreach file,$(LIB_VERSIONS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(file))))) $(SRAM_LIB)
+corner_libs = $(foreach vt,L R SL,$(foreach file,$(LIB_VERSIONS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(file)))) $(SRAM_LIB)
 
 clock_report_cts: cts
 	mkdir -p $(CLOCKS)

@@ -49,16 +49,19 @@ Findings of the first review
        enables.
      - skew script at every crossing pair, SS and FF
        (``flow/clock_report.tcl``)
-     - open: the stock tree puts clk_div2 765 ps after clk_core at SS;
-       the project's trees (run ``trees4``) hold every crossing pair within
-       80 ps at SS and FF but are not in the flow yet
+     - closed for the crossings: with the project's trees in the flow
+       (``flow/hooks/pre_cts.tcl``, run ``first-pass``) every crossing
+       register pair is within 45 ps at SS and FF, and the divided trees'
+       means lie within 18 ps of clk_core's (``runs/first-pass.rst``)
    * - DR-5
      - A trunk fed from the west edge spread arrivals by about 120 ps.
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - open: insertion (up to 632 ps) and skew within a clock (97 to
-       174 ps) still exceed 350/420 ps and 80 ps in run ``trees4``
+     - open: in run ``first-pass`` insertion is within 350/420 ps at FF
+       (313 to 391 ps) but 130 to 210 ps over at SS (up to 632 ps), and skew
+       within a clock is 54 to 108 ps at FF and 88 to 128 ps at SS against
+       80 ps; gated branches and the SRAM leaves are not balanced yet
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.

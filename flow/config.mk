@@ -71,6 +71,10 @@ export HOLD_SLACK_MARGIN      = 20
 export CTS_SNAPSHOTS          = 1
 
 # routing
+# Repair after global routing is skipped: its repair_design had not returned
+# 38 minutes after its last net, on one thread (runs/first-pass.rst). Setup
+# is repaired after the tree and hold by the project's ECO (flow/eco_hold.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

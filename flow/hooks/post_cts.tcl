@@ -14,11 +14,14 @@ set ::clock_tree_built 1
 source $::env(ANTHEM_FLOW_SDC)
 estimate_parasitics -placement
 
-# repair setup, then hold against those budgets
-# Hold repair stalled in its third pass on this design: after about 4,500
-# buffers each further buffer gained under 1 ps of total slack (run cts-try2).
-# The bound stops it there; what is left is repaired after global routing.
+# repair setup against those budgets
+# Hold is not repaired here. With both corners loaded, the flow's repair
+# sees core-to-divided hold worse than sign-off does (a divided clock gets the
+# slow corner's latency up to its root gate at the fast corner too), and on
+# this design it stalled: after about 2,600 buffers in two passes, each
+# further buffer gained under 1 ps of total slack, and neither -max_passes,
+# -max_iterations nor -max_buffer_percent stopped it (runs/first-pass.rst).
+# Hold is repaired after this step by flow/eco_hold.tcl, one corner a session.
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,86 @@
+First full pass: clock trees, routing and sign-off
+==================================================
+
+Run ``first-pass``: the trial netlist through every stage of the flow,
+``make place``, ``make cts``, ``make route``, ``make finish`` and the full
+``signoff run``, all on 8 threads (``NUM_CORES = 8``). Synthesis and
+placement are unchanged from the trial netlist (113,242 placed instances).
+
+Clock trees in the flow
+-----------------------
+
+``flow/hooks/pre_cts.tcl`` runs ``flow/clock_trees.tcl`` in place of the
+stock builder call (ORFS makes that call after the hook; the hook renames it
+to a note):
+
+1. The three root gates (ICGx4) side by side at the die centre; the SRAM
+   clock pins off the tree; clock wires estimated on M5.
+2. ``clock_tree_synthesis -clk_nets`` on the 173 nets below the root gates,
+   BUFx12 throughout.
+3. Each SRAM on its nearest clk_div2 leaf (3 to 61 um from the leaf buffer).
+4. Delay buffers behind the earlier roots: 2 on clk_core, 4 on clk_div4.
+5. The four source registers (``core_enable``, ``reset_low_seen``,
+   ``source_phase``) behind a chain of 12 BUFx4, which brings them from
+   197.0 ps to 566.9 ps at SS against the core tree's mean of 565.1 ps. They
+   take ``rst_n`` from a port, and sign-off holds registers on port paths to
+   within 5% of the period of the mean arrival.
+
+The step is deterministic: two builds gave the same arrivals to 0.1 ps. The
+tree build, matching and chain take about 20 minutes (one timing update a
+minute); ``CTS_SNAPSHOTS = 1`` keeps the legalized trees before repair, and
+``make cts_resume`` repeats the repair alone from there.
+
+Clock report on the trees before repair (``flow/clock_report.tcl``, one corner
+a session, placement estimate with M5 clock wires; full text in
+``runs/reports/first_cts_clocks_ss.txt`` and ``_ff.txt``)::
+
+   SS        count    min    mean    max   skew   limits
+   clk_core   2370  492.5   547.4  580.3   87.8   insertion over 350, skew over 80
+   clk_div2   6932  504.0   529.4  631.8  127.8   insertion over 420, skew over 80
+     macros      8  526.3   560.9  628.9  102.7
+   clk_div4   1964  501.6   557.6  591.1   89.5   insertion over 420, skew over 80
+   source ahead  4  569.8   572.0  578.4    8.7
+
+   FF        count    min    mean    max   skew
+   clk_core   2370  276.9   312.8  340.2   63.3   ok
+   clk_div2   6932  282.3   299.6  390.8  108.4   skew over 80 (registers alone 83.7)
+     macros      8  298.2   327.7  390.8   92.6
+   clk_div4   1964  271.9   305.9  326.2   54.3   ok
+
+   crossing pairs        pairs    SS min   SS max    FF min   FF max
+   clk_core -> clk_div2    185     -36.2     36.1     -25.8     28.4
+   clk_core -> clk_div4   1367     -44.7     17.9     -39.0     -0.3
+   clk_div2 -> clk_core   1962     -33.7     22.8     -22.9     14.1
+   clk_div4 -> clk_core    247     -28.2     17.3     -11.5     25.7
+   offset clk_div2 - clk_core: -18.0 ps (SS), -13.2 ps (FF)
+   offset clk_div4 - clk_core: +10.2 ps (SS), -6.9 ps (FF)
+
+Every crossing register pair is within 45 ps at both corners (limit 80).
+Insertion at FF is within 350/420 ps; at SS it is 130 to 210 ps over. Skew
+within clk_div2 (the SRAM on a leaf 61 um from its buffer, and the registers
+behind the 288-register ``u_vit_b/u_acs`` gate) is over 80 ps at both
+corners; clk_core and clk_div4 are over at SS only.
+
+Hold after the tree
+-------------------
+
+``flow/hold_report.tcl`` on the snapshot, one corner a session, the flow's
+constraints with scan_en free, endpoints below the 20 ps margin
+(``runs/reports/first_cts_hold_pre_repair.txt``): 10,476 at FF and 2,479 at
+SS. Most are scan inputs (5,865 clk_div2, 1,884 clk_core and 1,477 clk_div4
+at FF): a scan flop's Q reaches the next flop's SI with almost no delay, so
+any skew between neighbours is a hold miss. The worst are SRAM write data
+(-94.1 ps at FF, ``u_hist_x0`` on its far leaf) and scan inputs (-108.9 ps
+at SS within clk_div2).
+
+The flow's repair sees more: with both corners loaded, it found 11,157
+endpoints and a worst of -152.7 ps (``scan_in[7]`` into
+``u_lms/u_grad/gradient[67]/SI``). A divided clock gets the slow corner's
+latency up to its root gate at the fast corner too, so the flow's view of
+core-to-divided hold is worse than sign-off's, one corner at a time.
+Unbounded, hold repair made 2,600 buffers in its first two passes (total
+slack from -101,364 to about -46,000 ps), then in the third pass added more
+than 3,600 buffers for under 1,000 ps and did not end (runs ``cts-try2``
+and ``cts-try3``, stopped). It is now bounded at two passes and 2,000
+iterations (``flow/hooks/post_cts.tcl``), and after global routing at two
+passes and 1,000 iterations (``flow/hooks/pre_global_route.tcl``).
