@@ -69,15 +69,17 @@ cts: place
 # the next stage starts from it.
 HOLD_MARGIN = 20
 ECO_THREADS = 8
+# the end line of ORFS's own step logs, which scripts/stage_times.py reads
+STEP_TIME   = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 HOLD_ECO    = $(RESULTS)/4_2_hold_ss.odb
 cts_hold: $(HOLD_ECO)
 $(HOLD_ECO): $(RESULTS)/4_1_cts.odb flow/eco_hold.tcl
 	ECO_HOLD_IN=$(RESULTS)/4_1_cts.odb ECO_HOLD_OUT=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_CORNER=FF \
 	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	  $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ff.log
+	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ff.log 2>&1
 	ECO_HOLD_IN=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_OUT=$(HOLD_ECO) ECO_HOLD_CORNER=SS \
 	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	  $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ss.log
+	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ss.log 2>&1
 	cp $(HOLD_ECO) $(RESULTS)/4_cts.odb
 
 # the CTS step's repair again, from its snapshot, keeping the trees

@@ -75,6 +75,8 @@ export CTS_SNAPSHOTS          = 1
 # 38 minutes after its last net, on one thread (runs/first-pass.rst). Setup
 # is repaired after the tree and hold by the project's ECO (flow/eco_hold.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules and no diode cell (GRT-0246).
+export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,12 +1,14 @@
-# Placement view for the layout picture
+# Placement or routed view for the layout picture
 
-# show cells, macros and pins, hide wires
+# show cells, macros and pins; wires only with ANTHEM_SHOW_WIRES=1
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+if {![info exists ::env(ANTHEM_SHOW_WIRES)] || $::env(ANTHEM_SHOW_WIRES) ne "1"} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true

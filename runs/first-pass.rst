@@ -25,10 +25,12 @@ to a note):
    take ``rst_n`` from a port, and sign-off holds registers on port paths to
    within 5% of the period of the mean arrival.
 
-The step is deterministic: two builds gave the same arrivals to 0.1 ps. The
+The step is deterministic: three builds gave the same arrivals to 0.1 ps. The
 tree build, matching and chain take about 20 minutes (one timing update a
 minute); ``CTS_SNAPSHOTS = 1`` keeps the legalized trees before repair, and
-``make cts_resume`` repeats the repair alone from there.
+``make cts_resume`` repeats the repair alone from there. The trees of run
+``first-pass`` are those of ``cts-try3``'s snapshot; its repair was made by
+``make cts_resume`` with the committed hook (setup only, 4 min 49 s).
 
 Clock report on the trees before repair (``flow/clock_report.tcl``, one corner
 a session, placement estimate with M5 clock wires; full text in
@@ -78,9 +80,35 @@ endpoints and a worst of -152.7 ps (``scan_in[7]`` into
 ``u_lms/u_grad/gradient[67]/SI``). A divided clock gets the slow corner's
 latency up to its root gate at the fast corner too, so the flow's view of
 core-to-divided hold is worse than sign-off's, one corner at a time.
-Unbounded, hold repair made 2,600 buffers in its first two passes (total
-slack from -101,364 to about -46,000 ps), then in the third pass added more
-than 3,600 buffers for under 1,000 ps and did not end (runs ``cts-try2``
-and ``cts-try3``, stopped). It is now bounded at two passes and 2,000
-iterations (``flow/hooks/post_cts.tcl``), and after global routing at two
-passes and 1,000 iterations (``flow/hooks/pre_global_route.tcl``).
+
+OpenROAD's hold repair did not end on this design:
+
+- Both corners loaded (runs ``cts-try2`` and ``cts-try3``): 2,600 buffers in
+  the first 1,900 iterations took total slack from -101,364 to about
+  -46,000 ps; then more than 3,600 buffers gained under 1,000 ps, with the
+  worst endpoint unchanged, and the runs were stopped after 25 minutes of
+  repair. ``-max_buffer_percent 5`` did not stop it (``cts-try3``, past
+  6,000 buffers), nor did ``-max_passes 2`` and ``-max_iterations 2000``
+  (``cts-try4``, from the snapshot, stopped at iteration 4,130).
+- FF alone (``flow/repair_hold.tcl``, a trial): total slack from -29,631 to
+  -9,715 ps in 2,000 iterations and 2,734 buffers, then flat at -9,674 ps
+  with buffers still being added; stopped at iteration 2,500.
+
+The flow therefore repairs only setup after the tree
+(``flow/hooks/post_cts.tcl``) and fixes hold by the project's ECO,
+``flow/eco_hold.tcl``, one corner a session (FF, then SS; ``make cts``
+runs it). For each scan input under the margin it puts as many BUFx2 in front
+of the pin as the miss needs, at the delay that one buffer was measured to
+add, then legalizes. A scan input's setup window is a whole period, so the
+buffers cannot break setup; other endpoints are not touched. On the trees'
+database at FF (trial at 3 threads, ``runs/reports/first_eco_hold_trial_ff.txt``):
+one buffer adds 11.6 ps; 9,230 scan inputs under 20 ps took 14,603 buffers
+and left 396, which took 583 more. Total negative hold slack went from
+-29,631 to -10,847 ps; what is left lies on functional inputs, SRAM inputs and
+ports (worst -94.2 ps, SRAM write data). Worst setup at FF after it:
++234.7 ps.
+
+Repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR = 1``): in
+the first routing run its ``repair_design`` finished its pass over 116,000
+nets and then ran on one thread for 38 minutes with no output; the run was
+stopped (``grt-try1``).

@@ -2,6 +2,8 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "design.json"
+# 113,000 placed instances and 15,000 hold buffers: every tool's time-out is tripled.
+patience = 3
 
 # ORFS results of the Makefile's flow
 [files]

@@ -105,3 +105,20 @@ def test_check_floorplan_without_database():
     print(result.stdout)
     assert result.returncode == 2
     assert "cannot read the inputs" in result.stdout
+
+
+# stage_times.py
+STAGE_LOGS = CASES.parent / "stage_logs"
+
+
+def test_stage_times_reads_every_end_line():
+    code, output = run("stage_times.py", STAGE_LOGS / "complete")
+    assert code == 0
+    assert "1_2_yosys                             5.6    101     0.58" in output
+    assert "3_3_place_gp                         13.0    177     2.12" in output
+
+
+@pytest.mark.parametrize("bad_input", [STAGE_LOGS / "stopped", STAGE_LOGS / "absent"])
+def test_stage_times_fails_on_a_stopped_step_or_no_logs(bad_input):
+    code, output = run("stage_times.py", bad_input)
+    assert code == 1
