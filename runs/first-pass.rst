@@ -112,3 +112,57 @@ Repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR = 1``): in
 the first routing run its ``repair_design`` finished its pass over 116,000
 nets and then ran on one thread for 38 minutes with no output; the run was
 stopped (``grt-try1``).
+
+The ECO in the flow (``make cts_hold``, 8 threads, 5 min 54 s) gave the
+trial's figures exactly at FF (15,187 buffers). At SS it found 4 scan inputs
+under 20 ps (one buffer adds 19.5 ps there) and added 4 buffers. After it,
+no scan input misses hold at either corner (``flow/hold_report.tcl``,
+``runs/reports/first_cts_hold_after_eco.txt``); what is left:
+
+===========  ==========  =========  =======  ==========  ===================================
+corner       launch      capture    pin      endpoints   worst (ps)
+===========  ==========  =========  =======  ==========  ===================================
+FF           clk_div2    clk_div2   SRAM     280         -94.2 ``u_hist_x0`` write data
+FF           clk_core    clk_div2   D         76         -40.6 ``u_hist/hz0_wd``
+FF           clk_core    clk_core   D         37         -45.7 ``u_frm/word_data`` (west port)
+FF           others                           99         -57.7
+SS           clk_div2    clk_div2   SRAM      53         -55.5 ``u_hist_x0`` write data
+SS           clk_core    clk_div2   D         63         -36.5 ``u_hist/hz0_wd``
+SS           clk_core    clk_core   D         22         -75.6 ``u_frm/word_data[0]``
+SS           others                           28         -65.4
+===========  ==========  =========  =======  ==========  ===================================
+
+Worst setup after the ECO: +144.0 ps at SS and +234.7 ps at FF (placement
+estimate, the flow's constraints). Instances: 135,056 in ``5_1_grt.odb``, of
+which 4,150 taps, 2,464 clock-tree cells and 15,191 hold buffers.
+
+Global routing
+--------------
+
+``make route`` on 12 threads, without repair after global routing and without
+antenna repair (the kit has neither antenna rules nor a diode cell; in run
+``grt-try2`` the antenna check after a repair that had nothing to insert ran
+for 17 minutes and was stopped). Pin access 10.1 min, routing 5.6 min, 17.3
+min in all, 2.5 GB peak:
+
+======  ==========  =========  =======  ========
+layer   resource    demand     usage    overflow
+======  ==========  =========  =======  ========
+M2        786,254    317,330   40.4%    0
+M3      1,069,150    373,943   35.0%    0
+M4        822,888    100,414   12.2%    0
+M5        820,626     30,200    3.7%    0
+M6        550,630     41,833    7.6%    0
+M7        555,316      1,084    0.2%    0
+total   4,604,864    864,804   18.8%    0
+======  ==========  =========  =======  ========
+
+130,261 nets, 682,236 um of wire, no overflow. The picture of the placement
+at this stage is ``doc/images/first_pass_cts.png``.
+
+Not done at this point
+----------------------
+
+Detailed routing was running when this record was written; fill, GDS, the
+clock and hold reports on extracted parasitics, the scan flush on the final
+netlist and the full sign-off run follow it.

@@ -7,3 +7,10 @@ cts-stock,0f0be24,23,slow units for area,clock tree (stopped in hold repair),-47
 scan-stitch-place,1282e9b,23,slow units for area,placement with 8 scan chains,204.1,0,11.4,,,257.04x128.52,33035,116633,113242,6.6,chains 1185/1185 core 1731x4 div2 982/982 div4; flush passes
 cts-stock-h8,0f0be24,23,slow units for area,clock tree (no repair),-447,,-830,,,257.04x128.52,33035,116633,,,stock tree: div2 765 ps and div4 646 ps after core at SS
 trees4,0f0be24,23,slow units for area,clock tree (no repair),-122,,-290,,,257.04x128.52,33035,116633,,,own trees: crossing pairs within 80 ps at SS and FF; insertion and in-clock skew over limits
+cts-try1,24125d7+,23,slow units for area,clock tree (stopped),,,,,,257.04x128.52,33035,116633,,,source-register walk found none (clock mux not passed); fixed
+cts-try2,13b13c8,23,slow units for area,clock tree (hold repair stopped),,,-152.7,,,257.04x128.52,33035,116633,,,both corners loaded; hold repair stalled in its third pass near -43000 ps total
+cts-try3,03b34d9,23,slow units for area,clock tree (hold repair stopped),,,-152.7,,,257.04x128.52,33035,116633,,,snapshot kept; -max_buffer_percent 5 did not stop the stall; its trees are first-pass's
+cts-try4,03b34d9+,23,slow units for area,clock tree repair from snapshot (stopped),,,-151.8,,,257.04x128.52,33035,116633,,,-max_passes 2 -max_iterations 2000 did not stop the stall
+grt-try1,5969baf-,23,slow units for area,global route (stopped),,,,0,,257.04x128.52,33035,116633,,,no hold ECO; repair_design after global route ran 38 min on one thread after its last net
+grt-try2,5969baf,23,slow units for area,global route (stopped),,,,0,,257.04x128.52,33035,116633,,,check_antennas after antenna repair ran 17 min on a kit with no antenna rules
+first-pass,65e8e2e,23,slow units for area,detailed route (running at this commit),144.0,,-94.2,0,,257.04x128.52,33035,116633,130906,,trees + setup repair + hold ECO (15191 buffers); hold left: 166 endpoints at SS and 492 at FF; global route 0 overflow
