@@ -65,8 +65,10 @@ cts: place
 
 # hold ECO on the trees' database, one corner a session: FF, then SS
 # flow/eco_hold.tcl puts buffers in front of scan inputs that miss hold by
-# the margin. Its result replaces the copy of 4_1_cts.odb that ORFS made, so
-# the next stage starts from it.
+# the margin at each corner. The FF session records the other endpoints'
+# misses; the SS session sizes their chains for both corners within each
+# pin's setup slack at SS. Its result replaces the copy of 4_1_cts.odb that
+# ORFS made, so the next stage starts from it.
 HOLD_MARGIN = 20
 ECO_THREADS = 8
 # the end line of ORFS's own step logs, which scripts/stage_times.py reads
@@ -75,10 +77,10 @@ HOLD_ECO    = $(RESULTS)/4_2_hold_ss.odb
 cts_hold: $(HOLD_ECO)
 $(HOLD_ECO): $(RESULTS)/4_1_cts.odb flow/eco_hold.tcl
 	ECO_HOLD_IN=$(RESULTS)/4_1_cts.odb ECO_HOLD_OUT=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_CORNER=FF \
-	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_RECORD=$(RESULTS)/4_2_hold_ff_other.txt \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ff.log 2>&1
 	ECO_HOLD_IN=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_OUT=$(HOLD_ECO) ECO_HOLD_CORNER=SS \
-	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_GUARDED_FROM=$(RESULTS)/4_2_hold_ff_other.txt \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ss.log 2>&1
 	cp $(HOLD_ECO) $(RESULTS)/4_cts.odb
 

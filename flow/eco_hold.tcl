@@ -8,10 +8,18 @@
 # misses hold by the margin, as many buffers as the miss needs at the
 # measured delay of one buffer, and legalizes them beside the flop.
 #
+# Other endpoints (register D pins and SRAM inputs) have a setup window of
+# their own. The fast-corner session writes their misses to ECO_HOLD_RECORD;
+# the slow-corner session reads that file (ECO_HOLD_GUARDED_FROM), sizes each
+# chain for the larger need of the two corners, and cuts it to what the
+# pin's setup slack at SS allows with ECO_HOLD_SETUP_GUARD ps to spare.
+#
 # Inputs come from the environment: ECO_HOLD_IN and ECO_HOLD_OUT (databases),
 # ECO_HOLD_CORNER (SS or FF), ECO_HOLD_SDC (constraints), ECO_HOLD_MARGIN
 # (ps), ECO_HOLD_SPEF (optional; without it the placement estimate, clock
-# wires on M5), ECO_HOLD_ROUNDS (measure-and-insert rounds, default 2).
+# wires on M5), ECO_HOLD_ROUNDS (measure-and-insert rounds, default 2),
+# ECO_HOLD_RECORD and ECO_HOLD_GUARDED_FROM (optional, as above) and
+# ECO_HOLD_SETUP_GUARD (ps, default 30).
 proc require_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
@@ -57,10 +65,10 @@ proc estimate {} {
   }
 }
 
-# scan inputs below the margin: {iterm slack}
+# endpoints below the margin: {iterm slack}, scan inputs or the others
 # The database's objects are kept, since the timer's path ends are freed by
 # later timing queries and odb escapes brackets in names where STA does not.
-proc scan_input_misses {margin} {
+proc hold_misses {margin {kind scan}} {
   set misses {}
   set path_ends [find_timing_paths -path_delay min -group_path_count 200000 \
     -endpoint_path_count 1 -slack_max $margin]
@@ -69,7 +77,13 @@ proc scan_input_misses {margin} {
     if {[get_property $pin is_port]} {
       continue
     }
-    if {[get_property $pin lib_pin_name] ne "SI"} {
+    set is_scan_input [expr {[get_property $pin lib_pin_name] eq "SI"}]
+    if {$is_scan_input != ($kind eq "scan")} {
+      continue
+    }
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$kind ne "scan" && [string match ICG* $ref]} {
+      # a clock gate's enable is checked inside the tree
       continue
     }
     lappend misses [list [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
@@ -100,31 +114,37 @@ proc buffer_in_front {iterm} {
   $buffer setPlacementStatus PLACED
 }
 
+# one buffer in front of the worst of the misses, to measure what a buffer adds (ps)
+proc measure_buffer {misses} {
+  global buffer_cell corner
+  lassign [lindex [lsort -real -index 1 $misses] 0] probe_pin probe_slack
+  buffer_in_front $probe_pin
+  estimate
+  set probe_name [[$probe_pin getInst] getName]/[[$probe_pin getMTerm] getName]
+  set probe_after [get_property [get_pins $probe_name] slack_min]
+  set delay [expr {$probe_after - $probe_slack}]
+  puts [format "eco_hold: one %s adds %.1f ps at %s (%s)" $buffer_cell $delay $corner $probe_name]
+  if {$delay < 2.0} {
+    error "eco_hold: a buffer adds [format %.1f $delay] ps"
+  }
+  return $delay
+}
+
 estimate
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# the delay of one buffer at this corner, measured in round one
+# the delay of one buffer at this corner, measured on the first misses
 set buffer_ps 0.0
 for {set round 1} {$round <= $rounds} {incr round} {
-  set misses [scan_input_misses $margin]
+  set misses [hold_misses $margin]
   puts "eco_hold: round $round, [llength $misses] scan inputs under $margin ps"
   if {[llength $misses] == 0} {
     break
   }
-  if {$round == 1} {
-    # one buffer in front of the worst pin, to measure what a buffer adds
-    lassign [lindex [lsort -real -index 1 $misses] 0] probe_pin probe_slack
-    buffer_in_front $probe_pin
-    estimate
-    set probe_name [[$probe_pin getInst] getName]/[[$probe_pin getMTerm] getName]
-    set probe_after [get_property [get_pins $probe_name] slack_min]
-    set buffer_ps [expr {$probe_after - $probe_slack}]
-    puts [format "eco_hold: one %s adds %.1f ps at %s (%s)" $buffer_cell $buffer_ps $corner $probe_name]
-    if {$buffer_ps < 2.0} {
-      error "eco_hold: a buffer adds [format %.1f $buffer_ps] ps"
-    }
-    set misses [scan_input_misses $margin]
+  if {$buffer_ps == 0.0} {
+    set buffer_ps [measure_buffer $misses]
+    set misses [hold_misses $margin]
   }
   set added 0
   foreach miss $misses {
@@ -137,6 +157,101 @@ for {set round 1} {$round <= $rounds} {incr round} {
     incr added $count
   }
   puts "eco_hold: round $round, $added buffers"
+  detailed_placement
+  estimate
+}
+
+# database name of a pin
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# fast corner: write the other endpoints' misses for the slow-corner session
+if {[info exists ::env(ECO_HOLD_RECORD)] && $::env(ECO_HOLD_RECORD) ne ""} {
+  set others [hold_misses $margin other]
+  if {$buffer_ps == 0.0 && [llength $others] > 0} {
+    set buffer_ps [measure_buffer $others]
+    set others [hold_misses $margin other]
+  }
+  set record [open $::env(ECO_HOLD_RECORD) w]
+  puts $record "buffer_ps $buffer_ps"
+  foreach miss $others {
+    lassign $miss iterm slack
+    puts $record "[pin_name $iterm] $slack"
+  }
+  close $record
+  puts "eco_hold: [llength $others] other endpoints under $margin ps written to $::env(ECO_HOLD_RECORD)"
+}
+
+# slow corner: the other endpoints, each within its setup slack
+if {[info exists ::env(ECO_HOLD_GUARDED_FROM)] && $::env(ECO_HOLD_GUARDED_FROM) ne ""} {
+  set guard 30
+  if {[info exists ::env(ECO_HOLD_SETUP_GUARD)]} {
+    set guard $::env(ECO_HOLD_SETUP_GUARD)
+  }
+  if {$buffer_ps == 0.0} {
+    # no scan input missed here: measure on the worst other endpoint
+    set others [hold_misses $margin other]
+    if {[llength $others] == 0} {
+      error "eco_hold: no miss at $corner to measure a buffer on"
+    }
+    set buffer_ps [measure_buffer $others]
+  }
+  # the larger need of the two corners, in buffers
+  set need [dict create]
+  set record [open $::env(ECO_HOLD_GUARDED_FROM) r]
+  set fast_buffer_ps 0
+  foreach line [split [read $record] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    # not lassign: list parsing would drop the backslashes of odb's names
+    if {![regexp {^(\S+) (\S+)$} $line -> name value]} {
+      error "eco_hold: unread line in $::env(ECO_HOLD_GUARDED_FROM): $line"
+    }
+    if {$name eq "buffer_ps"} {
+      set fast_buffer_ps $value
+      continue
+    }
+    if {$fast_buffer_ps <= 0} {
+      error "eco_hold: $::env(ECO_HOLD_GUARDED_FROM) gives no buffer delay first"
+    }
+    dict set need $name [expr {int(ceil(($margin - $value) / $fast_buffer_ps))}]
+  }
+  close $record
+  foreach miss [hold_misses $margin other] {
+    lassign $miss iterm slack
+    set name [pin_name $iterm]
+    set count [expr {int(ceil(($margin - $slack) / $buffer_ps))}]
+    if {![dict exists $need $name] || [dict get $need $name] < $count} {
+      dict set need $name $count
+    }
+  }
+  set block [ord::get_db_block]
+  set added 0
+  set cut 0
+  dict for {name count} $need {
+    set slash [string last / $name]
+    set instance_name [string range $name 0 [expr {$slash - 1}]]
+    set terminal_name [string range $name [expr {$slash + 1}] end]
+    # odb escapes the brackets of instance names; a macro's bus pin keeps its index as STA reads it
+    set sta_pin [get_pins -quiet $instance_name/$terminal_name]
+    if {[llength $sta_pin] != 1} {
+      error "eco_hold: no single timing pin for $name"
+    }
+    set setup_slack [get_property $sta_pin slack_max]
+    set allowed [expr {int(floor(($setup_slack - $guard) / $buffer_ps))}]
+    set count [expr {min($count, $chain_limit, max($allowed, 0))}]
+    if {$count < [dict get $need $name]} {
+      incr cut
+    }
+    set iterm [[$block findInst $instance_name] findITerm $terminal_name]
+    for {set i 0} {$i < $count} {incr i} {
+      buffer_in_front $iterm
+    }
+    incr added $count
+  }
+  puts "eco_hold: [dict size $need] other endpoints, $added buffers, $cut cut short by setup"
   detailed_placement
   estimate
 }

@@ -160,6 +160,23 @@ total   4,604,864    864,804   18.8%    0
 130,261 nets, 682,236 um of wire, no overflow. The picture of the placement
 at this stage is ``doc/images/first_pass_cts.png``.
 
+Hold ECO on the other endpoints (a trial, for the next pass)
+------------------------------------------------------------
+
+The ECO above leaves register D pins and SRAM inputs, whose setup window is
+their own. ``flow/eco_hold.tcl`` now takes them too: the FF session writes
+their misses to a file (``ECO_HOLD_RECORD``), and the SS session reads it
+(``ECO_HOLD_GUARDED_FROM``), sizes each chain for the larger need of the two
+corners, and cuts it to what the pin's setup slack at SS allows with 30 ps to
+spare. ``make cts_hold`` runs it so from this commit on; the routed database
+of ``first-pass`` was made without it. The trial on the same trees
+(``runs/reports/first_eco_hold_guarded_trial.txt``, 3 threads a session):
+FF recorded 1,257 other endpoints under 20 ps; SS added 2,797 buffers on
+1,259 endpoints, 60 of them cut short by setup. After it, worst hold at SS is
++20.4 ps and worst setup at SS +124.7 ps; at FF 27 endpoints miss hold, all
+write-data inputs of the SRAM ``u_hist_x0``, worst -20.0 ps. That SRAM hangs
+61 um from its leaf buffer; a leaf of its own is the fix at the tree.
+
 Not done at this point
 ----------------------
 

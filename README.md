@@ -102,10 +102,14 @@ Listed in `signoff/pending` where sign-off has judged them:
   skew within each clock is 88 to 128 ps at SS against 80 ps. Gated branches
   and the SRAM leaves are not balanced; the SRAM `u_hist_x0` hangs 61 um
   from its leaf buffer.
-- Hold: after the ECO, 166 endpoints at SS and 492 at FF miss hold in the
-  placement estimate, mostly SRAM inputs and the west port registers. The
-  ECO treats scan inputs only; OpenROAD's own hold repair did not end on this
-  design (`runs/first-pass.rst`).
+- Hold: in `first-pass`, after the ECO, 166 endpoints at SS and 492 at FF
+  miss hold in the placement estimate, mostly SRAM inputs and the west port
+  registers; that ECO treated scan inputs only. OpenROAD's own hold repair
+  did not end on this design (`runs/first-pass.rst`). The ECO now also
+  takes D pins and SRAM inputs within their setup slack at SS; on the same
+  trees it left 27 SRAM inputs of `u_hist_x0` at FF (worst -20.0 ps) and
+  none at SS (trial, `runs/reports/first_eco_hold_guarded_trial.txt`). It is
+  in `make cts` from this commit on, not in the routed database.
 - Detailed routing, fill, GDS, the full sign-off run in both modes, power,
   IR drop, gate-level simulation and the scan flush on the final netlist:
   not yet done at this commit.
