@@ -13,10 +13,11 @@ copies. The level is `anthem_mlse`, one flat block in ASAP7 with eight
 
 ## State
 
-The design is **not signed off**. It is in its first full pass (issue 3):
-the trial netlist taken through the project's clock trees, a hold ECO,
-global and detailed routing, fill and GDS, and the full sign-off run in both
-modes. The RTL is frozen at `78c26cb` (the last change to `rtl/` and
+The design is **not signed off**. It is in its first full pass (issue 3),
+which takes the trial netlist through the project's clock trees, a hold ECO,
+global and detailed routing, fill and GDS to the full sign-off run in both
+modes. The pass has reached detailed routing; nothing after that is
+measured yet. The RTL is frozen at `78c26cb` (the last change to `rtl/` and
 `design.json`); every layout figure below is built from it. Any later RTL
 change names its reason: a report, a review finding or a failing test.
 
@@ -131,6 +132,11 @@ placed database, the floorplan check and the scan flush.
 | `python3 -m pytest -q model tests` | model and script tests |
 | `python3 tests/gen_cases.py` | rewrite the vector files in `tests/cases/` |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make cts` | clock trees (`flow/clock_trees.tcl`), setup repair, hold ECO at FF and SS |
+| `make cts_resume` | the repair after the tree again, from the kept trees |
+| `make route`, `make finish` | global and detailed routing on 12 threads; fill, final database, GDS |
+| `make clock_report_cts`, `make clock_report_final` | the project's clock report at SS and FF |
+| `make scan_flush_final` | the chain flush on the final netlist |
 | `make signoff` | everything to the full sign-off run |
 
 The project needs these tools, all found on the build machine: the sign-off
