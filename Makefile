@@ -41,7 +41,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
-.PHONY: check_floorplan scan_flush test ci signoff clean
+.PHONY: check_floorplan scan_flush layout_image test ci signoff clean
 
 all: place
 
@@ -136,6 +136,13 @@ early: place
 	mkdir -p $(EARLY)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) 2>&1 | tee $(EARLY)/early.log
 
+# the routed layout picture, cells coloured by unit, with wires
+IMAGES = build/images
+layout_image: finish
+	mkdir -p $(IMAGES)
+	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_PNG=$(IMAGES)/final.png ANTHEM_SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
+
 # the project's own measures
 # Each measure is its own target, so 'make -k measure' reports all three.
 measure: measure_cells measure_utilization measure_slvt
@@ -186,6 +193,8 @@ ci:
 	$(MAKE) scan_flush
 
 # everything, from a clean checkout to the sign-off verdict
+# The run writes its figures to runs/signoff.csv, which is committed.
+SIGNOFF_THREADS = 15
 signoff: finish
 	$(MAKE) test
 	$(MAKE) early
@@ -194,10 +203,7 @@ signoff: finish
 	$(MAKE) clock_report_cts
 	$(MAKE) clock_report_final
 	$(MAKE) scan_flush_final
-	$(MAKE) clock_report_cts
-	$(MAKE) clock_report_final
-	$(MAKE) scan_flush_final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record
 
 clean:
 	rm -rf $(WORK_HOME) $(FLOORPLAN) $(MEASURE) $(EARLY)
