@@ -77,6 +77,9 @@ export CTS_SNAPSHOTS          = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules and no diode cell (GRT-0246).
 export SKIP_ANTENNA_REPAIR = 1
+# The same after detailed routing: there it found no diode and inserted
+# nothing, and each antenna check it makes costs about 17 minutes here.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
