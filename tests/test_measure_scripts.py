@@ -122,3 +122,19 @@ def test_stage_times_reads_every_end_line():
 def test_stage_times_fails_on_a_stopped_step_or_no_logs(bad_input):
     code, output = run("stage_times.py", bad_input)
     assert code == 1
+
+
+# signoff_summary.py
+REPORTS = ROOT / "tests" / "cases" / "signoff_report"
+
+
+def test_signoff_summary_lists_items_not_passed():
+    code, output = run("signoff_summary.py", REPORTS / "complete.json")
+    assert code == 0
+    assert "slack:func/FF/hold  fail  -20 ps at u_a/D" in output
+    assert "func/SS/setup" not in output.split("items not passed:")[1]
+
+
+def test_signoff_summary_without_checks():
+    code, _ = run("signoff_summary.py", REPORTS / "no_checks.json")
+    assert code != 0
