@@ -56,6 +56,7 @@ export PDN_TCL             = flow/hooks/pdn.tcl
 # placement
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = flow/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL         = flow/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL  = flow/hooks/post_detail_place.tcl
 
 # clock tree

@@ -1,8 +1,9 @@
 // Clock gate model for the flush bench
 
 // Yosys's read_liberty leaves out cells with a statetable, so the integrated
-// clock gate of the kit is written here: a latch open while the clock is low,
-// then an AND with the clock.
+// clock gates of the kit are written here: a latch open while the clock is
+// low, then an AND with the clock. ICGx1 gates the units' registers; the three
+// root gates of the clock trees are ICGx4 (flow/clock_trees.tcl).
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -23,4 +24,20 @@ module ICGx1_ASAP7_75t_R (
   always_comb begin
     GCLK = CLK & enable_latched;
   end
+endmodule
+
+// the root gates: the same function, a stronger output
+module ICGx4_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .GCLK(GCLK),
+    .ENA (ENA),
+    .SE  (SE),
+    .CLK (CLK)
+  );
 endmodule
