@@ -40,7 +40,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts cts_hold cts_resume route finish clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
 .PHONY: check_floorplan scan_flush layout_image test ci signoff clean
 
 all: place
@@ -97,8 +97,18 @@ route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 # fill, the final database and its GDS
+# flow/eco_rename.tcl then takes the brackets out of names that OpenROAD made
+# from ports, which sign-off's parasitics could not match (run full-pass), and
+# the GDS is streamed again from the renamed DEF.
 finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(MAKE) final_names
+
+final_names:
+	ECO_RENAME_IN=$(RESULTS)/6_final.odb ECO_RENAME_OUT=$(RESULTS)/6_final.odb \
+	  ECO_RENAME_DEF=$(RESULTS)/6_final.def ECO_RENAME_NETLIST=$(RESULTS)/6_final.v \
+	  $(OPENROAD) -exit -no_splash flow/eco_rename.tcl > $(LOGS)/6_2_rename.log 2>&1
+	$(ORFS) do-gds
 
 # the project's clock report, one corner a session
 # Placed trees are judged on the placement estimate with M5 clock wires;
