@@ -50,18 +50,21 @@ Findings of the first review
      - skew script at every crossing pair, SS and FF
        (``flow/clock_report.tcl``)
      - closed for the crossings: with the project's trees in the flow
-       (``flow/hooks/pre_cts.tcl``, run ``first-pass``) every crossing
-       register pair is within 45 ps at SS and FF, and the divided trees'
-       means lie within 18 ps of clk_core's (``runs/first-pass.rst``)
+       (``flow/hooks/pre_cts.tcl``), on the routed database of run
+       ``full-pass`` with extracted parasitics, every crossing register pair
+       is within -44.3 to +31.3 ps at SS and -31.2 to +21.0 ps at FF, and
+       the divided trees' means lie within 22 ps of clk_core's
+       (``runs/full-pass.rst``, ``flow/clock_report.tcl``)
    * - DR-5
      - A trunk fed from the west edge spread arrivals by about 120 ps.
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - open: in run ``first-pass`` insertion is within 350/420 ps at FF
-       (313 to 391 ps) but 130 to 210 ps over at SS (up to 632 ps), and skew
-       within a clock is 54 to 108 ps at FF and 88 to 128 ps at SS against
-       80 ps; gated branches and the SRAM leaves are not balanced yet
+     - open: in run ``full-pass`` (extracted) insertion is within
+       350/420 ps at FF (274 to 289 ps mean, up to 361 ps) but over at SS
+       (483 to 521 ps mean, up to 578 ps); skew within a clock is 50 to
+       103 ps at FF and 78 to 120 ps at SS against 80 ps; gated branches and
+       the SRAM leaves are not balanced yet
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.

@@ -154,3 +154,19 @@ The eight branches that no run reaches, and why:
 
 The five points that the tool leaves out lie in constant functions or in
 code that parameters switch off. No run was written for these branches.
+
+Layout netlists
+---------------
+
+Run ``full-pass`` (``runs/full-pass.rst``):
+
+* Gate-level simulation (sign-off ``gatesim``): the bench's twelve runs pass
+  on the synthesized and on the final netlist, from three random starts and
+  from all ones (24 of 24 items).
+* Scan flush (``make scan_flush_final``, ``scripts/scan_flush.sh``): the
+  eight chains of the final netlist return a 256-bit pattern each, 0 errors.
+  The same flush on a copy with the scan inputs of two flops swapped
+  (``tests/scan/swap_scan_inputs.py``) fails with 536 errors, so the flush
+  detects a broken chain.
+* Equivalence (sign-off ``equiv``): the final netlist is proved equal to the
+  synthesized one with ``scan_en`` at 0.

@@ -13,4 +13,5 @@ cts-try3,03b34d9,23,slow units for area,clock tree (hold repair stopped),,,-152.
 cts-try4,03b34d9+,23,slow units for area,clock tree repair from snapshot (stopped),,,-151.8,,,257.04x128.52,33035,116633,,,-max_passes 2 -max_iterations 2000 did not stop the stall
 grt-try1,5969baf-,23,slow units for area,global route (stopped),,,,0,,257.04x128.52,33035,116633,,,no hold ECO; repair_design after global route ran 38 min on one thread after its last net
 grt-try2,5969baf,23,slow units for area,global route (stopped),,,,0,,257.04x128.52,33035,116633,,,check_antennas after antenna repair ran 17 min on a kit with no antenna rules
-first-pass,65e8e2e,23,slow units for area,detailed route (running at this commit),144.0,,-94.2,0,,257.04x128.52,33035,116633,130906,,trees + setup repair + hold ECO (15191 buffers); hold left: 166 endpoints at SS and 492 at FF; global route 0 overflow
+first-pass,65e8e2e,23,slow units for area,detailed route (stopped at 60% of iteration 0; superseded by full-pass),144.0,,-94.2,0,,257.04x128.52,33035,116633,130906,,trees + setup repair + hold ECO (15191 buffers); hold left: 166 endpoints at SS and 492 at FF; global route 0 overflow
+full-pass,eb4fbd7+2c3520c,23,slow units for area,full sign-off run on the routed database,143.7,0,-24.3,0,0,257.04x128.52,33035,116633,133699,6.1,sign-off setup at func SS; hold worst at FF (SRAM u_hist_x0); drc passes; hold ECO 17984 buffers; scan_en unbuffered
