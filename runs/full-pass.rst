@@ -204,3 +204,12 @@ fails on the scan enable's 11,444 pins and on the eight unbuffered
 ``scan_out`` ports.
 
 Each failing item now stands in ``signoff/pending`` with its reason.
+
+Sign-off, third run: with the pending rows
+------------------------------------------
+
+``signoff run signoff/anthem_mlse.toml -j 15`` with the pending rows in
+place, 21:38 to 22:14 (36 min, ``runs/reports/full_pass_signoff_open.txt``):
+SIGNOFF OPEN. Open: mutants, slack, clocks, electrical; every other check
+passes or is N/A as in the second run. ``record`` passes: all 16 figures lie
+within 2% of ``runs/signoff.csv``.
