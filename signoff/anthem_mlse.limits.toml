@@ -75,3 +75,12 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1200
+
+# Outline: 2:1, 54% starting utilization of the RTL frozen after the first
+# full pass. Standard cells and SRAMs at the floorplan cover 17,740 um2, so
+# the 54% core is about 256.3 x 128.2 um and the die, with its 1.08 um
+# margin, about 33,690 um2; the bar leaves about 1% for snapping the outline
+# to the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 34000
