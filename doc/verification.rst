@@ -81,7 +81,9 @@ Runs
        back to back; error counts in the right record (DR-8)
    * - ``test=reset``
      - reset at each divider phase and in mid-block, a block in the first
-       accepted cycle after reset; latency repeats, outputs 0 (DR-6)
+       accepted cycle after reset; latency repeats, outputs 0 (DR-6); after
+       each reset but the first, ``clk_div2`` and ``clk_div4`` keep the phase
+       that the reset sets (see Divider phase after reset)
    * - ``test=test_mode``
      - the same traffic clocked from ``tck`` with ``test_mode = 1``
    * - ``test=lms_converge``
@@ -107,15 +109,80 @@ Runs
        first survivor word it reads
 
 The testbench fails on any compared cycle that differs, on an ``e_sob`` that
-does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, and on its
-watchdog.
+does not come exactly ``LAT_FIRST`` cycles after a ``w_sob``, on a divider
+phase after a reset other than the specification's, and on its watchdog.
+
+Divider phase after reset
+-------------------------
+
+The specification (Reset) clears ``div_phase`` in the first cycle that
+samples ``rst_n`` low, so each reset fixes the phase of ``clk_div2`` and
+``clk_div4``. The latency is the same at every phase, so no east output
+shows it, and the divided clocks reach no port. The testbench reads them at
+the pins of the SRAM macros instead. The macro model
+``tb/fakeram7_256x32.sv`` counts its clock edges and the edges at which
+``we_in`` is high in the package ``anthem_macro_pins``; the testbench reads
+and clears the counts at every falling clock edge. All eight macros run on
+``clk_div2``. The four history rings share one write enable, which is high
+only at ``clk_div4`` edges, and the survivor banks raise at most two at a
+time, so an edge at which three or more macros see ``we_in`` high is a
+history write slot and a ``clk_div4`` edge.
+
+For a reset whose first low word is in cycle c, cycle k has ``div_phase``
+(k - c - 1) mod 4. From edge c + 2 to the next reset, the testbench
+requires a ``clk_div2`` edge exactly at the edges with an even k - c - 1,
+and each history write slot from edge c + 9 on at an edge with k - c - 1 a
+multiple of 4. Edge c + 1 still follows the phase before the clear, and a
+write enable set before the reset reaches the macros until the div2 reset
+clears it. A reset after which the macros show no ``clk_div2`` edge or no
+history write slot fails the run. The latency check on every block shows
+that latency repeats after each reset.
+
+The power-up reset is not judged. The divider registers have no reset, and
+their clear waits for a low sample of ``rst_n`` that follows a high one, so
+from a random start the first release may come at any of the four phases;
+the testbench holds ``rst_n`` low from time 0.
+
+``test=reset`` judges four resets: 1, 2, 3 and 4 cycles low, at divider
+phases 0, 1, 2 and 3 counted from the previous reset, during a block's
+decisions, during its record and in mid-block. Its log gives, for the reset
+of cycle 744, 638 ``clk_div2`` edges and 314 history write slots.
+
+Sign-off's gatesim check, run with this testbench on the synthesized and
+final netlists of run ``full-pass`` (a copy of the configuration that points
+at that run's results), passes 24 of 24 items; the reset run judges the same
+four resets there from all ones and from three random starts.
+
+Faults planted in a copy of the sources, each run with
+``scripts/run_bench.sh reset`` (at the commit that adds this section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``anthem_clk`` clears the divider to 2, not 0
+     - fails, 1,722 check errors: history write slots 2 edges off from
+       edge 767 on
+   * - clears it to 1
+     - fails, 8,695 check errors: ``clk_div2`` on the wrong edges from edge 746
+   * - no clear (``rst_n`` stuck at 1 in ``rst_n || reset_low_seen``, a
+       mutant of sign-off's draw)
+     - fails, 4,045 check errors
+   * - the macro model counts no write enable
+     - fails: no history write slot after each of the four resets
+   * - the macro model counts nothing
+     - fails, 3,489 check errors
 
 Coverage
 --------
 
-Run ``signoff run signoff/anthem_mlse.toml --only coverage`` (at the
-commit that adds this section, 23 s): 1,261 of 1,278 lines (98.7%) and
-454 of 462 branches (98.3%) are reached by the twelve runs, against 90%. The
+Run ``signoff run signoff/anthem_mlse.toml --only
+lock,design,bench,coverage,mutants -j 4`` (at the commit that adds the
+Mutants section, coverage 42 s): 1,301 of 1,318 lines (98.7%) and 474 of
+482 branches (98.3%) are reached by the twelve runs, against 90%. The lines
+and branches added since the previous figures (1,261 of 1,278 and 454 of
+462) are the assertion guards, all reached. The
 tool lists its misses in ``coverage/uncovered.txt`` of its output folder.
 The eight branches that no run reaches, and why:
 
@@ -154,6 +221,96 @@ The eight branches that no run reaches, and why:
 
 The five points that the tool leaves out lie in constant functions or in
 code that parameters switch off. No run was written for these branches.
+
+Assertions
+----------
+
+The RTL holds 16 assertions in ten files. They act in every bench run, where
+a failed assertion fails the run. Sign-off's mutant runs read the RTL
+without them, and the netlists have none. Each file keeps its assertions in
+an ```ifndef SYNTHESIS`` block with a ``reset_seen`` register, which turns 1
+at the first edge of the assertions' clock that samples their reset low;
+each assertion is disabled while its reset is low or ``reset_seen`` is 0.
+Registers start at any value, and an internal reset can read high before
+its first edge, so ``disable iff`` on the reset alone did not hold them:
+from random starts (``+verilator+rand+reset+2``, seeds 2 and 3)
+``shift_done_in_time`` in ``anthem_lms_grad`` and the stream contract in
+``anthem_vit_buffer`` fired at time 0.
+
+Runs at the commit that adds this section:
+
+* ``BENCH_ARGS="+verilator+rand+reset+2 +verilator+seed+N"
+  scripts/run_bench.sh`` for N = 1 to 10, and once with
+  ``+verilator+rand+reset+1``: twelve of twelve runs pass every time, and no
+  assertion fires.
+* With a fault planted in a copy of the sources (the ``shift_left``
+  counter of ``anthem_lms_grad`` never counts down), ``test=workload``
+  fails on ``shift_done_in_time`` at 1.672 us, long after the reset, from
+  zeros and from three random starts.
+* Synthesis reads the RTL with ``SYNTHESIS`` defined. Read as the flow reads
+  it (``read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs
+  --ignore-assertions``, then ``proc`` and ``opt_clean``), the RTL before
+  and after the guards gives the same statistics in every module, 7,184
+  cells in all. Sign-off's design check accepts the blocks.
+
+Mutants
+-------
+
+Run ``signoff run signoff/anthem_mlse.toml --only
+lock,design,bench,coverage,mutants -j 4`` (at the commit that adds this
+section, mutants 504 s): 26 of 30 mutants caught (86.7%, bar 85%) and 17 of
+20 in control logic (85%, bar 70%); one mutant set aside by rule. The draw is
+that of run ``full-pass``, with one line number moved. ``test=reset``
+catches the divider clear
+(``rst_n`` stuck at 1 in ``rst_n || reset_low_seen`` of ``anthem_clk``)
+through the divider-phase check.
+
+The four survivors of the main draw change no output, for the reasons
+below, so no test at the ports was written for them. Each was also planted
+in a copy of the sources and run with assertions off, as sign-off runs
+mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output changes
+     - Run
+   * - ``u_vit_a`` traceback: row 0 selected on every decision write
+     - the extra writes land in the pass's own bank, and the pass writes
+       row 0 last, before any read
+     - planted in both decoders: the twelve runs and the 52 abort runs
+       below pass
+   * - ``u_out``: ``lms_num`` resets to 2
+     - read only with ``lms_valid``, which is 0 in reset
+     - the twelve runs and the 52 abort runs pass
+   * - ``u_pf``: no abort token to decoder A (``sent_a`` held at 0)
+     - the pass of the aborted attempt runs on; a restart's first pair
+       resets the decoder's buffer; a pass that finishes fills banks that
+       the restart rewrites before they are read
+     - 52 runs with 308 aborts: at eleven samples from 2 to 510, by a gap
+       or an early ``w_sob``, restarted 0 to 900 cycles later, each after a
+       complete block: all pass. With assertions on, the stream contract of
+       ``anthem_vit_buffer`` fires
+   * - ``u_vit_b`` state 2: bit 14 of ``cand_0`` inverted in the compare
+       ``cand_3 < cand_0``
+     - that compare decides only when ``cand_3 < cand_2`` and
+       ``cand_0 <= cand_1``, which the search found in no step of a state
+       whose older symbol is an inner level
+     - a search over the model's add-compare-select: every ``p`` and ``y``
+       at the first step, and 138,000 sub-blocks of random ``y`` (uniform,
+       noisy levels, small values) at 23 values of ``p`` from -128 to 127:
+       the condition comes only in the eight states whose older symbol is
+       an outer level
+
+The three control survivors change no output either, and each, planted the
+same way, passes the twelve runs and the 52 abort runs: the gradient shift
+counting down in a gradient step (no step comes while it counts, which
+``shift_done_in_time`` checks), decoder B's abort token lost (as for
+decoder A), and the error count published on every cycle (it holds the
+finished block's count from its last step to the next block's first, and
+the record reads it in between). The abort runs and the search are not part
+of the bench.
 
 Layout netlists
 ---------------

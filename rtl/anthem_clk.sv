@@ -129,12 +129,24 @@ module anthem_clk (
     port_ready <= rst_n && (port_ready || cycles_since_reset == 5'(PORT_READY_CYCLES - 1));
   end
 
+  // Hold the assertion until a reset has been seen
+  // Registers and gate latches start at any value, and rst_div4_n can read high before its
+  // first edge. Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that every div4 edge is a div2 and a core edge
-  // The check waits for the first release, because the gate latches start unknown.
   always @(posedge clk_div4) begin
-    if (rst_div4_n) begin
+    if (rst_div4_n && reset_seen) begin
       assert (clk_div2 && clk_core_g);
     end
   end
+`endif
 
 endmodule

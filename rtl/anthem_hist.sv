@@ -314,8 +314,21 @@ module anthem_hist (
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Two FIFO entries cover every divider phase
-  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !stream_active || (fifo_count != 2'd0));
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !fifo_push || fifo_pop || (fifo_count != 2'd2));
+  fifo_no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !stream_active || (fifo_count != 2'd0));
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !fifo_push || fifo_pop || (fifo_count != 2'd2));
+`endif
 
 endmodule

@@ -375,7 +375,20 @@ module anthem_lms #(
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The block that completes is the one whose number the div4 domain holds
-  done_matches_block: assert property (@(posedge clk_div4) disable iff (!rst_div4_n) !done_req4 || (done_num == blk_num_seen));
+  done_matches_block: assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !reset_seen) !done_req4 || (done_num == blk_num_seen));
+`endif
 
 endmodule

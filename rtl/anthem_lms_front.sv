@@ -219,7 +219,20 @@ module anthem_lms_front #(
     quad_count_sign <= {quad_count_sign[2:0], aligned_count_sign};
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Gradient steps meet the div4 edge in lane 0
-  window_in_lane0: assert property (@(posedge clk) disable iff (!rst_n) !(aligned_valid && aligned_window_step) || (div_phase == 2'd2));
+  window_in_lane0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(aligned_valid && aligned_window_step) || (div_phase == 2'd2));
+`endif
 
 endmodule

@@ -114,7 +114,20 @@ module anthem_lms_grad #(
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The shift by mu_ffe ends before the next block's first gradient step
-  shift_done_in_time: assert property (@(posedge clk) disable iff (!rst_n) !grad_valid || (shift_left == 4'd0));
+  shift_done_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !grad_valid || (shift_left == 4'd0));
+`endif
 
 endmodule

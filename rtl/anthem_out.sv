@@ -271,8 +271,21 @@ module anthem_out (
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // At most two complete blocks wait beside the open attempt
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !blk_start || (queue_count != 2'd3) || release_due || blk_abort);
-  release_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !release_due || !release_active);
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !blk_start || (queue_count != 2'd3) || release_due || blk_abort);
+  release_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_due || !release_active);
+`endif
 
 endmodule

@@ -222,12 +222,25 @@ module anthem_pf (
     queue_tail <= tail_next;
   end
 
+  // Hold the assertion until a reset has been seen
+  // Registers start at any value, and rst_core_n can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the queue never overflows
   always_ff @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (rst_core_n && reset_seen) begin
       assert (!queue_overflow);
     end
   end
+`endif
 
   // Capture the queue head on the half-rate edge
   always_ff @(posedge clk_div2) begin

@@ -235,9 +235,22 @@ module anthem_vit (
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the interface
-  assert property (@(posedge clk) disable iff (!rst_n) !(y_abort && y_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_bank0 && read_bank0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_bank1 && read_bank1));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(y_abort && y_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_bank0 && read_bank0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_bank1 && read_bank1));
+`endif
 
 endmodule

@@ -120,9 +120,22 @@ module anthem_vit_buffer (
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Stream contract: consecutive pairs, and a new sub-block only after the last one has left
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_active && !y_valid && !y_abort));
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && write_active));
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && read_active && (read_step != 8'd255)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_active && !y_valid && !y_abort));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && write_active));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && read_active && (read_step != 8'd255)));
+`endif
 
 endmodule

@@ -191,7 +191,20 @@ module anthem_vit_traceback (
     end
   end
 
+  // Hold the assertions until a reset has been seen
+  // Registers start at any value, and the reset can read high before its first edge.
+  // Synthesis defines SYNTHESIS and builds nothing of this block.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A pass ends at least 256 cycles after the previous one
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && active));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && active));
+`endif
 
 endmodule

@@ -108,6 +108,27 @@ module anthem_tb;
   int first_sob_cycle = -1;
   int last_block_end_cycle = 0;
 
+  // Divider phase after reset, seen at the SRAM macros' pins
+  // The specification clears div_phase in the first cycle that samples rst_n low, so after a
+  // reset whose first low word is in cycle c, cycle k has div_phase (k - c - 1) mod 4: clk_div2
+  // rises on the edges with an even k - c - 1 and clk_div4 on those with k - c - 1 a multiple of
+  // 4. The divided clocks reach no port, so the macro model counts its pin events: every macro
+  // is clocked by clk_div2, and the four history rings share one write enable that is high only
+  // at clk_div4 edges, while the survivor banks raise at most two at a time.
+  // The power-up reset is not judged: the divider has no reset of its own, and its clear waits
+  // for a low sample of rst_n that follows a high one.
+  localparam int HISTORY_WRITE_ENABLES = 3;
+  // A write enable set before the reset reaches the macros up to three clk_div2 edges after the
+  // clear, until the div2 reset has cleared it, so write slots are judged from the second clk_div4
+  // edge after the clear.
+  localparam int WRITE_SLOT_JUDGED_FROM = 8;
+  int divider_origin = -1;
+  int divider_next_origin = -1;
+  int divider_reset_cycle = -1;
+  int divider_div2_edges = 0;
+  int divider_write_slots = 0;
+  int divider_resets_judged = 0;
+
   // Report a failed check
   task automatic report_check(int cycle, string what);
     check_errors++;
@@ -217,6 +238,9 @@ module anthem_tb;
 
     cycle_rst_n = stimulus[cycle][STIM_RST_N];
     if (!cycle_rst_n && (cycle == 0 || previous_rst_n)) begin
+      if (reset_seen) begin
+        divider_next_origin = cycle + 1;
+      end
       outputs_defined_from = cycle + RESET_UNSPECIFIED_CYCLES;
       if (!reset_seen) begin
         scan_out_checked_from = cycle + RESET_UNSPECIFIED_CYCLES;
@@ -340,6 +364,69 @@ module anthem_tb;
     end
   endtask
 
+  // Close the divider window of a judged reset
+  task automatic close_divider_window(int cycle);
+    if (divider_origin < 0) begin
+      return;
+    end
+    divider_resets_judged++;
+    if (divider_div2_edges == 0 || divider_write_slots == 0) begin
+      report_check(cycle, $sformatf("after the reset of cycle %0d the macros saw %0d clk_div2 edges and %0d history write slots; the divider phase was not observed",
+                                    divider_reset_cycle, divider_div2_edges, divider_write_slots));
+    end else begin
+      $display("reset of cycle %0d: %0d clk_div2 edges and %0d history write slots at the macros, on the divider phase that the reset sets",
+               divider_reset_cycle, divider_div2_edges, divider_write_slots);
+    end
+    divider_origin = -1;
+  endtask
+
+  // Check the divider phase at the macros' pins on the rising edge of a cycle
+  // The clear acts from edge c + 2: edge c + 1 still follows the phase of cycle c.
+  task automatic check_divider(int cycle);
+    int clock_rises;
+    int write_enables;
+    int offset;
+    bit div2_expected;
+    bit write_slot;
+    string seen;
+
+    clock_rises = anthem_macro_pins::clock_rises;
+    write_enables = anthem_macro_pins::write_enables;
+    anthem_macro_pins::clock_rises = 0;
+    anthem_macro_pins::write_enables = 0;
+
+    if (divider_next_origin >= 0 && cycle >= divider_next_origin + 1) begin
+      close_divider_window(cycle);
+      divider_origin = divider_next_origin;
+      divider_reset_cycle = divider_next_origin - 1;
+      divider_next_origin = -1;
+      divider_div2_edges = 0;
+      divider_write_slots = 0;
+    end
+    if (divider_origin < 0) begin
+      return;
+    end
+
+    offset = cycle - divider_origin;
+    div2_expected = (offset % 2) == 0;
+    write_slot = write_enables >= HISTORY_WRITE_ENABLES;
+    if ((clock_rises > 0) != div2_expected) begin
+      seen = (clock_rises > 0) ? "rose" : "did not rise";
+      report_check(cycle, $sformatf("clk_div2 %s at the macros on edge %0d, %0d edges after the reset of cycle %0d",
+                                    seen, cycle, cycle - divider_reset_cycle, divider_reset_cycle));
+    end
+    if (write_slot && offset >= WRITE_SLOT_JUDGED_FROM && (offset % 4) != 0) begin
+      report_check(cycle, $sformatf("history write slot on edge %0d, %0d edges after the reset of cycle %0d, which is not a clk_div4 edge",
+                                    cycle, cycle - divider_reset_cycle, divider_reset_cycle));
+    end
+    if (clock_rises > 0) begin
+      divider_div2_edges++;
+    end
+    if (write_slot && offset >= WRITE_SLOT_JUDGED_FROM) begin
+      divider_write_slots++;
+    end
+  endtask
+
   // Check scan_out in a functional run
   task automatic check_scan_out(int cycle);
     if (scan_clock_run || cycle < scan_out_checked_from) begin
@@ -359,12 +446,16 @@ module anthem_tb;
       return;
     end
     finished = 1;
+    close_divider_window(clock_edges);
     if (reason != "") begin
       $display("WATCHDOG: %s", reason);
     end
 
     $display("test=%s: %0d cycles run, %0d compared, %0d blocks compared, %0d blocks out",
              test_name, clock_edges, compared_cycles, compared_blocks, output_blocks);
+    if (divider_resets_judged > 0) begin
+      $display("divider phase judged after %0d resets", divider_resets_judged);
+    end
 
     // Figures
     if (output_blocks > 0) begin
@@ -464,6 +555,7 @@ module anthem_tb;
       set_clock(1);
       #(high_ns);
       set_clock(0);
+      check_divider(cycle);
       if (cycle < run_cycles) begin
         note_reset(cycle);
         compare_expected(cycle);
