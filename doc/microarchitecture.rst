@@ -197,3 +197,196 @@ Measured margins
 These figures come from the unit runs and the integrated bench at 31 taps.
 At 23 taps the FFE is 8 cycles shorter, which moves the decoder events 8
 cycles earlier; the bench passes at 23 taps with the same schedule.
+
+Size by unit and cell kind
+--------------------------
+
+The plan had about 50,000 instances. The synthesized netlist of run
+``full-pass`` (``1_2_yosys.v``, the RTL of ``78c26cb`` at ``FFE_TAPS`` = 23)
+has 116,633 standard cells and 8 SRAMs. The final database of the same run
+(``6_final.def``) has 133,691 standard cells and 8 SRAMs, with 4,150 taps,
+78,247 fill cells and 71,595 decaps left out. Both counts come from
+``scripts/count_by_unit.py``, run from the project's root on a copy of the
+results folder of run ``full-pass`` (9 s and 4 s, one thread):
+
+.. code-block:: sh
+
+   RESULTS=build/flow_full_pass/results/asap7/anthem_mlse/base
+   LEF=$FLOW_HOME/platforms/asap7/lef
+   python3 scripts/count_by_unit.py $RESULTS/6_final.def \
+     --lef $LEF/asap7sc7p5t_28_L_1x_220121a.lef $LEF/asap7sc7p5t_28_R_1x_220121a.lef \
+           $LEF/asap7sc7p5t_28_SL_1x_220121a.lef $LEF/fakeram7_256x32.lef
+   python3 scripts/count_by_unit.py $RESULTS/1_2_yosys.v
+
+Yosys ``stat`` on the synthesized netlist gives the same count in every unit.
+
+.. list-table:: Standard cells of the final database by unit and kind (run ``full-pass``)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Arithmetic
+     - Buffers, inverters
+     - Clock
+     - Hold
+     - Other
+     - Final
+     - Joined by nets
+     - Synthesized
+   * - ``u_clk``
+     - 15
+     - 1
+     - 18
+     - 23
+     - 21
+     - 24
+     - 102
+     - 38
+     - 58
+   * - ``u_frm``
+     - 308
+     - 9
+     - 370
+     - 79
+     - 353
+     - 728
+     - 1,847
+     - 455
+     - 1,698
+   * - ``u_ffe``
+     - 1,003
+     - 3,073
+     - 1,394
+     - 182
+     - 1,194
+     - 6,034
+     - 12,880
+     - 1,385
+     - 11,973
+   * - ``u_pf``
+     - 183
+     - 306
+     - 212
+     - 36
+     - 403
+     - 909
+     - 2,049
+     - 439
+     - 1,679
+   * - ``u_vit_a``
+     - 3,343
+     - 5,879
+     - 5,197
+     - 795
+     - 4,817
+     - 16,887
+     - 36,918
+     - 5,613
+     - 32,200
+   * - ``u_vit_b``
+     - 3,343
+     - 5,857
+     - 5,278
+     - 783
+     - 4,898
+     - 16,925
+     - 37,084
+     - 5,681
+     - 32,234
+   * - ``u_out``
+     - 210
+     - 28
+     - 212
+     - 52
+     - 275
+     - 1,695
+     - 2,472
+     - 342
+     - 2,375
+   * - ``u_hist``
+     - 411
+     - 8
+     - 342
+     - 85
+     - 1,048
+     - 498
+     - 2,392
+     - 1,145
+     - 1,359
+   * - ``u_lms``
+     - 2,446
+     - 3,979
+     - 5,036
+     - 611
+     - 3,849
+     - 20,742
+     - 36,663
+     - 4,476
+     - 33,048
+   * - top level
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 9
+   * - SRAMs
+     - 0
+     - 0
+     - 158
+     - 0
+     - 1,126
+     - 0
+     - 1,284
+     - 1,263
+     - 0
+   * - Total
+     - 11,262
+     - 19,140
+     - 18,217
+     - 2,646
+     - 17,984
+     - 64,442
+     - 133,691
+     - 20,837
+     - 116,633
+
+By kind, the synthesized netlist has 11,262 registers, 19,140 arithmetic
+cells, 21,772 buffers and inverters, 173 clock gates and 64,286 other cells.
+Registers and arithmetic cells are the same in both. The flow added 17,984
+hold buffers and 2,473 clock-tree cells, and took out 3,555 buffers and
+inverters net of its repair buffers. In ``u_lms`` the quarter-rate gradient
+bank (``u_grad``) has 20,115 synthesized cells. The two decoders and
+``u_lms`` hold 83% of the final cells.
+
+Kinds, by master without its ``_ASAP7_75t_`` suffix, and by instance name:
+
+- Registers: ``DFF*`` and ``SDF*`` (latches ``DHL*`` and ``DLL*`` would count
+  here; the design has none).
+- Arithmetic: ``FA*``, ``HA*``, ``MAJ*``, ``XOR*`` and ``XNOR*``. The
+  design uses ``XOR2x2``, ``XOR2x1``, ``XNOR2x2``, ``XNOR2x1`` and ``MAJx2``.
+- Multiplexers: ``MUX*``. The kit has no such cell, so the column is 0 and is
+  left out of the table.
+- Buffers and inverters: ``BUF*``, ``INV*``, ``HB*`` and ``CKINVDC*``, other
+  than clock and hold cells.
+- Clock: instances named ``clkbuf*``, ``clkload*``, ``clock_*`` (source
+  chain and root matching) and ``delaybuf*``, and every ``ICG*``.
+- Hold: instances named ``eco_hold_*``.
+- Other: every other kit cell, ties included.
+
+Units: a cell belongs to the unit that begins its instance name. Standard
+cells named inside an SRAM wrapper count in the SRAMs row. A cell whose
+name holds no unit was made by the flow: hold buffers, clock-tree cells, port
+and repair buffers (20,837 in the final database). It joins the unit of most
+of its load pins, and a chain or tree of such cells is followed from its loads
+back to its root. A cell whose loads reach no unit joins the unit of most of
+the pins that drive it: 915 cells, of which 899 clock-tree dummy loads, 5
+output port buffers and the 8 ``scan_out`` gates. A tie goes to the unit
+listed first. No cell of the final database is left at top level. "Joined by
+nets" counts the cells placed in a unit this way. The SRAMs row holds the
+buffers in front of SRAM pins; the eight SRAMs themselves are not in the
+table. In the synthesized netlist the top level holds one tie and the eight
+buffers that drive ``scan_out`` to 0.
