@@ -41,7 +41,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
-.PHONY: check_floorplan scan_flush layout_image test ci signoff clean
+.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean
 
 all: place
 
@@ -70,6 +70,8 @@ cts: place
 # pin's setup slack at SS. Its result replaces the copy of 4_1_cts.odb that
 # ORFS made, so the next stage starts from it.
 HOLD_MARGIN = 20
+# Scan inputs: after flow/scan_reorder.tcl most hops stay on one leaf net.
+SCAN_HOLD_MARGIN = 10
 ECO_THREADS = 8
 # the end line of ORFS's own step logs, which scripts/stage_times.py reads
 STEP_TIME   = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
@@ -77,10 +79,10 @@ HOLD_ECO    = $(RESULTS)/4_2_hold_ss.odb
 cts_hold: $(HOLD_ECO)
 $(HOLD_ECO): $(RESULTS)/4_1_cts.odb flow/eco_hold.tcl
 	ECO_HOLD_IN=$(RESULTS)/4_1_cts.odb ECO_HOLD_OUT=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_CORNER=FF \
-	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_RECORD=$(RESULTS)/4_2_hold_ff_other.txt \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_SCAN_MARGIN=$(SCAN_HOLD_MARGIN) ECO_HOLD_RECORD=$(RESULTS)/4_2_hold_ff_other.txt \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ff.log 2>&1
 	ECO_HOLD_IN=$(RESULTS)/4_2_hold_ff.odb ECO_HOLD_OUT=$(HOLD_ECO) ECO_HOLD_CORNER=SS \
-	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_GUARDED_FROM=$(RESULTS)/4_2_hold_ff_other.txt \
+	  ECO_HOLD_SDC=$(ANTHEM_FLOW_SDC) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_SCAN_MARGIN=$(SCAN_HOLD_MARGIN) ECO_HOLD_GUARDED_FROM=$(RESULTS)/4_2_hold_ff_other.txt \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_hold.tcl > $(LOGS)/4_2_hold_ss.log 2>&1
 	cp $(HOLD_ECO) $(RESULTS)/4_cts.odb
 
@@ -181,6 +183,12 @@ SCAN_PLAN      = $(RESULTS)/scan_chains.json
 scan_flush: place
 	ANTHEM_ODB=$(PLACED_ODB) ANTHEM_NETLIST=$(PLACED_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
 	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(PLACED_NETLIST) $(SCAN_PLAN) build/scan_flush
+
+# scan chain flush on the netlist after the tree, with the chains reordered by leaf
+CTS_NETLIST = $(RESULTS)/4_cts.v
+scan_flush_cts: cts
+	ANTHEM_ODB=$(CTS_ODB) ANTHEM_NETLIST=$(CTS_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(CTS_NETLIST) $(SCAN_PLAN) build/scan_flush_cts
 
 # scan chain flush on the final netlist
 FINAL_NETLIST = $(RESULTS)/6_final_scan.v

@@ -1,60 +1,166 @@
 # Clock tree construction
 
 # ORFS sources hooks inside a procedure, so the settings that the steps share live in ::clock_trees.
+# The stage cells and fanouts follow the delay budget in the clocking section of the specification.
 namespace eval clock_trees {
   variable root_gates [dict create \
     clk_core u_clk/u_gate_core/u_icg \
     clk_div2 u_clk/u_gate_div2/u_icg \
     clk_div4 u_clk/u_gate_div4/u_icg]
-  # the three root gates, side by side at the die centre
-  variable root_cell ICGx4_ASAP7_75t_L
-  variable tree_buffer BUFx12_ASAP7_75t_L
-  variable delay_buffer BUFx12_ASAP7_75t_L
-  variable sram_clock_pins {}
-  variable sram_clock_net ""
-  variable build_arguments {}
+  # Clock cells are SLVT: each stage is about a fifth faster than in LVT, for a few hundred cells.
+  variable root_cell ICGx4_ASAP7_75t_SL
+  variable select_cell AO22x2_ASAP7_75t_SL
+  variable trunk_cell BUFx24_ASAP7_75t_SL
+  # stage cells, the most children a stage buffer drives, and the widest group it serves
+  # (half perimeter, um), from the leaves up; the taps share out what the root gate drives
+  variable levels {
+    leaf   BUFx12_ASAP7_75t_SL  24  20
+    branch BUFx16f_ASAP7_75t_SL  8  60
+    tap    BUFx24_ASAP7_75t_SL   8   0
+    root   BUFx24_ASAP7_75t_SL   6   0
+  }
+  variable unit_gate_cell ICGx4_ASAP7_75t_SL
+  variable stage_buffers {}
   # the source registers' delay chain
   variable source_buffer BUFx4_ASAP7_75t_L
   variable source_chain {}
+  # The chain is sized on the placement estimate, which puts the trees later than extraction
+  # does; the chain is almost all cell delay and moves less. In run full-pass routing took the
+  # core tree's mean at SS from 565.1 to 494.1 ps and the chain's end only from 566.9 to 544.3 ps.
+  variable source_target_offset 40
 }
 
-# nets below a root gate that need a tree: the root net and each clock gate's output
-proc clock_trees_gated_nets {root_instance} {
-  set block [ord::get_db_block]
-  set root [$block findInst $root_instance]
-  set root_net [[$root findITerm GCLK] getNet]
-  set nets [list $root_net]
-  set pending [list $root_net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![string match ICG* [[$load getMaster] getName]]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      set gated_net [[$load findITerm GCLK] getNet]
-      if {$gated_net ne "NULL"} {
-        lappend nets $gated_net
-        lappend pending $gated_net
-      }
+# location of an instance's centre (database units)
+proc clock_trees_centre {instance} {
+  set box [$instance getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# location of a load pin: an SRAM's clock pin where it is, any other at its cell's centre
+proc clock_trees_load_point {iterm} {
+  set instance [$iterm getInst]
+  if {[[$instance getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
     }
   }
-  return $nets
+  return [clock_trees_centre $instance]
+}
+
+# a buffer of the tree, centred on a point
+proc clock_trees_new_buffer {cell name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock_trees: no master $cell"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::clock_trees::stage_buffers $name
+  return $buffer
+}
+
+# groups of at most size items and at most span um across (half perimeter; 0 for no bound)
+# Each item is {key x y}. A group is split across its longer side, and the split gives each half a
+# whole number of groups, so groups come out nearly equal in count.
+proc clock_trees_bisect {items size span} {
+  set count [llength $items]
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span_dbu [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set too_wide [expr {$span > 0 && $width + $height > $span_dbu}]
+  if {$count <= 1 || ($count <= $size && !$too_wide)} {
+    return [list $items]
+  }
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set left_groups [expr {$groups / 2}]
+  set split [expr {max(1, int(round(double($count) * $left_groups / $groups)))}]
+  return [concat \
+    [clock_trees_bisect [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+    [clock_trees_bisect [lrange $sorted $split end] $size $span]]
+}
+
+# one stage of buffers between a net and its loads
+# Loads are input iterms on the driving net. They are grouped by place, and each group gets a
+# buffer at its centroid on a net of its own. Returns the new buffers' inputs.
+proc clock_trees_add_stage {driving_net loads cell size span prefix {at {}}} {
+  set block [ord::get_db_block]
+  set items {}
+  set index 0
+  foreach load $loads {
+    lassign [clock_trees_load_point $load] x y
+    lappend items [list $index $x $y]
+    incr index
+  }
+  set inputs {}
+  set group_index 0
+  foreach group [clock_trees_bisect $items $size $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[llength $at] == 2} {
+      lassign $at x y
+    }
+    set name ${prefix}_$group_index
+    set buffer [clock_trees_new_buffer $cell $name $x $y]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driving_net
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set load [lindex $loads [lindex $item 0]]
+      $load disconnect
+      $load connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+    incr group_index
+  }
+  return $inputs
+}
+
+# loads of a clock net, by kind
+proc clock_trees_loads {net} {
+  set loads [dict create registers {} gates {} macros {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    set master [$instance getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock]} {
+      dict lappend loads macros $iterm
+    } elseif {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict lappend loads gates $iterm
+    } elseif {[regexp {^(DFF|SDF)} $master_name]} {
+      dict lappend loads registers $iterm
+    } else {
+      error "clock_trees: [$instance getName] ($master_name) is a load of clock net [$net getName]"
+    }
+  }
+  return $loads
 }
 
 # root gates together at the die centre
-# The placer spreads the three gates toward their loads (59 to 161 um apart in x), so the source
-# net reaches them at different times. Together, they share one trunk from the clk_core pin, and each
-# tree starts from the centre. ICGx1 drives a tree root with 88 ps of slew at SS: all three take the
-# same stronger gate. The source registers stay where the placer put them: moved to the centre, the
-# rst_n port path into them missed setup by 130 ps.
+# The three gates share one trunk from the clk_core pin, so their clocks leave the centre together.
+# ICGx1 drives a tree root with 88 ps of slew at SS: all three take the same stronger gate.
 proc clock_trees_place_roots {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -72,174 +178,224 @@ proc clock_trees_place_roots {} {
     $instance setLocation [expr {$centre_x + $offset}] $centre_y
     incr offset $step
   }
-  detailed_placement
 }
 
-# SRAM clock pins off the tree before it is built
-# The builder puts macros on a tree of their own, clocked apart from the registers.
+# the trunk from the clock select to the root gates
+# The select drives one strong buffer beside it, and a second one halfway to the centre drives the
+# three gates and the source registers. The select then sees one pin, not 125 um of wire and seven
+# loads, and the gates see a sharp edge.
+proc clock_trees_build_trunk {} {
+  set block [ord::get_db_block]
+  set select [$block findInst u_clk/u_mux/u_select]
+  if {$select eq "NULL"} {
+    error "clock_trees: no clock select u_clk/u_mux/u_select"
+  }
+  set source_net [[$select findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  $select swapMaster [[ord::get_db] findMaster $::clock_trees::select_cell]
+  lassign [clock_trees_centre $select] select_x select_y
+  lassign [clock_trees_centre [$block findInst [dict get $::clock_trees::root_gates clk_div2]]] centre_x centre_y
+  set near [clock_trees_new_buffer $::clock_trees::trunk_cell clock_trunk_0 $select_x $select_y]
+  set half [clock_trees_new_buffer $::clock_trees::trunk_cell clock_trunk_1 \
+    [expr {($select_x + $centre_x) / 2}] [expr {($select_y + $centre_y) / 2}]]
+  set trunk_net [odb::dbNet_create $block clock_trunk_0_net]
+  set gate_net [odb::dbNet_create $block clock_trunk_1_net]
+  $trunk_net setSigType CLOCK
+  $gate_net setSigType CLOCK
+  [$near findITerm A] connect $source_net
+  [$near findITerm Y] connect $trunk_net
+  [$half findITerm A] connect $trunk_net
+  [$half findITerm Y] connect $gate_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $gate_net
+  }
+  puts "clock_trees: [llength $loads] loads of [$source_net getName] moved behind clock_trunk_0 and clock_trunk_1"
+}
+
+# span of a list of iterms' instances (half perimeter, um)
+proc clock_trees_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [clock_trees_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# an instance moved to the centroid of its loads
+proc clock_trees_move_to_loads {instance loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [clock_trees_centre [$load getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$instance getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  $instance setLocation $x $y
+}
+
+# one tree below a root gate
+# Every register is the same number of stages below its root gate. A unit clock gate takes the
+# place of the stage buffer at the level that its register group needs: one whose registers fit a
+# leaf drives them itself, a larger one drives leaves or branches of its own, and it moves to the
+# centre of what it drives. Each SRAM gets a leaf buffer of its own beside its clock pin.
+proc clock_trees_build_tree {clock_name root_instance} {
+  set block [ord::get_db_block]
+  set root_net [[[$block findInst $root_instance] findITerm GCLK] getNet]
+  set loads [clock_trees_loads $root_net]
+  set stage_names {}
+  set stage_cells {}
+  set stage_sizes {}
+  set stage_spans {}
+  foreach {name cell size span} $::clock_trees::levels {
+    lappend stage_names $name
+    lappend stage_cells $cell
+    lappend stage_sizes $size
+    lappend stage_spans $span
+  }
+  set depth [llength $stage_names]
+  set gate_master [[ord::get_db] findMaster $::clock_trees::unit_gate_cell]
+
+  # loads waiting for each stage, from the leaves up
+  for {set level 0} {$level < $depth} {incr level} {
+    set pending($level) {}
+  }
+  set pending(0) [dict get $loads registers]
+  set root_gate_loads {}
+  set large_gates 0
+
+  # subtrees below the unit clock gates
+  set gated_registers 0
+  set gate_index 0
+  foreach gate_clock [dict get $loads gates] {
+    set gate [$gate_clock getInst]
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_loads [clock_trees_loads $gated_net]
+    if {[llength [dict get $gated_loads gates]] > 0 || [llength [dict get $gated_loads macros]] > 0} {
+      error "clock_trees: unit clock gate [$gate getName] drives a gate or a macro"
+    }
+    set below [dict get $gated_loads registers]
+    incr gated_registers [llength $below]
+    set level 0
+    # Only the leaves are bounded in span below a gate: the gate itself moves to their centre.
+    while {$level < $depth - 1 && ([llength $below] > [lindex $stage_sizes $level] \
+           || ($level == 0 && [clock_trees_span $below] > [lindex $stage_spans $level]))} {
+      set below [clock_trees_add_stage $gated_net $below [lindex $stage_cells $level] \
+        [lindex $stage_sizes $level] [lindex $stage_spans $level] \
+        clock_${clock_name}_gate${gate_index}_[lindex $stage_names $level]]
+      incr level
+      if {$level >= $depth} {
+        error "clock_trees: unit clock gate [$gate getName] needs more stages than the tree has"
+      }
+    }
+    # A gate that drives branches gets a strong driver, since no ICG drives a region's wire
+    # well. Gate and driver stand beside the root gate and take the place of a root buffer and a
+    # tap.
+    if {$level >= 2} {
+      set centre [clock_trees_centre [$block findInst $root_instance]]
+      set below [clock_trees_add_stage $gated_net $below $::clock_trees::trunk_cell [llength $below] 0 \
+        clock_${clock_name}_gate${gate_index}_driver $centre]
+      set level [expr {$depth - 1}]
+      incr large_gates
+    }
+    clock_trees_move_to_loads $gate $below
+    if {$level + 1 < $depth} {
+      lappend pending([expr {$level + 1}]) $gate_clock
+    } else {
+      lappend root_gate_loads $gate_clock
+    }
+    incr gate_index
+  }
+
+  # a leaf of its own for each SRAM
+  set macro_index 0
+  foreach macro_clock [dict get $loads macros] {
+    lappend pending(1) {*}[clock_trees_add_stage $root_net [list $macro_clock] [lindex $stage_cells 0] 1 0 \
+      clock_${clock_name}_macro${macro_index}_leaf]
+    incr macro_index
+  }
+
+  # the stages, from the leaves up to the root gate
+  set counts {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set size [lindex $stage_sizes $level]
+    # root buffers stand beside the root gate and drive the long wires to the taps
+    set at {}
+    if {$level == $depth - 1} {
+      set at [clock_trees_centre [$block findInst $root_instance]]
+    }
+    set inputs [clock_trees_add_stage $root_net $pending($level) [lindex $stage_cells $level] \
+      $size [lindex $stage_spans $level] clock_${clock_name}_[lindex $stage_names $level] $at]
+    lappend counts "[llength $inputs] [lindex $stage_names $level]"
+    if {$level + 1 < $depth} {
+      lappend pending([expr {$level + 1}]) {*}$inputs
+    }
+  }
+
+  puts [format "clock_trees: %s %d registers (%d behind %d unit gates, %d of them with a driver), %d SRAMs; stage buffers: %s" \
+    $clock_name [expr {[llength [dict get $loads registers]] + $gated_registers}] $gated_registers \
+    [llength [dict get $loads gates]] $large_gates [llength [dict get $loads macros]] [join $counts {, }]]
+}
+
+# everything the stock builder did
 proc clock_trees_before {} {
   clock_trees_place_roots
-  set block [ord::get_db_block]
-  set ::clock_trees::sram_clock_pins {}
-  foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} {
-      continue
-    }
-    set clock_iterm [$instance findITerm clk]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      continue
-    }
-    set ::clock_trees::sram_clock_net [[$clock_iterm getNet] getName]
-    lappend ::clock_trees::sram_clock_pins [$instance getName]
-    $clock_iterm disconnect
-  }
-  puts "clock_trees: [llength $::clock_trees::sram_clock_pins] SRAM clock pins disconnected from $::clock_trees::sram_clock_net"
+  clock_trees_build_trunk
 
   # clock wires on M5
   # The platform's clock wire model is 51 ohm/um; M5 has 19.
   set_wire_rc -clock -layer M5
 }
 
-# the trees
 proc clock_trees_build {} {
-  set tree_nets {}
   dict for {clock_name root_instance} $::clock_trees::root_gates {
-    foreach net [clock_trees_gated_nets $root_instance] {
-      lappend tree_nets [$net getName]
-    }
+    clock_trees_build_tree $clock_name $root_instance
   }
-  puts "clock_trees: [llength $tree_nets] nets below the root gates"
-  clock_trees_stock_builder \
-    -clk_nets $tree_nets \
-    -buf_list $::clock_trees::tree_buffer \
-    -root_buf $::clock_trees::tree_buffer \
-    -sink_clustering_enable \
-    -repair_clock_nets \
-    {*}$::clock_trees::build_arguments
+  detailed_placement
+  set_propagated_clock [all_clocks]
 }
 
-# mean late arrival of a tree's register sinks (ps)
+# mean late arrival of a tree's sinks (ps)
+# The walk starts at the root gate's output and passes tree buffers and unit gates.
 proc clock_trees_mean_arrival {clock_name} {
+  set root_instance [dict get $::clock_trees::root_gates $clock_name]
+  set pending [list [get_pins $root_instance/GCLK]]
   set total 0.0
   set count 0
-  foreach pin [sta::all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/Y]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/GCLK]
+      } else {
+        set total [expr {$total + [get_property $load arrival_max_rise]}]
+        incr count
+      }
     }
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq ""} {
-      continue
-    }
-    set total [expr {$total + $time}]
-    incr count
   }
   if {$count == 0} {
-    error "clock_trees: $clock_name has no register sinks"
+    error "clock_trees: $clock_name has no sinks"
   }
   return [expr {$total / $count}]
-}
-
-# leaf nets of a tree: nets that drive register clock pins, ahead of any clock gate
-proc clock_trees_leaf_nets {root_instance} {
-  set block [ord::get_db_block]
-  set pending [list [[[$block findInst $root_instance] findITerm GCLK] getNet]]
-  set leaves {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# SRAMs onto the nearest div2 leaf
-proc clock_trees_hang_srams {} {
-  set block [ord::get_db_block]
-  set leaves [clock_trees_leaf_nets [dict get $::clock_trees::root_gates clk_div2]]
-  if {[llength $leaves] == 0} {
-    error "clock_trees: no clk_div2 leaf nets"
-  }
-  foreach sram_name $::clock_trees::sram_clock_pins {
-    set sram [$block findInst $sram_name]
-    set clock_iterm [$sram findITerm clk]
-    lassign [$clock_iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      set leaf_x 0
-      set leaf_y 0
-      foreach driver [$leaf getITerms] {
-        if {[$driver isOutputSignal]} {
-          lassign [[$driver getInst] getLocation] leaf_x leaf_y
-        }
-      }
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    $clock_iterm connect $best
-    set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
-    puts "clock_trees: $sram_name clk on [$best getName], [format %.1f $microns] um from its driver"
-  }
-}
-
-# delay buffers after the earlier root gates
-# Each tree is balanced alone, so their insertion differs by the size of their trees. A chain of equal
-# buffers behind a root gate brings its tree to the latest one.
-proc clock_trees_match_roots {} {
-  estimate_parasitics -placement
-  set means [dict create]
-  dict for {clock_name root_instance} $::clock_trees::root_gates {
-    dict set means $clock_name [clock_trees_mean_arrival $clock_name]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set text {}
-  dict for {clock_name mean} $means {
-    lappend text "$clock_name [format %.1f $mean]"
-  }
-  puts "clock_trees: mean arrivals before matching [join $text {, }] ps"
-
-  dict for {clock_name root_instance} $::clock_trees::root_gates {
-    set now [dict get $means $clock_name]
-    set inserted 0
-    # stop within half a buffer (about 12 ps at SS) of the latest tree
-    while {$latest - $now > 12} {
-      set root_net [[[[ord::get_db_block] findInst $root_instance] findITerm GCLK] getNet]
-      insert_buffer -net [$root_net getName] -buffer_cell $::clock_trees::delay_buffer \
-        -buffer_name clock_match_${clock_name}_$inserted
-      incr inserted
-      estimate_parasitics -placement
-      set before $now
-      set now [clock_trees_mean_arrival $clock_name]
-      if {$now <= $before} {
-        error "clock_trees: a delay buffer behind $root_instance did not delay its tree"
-      }
-      if {$inserted > 20} {
-        error "clock_trees: $clock_name needed more than 20 delay buffers"
-      }
-    }
-    puts "clock_trees: $clock_name $inserted delay buffers, mean arrival [format %.1f $now] ps"
-  }
 }
 
 # registers clocked from the source net, ahead of the root gates
@@ -314,17 +470,17 @@ proc clock_trees_add_source_buffer {iterms} {
 # source registers clocked at the core tree's mean arrival
 # They take rst_n from a port, whose budget counts from the mean arrival of clk_core, and sign-off
 # holds registers on port paths to within 5% of the period of that mean. Left on the source net
-# they are clocked about 380 ps early. A chain of equal buffers delays them; its length is set
-# from the delay that the first buffers measure, so that only three timing updates are needed.
+# they are clocked far ahead of the trees. A chain of equal buffers delays them; its length is set
+# from the delay that the first buffers measure, so that only a few timing updates are needed.
 proc clock_trees_delay_source_registers {} {
   set registers [clock_trees_source_registers]
   if {[llength $registers] == 0 || [llength $registers] > 8} {
     error "clock_trees: [llength $registers] source registers, expected 1 to 8"
   }
   estimate_parasitics -placement
-  set target [clock_trees_mean_arrival clk_core]
+  set target [expr {[clock_trees_mean_arrival clk_core] - $::clock_trees::source_target_offset}]
   set start [clock_trees_pin_mean $registers]
-  puts [format "clock_trees: %d source registers at %.1f ps, clk_core mean %.1f ps" \
+  puts [format "clock_trees: %d source registers at %.1f ps, target %.1f ps" \
     [llength $registers] $start $target]
   set first_count 4
   for {set i 0} {$i < $first_count} {incr i} {
@@ -356,15 +512,14 @@ proc clock_trees_delay_source_registers {} {
 }
 
 proc clock_trees_after {} {
-  clock_trees_hang_srams
-  clock_trees_match_roots
   clock_trees_delay_source_registers
+  detailed_placement
   global_connect
 }
 
 # the flow's own builder call
-# ORFS calls clock_tree_synthesis after the PRE_CTS hook. The trees exist by then, and a second
-# call would buffer them again, so the call is replaced by a note.
+# ORFS calls clock_tree_synthesis after the PRE_CTS hook. The trees exist by then, and the call
+# would buffer them again, so it is replaced by a note.
 proc clock_trees_skip_stock_builder {} {
   if {[info commands ::clock_trees_stock_builder] ne ""} {
     return

@@ -19,7 +19,8 @@
 # (ps), ECO_HOLD_SPEF (optional; without it the placement estimate, clock
 # wires on M5), ECO_HOLD_ROUNDS (measure-and-insert rounds, default 2),
 # ECO_HOLD_RECORD and ECO_HOLD_GUARDED_FROM (optional, as above) and
-# ECO_HOLD_SETUP_GUARD (ps, default 30).
+# ECO_HOLD_SETUP_GUARD (ps, default 30) and ECO_HOLD_SCAN_MARGIN (ps, the
+# margin for scan inputs; default ECO_HOLD_MARGIN).
 proc require_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
@@ -134,22 +135,30 @@ estimate
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# scan inputs take their own margin
+# After the chains are ordered by clock leaf (flow/scan_reorder.tcl), most hops stay on one leaf
+# net, where launch and capture share the whole clock path and the placement estimate errs least.
+set scan_margin $margin
+if {[info exists ::env(ECO_HOLD_SCAN_MARGIN)] && $::env(ECO_HOLD_SCAN_MARGIN) ne ""} {
+  set scan_margin $::env(ECO_HOLD_SCAN_MARGIN)
+}
+
 # the delay of one buffer at this corner, measured on the first misses
 set buffer_ps 0.0
 for {set round 1} {$round <= $rounds} {incr round} {
-  set misses [hold_misses $margin]
-  puts "eco_hold: round $round, [llength $misses] scan inputs under $margin ps"
+  set misses [hold_misses $scan_margin]
+  puts "eco_hold: round $round, [llength $misses] scan inputs under $scan_margin ps"
   if {[llength $misses] == 0} {
     break
   }
   if {$buffer_ps == 0.0} {
     set buffer_ps [measure_buffer $misses]
-    set misses [hold_misses $margin]
+    set misses [hold_misses $scan_margin]
   }
   set added 0
   foreach miss $misses {
     lassign $miss iterm slack
-    set count [expr {int(ceil(($margin - $slack) / $buffer_ps))}]
+    set count [expr {int(ceil(($scan_margin - $slack) / $buffer_ps))}]
     set count [expr {min(max($count, 1), $::chain_limit)}]
     for {set i 0} {$i < $count} {incr i} {
       buffer_in_front $iterm

@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 source $::env(ANTHEM_FLOW_SDC)
 estimate_parasitics -placement
 
+# order the scan chains by clock leaf on the built tree
+# Chains stitched at placement hop between leaves that the tree clocks apart.
+# The step estimates parasitics again after its edits.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scan_reorder.tcl]
+
 # repair setup against those budgets
 # Hold is not repaired here. With both corners loaded, the flow's repair
 # sees core-to-divided hold worse than sign-off does (a divided clock gets the
