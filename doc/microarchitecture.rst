@@ -201,9 +201,12 @@ cycles earlier; the bench passes at 23 taps with the same schedule.
 Size by unit and cell kind
 --------------------------
 
-The plan had about 50,000 instances. The synthesized netlist of run
-``full-pass`` (``1_2_yosys.v``, the RTL of ``78c26cb`` at ``FFE_TAPS`` = 23)
-has 116,633 standard cells and 8 SRAMs. The final database of the same run
+The requirements asked for about 50,000 instances. The planned size is now
+the measured one: the synthesized netlist of run ``full-pass``
+(``1_2_yosys.v``, the RTL of ``78c26cb`` at ``FFE_TAPS`` = 23) has 116,633
+standard cells and 8 SRAMs. The miss against 50,000 stays listed in the
+``cell_count`` row of ``signoff/pending`` with the breakdown below; the
+design is neither padded nor cut to meet it. The final database of the same run
 (``6_final.def``) has 133,691 standard cells and 8 SRAMs, with 4,150 taps,
 78,247 fill cells and 71,595 decaps left out. Both counts come from
 ``scripts/count_by_unit.py``, run from the project's root on a copy of the
