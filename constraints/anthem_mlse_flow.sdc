@@ -10,5 +10,9 @@ source [file join [file dirname [info script]] anthem_mlse_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
 # scan_en's setup budget is the shift mode's (5 ns of the 10 ns tck period),
-# which the functional clocks do not express; its hold paths stay timed.
+# which the functional clocks do not express.
 set_false_path -setup -from [get_ports scan_en]
+# scan_en moves only with tck, and both sign-off modes hold it constant. Its
+# fanout tree is fast enough that hold against the functional clocks' mean
+# arrival would add buffers at every SE pin for a path that does not exist.
+set_false_path -hold -from [get_ports scan_en]

@@ -20,6 +20,11 @@ namespace eval clock_trees {
     root   BUFx24_ASAP7_75t_SL   6   0
   }
   variable unit_gate_cell ICGx4_ASAP7_75t_SL
+  # leaves more than the window ahead of their tree's latest leaf get delay buffers of about a
+  # step each (SS, placement estimate)
+  variable balance_cell BUFx4_ASAP7_75t_SL
+  variable balance_window 50
+  variable balance_step 15
   variable stage_buffers {}
   # the source registers' delay chain
   variable source_buffer BUFx4_ASAP7_75t_L
@@ -511,7 +516,103 @@ proc clock_trees_delay_source_registers {} {
     [llength $::clock_trees::source_chain] $per_buffer $now]
 }
 
+# leaf drivers of a tree with the mean late arrival at their sinks (ps)
+# A leaf driver is a tree buffer or a unit gate that drives register or SRAM clock pins. Returns
+# {instance_name mean} pairs.
+proc clock_trees_leaf_arrivals {clock_name} {
+  set root_instance [dict get $::clock_trees::root_gates $clock_name]
+  set pending [list [get_pins $root_instance/GCLK]]
+  set leaves {}
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set total 0.0
+    set count 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/Y]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/GCLK]
+      } else {
+        set total [expr {$total + [get_property $load arrival_max_rise]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      lappend leaves [list [get_full_name [get_cells -of_objects $driver]] [expr {$total / $count}]]
+    }
+  }
+  return $leaves
+}
+
+# a delay buffer in front of a leaf driver's clock input
+proc clock_trees_delay_leaf {instance_name index} {
+  set block [ord::get_db_block]
+  set leaf [$block findInst $instance_name]
+  if {$leaf eq "NULL"} {
+    error "clock_trees: no leaf driver $instance_name"
+  }
+  set input [$leaf findITerm A]
+  if {$input eq "NULL"} {
+    set input [$leaf findITerm CLK]
+  }
+  set driving_net [$input getNet]
+  lassign [clock_trees_centre $leaf] x y
+  set name clock_balance_$index
+  set buffer [clock_trees_new_buffer $::clock_trees::balance_cell $name $x $y]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driving_net
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+}
+
+# early leaves delayed toward the latest of their tree
+# Sparse groups, light leaves and short branches arrive early. Each leaf whose sinks arrive more
+# than balance_window ps before the tree's latest leaf gets delay buffers in front of it, as many
+# as the gap needs at the delay that the first round measures.
+proc clock_trees_balance {} {
+  set index 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set inserted 0
+    dict for {clock_name root_instance} $::clock_trees::root_gates {
+      set leaves [clock_trees_leaf_arrivals $clock_name]
+      set latest 0.0
+      foreach leaf $leaves {
+        set latest [expr {max($latest, [lindex $leaf 1])}]
+      }
+      set floor [expr {$latest - $::clock_trees::balance_window}]
+      set delayed 0
+      foreach leaf $leaves {
+        lassign $leaf instance_name arrival
+        if {$arrival >= $floor} {
+          continue
+        }
+        set count [expr {max(1, int(round(($floor - $arrival) / $::clock_trees::balance_step)))}]
+        for {set i 0} {$i < $count} {incr i} {
+          clock_trees_delay_leaf $instance_name $index
+          incr index
+        }
+        incr delayed
+        incr inserted $count
+      }
+      puts [format "clock_trees: balance round %d, %s latest leaf %.1f ps, %d leaves delayed" \
+        $round $clock_name $latest $delayed]
+    }
+    if {$inserted == 0} {
+      break
+    }
+    detailed_placement
+  }
+  puts "clock_trees: $index balance buffers"
+}
+
 proc clock_trees_after {} {
+  clock_trees_balance
   clock_trees_delay_source_registers
   detailed_placement
   global_connect

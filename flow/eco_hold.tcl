@@ -249,7 +249,12 @@ if {[info exists ::env(ECO_HOLD_GUARDED_FROM)] && $::env(ECO_HOLD_GUARDED_FROM) 
       error "eco_hold: no single timing pin for $name"
     }
     set setup_slack [get_property $sta_pin slack_max]
-    set allowed [expr {int(floor(($setup_slack - $guard) / $buffer_ps))}]
+    # an endpoint with no setup check takes a full chain
+    if {$setup_slack > 1e6} {
+      set allowed $chain_limit
+    } else {
+      set allowed [expr {int(floor(($setup_slack - $guard) / $buffer_ps))}]
+    }
     set count [expr {min($count, $chain_limit, max($allowed, 0))}]
     if {$count < [dict get $need $name]} {
       incr cut
