@@ -15,6 +15,7 @@ FLOW_CONFIG  = flow/config.mk
 WORK_HOME    = build/flow
 RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
+include flow/handoff.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
 NETLIST      = $(RESULTS)/1_2_yosys.v
 PLACED_ODB   = $(RESULTS)/3_place.odb
