@@ -421,3 +421,56 @@ phase, and ``u_out`` takes up the difference.
      - status record on the east port
    * - about 1650
      - block's update and counters complete
+
+Floorplan
+---------
+
+The floorplan generator places the SRAMs: the history pairs on the north edge
+of the west half (``u_hist_x*`` west of ``u_hist_z*``), the survivor pair of
+decoder A on the north edge and that of decoder B on the south edge of the
+east half. The west port and the test pins sit on the west edge, the east
+outputs on the east edge at mid-height. Standard cells have no region: the
+flow's global placement (timing- and routability-driven, density 0.60) puts
+them where their connections pull them.
+
+Run ``placement-guides`` placed run ``full-pass``'s floorplan three times at 4
+threads (databases in ``build/h4/``) and timed each at SS with the flow
+constraints, ideal clocks and the placement estimate. Without a region the
+result matches ``full-pass``'s placement to 0.3 um per unit centroid. There,
+``u_out``'s centroid lies 136 um west of the east edge, between ``u_lms`` and
+the decoders: its 2,130 cells are mostly the read multiplexers of the four
+448-bit reversal banks and the decision stream to ``u_lms``. Its five port
+registers lie 7 to 11 um from their ports, with +366 ps of slack. ``u_lms``
+holds 4,000 um2 of the 14,400 um2 of cells, about 80% of the south-west
+quarter at the placement density; the FFE lies north of it against the
+history SRAMs, and the coefficient paths (``tap_next`` to the FFE's
+coefficient registers, 46 to 52 um) have +678 ps. The placement follows the
+data flow, and no path of these groups is near its limit.
+
+``flow/placement_guides.tcl`` builds the regions below from the die and the
+cells' area (density 0.65, a 2.16 um channel at the east edge for the port
+buffers). Global placement keeps every other cell out of a region, so each
+region moved other units: both cost wire length. The flow sources none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - Size
+     - Result (run ``placement-guides``) and reason
+   * - ``u_out``, all cells
+     - east edge, centred on the east ports (``ANTHEM_GUIDE_OUT=unit``)
+     - 11.0 x 44.3 um, 488 um2 for 315 um2 of cells
+     - not used: HPWL 367,355 um against 346,896 (+5.9%), worst setup
+       slack +182.5 ps against +196.7; ``u_lms`` spread east to x = 222 um
+   * - ``u_out``, port registers
+     - east edge at the ports (``ANTHEM_GUIDE_OUT=stage``)
+     - 3.2 x 13.0 um, 41 um2 for 5 cells
+     - not used: HPWL 403,769 um (+16.4%), worst setup slack +210.0 ps; the
+       registers lie 7 to 11 um from their ports without it
+   * - ``u_lms``
+     - none
+     - none
+     - 4,000 um2 does not fit north of the FFE, which lies against the north
+       edge; coefficient paths keep +678 ps
