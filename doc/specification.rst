@@ -63,6 +63,96 @@ the core edge that starts a cycle with ``div_phase[0] = 0`` (``clk_div2``) or
 rising edge is a ``clk_core`` rising edge. The counter register is off the
 clock path, so the three roots have the same insertion delay.
 
+Clock trees
+~~~~~~~~~~~
+
+The clock enters at ``clk_core`` on the west edge. Its port buffer drives the
+source select (an AO22x2), and the select drives a trunk of two BUFx24 to the
+three root gates, which stand side by side at the die centre. The source
+registers of ``u_clk`` hang on the trunk's end through a delay chain that
+brings them near the core tree's mean arrival, since ``rst_n`` reaches them
+from a port.
+
+Below each root gate ``flow/clock_trees.tcl`` builds one tree of four
+stages: root buffers beside the gate, taps, branches and leaves. Groups are
+formed by bisection of the placed loads, with a bound on count and span at
+each stage, and each buffer stands at its group's centroid; the root buffers
+stand at the centre and drive the long wires to the taps. Every register is
+therefore four buffers below its root gate. A unit clock gate takes the place
+of the stage buffer at the level that its register group needs. A gate with
+at most 24 registers within 20 um drives them as a leaf; a larger one drives
+leaves or branches of its own and moves to their centre. A gate that drives
+branches stands beside the root gate with a BUFx24 driver, in the place of a
+root buffer and a tap. Each SRAM has a leaf buffer at its clock pin. Leaves
+whose sinks arrive more than 50 ps before the latest leaf of their tree get
+delay buffers in front. Clock cells are SLVT, which makes each stage about a
+fifth faster than LVT for about 1,200 cells.
+
+The budget below is the late arrival at SS from the ``clk_core`` port, with
+the 5% derate. The placement estimate uses the M5 resistance for clock wires.
+In run ``full-pass`` the core tree's mean read 547 ps at the tree and 504 ps
+on the extracted final database.
+
+.. list-table:: Clock tree stages, budget and run ``closure-1`` at SS
+   :header-rows: 1
+
+   * - Stage
+     - Cell, fanout
+     - Budget (ps)
+     - Arrival after the stage, budget (ps)
+     - Run ``closure-1`` at the tree (ps)
+   * - Port buffer and source select
+     - BUFx2, AO22x2 SLVT
+     - 50
+     - 50
+     - 47
+   * - Trunk, 125 um to the centre
+     - two BUFx24 SLVT
+     - 80
+     - 130
+     - 125
+   * - Root gate
+     - ICGx4 SLVT, at most 8 loads beside it
+     - 45
+     - 175
+     - 152
+   * - Root buffer, wires to the taps
+     - BUFx24 SLVT, at most 6 taps
+     - 45
+     - 220
+     - 196
+   * - Tap
+     - BUFx24 SLVT, at most 8 branches or gates
+     - 35
+     - 255
+     - 232
+   * - Branch, or a unit gate with its leaves
+     - BUFx16f SLVT, at most 8 leaves within 60 um
+     - 30
+     - 285
+     - 268
+   * - Leaf, or a unit gate with its registers
+     - BUFx12 SLVT, at most 24 registers within 20 um
+     - 30
+     - 315
+     - 297
+   * - Spread within a tree
+     - balance buffers BUFx4 SLVT on early leaves
+     - 50
+     - 340 at the latest sink
+     - 50.2 ps, latest 346.8
+
+The last column follows ``u_ffe/product[2][80]``, a free register of
+``clk_core``, on ``4_cts.odb`` of run ``closure-1`` with the placement
+estimate (``runs/reports/closure1_cts_clocks_ss.txt``). The latest
+``clk_core`` sink (``u_hist/x_hold_addr[1]``) sits behind a unit gate that
+drives seven leaves and takes 47 ps where a branch takes 36.
+
+The mean of 315 ps and a spread of 50 ps keep every ``clk_core`` sink under
+350 ps on the placement estimate. The divided trees may reach 420 ps; the
+skew limit of 80 ps within each clock and at every crossing pair binds them
+instead.
+
 All three functional clocks are timed as one synchronous system. A transfer
 from a core register into a divided domain is launched by the core edge before
 the capturing divided edge, and a transfer back is captured one core period
