@@ -10,41 +10,307 @@ Clock and reset
 ---------------
 
 ``clk_core`` enters at mid-height on the west edge and feeds the block's own
-clock source select and root gates. The top drives it from the DSP clock tree
-and balances it to the engines' pins. The block's port budgets count from the
-mean arrival of ``clk_core`` at its own registers, so the top times the west
-and east buses to that arrival.
+clock source select and root gates. You drive it from the DSP clock tree and
+balance it to the engines' pins. The block's port budgets count from the mean
+arrival of ``clk_core`` at its own registers, so you time the west and east
+buses to that arrival (Clock entry gives the figures). Every functional port
+is timed against ``clk_core``. The divided clocks reach no port, so the top
+needs neither them nor their phase at the boundary.
 
-``rst_n`` is synchronous to ``clk_core``. After it rises the block ignores the
-west port for 24 cycles. Latency is fixed from every ``w_sob``, whatever the
-phase of the block's divider, so the reassembly mux needs no per-engine
-adjustment: each block's first decision comes 1152 cycles after its
-``w_sob`` and its last decision 1088 cycles after its last sample.
+Reset and the divider phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Test
-----
+``rst_n`` is synchronous to ``clk_core`` and active low, and it is timed as a
+west input with the west budgets. Below, c is the first cycle in which
+``rst_n`` is low and r the first cycle in which it is high again. One low
+cycle is a full reset.
 
-``test_mode`` selects ``tck`` as the source of all three trees. ``scan_en``
-opens every clock gate. Eight scan chains run from ``scan_in`` to
-``scan_out``, each within one clock tree. In functional mode ``scan_out`` is
-0. The chains are stitched in the layout in the next pass; until then
-``scan_out`` is tied low.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle or edge
+     - What the block does
+   * - edge c + 1
+     - samples ``rst_n`` low, asserts the core reset and clears the divider.
+       The divided domains take their resets at their next own edges.
+   * - cycles c to c + 3
+     - east outputs not specified
+   * - from cycle c + 4
+     - east outputs 0 until the first decision of a new block
+   * - edge r + 17 to r + 20
+     - releases the three internal resets together, on the first
+       ``clk_div4`` edge at least 16 cycles after edge r + 1
+   * - cycles before r + 24
+     - every west word ignored
+   * - cycle r + 24
+     - the first west word taken, which may be a sample with ``w_sob``
+
+The divider counts ``clk_core`` cycles, and the first low sample of a reset
+clears it. Cycle k after the reset therefore has ``div_phase`` (k - c - 1)
+mod 4. ``clk_div2`` rises on the edges at which k - c - 1 is even and
+``clk_div4`` on those at which it is a multiple of 4. Edge c + 1 still
+follows the phase from before the reset. Later low samples of the same reset
+do not clear the divider again, so the release edge moves between r + 17 and
+r + 20 with the length of the reset, while the first word taken stays at
+r + 24.
+
+Latency does not depend on the phase. After every reset each block has
+``e_sob`` 1152 cycles after its ``w_sob`` and its last decision 1088 cycles
+after its last sample. The testbench's reset run checks this for four resets,
+1 to 4 cycles long, at each divider phase, and it reads the phase at the
+SRAMs' clock pins after each reset (verification plan, Divider phase after
+reset). Sign-off's gate-level simulation of run ``full-pass`` repeats that run
+on the synthesized and final netlists.
+
+You must assert ``rst_n`` after power-up for the phase rule to hold. The
+divider registers (``u_clk/source_phase``) and the register that remembers
+the last sample of ``rst_n`` (``u_clk/reset_low_seen``) have no reset and
+power up at any value. On each edge ``reset_low_seen`` takes the inverse of
+``rst_n``. The divider is cleared only on an edge that samples ``rst_n`` low
+while ``reset_low_seen`` is 0, which is an edge whose previous edge sampled
+``rst_n`` high. When ``rst_n`` is low from power-up, the first edge clears
+the divider only if ``reset_low_seen`` powered up at 0, and no later edge
+clears it until ``rst_n`` has been high. The block still resets, opens the
+west port at r + 24 and keeps its latency, but the divider phase is any of
+the four. So, after power-up, hold ``test_mode`` at 0, run ``clk_core``,
+drive ``rst_n`` high for at least one cycle and then low. An RTL simulation
+from unknown values takes the clear branch and shows a clear that silicon
+need not make. The verification plan leaves the power-up reset unjudged for
+that reason.
+
+These source registers run on the selected source clock, which is ``tck``
+while ``test_mode`` is 1. After a scan test, set ``test_mode`` to 0 and give
+the same high-then-low reset. The source select is a plain multiplexer
+without a glitch guard, so change ``test_mode`` while ``clk_core`` and
+``tck`` are both low, or reset the block after the change.
+
+In run ``full-pass`` the hold check of ``rst_n`` at these source registers
+misses by 1.8 ps at SS in the functional mode. It is an open sign-off item.
+
+Scan test
+---------
+
+Eight scan chains run from ``scan_in`` to ``scan_out``, each within one clock
+tree, so no chain needs a lockup latch. The test ports sit on the west edge
+with the functional inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``tck``
+     - in
+     - scan clock of at most 100 MHz, which clocks all three trees while
+       ``test_mode`` is 1
+   * - ``test_mode``
+     - in
+     - 1 selects ``tck`` as the source of all three trees, 0 is functional
+       mode
+   * - ``scan_en``
+     - in
+     - 1 opens every clock gate and makes every scan flop take ``SI``, 0 is
+       functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - bit i feeds chain i
+   * - ``scan_out[7:0]``
+     - out
+     - bit i ends chain i, and reads 0 while ``scan_en`` is 0
+
+.. list-table:: Chains of run ``full-pass`` (chain plan of the final database)
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops per chain
+     - Flops in the tree
+   * - 0, 1
+     - ``clk_core``
+     - 1185
+     - 2,370
+   * - 2 to 5
+     - ``clk_div2``
+     - 1731
+     - 6,924
+   * - 6, 7
+     - ``clk_div4``
+     - 982
+     - 1,964
+
+``flow/scan_stitch.tcl`` stitches the chains after global placement. It gives
+each tree one chain and each further chain to the tree whose chains are
+longest, cuts a tree's flops into chains whose lengths differ by at most one,
+and numbers the chains in the order ``clk_core``, ``clk_div2``, ``clk_div4``.
+``flow/scan_reorder.tcl`` orders each chain again after the clock tree, from
+its latest clock leaf to its earliest, to ease hold on the scan paths. It
+keeps each chain's flops, length, tree and ports. Chain count, tree and
+length therefore follow from the flop count of each tree, which the frozen
+RTL sets, and run ``closure-1`` has the same lengths. The order within a
+chain changes with every placement. Take it from the delivered netlist, in
+which each ``QN`` drives the next ``SI``. The flow also writes a chain plan,
+``scan_chains.json``, beside the final database with each chain's length,
+tree and first and last flop. The hand-off folder holds no chain file. The
+four registers of the clock source select sit ahead of the root gates and
+are in no chain.
+
+The scan flop (``SDFHx1``) has a ``QN`` output only, and each ``QN`` feeds the
+next ``SI``, so the data inverts at every stage. A bit driven on ``scan_in``
+comes out of ``scan_out`` L ``tck`` cycles later for a chain of L flops,
+inverted when L is odd. Chains 0 to 5 therefore return the shifted pattern
+inverted, and chains 6 and 7 return it as shifted. Counting positions from 1
+at ``scan_in``, the flop at position k loads the shifted bit inverted when k
+is even, and its value comes out inverted when L - k is even. ``scan_out`` is
+the AND of the last flop's ``QN`` with ``scan_en``, so it reads 0 while
+``scan_en`` is 0.
+
+To shift:
+
+1. Set ``test_mode`` to 1. ``tck`` then clocks all three trees through the
+   source select, and ``clk_core`` is not used.
+2. Set ``scan_en`` to 1. Every clock gate opens, so all three trees see every
+   ``tck`` edge, and every scan flop takes ``SI``.
+3. Hold ``rst_n`` high and pulse ``tck`` at up to 100 MHz. Each rising edge
+   moves every chain by one flop. Drive ``scan_in`` and sample ``scan_out`` at
+   the falling edge of ``tck``.
+
+The shift-mode constraints leave 5 ns of each 10 ns ``tck`` period outside
+the block at every port, counted from the mean ``tck`` arrival at the block's
+registers. ``scan_in`` may therefore change up to 5 ns after a rising edge,
+and ``scan_out`` is valid 5 ns before the next one. Driving and sampling at
+the falling edge meets both. Run ``full-pass`` met setup in shift mode at
+every corner, with +4,629.0 ps at SS. Its chain flush on the final netlist
+(``make scan_flush_final``) passes on all eight chains with the lengths and
+inversions above, and it fails with the ``SI`` of two flops swapped (536
+errors).
+
+Capture is not covered by sign-off. Its two modes are the functional one,
+with ``test_mode`` and ``scan_en`` at 0, and shift, with both at 1. No mode
+times a capture cycle (``test_mode`` at 1, ``scan_en`` at 0, the divided
+gates following the divider on ``tck`` edges), and neither times a change of
+``scan_en``, which both hold constant. A capture pattern therefore runs on
+paths that sign-off has not checked, and the time that ``scan_en`` takes to
+settle at its loads is not known from sign-off.
+
+``scan_en`` drives 11,435 ``SE`` pins and the eight ``scan_out`` gates (runs
+``full-pass`` and ``closure-1``). In run ``full-pass`` they hang on one
+BUFx2, with 594 to 640 ns of slew at sign-off, an open item. From the next placement, ``flow/hooks/pre_resize.tcl``
+lifts the functional mode's case on ``scan_en`` before ``repair_design``, so
+that the placement repair builds its fanout tree. In run ``closure-1`` the
+placement log reads "Inserted 225 buffers in 6 nets". An OpenROAD read of that
+run's placed database (``3_place.odb``) finds 215 buffers below the port on
+the ``scan_en`` net, the port buffer included, up to 27 buffers between the
+port and an ``SE`` pin, and at most 72 loads on one net. In run ``full-pass``
+each ``scan_out`` port is driven by its AND gate without a buffer, another
+open item. ``flow/hooks/post_global_place.tcl`` puts a BUFx2 at each from the
+next placement.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Both
+pins are on M7 and cover the whole block (abstract LEF of run ``full-pass``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - power
+     - M7
+     - 24 vertical stripes, 0.544 um wide, y 1.071 to 129.609 um, centres at
+       x 3.72 to 252.12 um every 10.8 um
+   * - ``VSS``
+     - ground
+     - M7
+     - 24 vertical stripes, 0.544 um wide, y 1.071 to 129.609 um, centres at
+       x 3.08 to 251.48 um every 10.8 um
+
+``flow/hooks/pdn.tcl`` builds the grid below. The shape counts are those of
+``6_final.def`` of run ``full-pass``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Shapes per net
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+     - one rail on each row edge (238 VDD and 239 VSS), broken at the SRAMs
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 48
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 24
+   * - M7
+     - vertical, the pins
+     - 0.544
+     - 10.8
+     - 24
+
+Vias join M1 to M2, M2 to M5 through stacks on M3 and M4, M5 to M6, and M6 to
+M7, where the V6 cuts sit at a 0.078 um pitch to meet the rules' spacing. The
+SRAMs' M4 supply rails connect to the M5 straps that cross each macro.
+
+The block routes on M1 to M7 and leaves M8 and M9 to you. Run your M8 straps
+across the block and drop V7 vias onto the M7 stripes. Every stripe spans the
+block's height, so each M8 strap that crosses the block meets all 24 stripes
+of each rail.
+
+Sign-off's IR check of run ``full-pass`` solved the static drop of each rail
+at the workload's power at TT (0.7 V, functional mode), with each rail fed at
+its 24 M7 pin shapes. The requirements count each SRAM at 1.2 mW. The locked
+limits give sign-off that figure (``[power] macro_mw``), and sign-off adds it
+to each SRAM's own Liberty power on the workload (1.56 to 1.58 mW). Each SRAM
+therefore counts 2.76 to 2.78 mW, and the block 46.8 mW in all, so the
+figures below lie above the requirements' count. The specification's limit
+is 2% of the supply on each rail.
+
+.. list-table:: Static drop, run ``full-pass`` (sign-off IR check, TT, 0.7 V, 46.8 mW)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Mean drop
+     - Limit
+   * - ``VDD``
+     - 4.64 mV (0.66%)
+     - 0.350 mV
+     - 14.0 mV (2%)
+   * - ``VSS``
+     - 4.66 mV (0.67%)
+     - 0.345 mV
+     - 14.0 mV (2%)
+
+Drops add across levels, so the 2% is shared between your grid and the
+block's. Add the block's own drop above to your grid's drop at the block's M7
+stripes. For the path from your supply to the block's cells to stay within
+2%, your grid may drop at most 9.36 mV on ``VDD`` and 9.34 mV on ``VSS`` at
+the stripes of any copy at this power. Sign-off holds every point of each
+stripe at the pin voltage, so the drop along a stripe between two of your V7
+vias is part of your share. At this power each copy draws about 67 mA, and 64
+copies draw 3.0 W. Sign-off solves TT only. No drop is computed at SS or FF.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of a final database to ``build/handoff``.
-``HANDOFF_RESULTS`` names the flow's results folder (default: the flow's
-own), ``HANDOFF_DIR`` the output folder and ``HANDOFF_SIGNOFF`` sign-off's
-output folder (default ``build/signoff/anthem_mlse``). The parasitics and the
-latency come from sign-off's run of the same database:
-``flow/handoff/signoff_source.py`` compares the SHA-256 of ``6_final.odb`` and
-``6_final.gds`` with the hashes in sign-off's report and stops the build when
-they differ. Each OpenROAD and OpenSTA session runs on 4 threads; ``make -j2``
-runs two at a time. Every figure in this section is from run ``full-pass``
-(``make -j2 handoff HANDOFF_RESULTS=build/flow_full_pass/results/asap7/anthem_mlse/base
-HANDOFF_DIR=build/handoff_full_pass``, 600 s) and is rebuilt from the next
-pass.
+``make handoff`` writes the files below from a final database to
+``build/handoff``. Each file is also a make target of its own, for example
+``make build/handoff/anthem_mlse.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -84,11 +350,24 @@ pass.
        latency and the reference arrivals
      - ``flow/handoff/manifest.py``
 
+``HANDOFF_RESULTS`` names the flow's results folder (default: the flow's
+own), ``HANDOFF_DIR`` the output folder and ``HANDOFF_SIGNOFF`` sign-off's
+output folder (default ``build/signoff/anthem_mlse``). The parasitics and the
+latency come from sign-off's run of the same database:
+``flow/handoff/signoff_source.py`` compares the SHA-256 of ``6_final.odb`` and
+``6_final.gds`` with the hashes in sign-off's report and stops the build when
+they differ. Each OpenROAD and OpenSTA session runs on 4 threads; ``make -j2``
+runs two at a time. Every figure in this section is from run ``full-pass``
+(``make -j2 handoff HANDOFF_RESULTS=build/flow_full_pass/results/asap7/anthem_mlse/base
+HANDOFF_DIR=build/handoff_full_pass``, 600 s) and is rebuilt from the next
+pass, except the figures of run ``closure-1`` under Clock entry.
+
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-Every pin sits on the block's edge; the block routes on M1 to M7 and leaves
-M8 and M9 to the top. The abstract's obstructions cover M1 to M7 over the
+Every signal pin sits on the block's edge, and the supply pins cover the
+block on M7 (Power). The block routes on M1 to M7 and leaves M8 and M9 to
+the top. The abstract's obstructions cover M1 to M7 over the
 span of the block's shapes (y 0.14 to 129.66 um, the whole width), less a
 notch one routing pitch around each pin, so the top reaches a pin from
 outside the edge and crosses the block on M8 and M9 only. The writer also
@@ -197,13 +476,92 @@ the block's lower left corner.
 Clock entry
 ~~~~~~~~~~~
 
-``clk_core`` enters on M4 at the middle of the west edge (y 65.34 um). The
-Liberty models give its insertion from the pin to the registers, without
-derates, as clock tree path arcs: 406.9 to 545.7 ps for a rising edge at SS,
-230.1 to 341.8 ps at FF. With the SDC's derates the mean arrival at the
-block's registers is 469.8 ps at SS and 269.5 ps at FF, as sign-off measured
-it. ``tck`` enters on the same edge and reaches the same trees through the
-block's clock source select; the top needs it in shift mode only.
+``clk_core`` enters on M4 at the middle of the west edge (y 65.34 um).
+``tck`` enters on the same edge and reaches the same trees through the
+block's clock source select. The top needs it in shift mode only.
+
+Your tree balances the 64 copies at their ``clk_core`` pins. Every copy is
+the same layout, so the insertion below the pin is the same in each. Add it
+to your arrival at a pin to find the arrival at that copy's registers, from
+which the port budgets count.
+
+For the views of this page (run ``full-pass``), the Liberty models give the
+insertion of ``clk_core`` from the pin to the registers, without derates, as
+clock tree path arcs: 406.9 to 545.7 ps for a rising edge at SS, 230.1 to
+341.8 ps at FF. With the SDC's derates the mean arrival at the block's
+registers is 469.8 ps at SS and 269.5 ps at FF, as sign-off's run
+``full-pass`` measured it. The project's clock report on the extracted final
+database of run ``full-pass`` gives a ``clk_core`` mean of 504.2 ps at SS and
+289.0 ps at FF (``runs/reports/full_pass_clocks_ss.txt`` and ``_ff.txt``).
+
+The next pass builds the trees of the specification (Clock trees). Run
+``closure-1`` gives their insertion at the tree with the placement estimate,
+below. The routed figures of that run replace these when it finishes, and
+the views of this page keep the insertion of run ``full-pass`` until they
+are rebuilt from it. The figures are late arrivals with the SDC's derates,
+counted from the ``clk_core`` port, on ``4_cts.odb`` after the hold ECO
+(``runs/reports/closure1_cts_clocks_ss.txt``, ``_tt.txt`` and ``_ff.txt``).
+
+.. list-table:: Insertion in ps, mean (min to max) over all sinks, run ``closure-1`` at the tree, placement estimate
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 2,370
+     - 315.7 (296.7 to 346.8)
+     - 254.5 (237.5 to 276.6)
+     - 222.5 (206.3 to 247.7)
+   * - ``clk_div2``
+     - 6,932
+     - 355.3 (337.6 to 389.8)
+     - 283.7 (264.7 to 319.5)
+     - 246.0 (225.5 to 285.4)
+   * - ``clk_div4``
+     - 1,964
+     - 346.4 (324.2 to 375.0)
+     - 281.0 (256.8 to 310.9)
+     - 247.2 (221.0 to 279.2)
+
+The specification's limits are 350 ps for ``clk_core`` and 420 ps for the
+divided clocks. At the crossings inside the block the skew is the capture
+register's arrival less the launch register's, against the specification's
+80 ps:
+
+.. list-table:: Skew at crossing register pairs in ps, run ``closure-1`` at the tree, placement estimate
+   :header-rows: 1
+
+   * - Launch to capture
+     - Pairs
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` to ``clk_div2``
+     - 185
+     - -3.8 to +64.6
+     - -3.6 to +46.0
+     - -3.7 to +39.4
+   * - ``clk_core`` to ``clk_div4``
+     - 1,367
+     - -6.4 to +44.3
+     - -8.8 to +33.5
+     - -10.3 to +28.8
+   * - ``clk_div2`` to ``clk_core``
+     - 1,962
+     - -44.4 to -12.4
+     - -36.8 to -10.6
+     - -34.3 to -9.4
+   * - ``clk_div4`` to ``clk_core``
+     - 247
+     - -44.4 to +7.0
+     - -33.0 to +9.4
+     - -27.2 to +10.8
+
+The divided clocks reach no port, so their insertion concerns you only
+through these crossings, which sign-off judges inside the block.
 
 Port budgets and their reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
