@@ -41,7 +41,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts cts_hold cts_resume route finish final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
 .PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean
 
 all: place
@@ -105,7 +105,38 @@ route: cts
 # the GDS is streamed again from the renamed DEF.
 finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(MAKE) route_hold_eco
 	$(MAKE) final_names
+
+# hold ECO on the routed database, the last pass of the hold repair
+# flow/eco_route_hold.tcl times 6_final.odb with the final report's
+# parasitics in each sign-off mode at FF and at SS, one mode and corner a
+# session. Where an endpoint is under the margin, it buffers the pin on
+# 6_1_fill.odb (kept as 6_1_fill_before_eco.odb), routes what changed, and the
+# final report runs again on the result.
+ROUTE_ECO_MARGIN = 5
+ROUTE_ECO_RECORD = $(RESULTS)/6_hold_eco
+ROUTE_ECO_CASES  = FF_func FF_shift SS_func SS_shift
+route_hold_eco:
+	for case in $(ROUTE_ECO_CASES); do \
+	  corner=$${case%_*}; mode=$${case#*_}; \
+	  ECO_ROUTE_STEP=measure ECO_ROUTE_IN=$(FINAL_ODB) ECO_ROUTE_SPEF=$(FINAL_SPEF) ECO_ROUTE_CORNER=$$corner \
+	  ECO_ROUTE_SDC=constraints/anthem_mlse_$$mode.sdc ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
+	  ECO_ROUTE_RECORD=$(ROUTE_ECO_RECORD)_$$case.txt \
+	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
+	    > $(LOGS)/6_hold_eco_$$case.log 2>&1 || exit 1; \
+	done
+	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) | grep -q .; then \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_before_eco.odb && \
+	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/6_1_fill_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
+	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_RECORD)_$(case).txt)" \
+	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
+	    > $(LOGS)/6_hold_eco_repair.log 2>&1 && \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_report; \
+	else \
+	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS"; \
+	fi
 
 final_names:
 	ECO_RENAME_IN=$(RESULTS)/6_final.odb ECO_RENAME_OUT=$(RESULTS)/6_final.odb \

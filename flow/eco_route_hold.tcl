@@ -1,0 +1,205 @@
+# Hold ECO on the routed database
+
+# The last pass of the hold repair, on extracted parasitics. It runs in two
+# kinds of session, one corner each, chosen by ECO_ROUTE_STEP:
+#   measure  times the routed database with its parasitics at one corner and
+#            writes every endpoint under the margin, with its hold and setup
+#            slack, to ECO_ROUTE_RECORD
+#   repair   reads the records of both corners, puts in front of each listed
+#            pin as many buffers as the larger need asks, cut to what the
+#            pin's setup slack at SS allows, legalizes them with every other
+#            cell fixed, and routes the touched nets again
+# Inputs come from the environment: ECO_ROUTE_STEP, ECO_ROUTE_IN,
+# ECO_ROUTE_CORNER (measure), ECO_ROUTE_SPEF (measure), ECO_ROUTE_SDC,
+# ECO_ROUTE_MARGIN (ps), ECO_ROUTE_RECORD (measure) or ECO_ROUTE_RECORDS
+# (repair, FF then SS), ECO_ROUTE_OUT (repair) and ECO_ROUTE_SETUP_GUARD (ps).
+
+proc require_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL setup: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set step [require_env ECO_ROUTE_STEP]
+set input_odb [require_env ECO_ROUTE_IN]
+set sdc_file [require_env ECO_ROUTE_SDC]
+set margin [require_env ECO_ROUTE_MARGIN]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set buffer_cell BUFx2_ASAP7_75t_L
+set chain_limit 6
+
+# one corner's libraries
+proc read_corner_libraries {corner} {
+  global lib_dir
+  foreach vt {L R SL} {
+    foreach {group version extension} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz \
+                                        SIMPLE 211120 .lib.gz SEQ 220123 .lib} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${version}${extension}
+    }
+  }
+  read_liberty $lib_dir/fakeram7_256x32.lib
+}
+
+# measure: endpoints under the margin at one corner
+if {$step eq "measure"} {
+  set corner [require_env ECO_ROUTE_CORNER]
+  set record_file [require_env ECO_ROUTE_RECORD]
+  set spef_file [require_env ECO_ROUTE_SPEF]
+  read_corner_libraries $corner
+  read_db $input_odb
+  read_spef $spef_file
+  # The constraints come after the parasitics: the port budgets' reference register is chosen
+  # when the SDC is read.
+  set ::clock_tree_built 1
+  source $sdc_file
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+
+  # The path ends are read out first: a setup query frees them.
+  set path_ends [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set misses {}
+  foreach path_end $path_ends {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend misses [list $pin [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
+  }
+  set record [open $record_file w]
+  set count 0
+  foreach miss $misses {
+    lassign $miss pin iterm hold_slack
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set setup_slack [get_property $pin slack_max]
+    puts $record [format "%s %.2f %.2f" $name $hold_slack $setup_slack]
+    incr count
+  }
+  close $record
+  puts "eco_route_hold: $corner, $count endpoints under $margin ps written to $record_file"
+  exit 0
+}
+
+if {$step ne "repair"} {
+  puts "FAIL setup: ECO_ROUTE_STEP is $step, not measure or repair"
+  exit 1
+}
+
+# repair: buffers in front of the listed pins, then routing of what changed
+set output_odb [require_env ECO_ROUTE_OUT]
+set guard 30
+if {[info exists ::env(ECO_ROUTE_SETUP_GUARD)]} {
+  set guard $::env(ECO_ROUTE_SETUP_GUARD)
+}
+# delay of one buffer (ps): BUFx2 with one pin of load, FF and SS
+set buffer_ps [dict create FF 9.5 SS 18.4]
+
+# the larger need of the two corners, and the setup slack at SS
+set need [dict create]
+set setup_ss [dict create]
+foreach {corner record_file} [require_env ECO_ROUTE_RECORDS] {
+  set record [open $record_file r]
+  foreach line [split [read $record] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    # not lassign: list parsing would drop the backslashes of odb's names
+    if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name hold_slack setup_slack]} {
+      error "eco_route_hold: unread line in $record_file: $line"
+    }
+    set count [expr {int(ceil(($margin - $hold_slack) / [dict get $buffer_ps $corner]))}]
+    if {![dict exists $need $name] || [dict get $need $name] < $count} {
+      dict set need $name $count
+    }
+    if {$corner eq "SS" && (![dict exists $setup_ss $name] || [dict get $setup_ss $name] > $setup_slack)} {
+      dict set setup_ss $name $setup_slack
+    }
+  }
+  close $record
+}
+puts "eco_route_hold: [dict size $need] endpoints to repair"
+
+read_corner_libraries SS
+read_db $input_odb
+set block [ord::get_db_block]
+
+# fixed cells, so that only the new buffers move
+set fixed {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED"} {
+    $instance setPlacementStatus FIRM
+    lappend fixed $instance
+  }
+}
+# the fill masters, to fill again after the edit
+set fill_masters {}
+foreach instance [$block getInsts] {
+  set fill_master [$instance getMaster]
+  if {[$fill_master isFiller] && [lsearch -exact $fill_masters [$fill_master getName]] < 0} {
+    lappend fill_masters [$fill_master getName]
+  }
+}
+remove_fillers
+
+# the flow's routing layers (config.mk and the platform's fastroute.tcl)
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+global_route -start_incremental
+set master [[ord::get_db] findMaster $buffer_cell]
+set added 0
+set cut 0
+set touched {}
+dict for {name count} $need {
+  if {[dict exists $setup_ss $name]} {
+    set setup_slack [dict get $setup_ss $name]
+    if {$setup_slack < 1e6} {
+      set allowed [expr {int(floor(($setup_slack - $guard) / [dict get $buffer_ps SS]))}]
+      if {$allowed < $count} {
+        set count [expr {max($allowed, 0)}]
+        incr cut
+      }
+    }
+  }
+  set count [expr {min($count, $chain_limit)}]
+  set slash [string last / $name]
+  set instance [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+  for {set i 0} {$i < $count} {incr i} {
+    set driving_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master eco_route_hold_$added]
+    set delayed_net [odb::dbNet_create $block eco_route_hold_net_$added]
+    [$buffer findITerm A] connect $driving_net
+    [$buffer findITerm Y] connect $delayed_net
+    $iterm disconnect
+    $iterm connect $delayed_net
+    lassign [$instance getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend touched $driving_net
+    incr added
+  }
+}
+puts "eco_route_hold: $added buffers, $cut endpoints cut short by setup at SS"
+
+# legalize the new buffers beside their pins, then route what changed
+detailed_placement
+foreach net $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+foreach instance $fixed {
+  $instance setPlacementStatus PLACED
+}
+detailed_route -output_drc [file rootname $output_odb]_drc.rpt -verbose 1
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $output_odb
+puts "eco_route_hold: wrote $output_odb"
