@@ -186,6 +186,8 @@ layout_image: finish
 	mkdir -p $(IMAGES)
 	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_PNG=$(IMAGES)/final.png ANTHEM_SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
+	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_PNG=$(IMAGES)/final_small.png ANTHEM_PIXELS=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
 
 # the project's own measures
 # Each measure is its own target, so 'make -k measure' reports all three.

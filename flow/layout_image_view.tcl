@@ -23,6 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# about 3,000 pixels across the die, so that cells are drawn
+# about 3,000 pixels across the die, so that cells are drawn; ANTHEM_PIXELS
+# sets another width
+set pixels 3000.0
+if {[info exists ::env(ANTHEM_PIXELS)] && $::env(ANTHEM_PIXELS) ne ""} {
+  set pixels $::env(ANTHEM_PIXELS)
+}
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 3000.0}] $::env(ANTHEM_PNG)
+save_image -resolution [expr {$width / double($pixels)}] $::env(ANTHEM_PNG)
