@@ -190,8 +190,12 @@ puts "eco_route_hold: $added buffers, $cut endpoints cut short by setup at SS"
 
 # legalize the new buffers beside their pins, then route what changed
 detailed_placement
-foreach net $touched {
-  odb::dbWire_destroy [$net getWire]
+# A pin with a chain of two lists the first buffer's new net, which has no wire yet.
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 global_route -end_incremental
 foreach instance $fixed {
