@@ -128,11 +128,15 @@ route_hold_eco:
 	done
 	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) | grep -q .; then \
 	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_before_eco.odb && \
-	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/6_1_fill_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/6_1_fill_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_eco_unfilled.odb \
 	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
 	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_RECORD)_$(case).txt)" \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
 	    > $(LOGS)/6_hold_eco_repair.log 2>&1 && \
+	  ECO_ROUTE_STEP=fill ECO_ROUTE_IN=$(RESULTS)/6_1_eco_unfilled.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
+	  $(STEP_TIME) $(OPENROAD) -exit -no_splash flow/eco_route_hold.tcl \
+	    > $(LOGS)/6_hold_eco_fill.log 2>&1 && \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_report; \
 	else \
 	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS"; \

@@ -8,7 +8,8 @@
 #   repair   reads the records of both corners, puts in front of each listed
 #            pin as many buffers as the larger need asks, cut to what the
 #            pin's setup slack at SS allows, legalizes them with every other
-#            cell fixed, and routes the touched nets again
+#            cell fixed, and routes the touched nets again, without fill
+#   fill     puts the fill cells back
 # Inputs come from the environment: ECO_ROUTE_STEP, ECO_ROUTE_IN,
 # ECO_ROUTE_CORNER (measure), ECO_ROUTE_SPEF (measure), ECO_ROUTE_SDC,
 # ECO_ROUTE_MARGIN (ps), ECO_ROUTE_RECORD (measure) or ECO_ROUTE_RECORDS
@@ -86,8 +87,25 @@ if {$step eq "measure"} {
   exit 0
 }
 
+# fill: the fill cells again, in a session of its own
+# In the repair session, after the incremental router and the detailed router, filler_placement
+# had not finished 20 minutes in (run closure-1); ORFS's own fill step takes under a minute.
+if {$step eq "fill"} {
+  set output_odb [require_env ECO_ROUTE_OUT]
+  read_db $input_odb
+  set fill_list [open [file rootname $input_odb]_fill_masters.txt r]
+  set fill_masters [string trim [read $fill_list]]
+  close $fill_list
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  write_db $output_odb
+  puts "eco_route_hold: filled, wrote $output_odb"
+  exit 0
+}
+
 if {$step ne "repair"} {
-  puts "FAIL setup: ECO_ROUTE_STEP is $step, not measure or repair"
+  puts "FAIL setup: ECO_ROUTE_STEP is $step, not measure, repair or fill"
   exit 1
 }
 
@@ -202,8 +220,8 @@ foreach instance $fixed {
   $instance setPlacementStatus PLACED
 }
 detailed_route -output_drc [file rootname $output_odb]_drc.rpt -verbose 1
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
 write_db $output_odb
-puts "eco_route_hold: wrote $output_odb"
+set fill_list [open [file rootname $output_odb]_fill_masters.txt w]
+puts $fill_list $fill_masters
+close $fill_list
+puts "eco_route_hold: wrote $output_odb without fill"
