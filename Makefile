@@ -111,9 +111,10 @@ finish: route
 # hold ECO on the routed database, the last pass of the hold repair
 # flow/eco_route_hold.tcl times 6_final.odb with the final report's
 # parasitics in each sign-off mode at FF and at SS, one mode and corner a
-# session. Where an endpoint is under the margin, it buffers the pin on
-# 6_1_fill.odb (kept as 6_1_fill_before_eco.odb), routes what changed, and the
-# final report runs again on the result.
+# session. Where an endpoint is under the margin, it buffers the pin on the
+# routed database before fill, 5_2_route.odb (kept as
+# 5_2_route_before_eco.odb), and routes what changed; ORFS then fills and
+# reports again.
 ROUTE_ECO_MARGIN = 5
 ROUTE_ECO_RECORD = $(RESULTS)/6_hold_eco
 ROUTE_ECO_CASES  = FF_func FF_shift SS_func SS_shift
@@ -127,17 +128,13 @@ route_hold_eco:
 	    > $(LOGS)/6_hold_eco_$$case.log 2>&1 || exit 1; \
 	done
 	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) | grep -q .; then \
-	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill_before_eco.odb && \
-	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/6_1_fill_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_eco_unfilled.odb \
+	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb && \
+	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/5_2_route_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/5_2_route.odb \
 	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
 	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_RECORD)_$(case).txt)" \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
 	    > $(LOGS)/6_hold_eco_repair.log 2>&1 && \
-	  ECO_ROUTE_STEP=fill ECO_ROUTE_IN=$(RESULTS)/6_1_eco_unfilled.odb ECO_ROUTE_OUT=$(RESULTS)/6_1_fill.odb \
-	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
-	  $(STEP_TIME) $(OPENROAD) -exit -no_splash flow/eco_route_hold.tcl \
-	    > $(LOGS)/6_hold_eco_fill.log 2>&1 && \
-	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-6_report; \
+	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-finish; \
 	else \
 	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS"; \
 	fi

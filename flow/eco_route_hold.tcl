@@ -8,8 +8,11 @@
 #   repair   reads the records of both corners, puts in front of each listed
 #            pin as many buffers as the larger need asks, cut to what the
 #            pin's setup slack at SS allows, legalizes them with every other
-#            cell fixed, and routes the touched nets again, without fill
-#   fill     puts the fill cells back
+#            cell fixed, and routes the touched nets again
+# The repair works on the routed database before fill (5_2_route.odb), and
+# ORFS fills and reports again after it. On a database whose fill cells had
+# been removed, filler_placement spent over 20 minutes in dbInst::create
+# (run closure-1), where ORFS's fill step takes 37 s.
 # Inputs come from the environment: ECO_ROUTE_STEP, ECO_ROUTE_IN,
 # ECO_ROUTE_CORNER (measure), ECO_ROUTE_SPEF (measure), ECO_ROUTE_SDC,
 # ECO_ROUTE_MARGIN (ps), ECO_ROUTE_RECORD (measure) or ECO_ROUTE_RECORDS
@@ -87,25 +90,8 @@ if {$step eq "measure"} {
   exit 0
 }
 
-# fill: the fill cells again, in a session of its own
-# In the repair session, after the incremental router and the detailed router, filler_placement
-# had not finished 20 minutes in (run closure-1); ORFS's own fill step takes under a minute.
-if {$step eq "fill"} {
-  set output_odb [require_env ECO_ROUTE_OUT]
-  read_db $input_odb
-  set fill_list [open [file rootname $input_odb]_fill_masters.txt r]
-  set fill_masters [string trim [read $fill_list]]
-  close $fill_list
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
-  write_db $output_odb
-  puts "eco_route_hold: filled, wrote $output_odb"
-  exit 0
-}
-
 if {$step ne "repair"} {
-  puts "FAIL setup: ECO_ROUTE_STEP is $step, not measure, repair or fill"
+  puts "FAIL setup: ECO_ROUTE_STEP is $step, not measure or repair"
   exit 1
 }
 
@@ -155,16 +141,6 @@ foreach instance [$block getInsts] {
     lappend fixed $instance
   }
 }
-# the fill masters, to fill again after the edit
-set fill_masters {}
-foreach instance [$block getInsts] {
-  set fill_master [$instance getMaster]
-  if {[$fill_master isFiller] && [lsearch -exact $fill_masters [$fill_master getName]] < 0} {
-    lappend fill_masters [$fill_master getName]
-  }
-}
-remove_fillers
-
 # the flow's routing layers (config.mk and the platform's fastroute.tcl)
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7
@@ -221,7 +197,4 @@ foreach instance $fixed {
 }
 detailed_route -output_drc [file rootname $output_odb]_drc.rpt -verbose 1
 write_db $output_odb
-set fill_list [open [file rootname $output_odb]_fill_masters.txt w]
-puts $fill_list $fill_masters
-close $fill_list
-puts "eco_route_hold: wrote $output_odb without fill"
+puts "eco_route_hold: wrote $output_odb"
