@@ -60,11 +60,15 @@ Findings of the first review
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - open: in run ``full-pass`` (extracted) insertion is within
-       350/420 ps at FF (274 to 289 ps mean, up to 361 ps) but over at SS
-       (483 to 521 ps mean, up to 578 ps); skew within a clock is 50 to
-       103 ps at FF and 78 to 120 ps at SS against 80 ps; gated branches and
-       the SRAM leaves are not balanced yet
+     - closed in run ``closure-1`` (``flow/clock_report.tcl`` on the final
+       database with its extracted parasitics): at SS, ``clk_core`` 304.3 ps
+       mean and 330.0 ps max with 42.1 ps of skew, ``clk_div2`` 347.5/392.4 ps
+       with 77.0 ps, ``clk_div4`` 336.5/353.3 ps with 46.0 ps; crossing pairs
+       within -54.2 to +70.9 ps. TT and FF are within the limits too. Unit
+       gates take a stage's place, SRAMs have leaves at their pins, and early
+       leaves are delayed toward the latest (specification, Clock trees).
+       Run ``full-pass`` had 483 to 521 ps mean at SS and up to 120 ps of
+       skew
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.

@@ -15,3 +15,5 @@ grt-try1,5969baf-,23,slow units for area,global route (stopped),,,,0,,257.04x128
 grt-try2,5969baf,23,slow units for area,global route (stopped),,,,0,,257.04x128.52,33035,116633,,,check_antennas after antenna repair ran 17 min on a kit with no antenna rules
 first-pass,65e8e2e,23,slow units for area,detailed route (stopped at 60% of iteration 0; superseded by full-pass),144.0,,-94.2,0,,257.04x128.52,33035,116633,130906,,trees + setup repair + hold ECO (15191 buffers); hold left: 166 endpoints at SS and 492 at FF; global route 0 overflow
 full-pass,eb4fbd7+2c3520c,23,slow units for area,full sign-off run on the routed database,143.7,0,-24.3,0,0,257.04x128.52,33035,116633,133699,6.1,sign-off setup at func SS; hold worst at FF (SRAM u_hist_x0); drc passes; hold ECO 17984 buffers; scan_en unbuffered
+placement-guides,3f35a34+,23,slow units for area,global placement of run full-pass's floorplan (three runs: no region; u_out region; u_out port-register region),196.7,0,,,,257.04x128.52,33035,116633,,,no region used: the u_out region cost 5.9% HPWL and 14 ps WNS; the port-register region 16.4% HPWL (runs/reports/guides_placement.txt)
+closure-1,f17affe..HEAD,23,slow units for area,full sign-off run on the routed database after the routed hold ECO,83.6,0,-21.9,0,0,257.04x128.52,33035,116623,118893,8.0,planned trees meet insertion and skew at SS on the extracted database; hold buffers 3631 (was 17984); one scan_in port hop misses hold; 52 nets over the slew limit after the scan reorder; detailed route 44 min
