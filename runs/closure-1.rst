@@ -1,5 +1,5 @@
 Closure pass 1: planned clock trees, hold at its cause, routed hold ECO
-=====================================================================
+=======================================================================
 
 Run ``closure-1`` rebuilt the design from synthesis with the flow of this
 pass: scan-enable fanout tree and ``scan_out`` buffers at placement, the clock
