@@ -103,10 +103,18 @@ route: cts
 # flow/eco_rename.tcl then takes the brackets out of names that OpenROAD made
 # from ports, which sign-off's parasitics could not match (run full-pass), and
 # the GDS is streamed again from the renamed DEF.
+# The ECO and the renaming run once for each routed database: the stamp is
+# newer than 5_2_route.odb once they are done, so that targets that need the
+# final database (clock_report_final, scan_flush_final) do not run them again.
+FINAL_STAMP = $(RESULTS)/6_final_eco.stamp
 finish: route
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
+	$(MAKE) $(FINAL_STAMP)
+
+$(FINAL_STAMP): $(RESULTS)/5_2_route.odb
 	$(MAKE) route_hold_eco
 	$(MAKE) final_names
+	touch $@
 
 # hold ECO on the routed database, the last pass of the hold repair
 # flow/eco_route_hold.tcl times 6_final.odb with the final report's
@@ -118,25 +126,31 @@ finish: route
 ROUTE_ECO_MARGIN = 5
 ROUTE_ECO_RECORD = $(RESULTS)/6_hold_eco
 ROUTE_ECO_CASES  = FF_func FF_shift SS_func SS_shift
+# Nets over this slew at SS in func mode get a buffer beside their driver;
+# the library's limit is 320 ps.
+ROUTE_ECO_SLEW_LIMIT  = 300
+ROUTE_ECO_SLEW_RECORD = $(RESULTS)/6_slew_eco_SS_func.txt
 route_hold_eco:
 	for case in $(ROUTE_ECO_CASES); do \
 	  corner=$${case%_*}; mode=$${case#*_}; \
 	  ECO_ROUTE_STEP=measure ECO_ROUTE_IN=$(FINAL_ODB) ECO_ROUTE_SPEF=$(FINAL_SPEF) ECO_ROUTE_CORNER=$$corner \
 	  ECO_ROUTE_SDC=constraints/anthem_mlse_$$mode.sdc ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
 	  ECO_ROUTE_RECORD=$(ROUTE_ECO_RECORD)_$$case.txt \
+	  ECO_ROUTE_SLEW_RECORD=$$( [ $$case = SS_func ] && echo $(ROUTE_ECO_SLEW_RECORD) ) ECO_ROUTE_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
 	    > $(LOGS)/6_hold_eco_$$case.log 2>&1 || exit 1; \
 	done
-	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) | grep -q .; then \
+	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) $(ROUTE_ECO_SLEW_RECORD) | grep -q .; then \
 	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb && \
 	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/5_2_route_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/5_2_route.odb \
 	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
 	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_RECORD)_$(case).txt)" \
+	  ECO_ROUTE_SLEW_RECORDS=$(ROUTE_ECO_SLEW_RECORD) \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
 	    > $(LOGS)/6_hold_eco_repair.log 2>&1 && \
 	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-finish; \
 	else \
-	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS"; \
+	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS, no net over $(ROUTE_ECO_SLEW_LIMIT) ps of slew"; \
 	fi
 
 final_names:

@@ -9,6 +9,10 @@
 #            pin as many buffers as the larger need asks, cut to what the
 #            pin's setup slack at SS allows, legalizes them with every other
 #            cell fixed, and routes the touched nets again
+# The SS session of func mode also lists the nets whose slew exceeds
+# ECO_ROUTE_SLEW_LIMIT (ps), with their driver's setup slack, to
+# ECO_ROUTE_SLEW_RECORD; the repair puts a buffer beside each such driver that
+# takes over all its loads, where setup allows.
 # The repair works on the routed database before fill (5_2_route.odb), and
 # ORFS fills and reports again after it. On a database whose fill cells had
 # been removed, filler_placement spent over 20 minutes in dbInst::create
@@ -16,7 +20,9 @@
 # Inputs come from the environment: ECO_ROUTE_STEP, ECO_ROUTE_IN,
 # ECO_ROUTE_CORNER (measure), ECO_ROUTE_SPEF (measure), ECO_ROUTE_SDC,
 # ECO_ROUTE_MARGIN (ps), ECO_ROUTE_RECORD (measure) or ECO_ROUTE_RECORDS
-# (repair, FF then SS), ECO_ROUTE_OUT (repair) and ECO_ROUTE_SETUP_GUARD (ps).
+# (repair, FF then SS), ECO_ROUTE_OUT (repair), ECO_ROUTE_SETUP_GUARD (ps),
+# and optionally ECO_ROUTE_SLEW_RECORD with ECO_ROUTE_SLEW_LIMIT (measure)
+# or ECO_ROUTE_SLEW_RECORDS (repair).
 
 proc require_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -33,6 +39,14 @@ set margin [require_env ECO_ROUTE_MARGIN]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set buffer_cell BUFx2_ASAP7_75t_L
 set chain_limit 6
+# slew repair: a buffer that drives a long net at SS within about 60 ps
+set slew_buffer_cell BUFx6f_ASAP7_75t_L
+set slew_buffer_ps 20.0
+set far_um 20.0
+if {[info exists ::env(ECO_ROUTE_FAR_UM)]} {
+  set far_um $::env(ECO_ROUTE_FAR_UM)
+}
+set placed_at_driver 0
 
 # one corner's libraries
 proc read_corner_libraries {corner} {
@@ -87,6 +101,59 @@ if {$step eq "measure"} {
   }
   close $record
   puts "eco_route_hold: $corner, $count endpoints under $margin ps written to $record_file"
+
+  # nets over the slew limit, by driver
+  if {[info exists ::env(ECO_ROUTE_SLEW_RECORD)] && $::env(ECO_ROUTE_SLEW_RECORD) ne ""} {
+    set slew_record_file $::env(ECO_ROUTE_SLEW_RECORD)
+    set slew_limit [require_env ECO_ROUTE_SLEW_LIMIT]
+    set_max_transition $slew_limit [current_design]
+    set report_file [file rootname $slew_record_file].rpt
+    report_check_types -max_slew -violators -no_line_splits > $report_file
+    set report [open $report_file r]
+    set drivers [dict create]
+    set rows 0
+    foreach line [split [read $report] "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack*" $line] \
+            || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
+        error "eco_route_hold: unread line in $report_file: $line"
+      }
+      incr rows
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        puts "eco_route_hold: slew at $pin_name, not an instance pin; not repaired"
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+        puts "eco_route_hold: slew at $pin_name on [$net getName], a port or non-signal net; not repaired"
+        continue
+      }
+      set driver ""
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [[$net_iterm getInst] getName]/[[$net_iterm getMTerm] getName]
+        }
+      }
+      if {$driver eq ""} {
+        error "eco_route_hold: net [$net getName] of $pin_name has no driver"
+      }
+      if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew} {
+        dict set drivers $driver $slew
+      }
+    }
+    close $report
+    set slew_record [open $slew_record_file w]
+    dict for {driver slew} $drivers {
+      set setup_slack [get_property [get_pins $driver] slack_max]
+      puts $slew_record [format "%s %s %.2f" $driver $slew $setup_slack]
+    }
+    close $slew_record
+    puts "eco_route_hold: $corner, $rows pins over $slew_limit ps of slew on [dict size $drivers] nets written to $slew_record_file"
+  }
   exit 0
 }
 
@@ -150,6 +217,62 @@ set master [[ord::get_db] findMaster $buffer_cell]
 set added 0
 set cut 0
 set touched {}
+
+# slew: a buffer beside the driver takes over all the net's loads
+# It adds about one buffer's delay at SS to every load, so a net goes only
+# where the driver's setup slack leaves the guard after it.
+set slew_master [[ord::get_db] findMaster $slew_buffer_cell]
+set slew_added 0
+set slew_skipped 0
+if {[info exists ::env(ECO_ROUTE_SLEW_RECORDS)]} {
+  foreach slew_record_file $::env(ECO_ROUTE_SLEW_RECORDS) {
+    set slew_record [open $slew_record_file r]
+    foreach line [split [read $slew_record] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      if {![regexp {^(\S+) (\S+) (\S+)$} $line -> driver_name slew setup_slack]} {
+        error "eco_route_hold: unread line in $slew_record_file: $line"
+      }
+      if {$setup_slack < 1e6 && $setup_slack - $slew_buffer_ps < $guard} {
+        puts "eco_route_hold: slew $slew at $driver_name not repaired, setup slack $setup_slack ps at SS"
+        incr slew_skipped
+        continue
+      }
+      set slash [string last / $driver_name]
+      set driver_instance [$block findInst [string range $driver_name 0 [expr {$slash - 1}]]]
+      if {$driver_instance eq "NULL"} {
+        error "eco_route_hold: no instance for $driver_name"
+      }
+      set driver_iterm [$driver_instance findITerm [string range $driver_name [expr {$slash + 1}] end]]
+      set driving_net [$driver_iterm getNet]
+      set buffer [odb::dbInst_create $block $slew_master eco_route_slew_$slew_added]
+      set buffered_net [odb::dbNet_create $block eco_route_slew_net_$slew_added]
+      foreach load [$driving_net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $buffered_net
+        }
+      }
+      [$buffer findITerm A] connect $driving_net
+      [$buffer findITerm Y] connect $buffered_net
+      lassign [$driver_instance getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend touched $driving_net
+      incr slew_added
+    }
+    close $slew_record
+  }
+}
+puts "eco_route_hold: $slew_added slew buffers, $slew_skipped nets left for setup"
+
+# hold: buffers in front of each listed pin
+# Where the pin is its net's only load and lies over
+# ECO_ROUTE_FAR_UM from the driver, the buffers stand beside the driver, so
+# that the last one drives the long wire. Beside the pin, the buffer's sharp
+# edge would replace the wire's slow one at the pin; in run closure-1 one
+# buffer there took a scan_in hop from +1.4 ps to -21.9 ps at FF.
 dict for {name count} $need {
   if {[dict exists $setup_ss $name]} {
     set setup_slack [dict get $setup_ss $name]
@@ -174,13 +297,30 @@ dict for {name count} $need {
     $iterm disconnect
     $iterm connect $delayed_net
     lassign [$instance getLocation] x y
+    set net_driver NULL
+    foreach net_iterm [$driving_net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set net_driver [$net_iterm getInst]
+      }
+    }
+    # the driving net now holds the driver and the new buffer's input only
+    if {$net_driver ne "NULL" && [llength [$driving_net getITerms]] == 2 \
+          && [llength [$driving_net getBTerms]] == 0} {
+      lassign [$net_driver getLocation] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$distance > $far_um} {
+        set x $driver_x
+        set y $driver_y
+        incr placed_at_driver
+      }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend touched $driving_net
     incr added
   }
 }
-puts "eco_route_hold: $added buffers, $cut endpoints cut short by setup at SS"
+puts "eco_route_hold: $added buffers ($placed_at_driver beside a far driver), $cut endpoints cut short by setup at SS"
 
 # legalize the new buffers beside their pins, then route what changed
 detailed_placement

@@ -19,6 +19,13 @@ estimate_parasitics -placement
 # The step estimates parasitics again after its edits.
 source [file join [file dirname [file dirname [file normalize [info script]]]] scan_reorder.tcl]
 
+# repair slew and capacitance on the reordered chains
+# After the reorder a QN net can reach an SI far from its functional loads.
+# In run closure-1 no repair ran after the reorder, and 52 pins exceeded the
+# 320 ps slew limit at SS on the extracted database (worst 441.9 ps). The
+# margins cover the gap between the placement estimate and the routed wire.
+repair_design -slew_margin 20 -cap_margin 20
+
 # repair setup against those budgets
 # Hold is not repaired here. With both corners loaded, the flow's repair
 # sees core-to-divided hold worse than sign-off does (a divided clock gets the
