@@ -41,7 +41,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
 .PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean
 
 all: place
@@ -116,42 +116,68 @@ $(FINAL_STAMP): $(RESULTS)/5_2_route.odb
 	$(MAKE) final_names
 	touch $@
 
-# hold ECO on the routed database, the last pass of the hold repair
+# hold and slew ECO on the routed database, the last pass of the repair
 # flow/eco_route_hold.tcl times 6_final.odb with the final report's
 # parasitics in each sign-off mode at FF and at SS, one mode and corner a
-# session. Where an endpoint is under the margin, it buffers the pin on the
-# routed database before fill, 5_2_route.odb (kept as
-# 5_2_route_before_eco.odb), and routes what changed; ORFS then fills and
-# reports again.
+# session, four sessions side by side. Where an endpoint is under the hold
+# margin, or a net over the slew limit at SS, it edits the routed database
+# before fill, 5_2_route.odb (kept as 5_2_route_before_eco_rN.odb), and routes
+# what changed; ORFS then fills and reports again. A buffer on a long net
+# reroutes it, so a round's gain is known only from the next measure: the ECO
+# runs in rounds until a measure finds nothing, at most ROUTE_ECO_ROUNDS
+# repairs.
 ROUTE_ECO_MARGIN = 5
-ROUTE_ECO_RECORD = $(RESULTS)/6_hold_eco
+ROUTE_ECO_ROUNDS = 3
 ROUTE_ECO_CASES  = FF_func FF_shift SS_func SS_shift
 # Nets over this slew at SS in func mode get a buffer beside their driver;
 # the library's limit is 320 ps.
-ROUTE_ECO_SLEW_LIMIT  = 300
-ROUTE_ECO_SLEW_RECORD = $(RESULTS)/6_slew_eco_SS_func.txt
+ROUTE_ECO_SLEW_LIMIT = 300
+ROUTE_ECO_ROUND ?= 1
+ROUTE_ECO_STEM   = $(RESULTS)/6_hold_eco_r$(ROUTE_ECO_ROUND)
+ROUTE_ECO_SLEW_RECORD = $(RESULTS)/6_slew_eco_r$(ROUTE_ECO_ROUND)_SS_func.txt
+ROUTE_ECO_MEASURE_THREADS = 2
+
 route_hold_eco:
+	for round in $$(seq 1 $(ROUTE_ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory route_eco_measure ROUTE_ECO_ROUND=$$round || exit 1; \
+	  for case in $(ROUTE_ECO_CASES); do \
+	    if [ ! -f $(RESULTS)/6_hold_eco_r$${round}_$$case.txt ]; then echo "route_hold_eco: no record of $$case"; exit 1; fi; \
+	  done; \
+	  if [ ! -f $(RESULTS)/6_slew_eco_r$${round}_SS_func.txt ]; then echo "route_hold_eco: no slew record"; exit 1; fi; \
+	  if ! cat $(RESULTS)/6_hold_eco_r$${round}_*.txt $(RESULTS)/6_slew_eco_r$${round}_SS_func.txt | grep -q .; then \
+	    echo "route_hold_eco: round $$round: no endpoint under $(ROUTE_ECO_MARGIN) ps at FF or SS, no net over $(ROUTE_ECO_SLEW_LIMIT) ps"; \
+	    break; \
+	  fi; \
+	  $(MAKE) --no-print-directory route_eco_repair ROUTE_ECO_ROUND=$$round || exit 1; \
+	done
+
+route_eco_measure:
+	pids=""; \
 	for case in $(ROUTE_ECO_CASES); do \
-	  corner=$${case%_*}; mode=$${case#*_}; \
+	  corner=$${case%_*}; mode=$${case#*_}; slew_record=""; \
+	  if [ $$case = SS_func ]; then slew_record=$(ROUTE_ECO_SLEW_RECORD); fi; \
 	  ECO_ROUTE_STEP=measure ECO_ROUTE_IN=$(FINAL_ODB) ECO_ROUTE_SPEF=$(FINAL_SPEF) ECO_ROUTE_CORNER=$$corner \
 	  ECO_ROUTE_SDC=constraints/anthem_mlse_$$mode.sdc ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
-	  ECO_ROUTE_RECORD=$(ROUTE_ECO_RECORD)_$$case.txt \
-	  ECO_ROUTE_SLEW_RECORD=$$( [ $$case = SS_func ] && echo $(ROUTE_ECO_SLEW_RECORD) ) ECO_ROUTE_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) \
-	  $(STEP_TIME) $(OPENROAD) -threads $(ECO_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
-	    > $(LOGS)/6_hold_eco_$$case.log 2>&1 || exit 1; \
-	done
-	if cat $(foreach case,$(ROUTE_ECO_CASES),$(ROUTE_ECO_RECORD)_$(case).txt) $(ROUTE_ECO_SLEW_RECORD) | grep -q .; then \
-	  cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco.odb && \
-	  ECO_ROUTE_STEP=repair ECO_ROUTE_IN=$(RESULTS)/5_2_route_before_eco.odb ECO_ROUTE_OUT=$(RESULTS)/5_2_route.odb \
+	  ECO_ROUTE_RECORD=$(ROUTE_ECO_STEM)_$$case.txt \
+	  ECO_ROUTE_SLEW_RECORD=$$slew_record ECO_ROUTE_SLEW_LIMIT=$(ROUTE_ECO_SLEW_LIMIT) \
+	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_ECO_MEASURE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
+	    > $(LOGS)/6_hold_eco_r$(ROUTE_ECO_ROUND)_$$case.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+
+route_eco_repair:
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_eco_r$(ROUTE_ECO_ROUND).odb
+	ECO_ROUTE_STEP=repair ECO_ROUTE_ROUND=$(ROUTE_ECO_ROUND) \
+	  ECO_ROUTE_IN=$(RESULTS)/5_2_route_before_eco_r$(ROUTE_ECO_ROUND).odb ECO_ROUTE_OUT=$(RESULTS)/5_2_route.odb \
 	  ECO_ROUTE_SDC=$(ANTHEM_FLOW_SDC) ECO_ROUTE_MARGIN=$(ROUTE_ECO_MARGIN) \
-	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_RECORD)_$(case).txt)" \
+	  ECO_ROUTE_RECORDS="$(foreach case,$(ROUTE_ECO_CASES),$(firstword $(subst _, ,$(case))) $(ROUTE_ECO_STEM)_$(case).txt)" \
 	  ECO_ROUTE_SLEW_RECORDS=$(ROUTE_ECO_SLEW_RECORD) \
 	  $(STEP_TIME) $(OPENROAD) -threads $(ROUTE_THREADS) -exit -no_splash flow/eco_route_hold.tcl \
-	    > $(LOGS)/6_hold_eco_repair.log 2>&1 && \
-	  $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-finish; \
-	else \
-	  echo "route_hold_eco: no endpoint under $(ROUTE_ECO_MARGIN) ps in either mode at FF or SS, no net over $(ROUTE_ECO_SLEW_LIMIT) ps of slew"; \
-	fi
+	    > $(LOGS)/6_hold_eco_r$(ROUTE_ECO_ROUND)_repair.log 2>&1
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-finish
 
 final_names:
 	ECO_RENAME_IN=$(RESULTS)/6_final.odb ECO_RENAME_OUT=$(RESULTS)/6_final.odb \

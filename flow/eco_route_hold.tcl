@@ -39,14 +39,15 @@ set margin [require_env ECO_ROUTE_MARGIN]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set buffer_cell BUFx2_ASAP7_75t_L
 set chain_limit 6
-# slew repair: a buffer that drives a long net at SS within about 60 ps
-set slew_buffer_cell BUFx6f_ASAP7_75t_L
+# slew repair: a buffer strong enough for the widest net of the trial on
+# closure-1's database, where a BUFx6f left one net at 361.8 ps
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
 set slew_buffer_ps 20.0
-set far_um 20.0
-if {[info exists ::env(ECO_ROUTE_FAR_UM)]} {
-  set far_um $::env(ECO_ROUTE_FAR_UM)
+# the round, which names the new cells apart from earlier rounds'
+set round 1
+if {[info exists ::env(ECO_ROUTE_ROUND)]} {
+  set round $::env(ECO_ROUTE_ROUND)
 }
-set placed_at_driver 0
 
 # one corner's libraries
 proc read_corner_libraries {corner} {
@@ -246,8 +247,8 @@ if {[info exists ::env(ECO_ROUTE_SLEW_RECORDS)]} {
       }
       set driver_iterm [$driver_instance findITerm [string range $driver_name [expr {$slash + 1}] end]]
       set driving_net [$driver_iterm getNet]
-      set buffer [odb::dbInst_create $block $slew_master eco_route_slew_$slew_added]
-      set buffered_net [odb::dbNet_create $block eco_route_slew_net_$slew_added]
+      set buffer [odb::dbInst_create $block $slew_master eco_route_slew_r${round}_$slew_added]
+      set buffered_net [odb::dbNet_create $block eco_route_slew_r${round}_net_$slew_added]
       foreach load [$driving_net getITerms] {
         if {[$load isInputSignal]} {
           $load disconnect
@@ -267,12 +268,15 @@ if {[info exists ::env(ECO_ROUTE_SLEW_RECORDS)]} {
 }
 puts "eco_route_hold: $slew_added slew buffers, $slew_skipped nets left for setup"
 
-# hold: buffers in front of each listed pin
-# Where the pin is its net's only load and lies over
-# ECO_ROUTE_FAR_UM from the driver, the buffers stand beside the driver, so
-# that the last one drives the long wire. Beside the pin, the buffer's sharp
-# edge would replace the wire's slow one at the pin; in run closure-1 one
-# buffer there took a scan_in hop from +1.4 ps to -21.9 ps at FF.
+# hold: buffers in front of each listed pin, beside the pin
+# The first buffer on a long net changes that net's route and ends its slow
+# edge at the buffer, so its gain can be negative: in run closure-1 one
+# buffer took a scan_in hop from +1.4 ps to -21.9 ps at FF (wire 79.9 ps with
+# 269 ps of slew at the pin before, 34.6 ps after). Buffers beside the driver
+# fared no better in a trial on that database: the new long net routed
+# faster and broke the slew limit. The ECO therefore runs in rounds (the
+# Makefile's ROUTE_ECO_ROUNDS), each measured on the extracted database; a
+# later round's buffers sit on the short net behind the first one.
 dict for {name count} $need {
   if {[dict exists $setup_ss $name]} {
     set setup_slack [dict get $setup_ss $name]
@@ -290,37 +294,20 @@ dict for {name count} $need {
   set iterm [$instance findITerm [string range $name [expr {$slash + 1}] end]]
   for {set i 0} {$i < $count} {incr i} {
     set driving_net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master eco_route_hold_$added]
-    set delayed_net [odb::dbNet_create $block eco_route_hold_net_$added]
+    set buffer [odb::dbInst_create $block $master eco_route_hold_r${round}_$added]
+    set delayed_net [odb::dbNet_create $block eco_route_hold_r${round}_net_$added]
     [$buffer findITerm A] connect $driving_net
     [$buffer findITerm Y] connect $delayed_net
     $iterm disconnect
     $iterm connect $delayed_net
     lassign [$instance getLocation] x y
-    set net_driver NULL
-    foreach net_iterm [$driving_net getITerms] {
-      if {[$net_iterm isOutputSignal]} {
-        set net_driver [$net_iterm getInst]
-      }
-    }
-    # the driving net now holds the driver and the new buffer's input only
-    if {$net_driver ne "NULL" && [llength [$driving_net getITerms]] == 2 \
-          && [llength [$driving_net getBTerms]] == 0} {
-      lassign [$net_driver getLocation] driver_x driver_y
-      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      if {$distance > $far_um} {
-        set x $driver_x
-        set y $driver_y
-        incr placed_at_driver
-      }
-    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend touched $driving_net
     incr added
   }
 }
-puts "eco_route_hold: $added buffers ($placed_at_driver beside a far driver), $cut endpoints cut short by setup at SS"
+puts "eco_route_hold: $added buffers, $cut endpoints cut short by setup at SS"
 
 # legalize the new buffers beside their pins, then route what changed
 detailed_placement
