@@ -26,9 +26,10 @@ MULTIPLEXER_MASTER = re.compile(r"^MUX")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 CLOCK_MASTER = re.compile(r"^ICG")
 # Cells that the flow names: tree cells of clock tree synthesis and of the
-# project's clock trees, and the buffers of the hold ECO
+# project's clock trees, and the buffers of the hold ECOs after the tree and
+# on the routed database
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clock_|delaybuf)")
-HOLD_NAME = re.compile(r"^eco_hold_")
+HOLD_NAME = re.compile(r"^eco_(route_)?hold_")
 
 # Verilog statements that declare and place no cell
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign"}

@@ -26,7 +26,7 @@ COMPONENTS 30 ;
     - place1 BUFx2_ASAP7_75t_L + PLACED ( 1890 540 ) N ;
     - eco_hold_FF_1 BUFx2_ASAP7_75t_L + PLACED ( 1944 540 ) N ;
     - eco_hold_FF_2 BUFx2_ASAP7_75t_L + PLACED ( 1998 540 ) N ;
-    - eco_hold_SS_3 BUFx2_ASAP7_75t_L + PLACED ( 2052 540 ) N ;
+    - eco_route_hold_r1_0 BUFx2_ASAP7_75t_L + PLACED ( 2052 540 ) N ;
     - clkbuf_0_clk BUFx12_ASAP7_75t_L + PLACED ( 2106 540 ) N ;
     - clkbuf_leaf_0_clk BUFx12_ASAP7_75t_L + PLACED ( 2160 540 ) N ;
     - clkbuf_leaf_1_u_lms\/_7_ BUFx12_ASAP7_75t_L + PLACED ( 2214 540 ) N ;
@@ -66,7 +66,7 @@ NETS 16 ;
     - net3 ( u_lms/_3_ Y ) ( eco_hold_FF_1 A ) + USE SIGNAL ;
     - net4 ( eco_hold_FF_1 Y ) ( eco_hold_FF_2 A ) + USE SIGNAL ;
     - net5 ( eco_hold_FF_2 Y ) ( u_lms/_1_ D ) + USE SIGNAL ;
-    - net6 ( eco_hold_SS_3 Y ) ( u_surv_a0/u_macro D ) ( u_surv_a0/place9 A ) + USE SIGNAL ;
+    - net6 ( eco_route_hold_r1_0 Y ) ( u_surv_a0/u_macro D ) ( u_surv_a0/place9 A ) + USE SIGNAL ;
     - net7 ( u_surv_a0/place9 Y ) ( u_surv_a0/u_macro CLK ) + USE SIGNAL ;
 END NETS
 END DESIGN
