@@ -288,15 +288,23 @@ ci:
 # everything, from a clean checkout to the sign-off verdict
 # The run writes its figures to runs/signoff.csv, which is committed.
 SIGNOFF_THREADS = 15
+# The project's measures include the cell count, which misses its plan of
+# 50,000 (listed in signoff/pending as cell_count). Their failure does not
+# stop the reports and the sign-off run; make signoff still ends with an
+# error when a measure failed, after naming it.
 signoff: finish
 	$(MAKE) test
 	$(MAKE) early
 	$(MAKE) check_floorplan
-	$(MAKE) -k measure
-	$(MAKE) clock_report_cts
-	$(MAKE) clock_report_final
-	$(MAKE) scan_flush_final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record
+	measure_status=0; $(MAKE) -k measure || measure_status=1; \
+	$(MAKE) clock_report_cts && \
+	$(MAKE) clock_report_final && \
+	$(MAKE) scan_flush_final && \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
+	if [ $$measure_status -ne 0 ]; then \
+	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
+	  exit 1; \
+	fi
 
 clean:
 	rm -rf $(WORK_HOME) $(FLOORPLAN) $(MEASURE) $(EARLY)
