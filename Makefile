@@ -204,7 +204,7 @@ clock_report_cts: cts
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(CTS_ODB) CLOCK_REPORT_CORNER=$$corner \
 	  CLOCK_REPORT_RC=flow/clock_rc_m5.tcl \
-	  CLOCK_REPORT_LIBS="$(call corner_libs,$$corner)" \
+	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/cts_$$corner.txt || exit 1; \
 	done
 
@@ -212,7 +212,7 @@ clock_report_final: finish
 	mkdir -p $(CLOCKS)
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(FINAL_SPEF) \
-	  CLOCK_REPORT_LIBS="$(call corner_libs,$$corner)" \
+	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || exit 1; \
 	done
 
