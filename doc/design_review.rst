@@ -60,15 +60,17 @@ Findings of the first review
      - high
      - Trunks to the centre, then equal branches; gated branches balanced.
      - skew script; signoff clocks
-     - closed in run ``closure-1`` (``flow/clock_report.tcl`` on the final
-       database with its extracted parasitics): at SS, ``clk_core`` 304.3 ps
-       mean and 330.0 ps max with 42.1 ps of skew, ``clk_div2`` 347.5/392.4 ps
-       with 77.0 ps, ``clk_div4`` 336.5/353.3 ps with 46.0 ps; crossing pairs
-       within -54.2 to +70.9 ps. TT and FF are within the limits too. Unit
-       gates take a stage's place, SRAMs have leaves at their pins, and early
-       leaves are delayed toward the latest (specification, Clock trees).
-       Run ``full-pass`` had 483 to 521 ps mean at SS and up to 120 ps of
-       skew
+     - closed in run ``closure-1`` and again in run ``release-1.0``, the
+       release run (``flow/clock_report.tcl`` on the final database with its
+       extracted parasitics, ``runs/reports/release1_final_clocks_*.txt``):
+       at SS, ``clk_core`` 302.5 ps mean and 328.0 ps max with 41.8 ps of
+       skew, ``clk_div2`` 346.3/389.1 ps with 75.8 ps, ``clk_div4``
+       333.8/351.3 ps with 46.9 ps; crossing pairs within -51.0 to
+       +70.4 ps. TT and FF are within the limits too, and sign-off's
+       ``clocks`` check passes. Unit gates take a stage's place, SRAMs have
+       leaves at their pins, and early leaves are delayed toward the latest
+       (specification, Clock trees). Run ``full-pass`` had 483 to 521 ps
+       mean at SS and up to 120 ps of skew
    * - DR-6
      - Divided domains left reset after the core domain, so an early packet
        was lost and outputs were unknown.

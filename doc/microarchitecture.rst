@@ -202,28 +202,34 @@ Size by unit and cell kind
 --------------------------
 
 The requirements asked for about 50,000 instances. The planned size is now
-the measured one: the synthesized netlist of run ``full-pass``
-(``1_2_yosys.v``, the RTL of ``78c26cb`` at ``FFE_TAPS`` = 23) has 116,633
+the measured one: the synthesized netlist of run ``release-1.0``
+(``1_2_yosys.v``, the RTL of ``06fdf4e`` at ``FFE_TAPS`` = 23) has 116,623
 standard cells and 8 SRAMs. The miss against 50,000 stays listed in the
 ``cell_count`` row of ``signoff/pending`` with the breakdown below; the
 design is neither padded nor cut to meet it. The final database of the same run
-(``6_final.def``) has 133,691 standard cells and 8 SRAMs, with 4,150 taps,
-78,247 fill cells and 71,595 decaps left out. Both counts come from
-``scripts/count_by_unit.py``, run from the project's root on a copy of the
-results folder of run ``full-pass`` (9 s and 4 s, one thread):
+(``6_final.def``) has 118,987 standard cells and 8 SRAMs, with 4,150 taps,
+74,672 fill cells and 75,365 decaps left out. The flow of run ``release-1.0``
+ran at commit ``06fdf4e``; its ``make signoff`` ran at ``1dfe1bf``. Both
+counts come from ``scripts/count_by_unit.py`` of ``1dfe1bf``, run from the
+release checkout's root on the results folder of run ``release-1.0`` (7 s and
+4 s, one thread):
 
 .. code-block:: sh
 
-   RESULTS=build/flow_full_pass/results/asap7/anthem_mlse/base
+   RESULTS=build/flow/results/asap7/anthem_mlse/base
    LEF=$FLOW_HOME/platforms/asap7/lef
    python3 scripts/count_by_unit.py $RESULTS/6_final.def \
      --lef $LEF/asap7sc7p5t_28_L_1x_220121a.lef $LEF/asap7sc7p5t_28_R_1x_220121a.lef \
            $LEF/asap7sc7p5t_28_SL_1x_220121a.lef $LEF/fakeram7_256x32.lef
    python3 scripts/count_by_unit.py $RESULTS/1_2_yosys.v
 
-Yosys ``stat`` on the synthesized netlist gives the same count in every unit.
+Yosys ``stat`` (Yosys 0.69) on the synthesized netlist of run ``release-1.0``
+gives the same count in every unit. The table takes the script's ``cells`` and
+``via nets`` columns as Final and Joined by nets and the netlist's ``cells``
+as Synthesized, and leaves out the script's ``muxes`` column (0 in both
+counts) and ``macros`` column (the 8 SRAMs).
 
-.. list-table:: Standard cells of the final database by unit and kind (run ``full-pass``)
+.. list-table:: Standard cells of the final database by unit and kind (run ``release-1.0``)
    :header-rows: 1
 
    * - Unit
@@ -239,93 +245,93 @@ Yosys ``stat`` on the synthesized netlist gives the same count in every unit.
    * - ``u_clk``
      - 15
      - 1
-     - 18
-     - 23
-     - 21
+     - 20
+     - 15
+     - 15
      - 24
-     - 102
-     - 38
+     - 90
+     - 31
      - 58
    * - ``u_frm``
      - 308
      - 9
-     - 370
-     - 79
-     - 353
+     - 369
+     - 25
+     - 65
      - 728
-     - 1,847
-     - 455
+     - 1,504
+     - 112
      - 1,698
    * - ``u_ffe``
      - 1,003
      - 3,073
-     - 1,394
-     - 182
-     - 1,194
+     - 1,419
+     - 108
+     - 211
      - 6,034
-     - 12,880
-     - 1,385
+     - 11,848
+     - 350
      - 11,973
    * - ``u_pf``
      - 183
      - 306
-     - 212
-     - 36
-     - 403
-     - 909
-     - 2,049
-     - 439
+     - 226
+     - 46
+     - 144
+     - 911
+     - 1,816
+     - 206
      - 1,679
    * - ``u_vit_a``
      - 3,343
-     - 5,879
-     - 5,197
-     - 795
-     - 4,817
-     - 16,887
-     - 36,918
-     - 5,613
-     - 32,200
+     - 5,878
+     - 5,262
+     - 654
+     - 271
+     - 16,886
+     - 32,294
+     - 1,006
+     - 32,202
    * - ``u_vit_b``
      - 3,343
      - 5,857
-     - 5,278
-     - 783
-     - 4,898
-     - 16,925
-     - 37,084
-     - 5,681
+     - 5,368
+     - 575
+     - 236
+     - 16,927
+     - 32,306
+     - 896
      - 32,234
    * - ``u_out``
      - 210
      - 28
-     - 212
-     - 52
-     - 275
+     - 213
+     - 33
+     - 2
      - 1,695
-     - 2,472
-     - 342
+     - 2,181
+     - 50
      - 2,375
    * - ``u_hist``
      - 411
      - 8
-     - 342
-     - 85
-     - 1,048
-     - 498
-     - 2,392
-     - 1,145
+     - 356
+     - 110
+     - 581
+     - 499
+     - 1,965
+     - 718
      - 1,359
    * - ``u_lms``
      - 2,446
-     - 3,979
-     - 5,036
-     - 611
-     - 3,849
-     - 20,742
-     - 36,663
-     - 4,476
-     - 33,048
+     - 3,980
+     - 5,086
+     - 441
+     - 1,115
+     - 20,735
+     - 33,803
+     - 1,632
+     - 33,036
    * - top level
      - 0
      - 0
@@ -339,31 +345,34 @@ Yosys ``stat`` on the synthesized netlist gives the same count in every unit.
    * - SRAMs
      - 0
      - 0
-     - 158
+     - 152
+     - 11
+     - 1,017
      - 0
-     - 1,126
-     - 0
-     - 1,284
-     - 1,263
+     - 1,180
+     - 1,167
      - 0
    * - Total
      - 11,262
      - 19,140
-     - 18,217
-     - 2,646
-     - 17,984
-     - 64,442
-     - 133,691
-     - 20,837
-     - 116,633
+     - 18,471
+     - 2,018
+     - 3,657
+     - 64,439
+     - 118,987
+     - 6,168
+     - 116,623
 
 By kind, the synthesized netlist has 11,262 registers, 19,140 arithmetic
-cells, 21,772 buffers and inverters, 173 clock gates and 64,286 other cells.
-Registers and arithmetic cells are the same in both. The flow added 17,984
-hold buffers and 2,473 clock-tree cells, and took out 3,555 buffers and
-inverters net of its repair buffers. In ``u_lms`` the quarter-rate gradient
-bank (``u_grad``) has 20,115 synthesized cells. The two decoders and
-``u_lms`` hold 83% of the final cells.
+cells, 21,765 buffers and inverters, 173 clock gates and 64,283 other cells.
+Registers and arithmetic cells are the same in both. The flow added 3,657
+hold buffers and 1,845 clock-tree cells, and took out 3,294 buffers and
+inverters net of its repair buffers. The hold column counts the buffers of
+both hold ECOs: 3,646 ``eco_hold_*`` after the tree and 11
+``eco_route_hold_*`` on the routed database. The routed ECO's 10 slew buffers
+(``eco_route_slew_*``, ``BUFx12f``) count as buffers. In ``u_lms`` the
+quarter-rate gradient bank (``u_grad``) has 20,115 synthesized cells. The two
+decoders and ``u_lms`` hold 83% of the final cells.
 
 Kinds, by master without its ``_ASAP7_75t_`` suffix, and by instance name:
 
@@ -374,22 +383,30 @@ Kinds, by master without its ``_ASAP7_75t_`` suffix, and by instance name:
 - Multiplexers: ``MUX*``. The kit has no such cell, so the column is 0 and is
   left out of the table.
 - Buffers and inverters: ``BUF*``, ``INV*``, ``HB*`` and ``CKINVDC*``, other
-  than clock and hold cells.
-- Clock: instances named ``clkbuf*``, ``clkload*``, ``clock_*`` (source
-  chain and root matching) and ``delaybuf*``, and every ``ICG*``.
-- Hold: instances named ``eco_hold_*``.
+  than clock and hold cells. The routed ECO's slew buffers
+  (``eco_route_slew_*``) count here.
+- Clock: instances named ``clkbuf*``, ``clkload*``, ``clock_*`` and
+  ``delaybuf*``, and every ``ICG*``. In run ``release-1.0`` all 1,845
+  clock-tree cells are ``clock_*`` cells: the source chain, the trees of
+  ``clk_core``, ``clk_div2`` and ``clk_div4``, and 612 balance buffers. No
+  cell is named ``clkbuf*``, ``clkload*`` or ``delaybuf*``.
+- Hold: instances named ``eco_hold_*`` (hold ECO after the tree) and
+  ``eco_route_hold_*`` (hold ECO on the routed database).
 - Other: every other kit cell, ties included.
 
 Units: a cell belongs to the unit that begins its instance name. Standard
 cells named inside an SRAM wrapper count in the SRAMs row. A cell whose
 name holds no unit was made by the flow: hold buffers, clock-tree cells, port
-and repair buffers (20,837 in the final database). It joins the unit of most
+and repair buffers (6,168 in the final database). It joins the unit of most
 of its load pins, and a chain or tree of such cells is followed from its loads
 back to its root. A cell whose loads reach no unit joins the unit of most of
-the pins that drive it: 915 cells, of which 899 clock-tree dummy loads, 5
-output port buffers and the 8 ``scan_out`` gates. A tie goes to the unit
-listed first. No cell of the final database is left at top level. "Joined by
-nets" counts the cells placed in a unit this way. The SRAMs row holds the
-buffers in front of SRAM pins; the eight SRAMs themselves are not in the
-table. In the synthesized netlist the top level holds one tie and the eight
-buffers that drive ``scan_out`` to 0.
+the pins that drive it: 46 cells, namely the 8 ``scan_out`` gates, their 8
+port buffers, 5 output port buffers and 25 repair buffers. A tie goes to the
+unit listed first. No cell of the final database is left at top level.
+"Joined by nets" counts the cells placed in a unit this way. The SRAMs row
+holds the cells in front of SRAM pins: 152 buffers (13 of them named inside
+the wrappers), 1,017 hold buffers and 11 clock-tree cells (the eight
+``clk_div2`` macro leaves, one ``clk_div2`` branch and two balance buffers).
+The eight SRAMs themselves are not in the table. In the synthesized netlist
+the top level holds one tie and the eight buffers that drive ``scan_out``
+to 0.

@@ -17,3 +17,5 @@ first-pass,65e8e2e,23,slow units for area,detailed route (stopped at 60% of iter
 full-pass,eb4fbd7+2c3520c,23,slow units for area,full sign-off run on the routed database,143.7,0,-24.3,0,0,257.04x128.52,33035,116633,133699,6.1,sign-off setup at func SS; hold worst at FF (SRAM u_hist_x0); drc passes; hold ECO 17984 buffers; scan_en unbuffered
 placement-guides,3f35a34+,23,slow units for area,global placement of run full-pass's floorplan (three runs: no region; u_out region; u_out port-register region),196.7,0,,,,257.04x128.52,33035,116633,,,no region used: the u_out region cost 5.9% HPWL and 14 ps WNS; the port-register region 16.4% HPWL (runs/reports/guides_placement.txt)
 closure-1,f17affe..HEAD,23,slow units for area,full sign-off run on the routed database after the routed hold ECO,83.6,0,-21.9,0,0,257.04x128.52,33035,116623,118893,8.0,planned trees meet insertion and skew at SS on the extracted database; hold buffers 3631 (was 17984); one scan_in port hop misses hold; 52 nets over the slew limit after the scan reorder; detailed route 44 min
+closure-2,ac9a43b,23,slow units for area,make signoff on a clean clone; stopped at the cell-count measure; sign-off run by hand (-j 6; not recorded),84.2,0,4.2,0,0,257.04x128.52,33035,116623,118994,,same routed database as release-1.0; repair_design after the scan reorder; one routed ECO round (10 hold buffers; 10 BUFx6f slew buffers); hold and slew met; failed only on two stale pending rows and the record
+release-1.0,06fdf4e (flow); 1dfe1bf (reports and sign-off),23,slow units for area,make signoff on a clean clone; SIGNOFF PASS,84.2,0,5.6,0,0,257.04x128.52,33035,116623,118995,6.6,routed ECO in three rounds (11 hold buffers; 10 BUFx12f slew buffers); hold buffers 3657; flow 3 h 2 min with closure-2 beside it; detailed route 49.5 min
