@@ -59,8 +59,8 @@ Latency does not depend on the phase. After every reset each block has
 after its last sample. The testbench's reset run checks this for four resets,
 1 to 4 cycles long, at each divider phase, and it reads the phase at the
 SRAMs' clock pins after each reset (verification plan, Divider phase after
-reset). Sign-off's gate-level simulation of run ``full-pass`` repeats that run
-on the synthesized and final netlists.
+reset). Sign-off's gate-level simulation of run ``release-1.0`` repeats that
+run on the synthesized and final netlists, and it passes on both.
 
 You must assert ``rst_n`` after power-up for the phase rule to hold. The
 divider registers (``u_clk/source_phase``) and the register that remembers
@@ -84,8 +84,9 @@ the same high-then-low reset. The source select is a plain multiplexer
 without a glitch guard, so change ``test_mode`` while ``clk_core`` and
 ``tck`` are both low, or reset the block after the change.
 
-In run ``full-pass`` the hold check of ``rst_n`` at these source registers
-misses by 1.8 ps at SS in the functional mode. It is an open sign-off item.
+In run ``release-1.0`` the hold check of ``rst_n`` at these source registers
+passes in the functional mode at every corner: +42.4 ps at SS, +41.1 ps at
+TT and +42.5 ps at FF, each at ``u_clk/reset_low_seen``.
 
 Scan test
 ---------
@@ -119,7 +120,7 @@ with the functional inputs.
      - out
      - bit i ends chain i, and reads 0 while ``scan_en`` is 0
 
-.. list-table:: Chains of run ``full-pass`` (chain plan of the final database)
+.. list-table:: Chains of run ``release-1.0`` (chain plan of the final database)
    :header-rows: 1
 
    * - Chains
@@ -147,9 +148,9 @@ and numbers the chains in the order ``clk_core``, ``clk_div2``, ``clk_div4``.
 its latest clock leaf to its earliest, to ease hold on the scan paths. It
 keeps each chain's flops, length, tree and ports. Chain count, tree and
 length therefore follow from the flop count of each tree, which the frozen
-RTL sets, and run ``closure-1`` has the same lengths. The order within a
-chain changes with every placement. Take it from the delivered netlist, in
-which each ``QN`` drives the next ``SI``. The flow also writes a chain plan,
+RTL sets; runs ``full-pass`` and ``closure-1`` have the same lengths. The
+order within a chain changes with every placement. Take it from the
+delivered netlist, in which each ``QN`` drives the next ``SI``. The flow also writes a chain plan,
 ``scan_chains.json``, beside the final database with each chain's length,
 tree and first and last flop. The hand-off folder holds no chain file. The
 four registers of the clock source select sit ahead of the root gates and
@@ -179,11 +180,12 @@ The shift-mode constraints leave 5 ns of each 10 ns ``tck`` period outside
 the block at every port, counted from the mean ``tck`` arrival at the block's
 registers. ``scan_in`` may therefore change up to 5 ns after a rising edge,
 and ``scan_out`` is valid 5 ns before the next one. Driving and sampling at
-the falling edge meets both. Run ``full-pass`` met setup in shift mode at
-every corner, with +4,629.0 ps at SS. Its chain flush on the final netlist
+the falling edge meets both. Run ``release-1.0`` met setup in shift mode at
+every corner, with +4,560.8 ps at SS. Its chain flush on the final netlist
 (``make scan_flush_final``) passes on all eight chains with the lengths and
-inversions above, and it fails with the ``SI`` of two flops swapped (536
-errors).
+inversions above (1,988 cycles, 0 errors). The flush's failure with the
+``SI`` of two flops swapped was shown on run ``full-pass``'s netlist (536
+errors) and was not repeated on run ``release-1.0``.
 
 Capture is not covered by sign-off. Its two modes are the functional one,
 with ``test_mode`` and ``scan_en`` at 0, and shift, with both at 1. No mode
@@ -193,24 +195,26 @@ gates following the divider on ``tck`` edges), and neither times a change of
 paths that sign-off has not checked, and the time that ``scan_en`` takes to
 settle at its loads is not known from sign-off.
 
-``scan_en`` drives 11,435 ``SE`` pins and the eight ``scan_out`` gates (runs
-``full-pass`` and ``closure-1``). In run ``full-pass`` they hang on one
-BUFx2, with 594 to 640 ns of slew at sign-off, an open item. From the next placement, ``flow/hooks/pre_resize.tcl``
-lifts the functional mode's case on ``scan_en`` before ``repair_design``, so
-that the placement repair builds its fanout tree. In run ``closure-1`` the
-placement log reads "Inserted 225 buffers in 6 nets". An OpenROAD read of that
-run's placed database (``3_place.odb``) finds 215 buffers below the port on
-the ``scan_en`` net, the port buffer included, up to 27 buffers between the
-port and an ``SE`` pin, and at most 72 loads on one net. In run ``full-pass``
-each ``scan_out`` port is driven by its AND gate without a buffer, another
-open item. ``flow/hooks/post_global_place.tcl`` puts a BUFx2 at each from the
-next placement.
+``scan_en`` drives 11,435 ``SE`` pins and the eight ``scan_out`` gates (run
+``release-1.0``, final netlist). ``flow/hooks/pre_resize.tcl`` lifts the
+functional mode's case on ``scan_en`` before ``repair_design``, so that the
+placement repair builds its fanout tree. In run ``release-1.0`` the placement
+log reads "Inserted 225 buffers in 6 nets". A read of that run's final
+netlist (``6_final.v``) finds 215 buffers below the port on the ``scan_en``
+net, the port buffer included, up to 27 buffers between the port and an
+``SE`` pin, and at most 72 loads on one net. Sign-off's slew check of run
+``release-1.0`` finds no pin over the 320 ps limit in either mode at any
+corner; the slew at the ``SE`` pins was not read on its own.
+``flow/hooks/post_global_place.tcl`` puts a BUFx2 between each ``scan_out``
+AND gate and its port. In run ``release-1.0`` each of the eight ports is
+driven by its BUFx2, and sign-off finds 0 ports that meet logic without a
+buffer.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Both
-pins are on M7 and cover the whole block (abstract LEF of run ``full-pass``):
+pins are on M7 and cover the whole block (abstract LEF of run ``release-1.0``):
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +235,7 @@ pins are on M7 and cover the whole block (abstract LEF of run ``full-pass``):
        x 3.08 to 251.48 um every 10.8 um
 
 ``flow/hooks/pdn.tcl`` builds the grid below. The shape counts are those of
-``6_final.def`` of run ``full-pass``.
+``6_final.def`` of run ``release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -271,16 +275,16 @@ across the block and drop V7 vias onto the M7 stripes. Every stripe spans the
 block's height, so each M8 strap that crosses the block meets all 24 stripes
 of each rail.
 
-Sign-off's IR check of run ``full-pass`` solved the static drop of each rail
+Sign-off's IR check of run ``release-1.0`` solved the static drop of each rail
 at the workload's power at TT (0.7 V, functional mode), with each rail fed at
 its 24 M7 pin shapes. The requirements count each SRAM at 1.2 mW. The locked
 limits give sign-off that figure (``[power] macro_mw``), and sign-off adds it
 to each SRAM's own Liberty power on the workload (1.56 to 1.58 mW). Each SRAM
-therefore counts 2.76 to 2.78 mW, and the block 46.8 mW in all, so the
+therefore counts 2.76 to 2.78 mW, and the block 47.09 mW in all, so the
 figures below lie above the requirements' count. The specification's limit
 is 2% of the supply on each rail.
 
-.. list-table:: Static drop, run ``full-pass`` (sign-off IR check, TT, 0.7 V, 46.8 mW)
+.. list-table:: Static drop, run ``release-1.0`` (sign-off IR check, TT, 0.7 V, 47.09 mW)
    :header-rows: 1
 
    * - Rail
@@ -288,18 +292,18 @@ is 2% of the supply on each rail.
      - Mean drop
      - Limit
    * - ``VDD``
-     - 4.64 mV (0.66%)
-     - 0.350 mV
+     - 4.06 mV (0.58%)
+     - 0.353 mV
      - 14.0 mV (2%)
    * - ``VSS``
-     - 4.66 mV (0.67%)
-     - 0.345 mV
+     - 3.86 mV (0.55%)
+     - 0.350 mV
      - 14.0 mV (2%)
 
 Drops add across levels, so the 2% is shared between your grid and the
 block's. Add the block's own drop above to your grid's drop at the block's M7
 stripes. For the path from your supply to the block's cells to stay within
-2%, your grid may drop at most 9.36 mV on ``VDD`` and 9.34 mV on ``VSS`` at
+2%, your grid may drop at most 9.94 mV on ``VDD`` and 10.14 mV on ``VSS`` at
 the stripes of any copy at this power. Sign-off holds every point of each
 stripe at the pin voltage, so the drop along a stripe between two of your V7
 vias is part of your share. At this power each copy draws about 67 mA, and 64
@@ -357,10 +361,10 @@ latency come from sign-off's run of the same database:
 ``flow/handoff/signoff_source.py`` compares the SHA-256 of ``6_final.odb`` and
 ``6_final.gds`` with the hashes in sign-off's report and stops the build when
 they differ. Each OpenROAD and OpenSTA session runs on 4 threads; ``make -j2``
-runs two at a time. Every figure in this section is from run ``full-pass``
-(``make -j2 handoff HANDOFF_RESULTS=build/flow_full_pass/results/asap7/anthem_mlse/base
-HANDOFF_DIR=build/handoff_full_pass``, 600 s) and is rebuilt from the next
-pass, except the figures of run ``closure-1`` under Clock entry.
+runs two at a time. Every figure in this section is from run ``release-1.0``
+(``make -j2 handoff`` with the defaults, in the release checkout after its
+``make signoff``; about 11 min, 10:56:27 to 11:07:21 UTC), except where a
+paragraph names run ``full-pass``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -368,15 +372,15 @@ Outline and pins
 Every signal pin sits on the block's edge, and the supply pins cover the
 block on M7 (Power). The block routes on M1 to M7 and leaves M8 and M9 to
 the top. The abstract's obstructions cover M1 to M7 over the
-span of the block's shapes (y 0.14 to 129.66 um, the whole width), less a
+span of the block's shapes (y 0.07 to 129.84 um, the whole width), less a
 notch one routing pitch around each pin, so the top reaches a pin from
 outside the edge and crosses the block on M8 and M9 only. The writer also
 covers the six threshold-voltage implant layers.
 
-.. Generated by flow/handoff/pin_table.py from the abstract LEF of run full-pass.
+.. Generated by flow/handoff/pin_table.py from the abstract LEF of run release-1.0.
 
 Outline 259.2 x 130.68 um. The table is written by ``flow/handoff/pin_table.py``
-from the abstract LEF of run ``full-pass``; positions are pin centres in um from
+from the abstract LEF of run ``release-1.0``; positions are pin centres in um from
 the block's lower left corner.
 
 .. list-table::
@@ -485,24 +489,24 @@ the same layout, so the insertion below the pin is the same in each. Add it
 to your arrival at a pin to find the arrival at that copy's registers, from
 which the port budgets count.
 
-For the views of this page (run ``full-pass``), the Liberty models give the
-insertion of ``clk_core`` from the pin to the registers, without derates, as
-clock tree path arcs: 406.9 to 545.7 ps for a rising edge at SS, 230.1 to
-341.8 ps at FF. With the SDC's derates the mean arrival at the block's
-registers is 469.8 ps at SS and 269.5 ps at FF, as sign-off's run
-``full-pass`` measured it. The project's clock report on the extracted final
-database of run ``full-pass`` gives a ``clk_core`` mean of 504.2 ps at SS and
-289.0 ps at FF (``runs/reports/full_pass_clocks_ss.txt`` and ``_ff.txt``).
+The views of this page are built from run ``release-1.0``. Their Liberty
+models give the insertion of ``clk_core`` from the pin to the registers,
+without derates, as clock tree path arcs: 252.2 to 366.1 ps for a rising
+edge at SS (270.8 to 401.4 ps falling), 161.1 to 273.3 ps at FF (165.1 to
+298.5 ps falling). With the SDC's derates the mean arrival at the block's
+registers is 279.9 ps at SS and 198.1 ps at FF, as sign-off's run
+``release-1.0`` measured it, and the hand-off's reference arrivals give the
+same means (279.942 ps and 198.095 ps, Port budgets and their reference).
 
-The next pass builds the trees of the specification (Clock trees). Run
-``closure-1`` gives their insertion at the tree with the placement estimate,
-below. The routed figures of that run replace these when it finishes, and
-the views of this page keep the insertion of run ``full-pass`` until they
-are rebuilt from it. The figures are late arrivals with the SDC's derates,
-counted from the ``clk_core`` port, on ``4_cts.odb`` after the hold ECO
-(``runs/reports/closure1_cts_clocks_ss.txt``, ``_tt.txt`` and ``_ff.txt``).
+The project's clock report on the extracted final database of run
+``release-1.0`` (``6_final.odb`` with ``6_final.spef``) gives the insertion
+of the three trees below. The figures are late arrivals with the SDC's
+derates, counted from the ``clk_core`` port
+(``runs/reports/release1_final_clocks_ss.txt``, ``_tt.txt`` and
+``_ff.txt``). Its ``clk_core`` mean, 302.5 ps at SS and 213.8 ps at FF, lies
+above sign-off's.
 
-.. list-table:: Insertion in ps, mean (min to max) over all sinks, run ``closure-1`` at the tree, placement estimate
+.. list-table:: Insertion in ps, mean (min to max) over all sinks, run ``release-1.0``, extracted final database
    :header-rows: 1
 
    * - Clock
@@ -512,26 +516,27 @@ counted from the ``clk_core`` port, on ``4_cts.odb`` after the hold ECO
      - FF
    * - ``clk_core``
      - 2,370
-     - 315.7 (296.7 to 346.8)
-     - 254.5 (237.5 to 276.6)
-     - 222.5 (206.3 to 247.7)
+     - 302.5 (286.2 to 328.0)
+     - 244.1 (229.2 to 262.6)
+     - 213.8 (199.4 to 230.0)
    * - ``clk_div2``
      - 6,932
-     - 355.3 (337.6 to 389.8)
-     - 283.7 (264.7 to 319.5)
-     - 246.0 (225.5 to 285.4)
+     - 346.3 (313.4 to 389.1)
+     - 276.8 (253.3 to 322.6)
+     - 240.4 (220.6 to 289.2)
    * - ``clk_div4``
      - 1,964
-     - 346.4 (324.2 to 375.0)
-     - 281.0 (256.8 to 310.9)
-     - 247.2 (221.0 to 279.2)
+     - 333.8 (304.4 to 351.3)
+     - 270.7 (247.5 to 291.0)
+     - 238.2 (218.2 to 261.5)
 
 The specification's limits are 350 ps for ``clk_core`` and 420 ps for the
-divided clocks. At the crossings inside the block the skew is the capture
-register's arrival less the launch register's, against the specification's
-80 ps:
+divided clocks, and every sink is within them at each corner. At the
+crossings inside the block the skew is the capture register's arrival less
+the launch register's, against the specification's 80 ps, which every pair
+meets:
 
-.. list-table:: Skew at crossing register pairs in ps, run ``closure-1`` at the tree, placement estimate
+.. list-table:: Skew at crossing register pairs in ps, run ``release-1.0``, extracted final database
    :header-rows: 1
 
    * - Launch to capture
@@ -541,24 +546,24 @@ register's arrival less the launch register's, against the specification's
      - FF
    * - ``clk_core`` to ``clk_div2``
      - 185
-     - -3.8 to +64.6
-     - -3.6 to +46.0
-     - -3.7 to +39.4
+     - +5.9 to +70.4
+     - +3.5 to +50.9
+     - +2.2 to +40.0
    * - ``clk_core`` to ``clk_div4``
      - 1,367
-     - -6.4 to +44.3
-     - -8.8 to +33.5
-     - -10.3 to +28.8
+     - +9.8 to +54.3
+     - +6.1 to +41.6
+     - +4.1 to +36.0
    * - ``clk_div2`` to ``clk_core``
      - 1,962
-     - -44.4 to -12.4
-     - -36.8 to -10.6
-     - -34.3 to -9.4
+     - -49.0 to -10.4
+     - -36.1 to -9.2
+     - -30.5 to -8.5
    * - ``clk_div4`` to ``clk_core``
      - 247
-     - -44.4 to +7.0
-     - -33.0 to +9.4
-     - -27.2 to +10.8
+     - -51.0 to -5.3
+     - -38.7 to -1.6
+     - -32.7 to +0.5
 
 The divided clocks reach no port, so their insertion concerns you only
 through these crossings, which sign-off judges inside the block.
@@ -583,33 +588,38 @@ each delay from the ideal clock edge as the budget plus (inputs) or less
      - FF: reference arrival, SDC value
    * - west inputs, ``-max``
      - 470 ps
-     - 504.086 ps late; 974.086 ps
-     - 288.802 ps late; 758.802 ps
+     - 301.823 ps late; 771.823 ps
+     - 213.476 ps late; 683.476 ps
    * - west inputs, ``-min``
      - 0 ps
-     - 435.624 ps early; 435.624 ps
-     - 250.295 ps early; 250.295 ps
+     - 258.061 ps early; 258.061 ps
+     - 182.713 ps early; 182.713 ps
    * - east outputs, ``-max``
      - 425 ps
-     - 504.086 ps late; -79.086 ps
-     - 288.802 ps late; 136.198 ps
+     - 301.823 ps late; 123.177 ps
+     - 213.476 ps late; 211.524 ps
    * - east outputs, ``-min``
      - 0 ps
-     - 435.624 ps early; -435.624 ps
-     - 250.295 ps early; -250.295 ps
+     - 258.061 ps early; -258.061 ps
+     - 182.713 ps early; -182.713 ps
 
-The reference register is ``u_lms/tap_next[83]$_SDFF_PN0_`` at SS and
-``u_frm/x_data[3]$_DFF_P_`` at FF. The functional SDC applies the same
-budgets to the test ports (``scan_in``, ``scan_out``), as the project's SDC
-does. In shift mode every port has 5 ns each side of ``tck``, counted from
-``u_clk/reset_low_seen$_DFF_P_``: 543.147 ps late and 476.062 ps early at SS,
-295.300 and 259.206 ps at FF. Sign-off's run ``full-pass`` measures the mean
-``tck`` arrival at 458.1 ps at SS, against 510.5 ps here, with another
-reference register: its timing reads the integrated clock gates' clock-to-out
-arcs without their ``when`` condition, and with those libraries the hand-off's
-session gives sign-off's figures. The shift SDC's delays therefore count from
-an arrival about 52 ps later than sign-off's mean at SS; against 5 ns budgets
-this moves no result, and it stays open until both read the same libraries.
+In run ``release-1.0`` the reference register is
+``u_hist/z_lane[1][0]$_DFFE_PP_`` at SS and
+``u_frm/cfg_tap[48]$_SDFFE_PN0P_`` at FF (``MANIFEST.txt``, reference
+arrivals of the port budgets). The functional SDC applies the same budgets
+to the test ports (``scan_in``, ``scan_out``), as the project's SDC does. In
+shift mode every port has 5 ns each side of ``tck``, counted from
+``u_clk/source_phase[0]$_DFF_P_``: 286.851 ps late and 252.229 ps early at
+SS, 174.243 and 153.645 ps at FF, with a mean of 271.600 ps at SS and
+165.793 ps at FF. Sign-off's run ``release-1.0`` measures the mean ``tck``
+arrival at 306.4 ps at SS and 215.0 ps at FF. The shift SDC's delays
+therefore count from an arrival about 35 ps earlier than sign-off's mean at
+SS and about 49 ps earlier at FF; against 5 ns budgets this moves no result.
+The cause of this difference was not examined on run ``release-1.0``. In run
+``full-pass`` the difference had the other sign (52 ps later at SS) and came
+from the integrated clock gates' clock-to-out arcs, which sign-off's timing
+read without their ``when`` condition. For ``clk_core`` the hand-off's means
+equal sign-off's at both corners.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -648,14 +658,17 @@ them, and compared port by port with the flat database at the same corner
      - Setup, all ports, and hold, inputs
      - Hold at the east outputs (not judged)
    * - SS
-     - 41 slacks; model less flat -4.7 to +7.8 ps
-     - +20.6 to +21.0 ps (flat 133.9 to 180.0 ps)
+     - 41 slacks; model less flat -5.6 to +5.7 ps
+     - +13.5 to +14.1 ps (flat 83.9 to 124.5 ps)
    * - FF
-     - 41 slacks; model less flat -1.4 to +1.8 ps
-     - +11.1 to +11.3 ps (flat 75.7 to 97.4 ps)
+     - 41 slacks; model less flat -2.5 to +1.8 ps
+     - +8.7 to +9.1 ps (flat 39.0 to 57.2 ps)
 
-The largest differences are at ``rst_n``, ``w_cfg`` and ``w_valid``, the
-inputs with the longest wire from their pin (20 to 40 ps at SS): the model's
+Both checks of run ``release-1.0`` pass. The largest differences are +5.7 ps
+at SS (``w_cfg`` setup) and -2.5 ps at FF (``rst_n`` setup), against the
+tolerance of 10 ps. They are at ``rst_n``, ``w_cfg`` and ``w_valid``, the
+inputs with the longest wire from their pin (20 to 40 ps at SS in run
+``full-pass``; not measured on run ``release-1.0``): the model's
 checks are single numbers written for an ideal input edge, and do not follow
 the driver's edge along that wire. At the outputs the model holds one clock-to-output
 delay per arc, the late path's, so its early arrival is that of the late
@@ -666,47 +679,53 @@ Parasitics
 
 One SPEF serves SS and FF: the kit has one set of extraction rules, and
 sign-off's extraction of the final database wrote identical files for SS, TT
-and FF (the same SHA-256). ``anthem_mlse.spef`` is that extraction. The flow's
-``6_final.spef`` was written before the final names stage: on the final
-database 8 port-buffer drivers find no parasitics and 8 are partly annotated,
-and ``check_parasitics.py`` fails on it. The two files hold the same
-resistances and capacitances under the other names. The file's divider is
-``|``, so that the block's flat names, which hold ``/``, read as they are.
-915 drivers have no parasitics: each drives no load (dummy clock loads and
-unused SRAM outputs).
+and FF (run ``release-1.0``, ``MANIFEST.txt``). ``anthem_mlse.spef`` is that
+extraction. In run ``full-pass`` the flow's ``6_final.spef`` was written
+before the final names stage: on the final database 8 port-buffer drivers
+found no parasitics and 8 were partly annotated, and ``check_parasitics.py``
+failed on it; the two files held the same resistances and capacitances under
+the other names. That comparison was not repeated on run ``release-1.0``.
+The file's divider is ``|``, so that the block's flat names, which hold
+``/``, read as they are. In run ``release-1.0`` the check finds 16 drivers
+without a load at SS and at FF, which need no parasitics (915 in run
+``full-pass``: dummy clock loads and unused SRAM outputs).
 
 Latency
 ~~~~~~~
 
 From a block's last sample to its last decision: 1,088 core cycles in every
-block of every run (sign-off's bench, run ``full-pass``; ``MANIFEST.txt``
-repeats the figure). The first decision comes 1,152 cycles after ``w_sob``.
+block (sign-off's bench and gate-level simulation of run ``release-1.0``, 24
+of 24 gate-level runs pass; ``MANIFEST.txt`` repeats the figure, least 1,088
+and most 1,088). The first decision comes 1,152 cycles after ``w_sob``.
 
 Checks
 ~~~~~~
 
 ``make handoff`` stops when one of these fails; each writes its lines to
 ``checks/`` in the output folder. ``tests/test_handoff_checks.py`` runs each
-on good and bad cases in ``tests/cases/handoff``, and each was seen to fail
-on a bad copy of a view of run ``full-pass``: a renamed and a moved pin, an
-SDC with a misspelt port, the flow's own SPEF, a model with one setup value
-moved by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``).
+on good and bad cases in ``tests/cases/handoff``. Each was seen to fail on a
+bad copy of a view of run ``full-pass``: a renamed and a moved pin, an SDC
+with a misspelt port, the flow's own SPEF, a model with one setup value moved
+by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``). These
+demonstrations were not repeated on the views of run ``release-1.0``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - What passes (run ``full-pass``)
+     - What passes (run ``release-1.0``)
    * - ``flow/handoff/check_pins.py``
-     - LEF pins, netlist ports with and without supplies, both models' pins
-       and the GDS pin labels agree in name and direction; the 83 GDS pin
-       shapes sit at the LEF's positions; outline 259.2 x 130.68 um in both;
-       obstructions on M1 to M7 and on no pin
+     - 8 of 8 checks: LEF pins, netlist ports with and without supplies (35
+       and 37), both models' pins and the 37 GDS pin labels agree in name
+       and direction; the 83 GDS pin shapes sit at the LEF's positions;
+       outline 259.2 x 130.68 um in both; obstructions on M1 to M7 and on no
+       pin
    * - ``flow/handoff/check_sdc.py``
      - each of the four SDC files sources nothing and loads on the final
-       netlist in OpenSTA with no warning
+       netlist in OpenSTA with no warning (3 clocks in each functional file,
+       ``tck`` in each shift file)
    * - ``flow/handoff/check_parasitics.py``
      - the SPEF names no net or pin the database lacks and annotates every
-       driver with a load, at SS and FF
+       driver with a load, at SS and FF (16 drivers without a load)
    * - ``flow/handoff/check_model.py``
      - the table above

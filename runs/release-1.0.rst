@@ -252,8 +252,26 @@ instances against 50,000 (``cell_count`` in ``signoff/pending``), so
 ``make signoff`` ended with an error after the sign-off run, as its recipe
 says.
 
+Hand-off and release run
+------------------------
+
+``make -j2 handoff`` in the release checkout (10:56 to 11:07 UTC) built the
+views into ``build/handoff`` and passed every check: pins, ports and labels
+agree in LEF, netlist, Liberty and GDS (8 of 8 checks); each stand-alone SDC
+loads on the final netlist with no warning; the parasitics annotate every
+driver with a load; the Liberty models' port slacks lie within +5.7 ps (SS,
+``w_cfg`` setup) and -2.5 ps (FF, ``rst_n`` setup) of the flat timing of
+the database, against a tolerance of 10 ps
+(``runs/reports/release1_handoff_checks.txt``; the manifest with each
+view's hash in ``runs/reports/release1_handoff_manifest.txt``).
+
+``signoff run signoff/anthem_mlse.toml --release --out build/signoff_release
+-j 10``, beside the hand-off build, took 1,651 s and reads **SIGNOFF PASS**:
+29 checks, the record against ``runs/signoff.csv`` among them
+(``runs/reports/release1_signoff_release.txt``).
+
 The second run at ``ac9a43b`` (``closure-2``)
---------------------------------------------
+---------------------------------------------
 
 Run ``closure-2`` was the first ``make signoff`` on a clean clone, at
 ``ac9a43b``: the same flow to the routed database, and a routed ECO of one
