@@ -16,6 +16,7 @@ WORK_HOME    = build/flow
 RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include flow/handoff.mk
+include flow/reset_x.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
 NETLIST      = $(RESULTS)/1_2_yosys.v
 PLACED_ODB   = $(RESULTS)/3_place.odb
@@ -41,8 +42,8 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt
-.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
+.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final reset_x_final_power_up
 
 all: place
 
@@ -231,8 +232,8 @@ layout_image: finish
 	  $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
 
 # the project's own measures
-# Each measure is its own target, so 'make -k measure' reports all three.
-measure: measure_cells measure_utilization measure_slvt
+# Each measure is its own target, so 'make -k measure' reports all four.
+measure: measure_cells measure_utilization measure_slvt measure_slvt_final
 
 measure_cells: place
 	mkdir -p $(MEASURE)
@@ -245,6 +246,12 @@ measure_utilization: place
 measure_slvt: place
 	mkdir -p $(MEASURE)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF) --max $(MAX_SLVT_PCT) | tee $(MEASURE)/slvt.txt
+
+# the SLVT share of the final database, clock trees and routed ECO included
+FINAL_DEF = $(RESULTS)/6_final.def
+measure_slvt_final: finish
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF) --max $(MAX_SLVT_PCT) | tee $(MEASURE)/slvt_final.txt
 
 # the placed design against the floorplan and scan targets
 check_floorplan: place
@@ -272,37 +279,70 @@ scan_flush_final: finish
 	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(FINAL_NETLIST) $(SCAN_PLAN) build/scan_flush_final
 
 
+# four-state reset simulation on the final netlist (flow/reset_x.mk)
+# The netlist with scan chains is written as for scan_flush_final. The run
+# holds rst_n high in cycle 0, the power-up sequence of the specification
+# (Reset): a divider that has never seen rst_n high keeps its unknown phase
+# in a four-state simulation. reset_x_final_power_up runs the func case with
+# rst_n low from time 0; it fails on release 1.0's netlist and is a listed
+# miss (signoff/pending, reset_x_power_up).
+reset_x_final: finish
+	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_NETLIST=$(FINAL_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	RESET_X_ARGS=+high_first=1 RESET_X_BUILD=build/reset_x/final \
+	  scripts/reset_x_sim.sh netlist $(FINAL_NETLIST) $(SCAN_PLAN)
+
+reset_x_final_power_up: finish
+	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_NETLIST=$(FINAL_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	RESET_X_RUNS=func RESET_X_BUILD=build/reset_x/final_power_up \
+	  scripts/reset_x_sim.sh netlist $(FINAL_NETLIST) $(SCAN_PLAN)
+
 # unit tests of the model and the scripts
 test:
 	$(PYTHON) -m pytest -q tests model
 
 # continuous integration
+# scripts/check_tools.sh stops the run in its first second when a tool is
+# missing. Each step prints its wall time, which the README's table gives.
+ci_step = start=$$(date +%s); $(2) || exit 1; echo "ci step $(1): $$(( $$(date +%s) - start )) s"
+# sign-off's function checks in CI (a variable, since call splits at commas)
+CI_CHECKS = lock,design,bench,mutants,coverage
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
-	$(MAKE) test
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check_floorplan
-	$(MAKE) scan_flush
+	scripts/check_tools.sh ci
+	$(call ci_step,function,$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function)
+	$(call ci_step,test,$(MAKE) test)
+	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
+	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)
+	$(call ci_step,place,$(MAKE) place)
+	$(call ci_step,early,$(MAKE) early)
+	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)
+	$(call ci_step,scan_flush,$(MAKE) scan_flush)
 
 # everything, from a clean checkout to the sign-off verdict
+# The tool check and the fast tests come before the flow, so that a missing
+# tool or a failing test stops the run in its first minutes.
 # The run writes its figures to runs/signoff.csv, which is committed.
 SIGNOFF_THREADS = 15
 # The project's measures include the cell count, which misses its plan of
-# 50,000 (listed in signoff/pending as cell_count). Their failure does not
-# stop the reports and the sign-off run; make signoff still ends with an
-# error when a measure failed, after naming it.
-signoff: finish
+# 50,000 (listed in signoff/pending as cell_count), and the four-state run
+# from a power-up reset fails on release 1.0's netlist (reset_x_power_up).
+# Their failure does not stop the reports and the sign-off run; make signoff
+# still ends with an error when one failed, after naming it.
+signoff:
+	scripts/check_tools.sh signoff
 	$(MAKE) test
+	$(MAKE) reset_x_rtl
+	$(MAKE) finish
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	measure_status=0; $(MAKE) -k measure || measure_status=1; \
+	$(MAKE) reset_x_final_power_up || measure_status=1; \
 	$(MAKE) clock_report_cts && \
 	$(MAKE) clock_report_final && \
 	$(MAKE) scan_flush_final && \
+	$(MAKE) reset_x_final && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \
-	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
+	  echo "make signoff: a project measure or a listed four-state run failed (build/measure/*.txt, build/reset_x/final_power_up); the sign-off run above is complete"; \
 	  exit 1; \
 	fi
 

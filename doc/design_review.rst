@@ -109,6 +109,22 @@ Findings of the first review
      - Outline sized from the first synthesis with flops as scan flops.
      - floorplan generator and utilization script
      - closed: 53.7% on a 257.0 x 128.5 um core
+   * - DR-12
+     - With ``rst_n`` low from power-up, the divider waits for a low sample
+       that follows a high one and never clears; in a four-state simulation
+       of the gate netlist the divided clocks, the internal resets and
+       ``e_valid``, ``e_sob`` and ``e_stat`` stay unknown from cycle 34 until
+       a second reset. The RTL hides it: its ``if`` takes the clear branch
+       on an unknown ``reset_low_seen``.
+     - medium
+     - Release 1.0: the specification (Reset, Power-up) asks for ``rst_n``
+       high on one ``clk_core`` edge before the first reset. Release 1.1: a
+       divider that a power-up reset alone defines, with the divided clocks
+       running during reset.
+     - ``make reset_x_final`` (high first) and ``make
+       reset_x_final_power_up`` (low from time 0) on the final netlist
+     - open: the power-up case fails on release 1.0 (``signoff/pending``,
+       ``reset_x_power_up``)
 
 Findings of the second review
 -----------------------------

@@ -179,6 +179,34 @@ adaptation state and the status counters. If ``rst_n`` is first low in cycle c, 
 east outputs are 0 from cycle c + 4 until the first decision of a new block;
 in cycles c to c + 3 they are not specified.
 
+A reset of one cycle is enough: the first low sample asserts the three
+internal resets, and the release waits for a ``clk_div4`` edge at least 16
+core cycles after edge r+1, so the ``clk_div4`` domain sees its reset on at
+least 4 of its own edges, ``clk_div2`` on 8 and the core domain on 16, at any
+divider phase.
+
+Power-up. The divider and the core gate's enable register have no reset.
+The divider is cleared by a low sample of ``rst_n`` that follows a high one;
+a ``rst_n`` that is low from power-up leaves the divider at the phase that it
+powered up in, and it counts from there. The function and the latency do not
+depend on that phase, but a four-state simulation cannot resolve it: the
+divided clocks, their resets and then ``e_valid``, ``e_sob`` and ``e_stat``
+stay unknown. The integration therefore holds ``rst_n`` high on at least one
+``clk_core`` rising edge after the clock starts, and then low for at least one
+cycle. The four-state run of ``scripts/reset_x_sim.sh`` on release 1.0's
+netlists (run ``reset-x``) holds it high in cycle 0, so that the first edge
+samples it high, and low in cycle 1; with ``rst_n`` low from time 0 the same
+netlists keep the three flags unknown from cycle 34 until a second reset,
+while the RTL, whose ``if`` reads an unknown ``reset_low_seen`` as false,
+passes. Design review
+finding DR-12 gives the change for release 1.1.
+
+Scan shift. In shift mode (``test_mode`` and ``scan_en`` at 1) bit i of
+``scan_out`` is defined from shift edge L_i on, where L_i is the length of
+chain i (982 to 1,731 flops in release 1.0), once ``scan_in`` has been
+driven with defined values from the first edge. The RTL ties ``scan_out``
+to 0.
+
 Framing
 -------
 
