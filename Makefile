@@ -43,7 +43,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final reset_x_final_power_up
+.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final reset_x_final_power_up clock_gating_report_final
 
 all: place
 
@@ -217,6 +217,17 @@ clock_report_final: finish
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || exit 1; \
 	done
 
+# clock-gating setup and hold of every clock gate, by launch and gate clock,
+# at SS and FF, one corner a session (flow/clock_gating_report.tcl)
+GATING_SPEF ?= $(FINAL_SPEF)
+clock_gating_report_final: finish
+	mkdir -p $(CLOCKS)
+	for corner in SS FF; do \
+	  GATING_ODB=$(FINAL_ODB) GATING_SPEF=$(GATING_SPEF) GATING_CORNER=$$corner \
+	  GATING_LIBS="$(call corner_libs,$${corner})" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_gating_report.tcl > $(CLOCKS)/gating_$$corner.txt || exit 1; \
+	done
+
 # sign-off checks on the placed database
 early: place
 	mkdir -p $(EARLY)
@@ -338,6 +349,7 @@ signoff:
 	$(MAKE) reset_x_final_power_up || measure_status=1; \
 	$(MAKE) clock_report_cts && \
 	$(MAKE) clock_report_final && \
+	$(MAKE) clock_gating_report_final && \
 	$(MAKE) scan_flush_final && \
 	$(MAKE) reset_x_final && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \

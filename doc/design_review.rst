@@ -171,3 +171,131 @@ Findings of the second review
        the error reports it.
      - model test ``test_framing_error_goes_to_first_block_at_or_after_it``; bench ``test=framing``
      - closed: both pass
+
+Findings of the area plan review (release 1.1)
+----------------------------------------------
+
+The area plan (ANTHEM-MLSE microarchitecture, Area plan for release 1.1)
+was reviewed before its RTL, from the requirements, the specification and
+the plan only, by working cases through it with small calculations of the
+reviewer's own. Rows H1 and C1 (hold and clock buffers, flow only) were not
+in the review. Where a finding depends on how the RTL is built, it was a
+hazard with a worked case; the RTL work answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - AR-1
+     - K1 stops the divided clocks while ``rst_n`` is low. A ``clk_div2``
+       register that reaches an east port and is cleared only by its own
+       reset would clear at c + L + 3 (c + 103 for a reset of 100 cycles),
+       not c + 4.
+     - high if it applies
+     - Every east port register and what zeroes it take the core reset;
+       else keep the divided clocks running.
+     - bench resets of 1, 2, 3 and 100 cycles at each divider phase; the
+       four-state run with a 100-cycle reset
+     - open: answered by the K1 RTL work
+   * - AR-2
+     - Yosys ``clockgate`` ties an inferred gate's test pin low, so
+       ``scan_en`` would not open L3's and V1's gates in shift mode.
+     - high if it applied
+     - Already in the flow: ``flow/scan_swap.tcl`` moves the SE pin of every
+       inferred gate to ``scan_en`` at the floorplan (173 gates in release
+       1.0).
+     - the scan flush on the final netlist (``make scan_flush_final``)
+     - closed for release 1.0; to be shown again on 1.1
+   * - AR-3
+     - L3 and L4 put the bank's load on the quarter-rate clock without a
+       cycle budget: a one-core-cycle event must give exactly one load
+       (``sat_16(bank - U)`` is not idempotent), and block k+4's taps must be
+       in the bank before the FFE takes them when its ``w_sob`` follows block
+       k+3's last sample at once.
+     - medium
+     - The bank's clock, each load's cycle at each phase, the event-to-load
+       rule and the margin to the tap take stated in the RTL work; no
+       multicycle path.
+     - assertion: the bank changes at most once per event; back-to-back
+       blocks at each phase against the model
+     - open: answered by the L3/L4 RTL work
+   * - AR-4
+     - The interface drops block k's update for a write taken before block
+       k+3 completes; the specification's Update rule drops it for a write
+       taken before its use. A write taken at an aborted ``w_sob`` after
+       block k+3 completes falls between the two.
+     - medium
+     - One rule in the specification, the one that the model and RTL of
+       release 1.0 follow.
+     - a model test and a bench case of the sequence
+     - open
+   * - AR-5
+     - Under K1 the release is at r + 20 for every reset length, so the
+       divider phase at a block depends only on (w_sob - r) mod 4; runs that
+       varied the reset length to cover the phases cover one.
+     - medium
+     - The specification states the phase rule; bench runs place the first
+       ``w_sob`` at r + 24 to r + 27.
+     - runs at each of the four offsets
+     - open: answered by the K1 RTL work
+   * - AR-6
+     - L5 keeps four error-ring entries; "at most three live" depends on
+       pipeline offsets that the plan does not give, and with equal depths
+       four are live at three of the four phases.
+     - low
+     - Offsets and the phase relation stated; an occupancy assertion.
+     - assertion in the bench runs at every phase
+     - open: answered by the L5 RTL work
+   * - AR-7
+     - V2: the specification still says 18 bits and gives no bound. The
+       reviewer's bound is 55,770 between candidates and 48,960 after a
+       step (y in [-256, 255]); both are below 2^16, and a 17- against
+       18-bit run of 4,000 sub-blocks gave equal metrics order (negative
+       control fails at 14 bits).
+     - low
+     - The bound and its derivation in the specification
+       (Add-compare-select); V3's load count is 16 x 17 = 272.
+     - the bound; a model test at 17 against 18 bits
+     - open
+   * - AR-8
+     - K1 makes the Reset section false: the divided clocks no longer run
+       during reset; the release is at r + 20; the power-up rule is no
+       longer needed.
+     - low
+     - Reset and Power-up rewritten with the K1 figures.
+     - the four-state run with ``rst_n`` low from time 0 passes on the
+       netlist
+     - open
+   * - AR-9
+     - The plan's cell table did not add up: unit rows summed to 116,591,
+       93,345 and 88,697 against totals of 116,623, 93,378 and 88,684.
+     - low
+     - The table gives the units from ``scripts/count_by_unit.py`` with all
+       units listed.
+     - the recount
+     - closed: table corrected
+   * - AR-10
+     - Two options that the plan left out for cost are excluded by the
+       requirements: one decoder at ``clk_core`` (two 16-state decoders, one
+       step per half-rate cycle) and time-shared gradient units at the core
+       clock (adaptation at quarter rate).
+     - low
+     - The plan names the requirement; the size gap stays open with its
+       figure.
+     - none
+     - closed: plan corrected
+
+The reviewer found nothing in these cases: the exactness of every compare at
+17 bits (pair compares, the final compare, the traceback's best-state scan
+and the start with all metrics 0); wrap-around over 256 steps; the gradient
+range at 23 taps (21 bits) and the exactness of L1's and L2's arithmetic over
+all inputs; at least 397 cycles between the update and block k+3's
+completion; V1's write windows against the reads; K1's release at r + 20 with
+9 ``clk_div2`` and 4 ``clk_div4`` reset edges before it, for resets of 1 to
+100 cycles at every phase.

@@ -410,3 +410,232 @@ the wrappers), 1,017 hold buffers and 11 clock-tree cells (the eight
 The eight SRAMs themselves are not in the table. In the synthesized netlist
 the top level holds one tie and the eight buffers that drive ``scan_out``
 to 0.
+
+Area plan for release 1.1
+-------------------------
+
+Release 1.0 has 116,623 synthesized standard cells and 118,987 in the final
+database against the requirements' plan of about 50,000. The plan below
+recovers area without a change at the ports, in the function (bit-true to
+the model), in the fixed latency of 1,088 core cycles or in the throughput of
+one sample per core cycle. ``FFE_TAPS`` stays at 23.
+
+What sets the size
+~~~~~~~~~~~~~~~~~~
+
+Counts of the synthesized netlist of a rebuild of release 1.0 (commit
+``08ec34c``, 116,623 cells, equal to run ``release-1.0``) by submodule, with
+each combinational cell shared among the register groups and ports that its
+fan-out reaches:
+
+- The slow units were mapped by ORFS's ``abc_area.script``, whose ``map``
+  step gives about 1.8 times the cells of ABC's ``&nf`` mapper on the same
+  logic at the same period: 584 cells against 320 for the 9 x 6 gradient
+  product, 807 against 401 for an 8 x 9 post-filter product.
+- Each decoder (32,202 cells) holds ``u_acs`` 15,452 (64 candidate adders of
+  18 bits, 96 modulo compares, 288 path-metric flops), ``u_traceback`` 6,701
+  (the two 448-bit reversal banks cost 896 flops, 2,821 cells of addressed
+  write logic and 608 port inverters), ``u_bm`` 5,537 and ``u_buffer`` 4,086
+  (1,170 storage flops, a 65:1 read multiplexer of 2,516 cells). Every flop
+  has only a QN output, so every register bit that leaves a kept submodule
+  costs an inverter: 1,662 in each decoder.
+- ``u_lms`` (33,036) holds ``u_grad`` 20,115: 23 multiply-accumulates of
+  about 584 + 270 cells that cannot share a multiplier, since a gradient step
+  comes every ``clk_div4`` cycle. The bank update (23 subtract-and-saturate
+  units and the bank's hold multiplexers) is mapped for core speed with 2,391
+  SLVT cells; the four post-filter lanes of ``u_stats`` take 3,314.
+- Register widths match the ranges that the specification derives, with one
+  exception: the path metrics. Their spread is at most 48,962 after a step
+  and 55,773 between compared candidates (a bound over every y in [-256,
+  255]; the branch metric is affine in y plus a term below 1, so a path
+  sum's spread peaks at the corners of the y box). Both are below 2^16, so
+  a modulo order on 17 bits decides every compare as the 18-bit one does.
+
+Changes
+~~~~~~~
+
+Cells saved are differences between synthesis runs of the same set-up.
+"Flow" figures are the full ``make synth`` of ``flow/synth.tcl`` with the
+change; RTL figures come from a stand-alone copy of the slow-unit synthesis
+on the unit alone (release 1.0 RTL through it is within 0.3% of the flow's
+count per unit) and carry about 1,000 cells of mapping noise each. Timing
+is at SS, at the unit's own period, with scan flops, clock gates, OCV and
+uncertainty, after global placement (placement trial ``area-1``) where the
+table says so, else without wires.
+
+.. list-table:: Area plan for release 1.1
+   :header-rows: 1
+   :widths: 6 30 12 26 26
+
+   * - Id
+     - Change
+     - Cells saved
+     - Timing at the unit's period (SS)
+     - Ports, latency, function
+   * - F1
+     - Slow units (decoders at 1,882 ps, ``u_grad`` and ``u_stats`` at
+       3,765 ps) mapped by ABC's ``&nf`` with the same buffering and sizing
+       steps (``flow/abc_area_nf.script``), still without SLVT.
+     - 23,245 (flow: 116,623 to 93,378; decoders 6,470 each, ``u_lms``
+       10,306)
+     - without wires: ``u_grad`` 790.9 to 974.7 ps, ``u_stats`` 1,400.6 to
+       1,586.6 ps of 3,765; decoders: see ``area-1``
+     - unchanged; logic mapping only
+   * - F2
+     - Decoder submodules flattened into ``anthem_vit`` in synthesis: the
+       port inverters go and ABC maps the decoder in one pass.
+     - 4,694 (flow, with F1: 93,378 to 88,684)
+     - see ``area-1``
+     - unchanged; cell names below ``u_vit_a`` and ``u_vit_b`` lose the
+       submodule level
+   * - V1
+     - Reversal banks as shift registers: each bank shifts in two decision
+       bits per traceback step instead of an addressed write; one enable and
+       one clock gate a bank.
+     - about 2,400 a decoder (stand-alone, release mapping)
+     - removes the write decode from the bank's D path
+     - the final bank contents are equal; a bank differs only inside its
+       write window, which ``u_out`` never reads (Measured margins)
+   * - V2
+     - Path metrics, candidates, compares and the traceback's best-state
+       search on 17 bits, modulo 2^17.
+     - 1,400 to 1,500 a decoder (stand-alone, flattened)
+     - one carry bit less in the ACS loop
+     - equal decisions: spread bound 55,773 < 2^16; the specification
+       (Add-compare-select) says so; the model stays at 18 bits
+   * - V3
+     - ``metric_first`` registered one stage earlier in ``u_bm`` and copied
+       for its 288 loads.
+     - adds 4 flops
+     - takes the 288-load net out of the ACS path that bound the decoder in
+       run ``full-pass`` (+304.8 ps at placement, of which about 390 ps was
+       that net's buffering); 272 loads at 17 bits
+     - unchanged
+   * - L1
+     - Gradient products from radix-4 Booth digits of x, with e, 2e, -e and
+       -2e formed once for the 23 taps.
+     - 1,552 with F1
+     - ``u_grad`` 960.6 ps without wires (with L2 to L5)
+     - unchanged; outputs equal in 200,000 random cycles
+   * - L2
+     - Post-filter sign term of ``u_stats`` in one sum with Booth digits of
+       e_z(n-1); the sign and zero tests read the sum.
+     - 524 with F1
+     - ``u_stats`` 1,714.0 ps without wires
+     - unchanged; outputs equal in 300,000 cycles
+   * - L3
+     - Bank loaded through a per-tap enable that includes the reset, so that
+       synthesis infers 23 clock gates in place of hold multiplexers on 368
+       bits.
+     - 577
+     - the gate enables come from core registers within one core period
+     - unchanged
+   * - L4
+     - Bank update (subtract and saturate) in a quarter-rate submodule
+       mapped for area.
+     - 165; SLVT cells of ``u_lms`` 2,556 to 250
+     - bank D 492 to 771 ps without wires, of 3,765
+     - unchanged
+   * - L5
+     - Error ring of four entries: the step schedule keeps at most three
+       live.
+     - 132
+     - shorter read multiplexer
+     - unchanged
+   * - H1
+     - Hold buffers at their cause: input ports and SRAM pins (below).
+     - below
+     - below
+     - below
+   * - C1
+     - Balance buffers only where the 80 ps skew limit needs them (below).
+     - below
+     - below
+     - unchanged
+   * - K1
+     - Divider defined by a power-up reset alone (design review DR-12): it
+       is cleared on every low sample of ``rst_n``, and ``reset_low_seen``
+       goes. The divided gates stay closed while ``rst_n`` is low and open
+       from the first high sample; before the release, at least 16 core
+       cycles after edge r+1, each divided domain sees its reset on at least
+       4 of its own edges.
+     - 2 flops
+     - the gate enables come from the source-clock registers as before
+     - ``div_phase`` is 0 at edge r+1 in every case, where release 1.0
+       started it from the first low sample; ``PORT_READY`` (r + 24) and the
+       latency of 1,088 stay; the divided clocks no longer run while
+       ``rst_n`` is low (specification, Reset, changes)
+
+What the plan reaches
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Synthesized standard cells by unit, release 1.0 and the plan
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - F1
+     - F1 and F2
+     - Plan (estimate)
+   * - ``u_vit_a``
+     - 32,202
+     - 25,732
+     - 23,402
+     - about 19,800 (V1, V2)
+   * - ``u_vit_b``
+     - 32,234
+     - 25,765
+     - 23,389
+     - about 19,800 (V1, V2)
+   * - ``u_lms``
+     - 33,036
+     - 22,730
+     - 22,730
+     - about 19,800 (L1 to L5 measured together: -2,927)
+   * - ``u_ffe``
+     - 11,973
+     - 11,973
+     - 11,985
+     - 11,985
+   * - ``u_out``
+     - 2,375
+     - 2,375
+     - 2,375
+     - 2,375
+   * - ``u_frm``, ``u_pf``, ``u_hist``, ``u_clk``, top
+     - 4,803
+     - 4,803
+     - 4,803
+     - 4,805
+   * - Total
+     - 116,623
+     - 93,378
+     - 88,684
+     - about 78,600
+
+Unit counts are ``scripts/count_by_unit.py`` on each ``1_2_yosys.v``.
+The F1 and F2 columns are full ``make synth`` runs (``flow/synth.tcl`` with
+the change). The plan column adds the stand-alone savings of the RTL changes,
+which carry about 1,000 cells of mapping noise each. The plan reaches about
+78,600 synthesized cells, not 50,000. The chip area that it recovers is
+about 16% of the standard-cell area after F1 and F2 (synthesized cell area
+with the SRAMs 16,868 um2 in release 1.0, 14,206 um2 with F1 and F2).
+
+Not in this plan, with their estimates:
+
+- One decoder at ``clk_core`` for both sub-blocks (about -21,000 cells,
+  not synthesized): the requirements ask for two 16-state decoders, each
+  taking one trellis step per half-rate cycle, with the ACS recursion fixed
+  to one half-rate cycle.
+- Time-shared gradient units at the core clock (about -2,300 cells for about
+  +4,600 SLVT cells): the requirements put the adaptation at quarter rate.
+- The ``tap_next`` and ``p_next`` core copies dropped (about -450): a
+  quarter-rate to core path without a register stage.
+- The bank update computed one tap at a time ahead of the completion
+  (about -1,700): new sequencing across aborts, freeze and configuration
+  drops.
+
+Within the requirements' architecture (23 taps, two half-rate decoders,
+quarter-rate adaptation), the plan's 78,600 cells are the size that this
+work finds; the gap to about 50,000 stays open in ``signoff/pending``
+(``cell_count``).
