@@ -62,6 +62,18 @@ flow_home="${FLOW_HOME:-}"
 for name in make "$python" signoff openroad yosys verilator iverilog vvp jq gzip patch; do
     need_command "$name"
 done
+# Icarus 12 (Debian's package) does not compile the four-state bench: it needs 13
+if command -v iverilog >/dev/null 2>&1; then
+    icarus_version="$(iverilog -V 2>&1 | head -n 1)"
+    icarus_major="$(echo "$icarus_version" | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p')"
+    if [[ -z "$icarus_major" ]]; then
+        report_missing "Icarus Verilog version: cannot read '$icarus_version'"
+    elif [[ "$icarus_major" -lt 13 ]]; then
+        report_missing "Icarus Verilog 13 or later (found: $icarus_version)"
+    else
+        echo "check_tools: found $icarus_version"
+    fi
+fi
 for module in pytest numpy; do
     need_python_module "$python" "$module"
 done

@@ -41,3 +41,15 @@ def test_fails_without_flow_home():
 def test_rejects_an_unknown_scope():
     code, output = run("release", dict(os.environ))
     assert code == 2
+
+
+def test_fails_on_icarus_12(tmp_path):
+    # a stand-in iverilog that reports Debian's version 12 comes first on PATH
+    fake = tmp_path / "iverilog"
+    fake.write_text("#!/bin/sh\necho 'Icarus Verilog version 12.0 (stable) ()'\n")
+    fake.chmod(0o755)
+    environment = dict(os.environ)
+    environment["PATH"] = f"{tmp_path}:{environment['PATH']}"
+    code, output = run("ci", environment)
+    assert code == 1
+    assert "MISSING Icarus Verilog 13 or later" in output

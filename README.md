@@ -81,11 +81,29 @@ Open, in `signoff/pending` with its figure and cause:
 
 ## Building
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off tool on
-the function checks (lock, design, bench, mutants), the model and script
-tests, the flow to global placement, `signoff run --early` on the placed
-database, the floorplan check and the scan flush. CI passed it at commit
-`6986429`.
+The test command is `make ci`, which `.ci/run` calls. It checks its tools
+first (`scripts/check_tools.sh ci`), then runs the sign-off tool on the
+function checks (lock, design, bench, mutants, coverage), the model and
+script tests, the four-state reset simulation of the RTL and its bad-input
+case, the flow to global placement, `signoff run --early` on the placed
+database, the floorplan check and the scan flush. A rehearsal of `.ci/run` on
+a clean clone of commit `89d9a6d` with an empty HOME passed in 34 min, with a
+flow and other jobs beside it on the machine:
+
+| CI step | Time (s) |
+|---|---|
+| sign-off function checks (lock, design, bench, mutants, coverage) | 226 |
+| model and script tests (`make test`) | 21 |
+| four-state reset simulation, RTL (`make reset_x_rtl`) | 6 |
+| its bad-input case (`make reset_x_bad`) | 7 |
+| synthesis, floorplan and global placement (`make place`) | 1,346 |
+| `signoff run --early` on the placed database | 192 |
+| floorplan check | 9 |
+| scan flush on the placed netlist | 225 |
+
+The requirements aim at 20 minutes. Synthesis, floorplan and placement of the
+118,000-cell block take 22 minutes of the 34 and set the time; the rest takes
+11 minutes.
 
 | Command | What it does |
 |---|---|
@@ -107,9 +125,14 @@ gives each stage.
 
 The project needs these tools, all found on the build machine: the sign-off
 tool `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and
-Yosys (read_slang built in), OpenSTA (`sta`), Verilator 5, KLayout's Python
-module (`$PYTHON_EXE`), Python 3.11 with numpy and pytest, and jq. `.ci/run`
-installs pytest, numpy and jq where they are missing.
+Yosys (read_slang built in), OpenSTA (`sta`), Verilator 5, Icarus Verilog
+13 (the machine's; Debian's package 12 does not compile the four-state
+bench), KLayout's Python module (`$PYTHON_EXE`), Python 3.11 with numpy and
+pytest, jq, patch and GNU time. `.ci/run` installs pytest, numpy, jq and patch
+where they are missing. `make ci` and `make signoff` run
+`scripts/check_tools.sh` first and stop in their first second when a tool is
+missing; `make signoff` then runs the tests and the RTL four-state simulation
+before the flow starts.
 
 ## Layout of the repository
 
