@@ -19,3 +19,4 @@ placement-guides,3f35a34+,23,slow units for area,global placement of run full-pa
 closure-1,f17affe..HEAD,23,slow units for area,full sign-off run on the routed database after the routed hold ECO,83.6,0,-21.9,0,0,257.04x128.52,33035,116623,118893,8.0,planned trees meet insertion and skew at SS on the extracted database; hold buffers 3631 (was 17984); one scan_in port hop misses hold; 52 nets over the slew limit after the scan reorder; detailed route 44 min
 closure-2,ac9a43b,23,slow units for area,make signoff on a clean clone; stopped at the cell-count measure; sign-off run by hand (-j 6; not recorded),84.2,0,4.2,0,0,257.04x128.52,33035,116623,118994,,same routed database as release-1.0; repair_design after the scan reorder; one routed ECO round (10 hold buffers; 10 BUFx6f slew buffers); hold and slew met; failed only on two stale pending rows and the record
 release-1.0,06fdf4e (flow); 1dfe1bf (reports and sign-off),23,slow units for area,make signoff on a clean clone; SIGNOFF PASS,84.2,0,5.6,0,0,257.04x128.52,33035,116623,118995,6.6,routed ECO in three rounds (11 hold buffers; 10 BUFx12f slew buffers); hold buffers 3657; flow 3 h 2 min with closure-2 beside it; detailed route 49.5 min
+area-1,8ddcc8e+F1F2 (flow/synth.tcl and flow/abc_area_nf.script at the next commit),23,slow units by &nf at their period; decoder submodules flattened,placement (SS; ideal clocks; 4 threads),214.8,0,11.4,,,236.52x118.26,27971,88684,85320,8.8,release 1.0 RTL; placed timing per clock pair all >= +214.8 ps (div2 265.7; div4 1713.6); die 238.68 x 120.42 um; 53.6% placed
