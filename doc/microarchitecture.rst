@@ -543,14 +543,16 @@ table says so, else without wires.
      - shorter read multiplexer
      - unchanged
    * - H1
-     - Hold buffers at their cause: input ports and SRAM pins (below).
-     - below
-     - below
-     - below
+     - Hold buffers at their cause (Hold buffers and balance buffers, below).
+     - modelled: 887 at the SRAMs, 1,264 from the ECO's margins, 600 at
+       crossings; the rows overlap
+     - setup guard for port-driven scan inputs
+     - unchanged
    * - C1
      - Balance buffers only where the 80 ps skew limit needs them (below).
-     - below
-     - below
+     - 23 in ``clk_core``; ``clk_div2`` and ``clk_div4`` need theirs until
+       their late subtrees are mended
+     - skew within each clock and at crossings
      - unchanged
    * - K1
      - Divider defined by a power-up reset alone (design review DR-12): it
@@ -565,6 +567,52 @@ table says so, else without wires.
        started it from the first low sample; ``PORT_READY`` (r + 24) and the
        latency of 1,088 stay; the divided clocks no longer run while
        ``rst_n`` is low (specification, Reset, changes)
+
+Hold buffers and balance buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on the rebuild of release 1.0 (``4_1_cts.odb`` before the hold ECO,
+``4_2_hold_ss.odb`` after it, at FF and SS with the placement estimate).
+Savings come from a model that re-applies ``flow/eco_hold.tcl``'s sizing
+rules (3,644 buffers against 3,646 placed, 1,693 of 1,699 chain lengths
+equal), not from rebuilt layouts.
+
+- ``scan_in[7]`` to its first flop (``u_lms/u_grad/gradient[78]`` SI) misses
+  hold by 98.2 ps at FF before the ECO, from five parts: the port's
+  reference register is chosen before the parasitics are loaded (9.5 ps),
+  the reference clock's early arrival with no pessimism removal on a port
+  path (15.5 ps), the ``clk_div4`` mean later than the ``clk_core`` mean
+  (22.2 ps), ``flow/scan_reorder.tcl`` heading the chain with the latest
+  leaf (26.1 ps) and the capture clock's late arrival (21.3 ps). The SDFH
+  model has an SI setup arc without a condition, which func mode times;
+  ``flow/eco_hold.tcl`` gives scan inputs no setup guard, so the 12 buffers
+  made this the worst func setup path (+84.2 ps at SS). Fixes: read the
+  constraints after the parasitics in the ECO, head each chain with a flop
+  near the port clock's mean, and guard port-driven SI pins for setup.
+- Core-to-divided crossings carry 1,326 of the 3,646 buffers: the divided
+  trees' means are 20.8 and 22.2 ps later than ``clk_core``'s at FF. Making
+  the late subtrees earlier would save about 600 in the model.
+- SRAM inputs carry 1,015: the model's flat 50 ps hold and late SRAM clocks
+  (``u_surv_b0`` and ``b1`` sit behind a 151 um root-to-tap wire). Clocking
+  each SRAM as early as the ``clk_div2`` skew allows saves 887 in the model;
+  the read-path hold (at least 60 ps at FF) bounds the shift.
+- The ECO's margins of 10 and 20 ps on the estimate account for 1,264
+  buffers; the estimate's error against the final extraction on these
+  endpoints is -0.6 ps at the median and -10.5 ps at the 5th percentile, and
+  the routed ECO takes the tail.
+- Balance buffers: 23 in ``clk_core``, 496 in ``clk_div2``, 93 in
+  ``clk_div4``. With them removed, skew at SS is 62.5, 100.2 and 78.3 ps
+  (50.2, 52.2 and 50.8 with them): ``clk_core``'s are not needed,
+  ``clk_div2`` needs most of its own, ``clk_div4`` is at the limit. The
+  cause is subtrees fed by unbuffered wires of 80 to 163 um from the die
+  centre (58 to 87 ps, up to 264 ps of slew at SS); buffering those wires
+  lets the balance step go.
+- The shift SDC holds ``scan_en`` at 1, and OpenSTA then passes no clock
+  edge through a clock gate: in the flow's own shift-mode measures only the
+  4 source registers ahead of the root gates are clocked. Sign-off times
+  the registers behind such gates (``signoff help closing``), and the flow's
+  hold repair of shift paths comes from the flow SDC, which leaves
+  ``scan_en`` free; the routed ECO's shift measures add nothing.
 
 What the plan reaches
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 ANTHEM-MLSE release 1.0
 =======================
 
-Release 1.0 is tag ``v1.0`` on ``main``. It holds the RTL, the testbench and
+Release 1.0 is commit ``08ec34c`` on ``main``; the repository holds no tag.
+It holds the RTL, the testbench and
 model, the constraints of both modes, the flow that builds the block from
 synthesis to GDS, and the scripts that build and check the hand-off views.
 The views themselves are built, not committed: ``make signoff`` and then
@@ -138,3 +139,59 @@ Open misses
   not repeated on the release views.
 - The SRAM timing views are typical only; sign-off estimates paths that
   touch them at every corner (a note of its ``corners`` check).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's database with the checks and corrections
+below; it has no new layout, and its figures keep run ``release-1.0``'s
+name. Release 1.0 was rebuilt from its commit ``08ec34c`` on a clean clone
+for it (``runs/release-1.0.1.rst``); the rebuild's sign-off figures and
+clock reports equal release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What 1.0.1 adds
+     - Record
+   * - Four-state reset simulation
+     - ``tb/anthem_reset_x_tb.sv`` and ``scripts/reset_x_sim.sh`` in Icarus 13,
+       from an all-X start. RTL: passes in ``make ci`` (13 s), and a copy of
+       the RTL whose ``e_stat`` lost its reset fails (``make reset_x_bad``).
+       Final netlist with the specification's power-up sequence (``rst_n``
+       high on the first edge, then low): func and shift pass (862 s;
+       ``make reset_x_final`` in ``make signoff``). With ``rst_n`` low from
+       power-up the final netlist keeps ``e_valid``, ``e_sob`` and ``e_stat``
+       unknown from cycle 34: the divider clears only after a high sample
+       (design review DR-12); listed miss ``reset_x_power_up``
+     - ``runs/reset-x.rst``, ``runs/reports/reset_x_final_release1.txt``
+   * - Specification, Reset
+     - the reset length (one cycle), the power-up sequence, and the first
+       defined ``scan_out`` sample of a shift (the chain's length)
+     - ANTHEM-MLSE specification, Reset
+   * - Coverage in CI
+     - ``make ci`` runs sign-off's ``coverage`` with lock, design, bench and
+       mutants; the README gives CI's time per step (34 min in a rehearsal;
+       synthesis to placement takes 22)
+     - README, Building
+   * - Clock-gate enables
+     - the specification says why launch-to-gate pairs stand outside the 80
+       ps crossing limit and gives their clock-gating slack: at least
+       +271.9 ps setup and +83.3 ps hold at SS and FF for the three crossing
+       pairs (``flow/clock_gating_report.tcl``, ``make
+       clock_gating_report_final``)
+     - ANTHEM-MLSE specification, Clock-gate enables;
+       ``runs/reports/release1_clock_gating_ss.txt``, ``_ff.txt``
+   * - SLVT share of the final database
+     - 8.0% (9,530 of 118,987 cells; 6.6% placed); ``make
+       measure_slvt_final``
+     - ``runs/reports/release1_slvt_final.txt``
+   * - Tool check
+     - ``make ci`` and ``make signoff`` run ``scripts/check_tools.sh`` first;
+       ``make signoff`` runs the tests and the RTL four-state run before the
+       flow
+     - ``tests/test_check_tools.py``
+   * - Release name
+     - release 1.0 is named by its commit, ``08ec34c``
+     - this file, README

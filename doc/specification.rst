@@ -158,6 +158,78 @@ from a core register into a divided domain is launched by the core edge before
 the capturing divided edge, and a transfer back is captured one core period
 after the divided edge. No unit relies on a multicycle path.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A unit clock gate stands above its registers in its tree: it drives leaves or
+branches of its own, so its clock pin is one to three stages earlier than the
+registers below it. The crossing limit of 80 ps binds pairs of registers. A
+pair from a launch register to a clock gate's clock pin is outside it by
+construction, and the project's clock report lists such pairs as "clock gate
+enables, no limit". In run ``release-1.0`` at SS they are ``clk_core`` to
+the ``clk_div2`` gates of ``u_hist`` at -122.0 ps, ``clk_div2`` to the
+``clk_core`` gates of ``u_hist`` at -98.6 ps, and ``clk_core`` to the
+``clk_div4`` gates of ``u_lms`` at -49.3 to -35.5 ps.
+
+What times such an enable is the gate's own clock-gating check: setup and
+hold at ``ENA`` against the rising edge at ``CLK``, where the gate's latch
+closes. An early gate clock takes from setup and adds to hold. Both are
+timed in every sign-off mode and corner like any register check.
+``flow/clock_gating_report.tcl`` gives the worst of each by launch clock and
+gate clock on the final database with the flow's extracted parasitics
+(``6_final.spef``), one corner a session (run ``release-1.0``, rebuilt from
+``08ec34c`` for release 1.0.1, ``runs/release-1.0.1.rst``; 173 gates):
+
+.. list-table:: Worst clock-gating slack, func mode (ps)
+   :header-rows: 1
+
+   * - Launch, gate clock
+     - Gates
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``clk_core``, ``clk_core``
+     - 22
+     - 281.9
+     - 115.6
+     - 543.6
+     - 58.3
+   * - ``clk_core``, ``clk_div2``
+     - 1
+     - 271.9
+     - 420.0
+     - 534.1
+     - 238.9
+   * - ``clk_core``, ``clk_div4``
+     - 4
+     - 435.7
+     - 171.4
+     - 636.9
+     - 83.3
+   * - ``clk_div2``, ``clk_core``
+     - 2
+     - 457.6
+     - 247.7
+     - 649.2
+     - 126.4
+   * - ``clk_div2``, ``clk_div2``
+     - 141
+     - 1174.3
+     - 149.3
+     - 1483.9
+     - 69.2
+   * - ``clk_div4``, ``clk_div4``
+     - 5
+     - 3014.4
+     - 307.0
+     - 3268.3
+     - 178.5
+
+The three crossing pairs keep at least 271.9 ps of setup and 83.3 ps of hold
+at either corner, so their enables are timed with margin where the register
+pairs need the 80 ps limit.
+
 Reset
 -----
 

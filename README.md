@@ -17,14 +17,26 @@ Final layout of run `release-1.0` (259.2 x 130.7 um die). Magenta: adaptation
 decoders A and B. Dark green: output. The eight SRAMs stand in pairs on the
 north and south edges.
 
-**State.** Release 1.0 (tag `v1.0`, notes in `doc/release-1.0.rst`). Run
-`release-1.0` built the design with `make signoff` on a clean clone of
-`main`: the flow's stages at commit `06fdf4e`, the reports and the recorded
-sign-off run at `1dfe1bf` in the same checkout (`runs/release-1.0.rst` says
-why there are two). Its sign-off run reads **SIGNOFF PASS**: 28 checks pass,
-in both modes at SS, TT and FF. `signoff run signoff/anthem_mlse.toml --release` on the same database reads **SIGNOFF PASS** too (29 checks, the record among them; `runs/reports/release1_signoff_release.txt`), and `make -j2 handoff` built the hand-off views and passed their checks. The one miss that stands is the
-instance count, 2.4 times the plan of about 50,000, listed in
-`signoff/pending`.
+**State.** Release 1.0.1: release 1.0's database (commit `08ec34c`) with
+the checks and corrections that `doc/release-1.0.rst` (Release 1.0.1)
+lists: the four-state reset simulation, coverage in CI, the clock-gate
+enables in the specification, the final database's SLVT share and a tool
+check before `make ci` and `make signoff`. Run `release-1.0` built the
+design with `make signoff` on a clean clone of `main`: the flow's stages at
+commit `06fdf4e`, the reports and the recorded sign-off run at `1dfe1bf` in
+the same checkout (`runs/release-1.0.rst` says why there are two). A
+rebuild from `08ec34c` on a clean clone for release 1.0.1 gave the same
+sign-off figures (`runs/release-1.0.1.rst`). Its sign-off run reads
+**SIGNOFF PASS**: 28 checks pass, in both modes at SS, TT and FF. `signoff
+run signoff/anthem_mlse.toml --release` on the same database reads **SIGNOFF
+PASS** too (29 checks, the record among them;
+`runs/reports/release1_signoff_release.txt`), and `make -j2 handoff` built
+the hand-off views and passed their checks. Two misses stand, listed in
+`signoff/pending`: the instance count, 2.4 times the plan of about 50,000,
+and the four-state run from a power-up reset with `rst_n` low from time 0
+(the specification asks for one high sample first). Work on release 1.1,
+which recovers area, has its plan in `doc/microarchitecture.rst` (Area plan
+for release 1.1).
 
 ## Targets and results
 
@@ -44,9 +56,10 @@ in the same `make signoff` on the same database.
 | Insertion delay at SS | clk_core at most 350 ps; divided clocks at most 420 ps | clk_core 302.5 ps mean, 328.0 ps max; clk_div2 346.3/389.1; clk_div4 333.8/351.3 | `flow/clock_report.tcl` on the final database with extracted parasitics (`runs/reports/release1_final_clocks_ss.txt`) |
 | Skew within each clock at SS | at most 80 ps | clk_core 41.8, clk_div2 75.8, clk_div4 46.9 ps (TT 33.5/69.3/43.5, FF 30.6/68.6/43.3) | same |
 | Skew at crossing register pairs | at most 80 ps | -51.0 to +70.4 ps at SS, -32.7 to +40.0 ps at FF | same |
+| Clock-gate enables across clocks | timed by the gate's check (outside the 80 ps pair limit by construction; specification, Clock-gate enables) | worst clock-gating setup +271.9 ps, hold +83.3 ps at SS and FF | `flow/clock_gating_report.tcl` (`runs/reports/release1_clock_gating_ss.txt`, `_ff.txt`) |
 | Clock pin slew at TT | at most 60 ps (sign-off) | 47.5 ps | sign-off `clocks` |
 | Slew and capacitance | the library's limits | no pin over them at any corner | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 6.6% | `scripts/slvt_share.py` on the placed database |
+| SLVT share | at most 32% of cells | 6.6% placed; 8.0% final (9,530 of 118,987 cells) | `scripts/slvt_share.py` on the placed and the final database (`runs/reports/release1_slvt_final.txt`) |
 | Outline | 2:1, long side east-west, 54% at the floorplan; die at most 34,000 um2 | 259.2 x 130.7 um die, 33,872 um2; 53.7% at the floorplan, 55.3% final | `flow/floorplan.py`, sign-off `goals` and `routing` |
 | Routing layers | M1 to M7 | signals M2 to M7, clocks M4 to M7, supply straps to M7; 512,184 um of wire, 0 router violations | sign-off `routing` |
 | Static IR drop | at most 2% per rail, each SRAM at 1.2 mW | 0.58% (4.06 mV) | sign-off `ir` |
@@ -54,6 +67,7 @@ in the same `make signoff` on the same database.
 | DRC, LVS | no class of error beyond a stock block's | DRC 0 in 73 of 364 windows; LVS 7 of 7 | sign-off `drc`, `lvs` |
 | Power | reported | 47.09 mW on the workload at TT (SRAMs 22.15, combinational 10.40, sequential 7.26, clock 7.28, leakage 1.28) | sign-off `power` |
 | Instances | about 50,000 | 118,995 final (118,987 standard cells, 8 SRAMs); 116,623 synthesized | `scripts/count_by_unit.py` (listed miss, `cell_count`) |
+| No control output unknown after reset | four-state simulation in Icarus | RTL passes; final netlist passes with the specification's power-up sequence (func and shift, 862 s); fails with `rst_n` low from power-up (listed miss) | `scripts/reset_x_sim.sh` (`runs/reset-x.rst`, `runs/reports/reset_x_final_release1.txt`) |
 | Mutants | 26 of 30; 14 of 20 in control | 26 of 30; 17 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.3% of branches | sign-off `coverage` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built by `make -j2 handoff` on the release database (about 11 min); pins, SDC, parasitics and both models pass their checks; model port slacks within +5.7 ps (SS) and -2.5 ps (FF) of the flat sign-off timing (`runs/reports/release1_handoff_checks.txt`) | `make -j2 handoff`, `doc/integration.rst` |
@@ -78,6 +92,12 @@ Open, in `signoff/pending` with its figure and cause:
   (`doc/microarchitecture.rst`, Size by unit and cell kind). The design is
   neither padded nor cut to meet the plan. The project's cell-count measure
   fails on it, so `make signoff` ends with an error after its sign-off run.
+- Four-state reset from power-up: with `rst_n` low from time 0, the final
+  netlist keeps `e_valid`, `e_sob` and `e_stat` unknown from cycle 34
+  until a second reset, since the divider clears only on a low sample that
+  follows a high one (design review DR-12). With one high sample first, as
+  the specification (Reset) now asks, it passes. `make signoff` runs both
+  and ends with an error on the listed one.
 
 ## Building
 
@@ -108,7 +128,8 @@ The requirements aim at 20 minutes. Synthesis, floorplan and placement of the
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | synthesis to GDS with the routed hold and slew ECO, the project's reports, and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure fails (the cell count does) |
+| `make signoff` | the tool check, the tests and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or a listed four-state run fails (the cell count and the power-up run do) |
+| `make reset_x_rtl`, `make reset_x_final` | the four-state reset simulation of the RTL and of the final netlist |
 | `make -j2 handoff` | the hand-off views of the final database and their checks into `build/handoff`; it needs the sign-off run of the same database (`doc/integration.rst`) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages; each keeps its database under `build/flow` |
 | `make clock_report_cts`, `make clock_report_final` | the project's clock report at SS, TT and FF |
