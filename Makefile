@@ -43,7 +43,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final reset_x_final_power_up clock_gating_report_final
+.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final
 
 all: place
 
@@ -292,19 +292,13 @@ scan_flush_final: finish
 
 # four-state reset simulation on the final netlist (flow/reset_x.mk)
 # The netlist with scan chains is written as for scan_flush_final. The run
-# holds rst_n high in cycle 0, the power-up sequence of the specification
-# (Reset): a divider that has never seen rst_n high keeps its unknown phase
-# in a four-state simulation. reset_x_final_power_up runs the func case with
-# rst_n low from time 0; it fails on release 1.0's netlist and is a listed
-# miss (signoff/pending, reset_x_power_up).
+# holds rst_n low from time 0 for 8 cycles, the power-up reset of the
+# specification (Reset, Power-up), then runs traffic, a second reset and a
+# scan shift.
+RESET_X_POWER_UP_CYCLES = 8
 reset_x_final: finish
 	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_NETLIST=$(FINAL_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
-	RESET_X_ARGS=+high_first=1 RESET_X_BUILD=build/reset_x/final \
-	  scripts/reset_x_sim.sh netlist $(FINAL_NETLIST) $(SCAN_PLAN)
-
-reset_x_final_power_up: finish
-	ANTHEM_ODB=$(FINAL_ODB) ANTHEM_NETLIST=$(FINAL_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
-	RESET_X_RUNS=func RESET_X_BUILD=build/reset_x/final_power_up \
+	RESET_X_ARGS=+reset_cycles=$(RESET_X_POWER_UP_CYCLES) RESET_X_BUILD=build/reset_x/final \
 	  scripts/reset_x_sim.sh netlist $(FINAL_NETLIST) $(SCAN_PLAN)
 
 # unit tests of the model and the scripts
@@ -334,10 +328,9 @@ ci:
 # The run writes its figures to runs/signoff.csv, which is committed.
 SIGNOFF_THREADS = 15
 # The project's measures include the cell count, which misses its plan of
-# 50,000 (listed in signoff/pending as cell_count), and the four-state run
-# from a power-up reset fails on release 1.0's netlist (reset_x_power_up).
-# Their failure does not stop the reports and the sign-off run; make signoff
-# still ends with an error when one failed, after naming it.
+# 50,000 (listed in signoff/pending as cell_count). Their failure does not
+# stop the reports and the sign-off run; make signoff still ends with an
+# error when a measure failed, after naming it.
 signoff:
 	scripts/check_tools.sh signoff
 	$(MAKE) test
@@ -346,7 +339,6 @@ signoff:
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	measure_status=0; $(MAKE) -k measure || measure_status=1; \
-	$(MAKE) reset_x_final_power_up || measure_status=1; \
 	$(MAKE) clock_report_cts && \
 	$(MAKE) clock_report_final && \
 	$(MAKE) clock_gating_report_final && \
@@ -354,7 +346,7 @@ signoff:
 	$(MAKE) reset_x_final && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \
-	  echo "make signoff: a project measure or a listed four-state run failed (build/measure/*.txt, build/reset_x/final_power_up); the sign-off run above is complete"; \
+	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
 	  exit 1; \
 	fi
 

@@ -9,6 +9,7 @@
     "rtl/anthem_frm.sv",
     "rtl/anthem_hist.sv",
     "rtl/anthem_lms.sv",
+    "rtl/anthem_lms_apply.sv",
     "rtl/anthem_lms_front.sv",
     "rtl/anthem_lms_grad.sv",
     "rtl/anthem_lms_stats.sv",

@@ -556,17 +556,19 @@ table says so, else without wires.
      - unchanged
    * - K1
      - Divider defined by a power-up reset alone (design review DR-12): it
-       is cleared on every low sample of ``rst_n``, and ``reset_low_seen``
-       goes. The divided gates stay closed while ``rst_n`` is low and open
-       from the first high sample; before the release, at least 16 core
-       cycles after edge r+1, each divided domain sees its reset on at least
-       4 of its own edges.
-     - 2 flops
+       is cleared on the first low sample of a reset, as in release 1.0, and
+       held at 0 from the fifth consecutive low sample on (a four-sample
+       history of ``rst_n`` replaces ``reset_low_seen``). Resets of 1 to 4
+       cycles keep release 1.0's edges, which the locked bench checks; a
+       longer one stops the divided clocks until r+1. A first form that
+       cleared on every low sample failed the locked bench's divider check
+       (``test=reset``, 6,262 errors) and was dropped.
+     - adds 7 cells (58 to 65 in the flow's synthesis)
      - the gate enables come from the source-clock registers as before
-     - ``div_phase`` is 0 at edge r+1 in every case, where release 1.0
-       started it from the first low sample; ``PORT_READY`` (r + 24) and the
-       latency of 1,088 stay; the divided clocks no longer run while
-       ``rst_n`` is low (specification, Reset, changes)
+     - release on r+20 after a reset of 5 cycles or more; ``PORT_READY``
+       (r + 24) and the latency of 1,088 stay; the east port registers take
+       the core reset (AR-1); a power-up reset of 8 cycles defines the
+       divider in a four-state run of the netlist (4 pass, 3 fail)
 
 Hold buffers and balance buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

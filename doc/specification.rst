@@ -234,44 +234,55 @@ Reset
 -----
 
 ``rst_n`` is synchronous to ``clk_core`` and active low. No clock domain is
-reset alone. While ``rst_n`` is sampled low, and until the release edge below,
-the three internal resets (core, div2, div4) are asserted. ``div_phase`` is
-cleared in the first cycle in which ``rst_n`` is sampled low and counts freely
-after that, so the divided clocks keep running during reset and every domain
-sees its reset on at least two of its own rising edges.
+reset alone. Let c be the first cycle in which ``rst_n`` is low and r the
+first cycle in which it is high again; the engine samples them on edges c+1
+and r+1, and L = r - c. From edge c+1 until the release edge below, the
+three internal resets (core, div2, div4) are asserted.
 
-Let r be the first cycle in which ``rst_n`` is high after being low (the
-engine samples it on edge r+1). The internal resets are released together on
-the first core edge that is a ``clk_div4`` rising edge and comes at least 16
-core cycles after edge r+1. The west port ignores every word in the cycles
-before r + ``PORT_READY`` (r + 24), which is after the release for every
-divider phase, and accepts the word of cycle r + 24. A reset clears all
-blocks in flight, all configuration (back to the reset values below), the
-adaptation state and the status counters. If ``rst_n`` is first low in cycle c, the
-east outputs are 0 from cycle c + 4 until the first decision of a new block;
-in cycles c to c + 3 they are not specified.
+``div_phase`` is cleared on edge c+1 and counts on edges c+2 to c+4. From
+edge c+5, the fifth consecutive low sample, it is held at 0 on every low
+sample, and it counts again from edge r+1.
 
-A reset of one cycle is enough: the first low sample asserts the three
-internal resets, and the release waits for a ``clk_div4`` edge at least 16
-core cycles after edge r+1, so the ``clk_div4`` domain sees its reset on at
-least 4 of its own edges, ``clk_div2`` on 8 and the core domain on 16, at any
-divider phase.
+- A reset of 1 to 4 cycles behaves as in release 1.0: the divider runs on
+  from edge c+1, ``clk_div2`` rises on c+3 and every second edge after it,
+  ``clk_div4`` on c+5 and every fourth edge. The release comes on edge c+21
+  (r+20, r+19, r+18 and r+17 for L = 1 to 4). A block whose ``w_sob`` is in
+  cycle t runs at divider phase (t - c - 1) mod 4.
+- A reset of 5 cycles or more holds the divider from edge c+5. The last
+  divided edges are ``clk_div2`` on c+3 and c+5 and ``clk_div4`` on c+5; no
+  divided edge comes from c+6 to r+1. ``clk_div2`` rises again on r+2 and
+  ``clk_div4`` on r+4, so no divided period is shortened. The release comes
+  on edge r+20, and a block runs at phase (t - r) mod 4. A reset of exactly
+  5 cycles gives the same edges as release 1.0.
 
-Power-up. The divider and the core gate's enable register have no reset.
-The divider is cleared by a low sample of ``rst_n`` that follows a high one;
-a ``rst_n`` that is low from power-up leaves the divider at the phase that it
-powered up in, and it counts from there. The function and the latency do not
-depend on that phase, but a four-state simulation cannot resolve it: the
-divided clocks, their resets and then ``e_valid``, ``e_sob`` and ``e_stat``
-stay unknown. The integration therefore holds ``rst_n`` high on at least one
-``clk_core`` rising edge after the clock starts, and then low for at least one
-cycle. The four-state run of ``scripts/reset_x_sim.sh`` on release 1.0's
-netlists (run ``reset-x``) holds it high in cycle 0, so that the first edge
-samples it high, and low in cycle 1; with ``rst_n`` low from time 0 the same
-netlists keep the three flags unknown from cycle 34 until a second reset,
-while the RTL, whose ``if`` reads an unknown ``reset_low_seen`` as false,
-passes. Design review
-finding DR-12 gives the change for release 1.1.
+The internal resets are released together on the first core edge that is a
+``clk_div4`` rising edge at least 16 core cycles after edge r+1. Before it,
+``clk_div4`` sees its reset on at least 4 of its own edges, ``clk_div2`` on
+9 and the core domain on 20. The west port ignores every word before cycle
+r + ``PORT_READY`` (r + 24), which is after the release for every reset
+length, and accepts the word of cycle r + 24. A reset of one cycle is
+enough. A reset clears all blocks in flight, all configuration (back to the
+reset values below), the adaptation state and the status counters. The east
+outputs are 0 from cycle c + 4 until the first decision of a new block; in
+cycles c to c + 3 they are not specified. This holds with the divided clocks
+stopped: the five east port registers (``e_dec``, ``e_valid``, ``e_sob``,
+``e_stat``) are clocked by ``clk_core`` and take the core reset, which is
+asserted from edge c+1.
+
+Power-up. The divider, its record of the last four ``rst_n`` samples and
+the core gate's enable register have no reset. The integration holds
+``rst_n`` low from power-up for at least 8 ``clk_core`` cycles: the fifth
+consecutive low sample defines the divider whatever it powered up in, and
+the long-reset figures above apply. A ``rst_n`` that is high on at least one
+edge and then low for at least one cycle defines it too. The four-state run
+of ``scripts/reset_x_sim.sh`` with ``rst_n`` low from time 0 passes on the
+synthesized netlist of release 1.1's RTL for 8 and for 4 cycles and fails
+for 3 (``e_valid``, ``e_sob``, ``e_stat`` unknown from cycle 36); the RTL's
+four-state run passes even for 1 cycle, since an unknown condition takes an
+``if``'s else branch, so only the netlist run shows the limit. Release 1.0's
+divider cleared only on a low sample that followed a high one, and its
+netlists kept the three flags unknown with ``rst_n`` low from time 0 (run
+``reset-x``; design review DR-12).
 
 Scan shift. In shift mode (``test_mode`` and ``scan_en`` at 1) bit i of
 ``scan_out`` is defined from shift edge L_i on, where L_i is the length of
@@ -438,7 +449,17 @@ Target and branch metrics
 Add-compare-select
    State ``s = 4 d0 + d1`` holds the symbols of steps n and n-1. Path metrics
    are 18 bits wide and wrap modulo 2^18. ``u < v`` means that
-   ``(u - v) mod 2^18 >= 2^17``. All 16 path metrics are 0 before step 0. At
+   ``(u - v) mod 2^18 >= 2^17``.
+
+   The RTL holds them on 17 bits, modulo 2^17, with ``u < v`` when
+   ``(u - v) mod 2^17 >= 2^16``; every compare decides as on 18 bits. With y
+   in [-256, 255] and p in [-128, 127], one step's branch metrics span at
+   most 24,480, so the 16 path metrics after a step lie within 2 x 24,480 =
+   48,960 (every state is reachable from every state two steps back), and
+   the four candidates of one state within 55,770. Both spreads are below
+   2^16, where the two modulo orders agree. The bound holds for every step,
+   the start with all path metrics 0 and the best-state scan after step
+   255. The model keeps 18 bits. All 16 path metrics are 0 before step 0. At
    each step n = 0 to 255, for each state ``s = 4 d0 + d1`` and each candidate
    j = 0 to 3 (``d2 = j``, predecessor state ``4 d1 + j``)::
 

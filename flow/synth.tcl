@@ -22,6 +22,12 @@ setattr -set init 1'b0 {anthem_clk$*/w:core_enable}
 synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+# flatten the decoder's submodules into the decoder (area plan F2)
+# Each kept submodule costs an inverter for every register bit at its ports,
+# since the flops have only QN, and ABC maps across the boundaries once they
+# go: 4,694 cells fewer in the two decoders. The decoders stay modules, so
+# their cells keep the names u_vit_a and u_vit_b.
+setattr -mod -unset keep_hierarchy anthem_vit_acs* anthem_vit_bm* anthem_vit_buffer* anthem_vit_traceback*
 
 # map for speed
 # SYNTH_ARGS holds -noabc: the generic ABC pass is skipped, and ABC runs once
@@ -31,10 +37,10 @@ set synth_args [concat $::env(SYNTH_ARGS) \
 synth -flatten -run coarse:fine {*}$synth_args
 
 # map the half- and quarter-rate units with plain adders
-# The decoders run at 1882 ps and the gradient and counters at 3765 ps, so
-# their adders keep yosys's Brent-Kung carry network; the Kogge-Stone map
-# below serves the core-clock units only.
-select -set slow_units anthem_vit* anthem_lms_grad* anthem_lms_stats*
+# The decoders run at 1882 ps and the gradient, the bank update and the
+# counters at 3765 ps, so their adders keep yosys's Brent-Kung carry network;
+# the Kogge-Stone map below serves the core-clock units only.
+select -set slow_units anthem_vit* anthem_lms_grad* anthem_lms_apply* anthem_lms_stats*
 memory_map @slow_units
 opt -full @slow_units
 techmap @slow_units
@@ -67,11 +73,16 @@ setundef -zero
 # map logic
 # The half- and quarter-rate units map for area at their own period and
 # without SLVT cells, which keeps the SLVT share for the core-clock paths.
-set area_script $::env(SCRIPTS_DIR)/abc_area.script
+# flow/abc_area_nf.script maps with ABC's &nf, then buffers and sizes at the
+# period as ORFS's abc_area.script does (area plan F1). The period also
+# reaches &nf as {D}; a trial of u_lms gave the same map without it. ORFS's script maps with
+# 'map', which gave 1.8 times the cells on these multipliers and adders:
+# 116,623 cells in all with it, 93,378 with &nf (make synth, F1 alone).
+set area_script [file normalize flow/abc_area_nf.script]
 set slow_args [list -script $area_script {*}$lib_args {*}$lib_dont_use_args \
   -dont_use *_ASAP7_75t_SL -constr $::env(OBJECTS_DIR)/abc.constr]
 abc {*}$slow_args -D 1882 anthem_vit*
-abc {*}$slow_args -D 3765 anthem_lms_grad* anthem_lms_stats*
+abc {*}$slow_args -D 3765 anthem_lms_grad* anthem_lms_apply* anthem_lms_stats*
 abc {*}$abc_args * @slow_units %d
 splitnets
 opt_clean -purge

@@ -43,8 +43,6 @@ module anthem_lms #(
 );
 
   localparam int CENTRE = (FFE_TAPS - 1) / 2;
-  localparam logic signed [16:0] BANK_MAX = 32767;
-  localparam logic signed [16:0] BANK_MIN = -32768;
   localparam logic signed [8:0]  P_MAX = 127;
   localparam logic signed [8:0]  P_MIN = -128;
 
@@ -110,12 +108,10 @@ module anthem_lms #(
   logic [7:0]                      p_applied;
   logic                            apply_now;
   logic [1:0]                      apply_num;
-  logic [FFE_TAPS-1:0][15:0]       bank_base;
+  logic [FFE_TAPS-1:0]             tap_load;
   logic [7:0]                      p_base;
   logic [7:0]                      p_merged;
-  logic [FFE_TAPS-1:0][11:0]       update_to_apply;
   logic [FFE_TAPS*8-1:0]           tap_of_bank;
-  logic [FFE_TAPS-1:0][16:0]       bank_diff;
   logic [8:0]                      p_sum;
 
   anthem_lms_front #(
@@ -260,26 +256,29 @@ module anthem_lms #(
     end
   end
 
-  // bank_j = sat_16(bank_j - U_j)
-  for (genvar j = 0; j < FFE_TAPS; j++) begin : tap_apply
-    always_comb begin
-      update_to_apply[j] = bank_apply_slot ? slot_update_odd[j] : slot_update_even[j];
-      bank_diff[j] = {bank[j][15], bank[j]} - 17'($signed(update_to_apply[j]));
-      if ($signed(bank_diff[j]) > BANK_MAX) begin
-        bank_applied[j] = 16'h7fff;
-      end else if ($signed(bank_diff[j]) < BANK_MIN) begin
-        bank_applied[j] = 16'h8000;
-      end else begin
-        bank_applied[j] = bank_diff[j][15:0];
-      end
-    end
-  end
+  // bank_j = sat_16(bank_j - U_j) in a quarter-rate unit: its inputs are
+  // div4 registers and its result feeds only the bank, so it is mapped for
+  // area with u_grad and u_stats, as a slow unit of synthesis.
+  anthem_lms_apply #(
+    .FFE_TAPS(FFE_TAPS)
+  ) u_apply (
+    .bank(bank),
+    .slot_update_even(slot_update_even),
+    .slot_update_odd(slot_update_odd),
+    .apply_slot(bank_apply_slot),
+    .bank_applied(bank_applied)
+  );
 
   // The taps take the update one div4 cycle after the completion, so that
   // done_req4 drives a few registers instead of every bank bit. A tap
   // written at a start on that same edge keeps its written value, which
   // keeps the order "update, then written values". p takes its update at
   // once because the starting block's settings need it.
+  // Every request is seen by one div4 edge: u_frm holds start_req4 and
+  // done_req4 from the core-cycle event to the end of the next phase-3
+  // cycle, whose closing core edge is the div4 edge, and clears them there.
+  // bank_apply_pending is then high for one div4 cycle, so a completion
+  // subtracts U_j once.
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       bank_apply_pending <= 1'b0;
@@ -298,25 +297,38 @@ module anthem_lms #(
     apply_num = done_num + 2'd1;
     apply_now = done_req4 && apply_live;
     for (int j = 0; j < FFE_TAPS; j++) begin
-      bank_base[j] = (bank_apply_pending && !bank_written[j]) ? bank_applied[j] : bank[j];
+      tap_load[j] = !rst_div4_n || (start_req4 && cfg_tap_wr[j]) || (bank_apply_pending && !bank_written[j]);
     end
     p_base = apply_now ? p_applied : p_state;
     p_merged = cfg_p_wr ? cfg_p : p_base;
   end
 
+  // Each tap loads only through its enable tap_load[j]: at the reset, at a
+  // start that writes it, or with a pending update that the start did not
+  // overwrite. The reset is part of the enable, so that synthesis gates the
+  // tap's 16 flops with one clock gate instead of a hold multiplexer in
+  // front of every bit. The bank stays on clk_div4, as in release 1.0: the
+  // loads come on the same edges as before.
+  always_ff @(posedge clk_div4) begin
+    for (int j = 0; j < FFE_TAPS; j++) begin
+      if (tap_load[j]) begin
+        if (!rst_div4_n) begin
+          bank[j] <= ((j == CENTRE) || (j == CENTRE + 1)) ? 16'd16384 : 16'd0;
+        end else if (start_req4 && cfg_tap_wr[j]) begin
+          bank[j] <= {cfg_tap[8 * j +: 8], 8'd0};
+        end else begin
+          bank[j] <= bank_applied[j];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
-      for (int j = 0; j < FFE_TAPS; j++) begin
-        bank[j] <= ((j == CENTRE) || (j == CENTRE + 1)) ? 16'd16384 : 16'd0;
-      end
       p_state <= '0;
     end else if (start_req4) begin
-      for (int j = 0; j < FFE_TAPS; j++) begin
-        bank[j] <= cfg_tap_wr[j] ? {cfg_tap[8 * j +: 8], 8'd0} : bank_base[j];
-      end
       p_state <= p_merged;
     end else begin
-      bank <= bank_base;
       p_state <= p_base;
     end
   end
@@ -389,6 +401,39 @@ module anthem_lms #(
 
   // The block that completes is the one whose number the div4 domain holds
   done_matches_block: assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !reset_seen) !done_req4 || (done_num == blk_num_seen));
+
+  // A completion is seen by one div4 edge, and its update is pending for one div4 cycle
+  done_seen_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (done_req4 && (div_phase == 2'd3)) |=> !done_req4);
+  update_pending_once: assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !reset_seen) bank_apply_pending |=> !bank_apply_pending);
+
+  // The bank changes at most once for each completion. bank_loads_after_done
+  // counts the div4 edges after the edge that took done_req4 at which the
+  // bank changed with neither a start nor the reset on that edge.
+  logic [FFE_TAPS-1:0][15:0] bank_before;
+  logic                      edge_took_done;
+  logic                      edge_took_start;
+  logic                      bank_changed;
+  int                        bank_loads_after_done = 0;
+
+  always_ff @(posedge clk_div4) begin
+    bank_before <= bank;
+    edge_took_done <= done_req4;
+    edge_took_start <= start_req4 || !rst_div4_n;
+  end
+
+  always_comb begin
+    bank_changed = (bank != bank_before);
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n || edge_took_done) begin
+      bank_loads_after_done <= 0;
+    end else if (bank_changed && !edge_took_start) begin
+      bank_loads_after_done <= bank_loads_after_done + 1;
+    end
+  end
+
+  bank_once_per_completion: assert property (@(posedge clk_div4) disable iff (!rst_div4_n || !reset_seen) bank_loads_after_done <= 1);
 `endif
 
 endmodule

@@ -79,9 +79,9 @@ module anthem_lms_front #(
   logic [1:0]  previous_dec;
   logic [2:0]  level_sum;
   logic [8:0]  in_error;
-  logic [8:0]  error_ring [8];
-  logic [2:0]  ring_write;
-  logic [2:0]  ring_read;
+  logic [8:0]  error_ring [4];
+  logic [1:0]  ring_write;
+  logic [1:0]  ring_read;
 
   // Alignment for the next stream, set as its first decision arrives
   assign stream_first = lms_valid && !lms_sub && (lms_step == 8'd16);
@@ -158,8 +158,13 @@ module anthem_lms_front #(
   end
 
   // Errors of the gradient steps wait C steps for the end of their window.
-  // Every error written is read in order before the sub-block ends, so the
-  // ring works as a FIFO of up to five entries.
+  // Writes come at steps 16 + C + 4k (27, 31, ..., 227) and reads at
+  // 16 + 2C + 4k (38, 42, ..., 238), both from the aligned stage, so an entry
+  // lives C = 11 steps whatever the divider phase. At most three entries are
+  // live (after the writes at steps 35, 39, ...); the slot of step s is
+  // written again at step s + 16, five steps after its read. Every error
+  // written is read in order before the sub-block ends, so four entries with
+  // 2-bit pointers work as a FIFO.
   always_ff @(posedge clk) begin
     if (aligned_valid && aligned_grad_step) begin
       error_ring[ring_write] <= aligned_error;
@@ -172,10 +177,10 @@ module anthem_lms_front #(
       ring_read <= '0;
     end else begin
       if (aligned_valid && aligned_grad_step) begin
-        ring_write <= ring_write + 3'd1;
+        ring_write <= ring_write + 2'd1;
       end
       if (aligned_valid && aligned_window_step) begin
-        ring_read <= ring_read + 3'd1;
+        ring_read <= ring_read + 2'd1;
       end
     end
   end
@@ -233,6 +238,21 @@ module anthem_lms_front #(
 
   // Gradient steps meet the div4 edge in lane 0
   window_in_lane0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(aligned_valid && aligned_window_step) || (div_phase == 2'd2));
+
+  // Live entries of the error ring: a write never finds the four entries
+  // live and a read never finds none. The schedule keeps at most three.
+  int ring_live = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_live <= 0;
+    end else begin
+      ring_live <= ring_live + int'(aligned_valid && aligned_grad_step) - int'(aligned_valid && aligned_window_step);
+    end
+  end
+
+  ring_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(aligned_valid && aligned_grad_step) || (ring_live < 4));
+  ring_no_underrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(aligned_valid && aligned_window_step) || (ring_live > 0));
 `endif
 
 endmodule

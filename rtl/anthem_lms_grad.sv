@@ -29,10 +29,20 @@ module anthem_lms_grad #(
   logic [FFE_TAPS-1:0][5:0]          window;
   logic [FFE_TAPS-1:0][SUM_BITS-1:0] gradient;
   logic [FFE_TAPS-1:0][SUM_BITS-1:0] gradient_base;
-  logic [FFE_TAPS-1:0][14:0]         product;
+  logic [FFE_TAPS-1:0][SUM_BITS-1:0] gradient_sum;
+  // One tap's window at a time: Icarus takes no part-select of a packed array element with a
+  // loop index inside a function argument.
+  logic [5:0]                        tap_window;
   logic [3:0]                        shift_left;
   logic                              holding;
   logic                              gradient_slot;
+
+  // Multiples of the error shared by the 23 taps: e, 2e, -e and -2e. A 9-bit
+  // e lies in [-256, 255], so -2e reaches 512 and needs 11 bits.
+  logic signed [10:0]                error_times_one;
+  logic signed [10:0]                error_times_two;
+  logic signed [10:0]                error_times_minus_one;
+  logic signed [10:0]                error_times_minus_two;
 
   // Window of the gradient step in lane 0: window[j] = x(s - j)
   always_comb begin
@@ -53,18 +63,52 @@ module anthem_lms_grad #(
     end
   end
 
-  // Products and accumulation, one gradient step per div4 cycle
+  // Products from radix-4 Booth digits of x
+  // x = d0 + 4 d1 + 16 d2 with d_i = -2 x[2i+1] + x[2i] + x[2i-1] (x[-1] = 0)
+  // in {-2, -1, 0, 1, 2} covers every 6-bit x in [-32, 31]. Each digit selects
+  // one shared multiple of e, and the three selected terms and the
+  // accumulator go into one sum, so the 23 taps share the multiples and no
+  // tap has a multiplier of its own. |e x| <= 8,192 for any 9-bit e, so the
+  // sum equals the accumulator plus the exact product, as before.
+  function automatic logic signed [10:0] booth_term(
+    input logic [2:0]         digit_bits,
+    input logic signed [10:0] times_one,
+    input logic signed [10:0] times_two,
+    input logic signed [10:0] times_minus_one,
+    input logic signed [10:0] times_minus_two
+  );
+    case (digit_bits)
+      3'b001, 3'b010: booth_term = times_one;
+      3'b011:         booth_term = times_two;
+      3'b100:         booth_term = times_minus_two;
+      3'b101, 3'b110: booth_term = times_minus_one;
+      default:        booth_term = '0;
+    endcase
+  endfunction
+
+  // Accumulation, one gradient step per div4 cycle
   always_comb begin
+    error_times_one = 11'($signed(grad_error));
+    error_times_two = error_times_one <<< 1;
+    error_times_minus_one = -error_times_one;
+    error_times_minus_two = -error_times_two;
     for (int j = 0; j < FFE_TAPS; j++) begin
-      product[j] = 15'($signed(grad_error) * $signed(window[j]));
+      tap_window = window[j];
       gradient_base[j] = grad_first ? '0 : gradient[j];
+      gradient_sum[j] = gradient_base[j]
+        + SUM_BITS'(booth_term({tap_window[1:0], 1'b0}, error_times_one, error_times_two,
+                               error_times_minus_one, error_times_minus_two))
+        + (SUM_BITS'(booth_term(tap_window[3:1], error_times_one, error_times_two,
+                                error_times_minus_one, error_times_minus_two)) <<< 2)
+        + (SUM_BITS'(booth_term(tap_window[5:3], error_times_one, error_times_two,
+                                error_times_minus_one, error_times_minus_two)) <<< 4);
     end
   end
 
   always_ff @(posedge clk) begin
     if (grad_valid) begin
       for (int j = 0; j < FFE_TAPS; j++) begin
-        gradient[j] <= gradient_base[j] + SUM_BITS'($signed(product[j]));
+        gradient[j] <= gradient_sum[j];
       end
     end else if (shift_left != 4'd0) begin
       for (int j = 0; j < FFE_TAPS; j++) begin

@@ -36,9 +36,12 @@ module anthem_lms_stats (
   logic              quad_starts;
   logic              quad_ends;
   logic [3:0][8:0]   previous_error;
-  logic [3:0][16:0]  pf_product;
-  logic [3:0][9:0]   pf_term;
-  logic [3:0][10:0]  post_error;
+  logic signed [9:0] p_times_one;
+  logic signed [9:0] p_times_two;
+  logic signed [9:0] p_times_minus_one;
+  logic signed [9:0] p_times_minus_two;
+  logic [3:0][10:0]  previous_digit_bits;
+  logic [3:0][16:0]  post_scaled;
   logic [3:0]        sign_counted;
   logic [3:0]        sign_agree;
   logic [3:0][9:0]   sign_step;
@@ -63,12 +66,52 @@ module anthem_lms_stats (
   end
 
   // e_y(n) = e_z(n) + ((p * e_z(n-1) + 64) >>> 7), then sgn(e_y(n)) * sgn(e_z(n-1))
+  // Only the sign and the zero test of e_y(n) are used. With
+  // t = p e_z(n-1) + 128 e_z(n) + 64, e_y(n) = t >>> 7, so e_y(n) is 0 when
+  // 0 <= t < 128 (t[16:7] all 0) and negative when t < 0 (t[16]). One sum per
+  // lane gives t, with the product from radix-4 Booth digits of e_z(n-1)
+  // selecting multiples of p that the four lanes share.
+  // Width of t: for any 9-bit e_z(n), e_z(n-1) in [-256, 255] and p in
+  // [-128, 127], t lies in [-65,344, 65,472], inside the 17 bits of
+  // [-65,536, 65,535], so no bit of t is lost. (u_front gives e_z in
+  // [-224, 223], where t lies in [-57,152, 57,280].)
+  always_comb begin
+    p_times_one = 10'($signed(block_p));
+    p_times_two = p_times_one <<< 1;
+    p_times_minus_one = -p_times_one;
+    p_times_minus_two = -p_times_two;
+  end
+
+  // digit d_i = -2 e[2i+1] + e[2i] + e[2i-1] (e[-1] = 0) selects one multiple of p
+  function automatic logic signed [9:0] booth_term(
+    input logic [2:0]        digit_bits,
+    input logic signed [9:0] times_one,
+    input logic signed [9:0] times_two,
+    input logic signed [9:0] times_minus_one,
+    input logic signed [9:0] times_minus_two
+  );
+    case (digit_bits)
+      3'b001, 3'b010: booth_term = times_one;
+      3'b011:         booth_term = times_two;
+      3'b100:         booth_term = times_minus_two;
+      3'b101, 3'b110: booth_term = times_minus_one;
+      default:        booth_term = '0;
+    endcase
+  endfunction
+
   for (genvar i = 0; i < 4; i++) begin : lane
-    assign pf_product[i] = 17'($signed(block_p) * $signed(previous_error[i]));
-    assign pf_term[i] = 10'(($signed(pf_product[i]) + 17'sd64) >>> 7);
-    assign post_error[i] = 11'($signed(quad_error[i])) + 11'($signed(pf_term[i]));
-    assign sign_counted[i] = quad_valid[i] && quad_count_sign[i] && (post_error[i] != 11'd0) && (previous_error[i] != 9'd0);
-    assign sign_agree[i] = post_error[i][10] == previous_error[i][8];
+    // five digits cover the 9-bit e_z(n-1); the top digit reads the sign twice
+    assign previous_digit_bits[i] = {previous_error[i][8], previous_error[i], 1'b0};
+    assign post_scaled[i] =
+        17'($signed(booth_term(previous_digit_bits[i][2:0], p_times_one, p_times_two, p_times_minus_one, p_times_minus_two)))
+      + (17'($signed(booth_term(previous_digit_bits[i][4:2], p_times_one, p_times_two, p_times_minus_one, p_times_minus_two))) <<< 2)
+      + (17'($signed(booth_term(previous_digit_bits[i][6:4], p_times_one, p_times_two, p_times_minus_one, p_times_minus_two))) <<< 4)
+      + (17'($signed(booth_term(previous_digit_bits[i][8:6], p_times_one, p_times_two, p_times_minus_one, p_times_minus_two))) <<< 6)
+      + (17'($signed(booth_term(previous_digit_bits[i][10:8], p_times_one, p_times_two, p_times_minus_one, p_times_minus_two))) <<< 8)
+      + (17'($signed(quad_error[i])) <<< 7)
+      + 17'd64;
+    assign sign_counted[i] = quad_valid[i] && quad_count_sign[i] && (post_scaled[i][16:7] != 10'd0) && (previous_error[i] != 9'd0);
+    assign sign_agree[i] = post_scaled[i][16] == previous_error[i][8];
     assign sign_step[i] = !sign_counted[i] ? 10'd0 : (sign_agree[i] ? 10'd1 : 10'h3ff);
     assign error_mag[i] = quad_error[i][8] ? 9'(-quad_error[i]) : quad_error[i];
     assign error_hit[i] = quad_valid[i] && quad_count_error[i] && (error_mag[i] > {1'b0, block_threshold});

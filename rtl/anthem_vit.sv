@@ -39,10 +39,11 @@ module anthem_vit (
   logic signed [7:0] sample_tap;
   logic metric_valid;
   logic [7:0] metric_step;
+  logic [3:0] metric_first;
   logic [1:0] metric_generation;
   logic metric_bank;
   logic [6:0][6:0][15:0] metric;
-  logic [15:0][17:0] path_metric;
+  logic [15:0][16:0] path_metric;
   logic [31:0] survivor_word;
   logic step_live;
   logic forward_done;
@@ -118,6 +119,7 @@ module anthem_vit (
     .sample_tap(sample_tap),
     .metric_valid(metric_valid),
     .metric_step(metric_step),
+    .metric_first(metric_first),
     .metric_generation(metric_generation),
     .metric_bank(metric_bank),
     .metric(metric)
@@ -127,7 +129,7 @@ module anthem_vit (
   anthem_vit_acs u_acs (
     .clk(clk),
     .metric_valid(metric_valid),
-    .metric_first(metric_step == 8'd0),
+    .metric_first(metric_first),
     .metric(metric),
     .path_metric(path_metric),
     .survivor_word(survivor_word)

@@ -3,27 +3,37 @@
 module anthem_vit_acs (
   input  logic                  clk,
   input  logic                  metric_valid,
-  input  logic                  metric_first,
+  input  logic [3:0]            metric_first,
   input  logic [6:0][6:0][15:0] metric,
-  output logic [15:0][17:0]     path_metric,
+  output logic [15:0][16:0]     path_metric,
   output logic [31:0]           survivor_word
 );
 
-  logic [15:0][17:0] previous_metric;
-  logic [15:0][17:0] next_metric;
+  logic [15:0][16:0] previous_metric;
+  logic [15:0][16:0] next_metric;
 
-  // Order path metrics modulo 2^18: u < v when (u - v) mod 2^18 >= 2^17
-  function automatic logic precedes(input logic [17:0] u, input logic [17:0] v);
-    logic [17:0] difference;
+  // Hold path metrics modulo 2^17 and order them: u < v when (u - v) mod 2^17 >= 2^16
+  // The order is exact when the two metrics differ by less than 2^16. Over every p in [-128, 127]
+  // and y in [-256, 255], the 16 path metrics lie within 48,962 of each other after a step (every
+  // state is reached from every state two steps back, and a step's branch metrics lie within
+  // 24,481) and the four candidates of one state within 55,773 (paths of three steps with d0 and
+  // d1 fixed). These bounds count each floor term of a branch metric as up to 1; the maxima over
+  // integer y are 48,960 and 55,770. Both are below 2^16 = 65,536, so every compare here and in
+  // the traceback decides as with exact metrics, ties included. No compare reads an absolute
+  // metric, so the metrics wrap freely and need no normalization. The branch metric (16 bits
+  // signed) is sign-extended by one bit.
+  function automatic logic precedes(input logic [16:0] u, input logic [16:0] v);
+    logic [16:0] difference;
     difference = u - v;
-    return difference[17];
+    return difference[16];
   endfunction
 
   // Start every sub-block from zero metrics
+  // Copy q of the step-0 flag zeroes the metrics of states 4q to 4q + 3.
   always_comb begin
     for (int state = 0; state < 16; state++) begin
-      if (metric_first) begin
-        previous_metric[state] = 18'd0;
+      if (metric_first[state / 4]) begin
+        previous_metric[state] = 17'd0;
       end else begin
         previous_metric[state] = path_metric[state];
       end
@@ -36,14 +46,14 @@ module anthem_vit_acs (
     localparam int D0 = state / 4;
     localparam int D1 = state % 4;
 
-    logic [3:0][17:0] candidate;
+    logic [3:0][16:0] candidate;
     logic low_pick;
     logic high_pick;
     logic [3:0] cross_pick;
     logic high_wins;
 
     for (genvar j = 0; j < 4; j++) begin : g_candidate
-      assign candidate[j] = previous_metric[4 * D1 + j] + {{2{metric[D0 + D1][D1 + j][15]}}, metric[D0 + D1][D1 + j]};
+      assign candidate[j] = previous_metric[4 * D1 + j] + {metric[D0 + D1][D1 + j][15], metric[D0 + D1][D1 + j]};
     end
 
     // Compare in the order of the specification

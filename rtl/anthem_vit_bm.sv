@@ -13,6 +13,7 @@ module anthem_vit_bm (
   input  logic signed [7:0]        sample_tap,
   output logic                     metric_valid,
   output logic [7:0]               metric_step,
+  output logic [3:0]               metric_first,
   output logic [1:0]               metric_generation,
   output logic                     metric_bank,
   output logic [6:0][6:0][15:0]    metric
@@ -182,6 +183,24 @@ module anthem_vit_bm (
     metric_generation <= product_generation;
     metric_bank <= product_bank;
   end
+
+  // Flag step 0 in four copies, registered with metric_step
+  // The ACS zeroes its previous metrics on step 0 through 16 x 17 = 272 multiplexer selects. A
+  // compare of metric_step after its register put 8 bits of decode and the buffering of those
+  // loads in the ACS loop, the worst decoder path of release 1.0. Each copy is taken from
+  // product_step in the cycle that loads metric_step, so it equals metric_step == 0 in every
+  // cycle, and it drives the selects of four states (68 loads). Synthesis merges registers of
+  // equal input unless each has keep, which it takes from the process of its own always_ff.
+  logic [3:0] step_zero_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_step_zero_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      step_zero_copy[copy] <= (product_step == 8'd0);
+    end
+  end
+
+  assign metric_first = step_zero_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

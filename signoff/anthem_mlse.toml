@@ -29,3 +29,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the scan enable of inferred clock gates are added at the floorplan by flow/scan_swap.tcl; flow/scan_stitch.tcl stitches eight chains after global placement, and scan_out is an AND of the last flop with scan_en"
+
+# Outline of release 1.1 (area plan, ANTHEM-MLSE microarchitecture): the
+# floorplan generator sizes the core at 54% of the synthesized cell area with
+# flops as scan flops, 2:1 with the long side east-west. Run area-2 (the
+# area plan's RTL and flow) gave a 230.04 x 116.10 um die, 26,708 um2; the bar
+# leaves about 1% for the outline's snapping to the row and site grid. The
+# locked goal of at most 34,000 um2 stays.
+[[goal]]
+figure = "die_area_um2"
+max = 27000
