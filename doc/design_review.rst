@@ -118,13 +118,16 @@ Findings of the first review
        on an unknown ``reset_low_seen``.
      - medium
      - Release 1.0: the specification (Reset, Power-up) asks for ``rst_n``
-       high on one ``clk_core`` edge before the first reset. Release 1.1: a
-       divider that a power-up reset alone defines, with the divided clocks
-       running during reset.
+       high on one ``clk_core`` edge before the first reset. Release 1.1: the
+       divider is held at 0 from the fifth consecutive low sample, so a
+       power-up reset of 8 cycles defines it; shorter resets keep release
+       1.0's edges.
      - ``make reset_x_final`` (high first) and ``make
        reset_x_final_power_up`` (low from time 0) on the final netlist
-     - open: the power-up case fails on release 1.0 (``signoff/pending``,
-       ``reset_x_power_up``)
+     - open: fails on release 1.0's final netlist (``signoff/pending``,
+       ``reset_x_power_up``); release 1.1's synthesized netlist passes with
+       8 and 4 cycles and fails with 3; its final netlist waits for the
+       release 1.1 run
 
 Findings of the second review
 -----------------------------
@@ -202,7 +205,11 @@ hazard with a worked case; the RTL work answers it.
        else keep the divided clocks running.
      - bench resets of 1, 2, 3 and 100 cycles at each divider phase; the
        four-state run with a 100-cycle reset
-     - open: answered by the K1 RTL work
+     - closed: the five east port registers of ``u_out`` take the core
+       reset from edge c+1 with no divided edge on the path; an RTL probe
+       of an 8-cycle reset mid-output reads 0 from c+2; the four-state runs
+       of the synthesized 1.1 netlist pass with resets of 4, 5, 6 and 8
+       cycles
    * - AR-2
      - Yosys ``clockgate`` ties an inferred gate's test pin low, so
        ``scan_en`` would not open L3's and V1's gates in shift mode.
@@ -224,7 +231,14 @@ hazard with a worked case; the RTL work answers it.
        multicycle path.
      - assertion: the bank changes at most once per event; back-to-back
        blocks at each phase against the model
-     - open: answered by the L3/L4 RTL work
+     - answered: the bank loaded on ``clk_div4`` in release 1.0 too;
+       ``u_frm`` holds each request until the closing ``clk_div4`` edge, so
+       one edge sees each event; the update reaches ``tap_next`` 5 to 8 core
+       cycles and written taps 8 to 11 cycles before the FFE takes block
+       k+4's taps; assertions ``done_seen_once``, ``update_pending_once``,
+       ``bank_once_per_completion`` (each seen firing on a broken copy).
+       Open: no bench run has phase 2 back to back with an update (the
+       design check allows at most 12 runs)
    * - AR-4
      - The interface drops block k's update for a write taken before block
        k+3 completes; the specification's Update rule drops it for a write
@@ -234,7 +248,10 @@ hazard with a worked case; the RTL work answers it.
      - One rule in the specification, the one that the model and RTL of
        release 1.0 follow.
      - a model test and a bench case of the sequence
-     - open
+     - closed in the specification: the model and RTL follow the
+       interface's rule, and the Update rule now says so; bench
+       ``test=config_inflight`` holds the sequence (its update's size not
+       checked)
    * - AR-5
      - Under K1 the release is at r + 20 for every reset length, so the
        divider phase at a block depends only on (w_sob - r) mod 4; runs that
@@ -243,7 +260,11 @@ hazard with a worked case; the RTL work answers it.
      - The specification states the phase rule; bench runs place the first
        ``w_sob`` at r + 24 to r + 27.
      - runs at each of the four offsets
-     - open: answered by the K1 RTL work
+     - answered: with release 1.1's divider, resets of 1 to 4 cycles keep
+       release 1.0's phase rule and the locked bench's resets are 1 to 4
+       cycles; blocks after each vector's 8-cycle opening reset cover all
+       four phases (77, 14, 25 and 17 blocks). Open: no mid-run reset of 6
+       cycles or more in the locked bench
    * - AR-6
      - L5 keeps four error-ring entries; "at most three live" depends on
        pipeline offsets that the plan does not give, and with equal depths
@@ -251,7 +272,10 @@ hazard with a worked case; the RTL work answers it.
      - low
      - Offsets and the phase relation stated; an occupancy assertion.
      - assertion in the bench runs at every phase
-     - open: answered by the L5 RTL work
+     - closed: write and read sit in the same aligned stage (offsets equal,
+       so the phase does not matter); an entry lives 11 core cycles; at most
+       3 live in every run; assertions ``ring_no_overwrite`` and
+       ``ring_no_underrun``
    * - AR-7
      - V2: the specification still says 18 bits and gives no bound. The
        reviewer's bound is 55,770 between candidates and 48,960 after a
@@ -262,7 +286,9 @@ hazard with a worked case; the RTL work answers it.
      - The bound and its derivation in the specification
        (Add-compare-select); V3's load count is 16 x 17 = 272.
      - the bound; a model test at 17 against 18 bits
-     - open
+     - closed in the specification (Add-compare-select); a decoder
+       comparison of 4,000 sub-blocks against release 1.0 gives 0
+       mismatches (14 bits fails); no model test added
    * - AR-8
      - K1 makes the Reset section false: the divided clocks no longer run
        during reset; the release is at r + 20; the power-up rule is no
@@ -271,7 +297,7 @@ hazard with a worked case; the RTL work answers it.
      - Reset and Power-up rewritten with the K1 figures.
      - the four-state run with ``rst_n`` low from time 0 passes on the
        netlist
-     - open
+     - closed: Reset and Power-up rewritten for release 1.1's divider
    * - AR-9
      - The plan's cell table did not add up: unit rows summed to 116,591,
        93,345 and 88,697 against totals of 116,623, 93,378 and 88,684.

@@ -62,6 +62,11 @@ SRAMs' clock pins after each reset (verification plan, Divider phase after
 reset). Sign-off's gate-level simulation of run ``release-1.0`` repeats that
 run on the synthesized and final netlists, and it passes on both.
 
+This paragraph and the next describe release 1.0's clock unit. Release
+1.1's (``main`` from ``71793fc``) holds the divider at 0 from the fifth
+consecutive low sample of ``rst_n``, so a power-up reset of at least 8
+cycles defines it (ANTHEM-MLSE specification, Reset).
+
 You must assert ``rst_n`` after power-up for the phase rule to hold. The
 divider registers (``u_clk/source_phase``) and the register that remembers
 the last sample of ``rst_n`` (``u_clk/reset_low_seen``) have no reset and

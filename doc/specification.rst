@@ -518,7 +518,9 @@ Update rule
 
    so it is used from block k+4 on. It is not computed when block k was
    frozen, and it is dropped when a configuration change was taken at a
-   ``w_sob`` after block k's ``w_sob`` and before its use. Written values
+   ``w_sob`` after block k's ``w_sob`` and before block k+3 completes, when
+   the update is applied; a change taken later does not undo it (design
+   review AR-4). Written values
    taken at block k+4's own ``w_sob`` replace the updated ones.
 
 Status counters

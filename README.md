@@ -31,12 +31,21 @@ sign-off figures (`runs/release-1.0.1.rst`). Its sign-off run reads
 run signoff/anthem_mlse.toml --release` on the same database reads **SIGNOFF
 PASS** too (29 checks, the record among them;
 `runs/reports/release1_signoff_release.txt`), and `make -j2 handoff` built
-the hand-off views and passed their checks. Two misses stand, listed in
+the hand-off views and passed their checks. Two misses of release 1.0 stand, listed in
 `signoff/pending`: the instance count, 2.4 times the plan of about 50,000,
 and the four-state run from a power-up reset with `rst_n` low from time 0
-(the specification asks for one high sample first). Work on release 1.1,
-which recovers area, has its plan in `doc/microarchitecture.rst` (Area plan
-for release 1.1).
+(the specification asks for one high sample first).
+
+**Release 1.1, in progress on `main`.** From commit `71793fc`, `main` holds
+the RTL and flow of the area plan (`doc/microarchitecture.rst`, Area plan for
+release 1.1; reviewed in `doc/design_review.rst`, AR-1 to AR-10): 77,520
+synthesized cells against 116,623, 74,744 placed instances on a 230.0 x
+116.1 um die (26,708 um2), worst setup at SS after placement +208.3 ps (run
+`area-2`, `runs/area-2.rst`). It is not yet routed or signed off, and the
+figures in the table below are release 1.0's. Release 1.0 stays buildable
+from its commit: `git checkout 08ec34c`, link `build/` to an empty folder,
+then `make signoff` (about 2 h 30 min to the final database and 41 min more
+on an idle 15-core machine).
 
 ## Targets and results
 
@@ -87,17 +96,20 @@ flow.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Instances: 118,995 against about 50,000. The two decoders and `u_lms`
-  set the size at the smallest accepted tap count
-  (`doc/microarchitecture.rst`, Size by unit and cell kind). The design is
-  neither padded nor cut to meet the plan. The project's cell-count measure
+- Instances: 118,995 in release 1.0 against about 50,000. Release 1.1's
+  RTL and flow on `main` bring it to 74,744 placed instances (run
+  `area-2`); within the requirements' architecture (23 taps, two
+  half-rate decoders, quarter-rate adaptation) the area plan reaches about
+  78,600 synthesized cells, not 50,000. The project's cell-count measure
   fails on it, so `make signoff` ends with an error after its sign-off run.
-- Four-state reset from power-up: with `rst_n` low from time 0, the final
+- Four-state reset from power-up (release 1.0): with `rst_n` low from time 0, the final
   netlist keeps `e_valid`, `e_sob` and `e_stat` unknown from cycle 34
   until a second reset, since the divider clears only on a low sample that
   follows a high one (design review DR-12). With one high sample first, as
-  the specification (Reset) now asks, it passes. `make signoff` runs both
-  and ends with an error on the listed one.
+  release 1.0's specification asked, it passes. Release 1.1's clock unit
+  holds the divider from the fifth low sample; its synthesized netlist
+  passes with an 8-cycle power-up reset, and `make signoff` runs that case
+  on the final netlist (`make reset_x_final`).
 
 ## Building
 
