@@ -103,3 +103,22 @@ V3 took the decoders from +265.7 to +329.6 ps. The quarter-rate units lose
 Not run: clock trees, routing and sign-off of this netlist; the scan flush
 of its chains; the hold ECO that V1's 892 flop-to-flop links per decoder
 will need.
+
+Clock trees and hold ECO
+------------------------
+
+``make cts`` on the same checkout (ORFS at 4 threads, the hold ECO at 8),
+then ``flow/clock_report.tcl`` at SS on ``4_cts.odb`` with the placement
+estimate and ``flow/hold_buffer_classes.tcl``
+(``runs/reports/area2_cts_clocks_ss.txt``):
+
+- Insertion at SS, mean / max: ``clk_core`` 303.7 / 322.9 ps, ``clk_div2``
+  325.3 / 357.3 ps, ``clk_div4`` 343.5 / 377.2 ps (limits 350 and 420 ps);
+  skew 50.1, 50.3 and 50.7 ps; register crossing pairs -56.4 to +56.7 ps
+  (limit 80 ps).
+- Balance buffers: 251 (612 in release 1.0).
+- Hold buffers after the ECO at FF and SS: 4,219 (scan 576, data 2,861,
+  SRAM 782), against 3,646 at the same stage of release 1.0 (587, 2,044,
+  1,015). The data class grew by 817: V1's shift-register banks add 892
+  flop-to-flop links a decoder, which the analysis had put at up to about
+  580 buffers. Rows H1 and C1 of the plan are not in this run.

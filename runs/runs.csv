@@ -21,4 +21,4 @@ closure-2,ac9a43b,23,slow units for area,make signoff on a clean clone; stopped 
 release-1.0,06fdf4e (flow); 1dfe1bf (reports and sign-off),23,slow units for area,make signoff on a clean clone; SIGNOFF PASS,84.2,0,5.6,0,0,257.04x128.52,33035,116623,118995,6.6,routed ECO in three rounds (11 hold buffers; 10 BUFx12f slew buffers); hold buffers 3657; flow 3 h 2 min with closure-2 beside it; detailed route 49.5 min
 area-1,8ddcc8e+F1F2 (flow/synth.tcl and flow/abc_area_nf.script at the next commit),23,slow units by &nf at their period; decoder submodules flattened,placement (SS; ideal clocks; 4 threads),214.8,0,11.4,,,236.52x118.26,27971,88684,85320,8.8,release 1.0 RTL; placed timing per clock pair all >= +214.8 ps (div2 265.7; div4 1713.6); die 238.68 x 120.42 um; 53.6% placed
 release-1.0.1,08ec34c (rebuild on a clean clone; checks of 1.0.1 from the working tree),23,slow units for area,make signoff on a clean clone (stopped once by an outside command and restarted; detailed route ran on); SIGNOFF PASS 28 checks,84.2,0,5.6,0,0,257.04x128.52,33035,116623,118995,8.0 (final; 6.6 placed),same sign-off figures and clock reports as release-1.0; four-state final netlist passes with rst_n high first (862 s) and fails from a power-up reset (listed); clock-gating worst setup +271.9 ps hold +58.3 ps
-area-2,(next commit) on bc477c4 with the area plan RTL,23,area plan: &nf slow units; flattened decoders; V1-V3; L1-L5 (clock unit of release 1.0),placement (SS; ideal clocks; 4 threads),208.3,0,17.5,,,227.88x113.94,25964,77520,74744,6.8,function checks pass (lock design bench coverage mutants); die 230.04 x 116.10 um; decoders +329.6 ps; div4 +1384.0 ps
+area-2,bc477c4 with the RTL and flow of 71793fc but release 1.0's anthem_clk.sv,23,area plan: &nf slow units; flattened decoders; V1-V3; L1-L5 (clock unit of release 1.0),placement (SS; ideal clocks; 4 threads); then make cts,208.3,0,17.5,,,227.88x113.94,25964,77520,74744,6.8,function checks pass (lock design bench coverage mutants); die 230.04 x 116.10 um; decoders +329.6 ps; div4 +1384.0 ps; after make cts: 4219 hold buffers (data 2861) and 251 balance buffers; insertion and skew within limits at SS

@@ -41,7 +41,10 @@ the RTL and flow of the area plan (`doc/microarchitecture.rst`, Area plan for
 release 1.1; reviewed in `doc/design_review.rst`, AR-1 to AR-10): 77,520
 synthesized cells against 116,623, 74,744 placed instances on a 230.0 x
 116.1 um die (26,708 um2), worst setup at SS after placement +208.3 ps (run
-`area-2`, `runs/area-2.rst`). It is not yet routed or signed off, and the
+`area-2`, `runs/area-2.rst`). After the clock trees and the hold ECO the
+trees meet 350/420 ps insertion and 80 ps skew at SS on the placement
+estimate, with 4,219 hold buffers (3,646 in release 1.0) and 251 balance
+buffers (612). It is not yet routed or signed off, and the
 figures in the table below are release 1.0's. Release 1.0 stays buildable
 from its commit: `git checkout 08ec34c`, link `build/` to an empty folder,
 then `make signoff` (about 2 h 30 min to the final database and 41 min more
@@ -118,24 +121,26 @@ first (`scripts/check_tools.sh ci`), then runs the sign-off tool on the
 function checks (lock, design, bench, mutants, coverage), the model and
 script tests, the four-state reset simulation of the RTL and its bad-input
 case, the flow to global placement, `signoff run --early` on the placed
-database, the floorplan check and the scan flush. A rehearsal of `.ci/run` on
-a clean clone of commit `89d9a6d` with an empty HOME passed in 34 min, with a
-flow and other jobs beside it on the machine:
+database, the floorplan check and the scan flush. Rehearsals of `.ci/run`
+on a clean clone with an empty HOME passed at commit `89d9a6d` (release
+1.0.1's RTL, 34 min) and at `71793fc` (release 1.1's RTL and flow, 26.5
+min), each with a flow and other jobs beside it on the machine:
 
-| CI step | Time (s) |
-|---|---|
-| sign-off function checks (lock, design, bench, mutants, coverage) | 226 |
-| model and script tests (`make test`) | 21 |
-| four-state reset simulation, RTL (`make reset_x_rtl`) | 6 |
-| its bad-input case (`make reset_x_bad`) | 7 |
-| synthesis, floorplan and global placement (`make place`) | 1,346 |
-| `signoff run --early` on the placed database | 192 |
-| floorplan check | 9 |
-| scan flush on the placed netlist | 225 |
+| CI step | `89d9a6d` (s) | `71793fc` (s) |
+|---|---|---|
+| sign-off function checks (lock, design, bench, mutants, coverage) | 226 | 227 |
+| model and script tests (`make test`) | 21 | 35 |
+| four-state reset simulation, RTL (`make reset_x_rtl`) | 6 | 11 |
+| its bad-input case (`make reset_x_bad`) | 7 | 4 |
+| synthesis, floorplan and global placement (`make place`) | 1,346 | 983 |
+| `signoff run --early` on the placed database | 192 | 150 |
+| floorplan check | 9 | 6 |
+| scan flush on the placed netlist | 225 | 172 |
 
-The requirements aim at 20 minutes. Synthesis, floorplan and placement of the
-118,000-cell block take 22 minutes of the 34 and set the time; the rest takes
-11 minutes.
+The requirements aim at 20 minutes. Synthesis, floorplan and placement set
+the time: 16 of the 26.5 minutes at `71793fc`; the rest takes 10 minutes.
+The clones had no lock folder beside them, so sign-off's lock check read
+N/A there; it passes in the working checkout.
 
 | Command | What it does |
 |---|---|
