@@ -25,6 +25,12 @@ namespace eval clock_trees {
   variable balance_cell BUFx4_ASAP7_75t_SL
   variable balance_window 50
   variable balance_step 15
+  # clk_core's tree is delayed to within align_margin ps of the earlier divided tree's mean
+  # (SS, placement estimate), by buffers of align_cell after its root gate; at most align_limit
+  variable align_cell BUFx24_ASAP7_75t_SL
+  variable align_margin 5
+  variable align_limit 4
+  variable align_chain {}
   variable stage_buffers {}
   # the source registers' delay chain
   variable source_buffer BUFx4_ASAP7_75t_L
@@ -611,8 +617,65 @@ proc clock_trees_balance {} {
   puts "clock_trees: $index balance buffers"
 }
 
+# clk_core's tree delayed to the divided trees' mean arrival
+# The divided trees carry more sinks and their balance buffers, so their sinks arrive later on
+# average: at SS on release 1.0's extraction 43.7 ps (clk_div2) and 31.2 ps (clk_div4) after
+# clk_core's. Each core-to-divided crossing then needs hold delay for that offset (1,326 of its
+# 3,646 hold buffers), and the port paths of the divided scan chains too. Buffers between
+# clk_core's root gate and its root buffers move the whole core tree later; the port budgets
+# and the source registers follow its mean. The divided-to-core crossings lose the same
+# offset of hold slack, which they had spare (launch 5 to 51 ps after capture in release 1.0).
+proc clock_trees_root_loads {root_instance} {
+  set block [ord::get_db_block]
+  set root_net [[[$block findInst $root_instance] findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [list $root_net $loads]
+}
+
+proc clock_trees_align_core {} {
+  set block [ord::get_db_block]
+  set root_instance [dict get $::clock_trees::root_gates clk_core]
+  set centre [clock_trees_centre [$block findInst $root_instance]]
+  estimate_parasitics -placement
+  set core [clock_trees_mean_arrival clk_core]
+  set divided [expr {min([clock_trees_mean_arrival clk_div2], [clock_trees_mean_arrival clk_div4])}]
+  set target [expr {$divided - $::clock_trees::align_margin}]
+  puts [format "clock_trees: clk_core mean %.1f ps, earlier divided mean %.1f ps, target %.1f ps" \
+    $core $divided $target]
+  set per_buffer 0.0
+  while {[llength $::clock_trees::align_chain] < $::clock_trees::align_limit} {
+    # the next buffer is added only where it brings the mean nearer the target
+    if {$per_buffer > 0.0 && $target - $core < $per_buffer / 2} {
+      break
+    }
+    if {$per_buffer == 0.0 && $target - $core <= 0.0} {
+      break
+    }
+    lassign [clock_trees_root_loads $root_instance] root_net loads
+    set index [llength $::clock_trees::align_chain]
+    set inputs [clock_trees_add_stage $root_net $loads $::clock_trees::align_cell [llength $loads] 0 \
+      clock_clk_core_align$index $centre]
+    lappend ::clock_trees::align_chain [[[lindex $inputs 0] getInst] getName]
+    estimate_parasitics -placement
+    set now [clock_trees_mean_arrival clk_core]
+    set per_buffer [expr {$now - $core}]
+    set core $now
+    if {$per_buffer <= 1.0} {
+      error "clock_trees: an alignment buffer adds [format %.1f $per_buffer] ps"
+    }
+  }
+  puts [format "clock_trees: %d alignment buffers, clk_core mean %.1f ps" \
+    [llength $::clock_trees::align_chain] $core]
+}
+
 proc clock_trees_after {} {
   clock_trees_balance
+  clock_trees_align_core
   clock_trees_delay_source_registers
   detailed_placement
   global_connect

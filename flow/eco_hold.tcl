@@ -78,7 +78,12 @@ proc hold_misses {margin {kind scan}} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set is_scan_input [expr {[get_property $pin lib_pin_name] eq "SI"}]
+    # A scan input fed from a port is no scan hop: its path has the port's setup budget, not a
+    # period, so it goes with the other endpoints, whose chains the setup slack at SS bounds.
+    # In release 1.0 twelve buffers on scan_in[7]'s first SI made the worst functional setup path.
+    set start [get_property $path_end startpoint]
+    set from_port [get_property $start is_port]
+    set is_scan_input [expr {[get_property $pin lib_pin_name] eq "SI" && !$from_port}]
     if {$is_scan_input != ($kind eq "scan")} {
       continue
     }
@@ -132,6 +137,10 @@ proc measure_buffer {misses} {
 }
 
 estimate
+# The port budgets count from clk_core's mean arrival (at_mean_arrival in the SDC), which the
+# first reading took before any parasitics: release 1.0's scan_in[7] path lost 9.5 ps of hold
+# to that at FF. Read again, the constraints take the reference from the estimated clock wires.
+source $sdc_file
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -255,7 +264,13 @@ if {[info exists ::env(ECO_HOLD_GUARDED_FROM)] && $::env(ECO_HOLD_GUARDED_FROM) 
     } else {
       set allowed [expr {int(floor(($setup_slack - $guard) / $buffer_ps))}]
     }
-    set count [expr {min($count, $chain_limit, max($allowed, 0))}]
+    # a port-driven scan input may take as many buffers as the two scan rounds gave it before
+    set limit $chain_limit
+    if {$terminal_name eq "SI"} {
+      set limit [expr {$chain_limit * 2}]
+      set allowed [expr {min($allowed, $limit)}]
+    }
+    set count [expr {min($count, $limit, max($allowed, 0))}]
     if {$count < [dict get $need $name]} {
       incr cut
     }

@@ -13,7 +13,13 @@ TARGET_UTILIZATION = 0.54
 ASPECT_RATIO = 2.0
 SCAN_FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(L|R|SL)$")
-ROWS_PER_STEP = 2
+# The core height is a whole number of 8-row steps (2.16 um), which is also a
+# whole number of M4 tracks (45 of 0.048 um; the SRAM is 875 tracks tall). A
+# north SRAM flush with the core's top edge then has its M4 pins on the same
+# tracks as a south one. With 2-row steps the release 1.1 outline put the north
+# pins between tracks (113.94 um: DRT-0419 on all 450 of their pins), and the
+# detailed router found no path to three pins of u_surv_a0 (DRT-0255).
+ROWS_PER_STEP = 8
 MARGIN_SITES = 20
 MARGIN_ROWS = 4
 

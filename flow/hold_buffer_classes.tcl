@@ -16,7 +16,29 @@ proc is_hold_buffer {instance} {
   return [regexp {^eco_(route_)?hold_} [$instance getName]]
 }
 
-# the kind of the pin at the end of a hold buffer's chain
+# whether the chain that holds a buffer starts at a port (through buffers only)
+proc chain_starts_at_port {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    # back through hold buffers and the port's input buffer
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# the kind of the pin at the end of a hold buffer's chain: a scan input fed from a port
+# (scan_port) or from a flop (scan), a register's D, an SRAM input, a clock gate, or other
 proc chain_end_kind {buffer} {
   set net [[$buffer findITerm Y] getNet]
   while {1} {
@@ -42,6 +64,9 @@ proc chain_end_kind {buffer} {
     } elseif {[string match ICG* [$master getName]]} {
       return gate
     } elseif {$pin eq "SI"} {
+      if {[chain_starts_at_port $buffer]} {
+        return scan_port
+      }
       return scan
     } elseif {$pin eq "D"} {
       return data
@@ -50,7 +75,7 @@ proc chain_end_kind {buffer} {
   }
 }
 
-set counts [dict create scan 0 data 0 sram 0 gate 0 other 0]
+set counts [dict create scan_port 0 scan 0 data 0 sram 0 gate 0 other 0]
 set total 0
 foreach instance [$block getInsts] {
   if {![is_hold_buffer $instance]} {
@@ -61,7 +86,7 @@ foreach instance [$block getInsts] {
 }
 puts "hold buffers: $total"
 dict for {kind count} $counts {
-  puts [format "  %-6s %6d" $kind $count]
+  puts [format "  %-9s %6d" $kind $count]
 }
 if {[dict get $counts other] > 0} {
   puts "hold_buffer_classes: [dict get $counts other] buffers end at no single known pin"
