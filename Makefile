@@ -94,10 +94,9 @@ cts_resume:
 	$(ORFS) cts
 
 # global route with repair, then detailed route
-# Routing takes 7 of the machine's 15 threads, so that two flows route side by
-# side without oversubscribing it; the count is pinned, since the detailed
-# router's result follows it.
-ROUTE_THREADS = 7
+# Routing takes 12 of the machine's 15 threads, leaving three for reports; the
+# count is pinned, since the detailed router's result follows it.
+ROUTE_THREADS = 12
 route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
@@ -327,7 +326,7 @@ ci:
 # The tool check and the fast tests come before the flow, so that a missing
 # tool or a failing test stops the run in its first minutes.
 # The run writes its figures to runs/signoff.csv, which is committed.
-SIGNOFF_THREADS = 7
+SIGNOFF_THREADS = 15
 # The project's measures include the cell count, which misses its plan of
 # 50,000 (listed in signoff/pending as cell_count). Their failure does not
 # stop the reports and the sign-off run; make signoff still ends with an

@@ -13,13 +13,7 @@ TARGET_UTILIZATION = 0.54
 ASPECT_RATIO = 2.0
 SCAN_FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(L|R|SL)$")
-# The core height is a whole number of 8-row steps (2.16 um), which is also a
-# whole number of M4 tracks (45 of 0.048 um; the SRAM is 875 tracks tall). A
-# north SRAM flush with the core's top edge then has its M4 pins on the same
-# tracks as a south one. With 2-row steps the release 1.1 outline put the north
-# pins between tracks (113.94 um: DRT-0419 on all 450 of their pins), and the
-# detailed router found no path to three pins of u_surv_a0 (DRT-0255).
-ROWS_PER_STEP = 8
+ROWS_PER_STEP = 2
 MARGIN_SITES = 20
 MARGIN_ROWS = 4
 
@@ -32,6 +26,17 @@ HALO_Y_UM = 1.08
 HOLD_BUFFERS_PER_PIN = 5
 HOLD_BUFFER_MASTER = "BUFx2_ASAP7_75t_L"
 HOLD_CHANNEL_FILL = 0.5
+
+# M4 tracks of the platform (make_tracks.tcl of asap7): y = offset + k * pitch.
+# The SRAM's signal pins are 24 nm squares on M4 at its edge, their centres
+# 0.012 um above a multiple of the pitch. An SRAM whose pins lie on tracks is
+# reached by a plain M4 wire from outside; with its pins between tracks the
+# detailed router had only via access points and found no path to some pins
+# (DRT-0255 on three pins of u_surv_a0 and on four of u_surv_b1, runs of
+# release 1.1 at 7e2ee70 and 2681069). Each SRAM moves by less than one
+# pitch away from its core edge to put its pins on tracks.
+M4_TRACK_OFFSET_UM = 0.012
+M4_TRACK_PITCH_UM = 0.048
 
 # SRAM groups
 # Each pair stands back to back with both pin sides facing its logic. The
@@ -166,6 +171,16 @@ def size_core(cell_area, site_width, row_height):
     return round(width, 4), round(height, 4)
 
 
+def pins_on_m4_tracks(y, sram, direction):
+    """The nearest SRAM y from y in direction (+1 up, -1 down) whose pins lie on M4 tracks."""
+    residue = (y + sram["pin_track_residue"] - M4_TRACK_OFFSET_UM) % M4_TRACK_PITCH_UM
+    if residue < 1e-6 or M4_TRACK_PITCH_UM - residue < 1e-6:
+        return round(y, 4)
+    if direction > 0:
+        return round(y + M4_TRACK_PITCH_UM - residue, 4)
+    return round(y - residue, 4)
+
+
 def place_srams(core, sram, site_width, channel_um):
     placements = {}
     channels = []
@@ -176,9 +191,9 @@ def place_srams(core, sram, site_width, channel_um):
         left_x = snap_down(centre - back_gap / 2 - sram["width"], site_width)
         right_x = snap_up(left_x + sram["width"] + back_gap, site_width)
         if pair["edge"] == "north":
-            y = core[3] - sram["height"]
+            y = pins_on_m4_tracks(core[3] - sram["height"], sram, -1)
         else:
-            y = core[1]
+            y = pins_on_m4_tracks(core[1], sram, +1)
         for name, x, pin_side in ((pair["left"], left_x, "west"), (pair["right"], right_x, "east")):
             if pin_side == sram["pin_side"]:
                 orientation = "R0"
@@ -400,6 +415,11 @@ def main():
         sram["pin_side"] = "east"
     else:
         fail(f"{SRAM_MASTER} has pins on more than one side")
+    # every pin centre must share one position against the M4 track pitch
+    residues = {round(((box[1] + box[3]) / 2) % M4_TRACK_PITCH_UM, 4) for box in pin_boxes}
+    if len(residues) != 1:
+        fail(f"{SRAM_MASTER} pins stand at {len(residues)} positions against the M4 pitch")
+    sram["pin_track_residue"] = residues.pop()
     sram_pins = len(pin_boxes)
 
     # count cells in the netlist

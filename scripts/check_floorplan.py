@@ -54,6 +54,11 @@ def overlaps(first, second, tolerance=0.0005):
     )
 
 
+# M4 tracks of the platform (make_tracks.tcl of asap7): y = offset + k * pitch
+M4_TRACK_OFFSET_UM = 0.012
+M4_TRACK_PITCH_UM = 0.048
+
+
 def near(first, second, tolerance=0.0015):
     return abs(first - second) <= tolerance
 
@@ -126,11 +131,13 @@ def check_srams(report, block, core, plan):
         report.check(orientation == place["orientation"], f"{name} orientation {orientation}, planned {place['orientation']}")
         report.check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed ({inst.getPlacementStatus()})")
 
+        # flow/floorplan.py moves an SRAM by less than one M4 pitch off its
+        # edge to put its pins on M4 tracks
         if place["edge"] == "north":
-            flush = near(box[3], core[3])
+            flush = box[3] <= core[3] + 0.0015 and near(box[3], core[3], M4_TRACK_PITCH_UM)
         else:
-            flush = near(box[1], core[1])
-        report.check(flush, f"{name} flush with the {place['edge']} core edge")
+            flush = box[1] >= core[1] - 0.0015 and near(box[1], core[1], M4_TRACK_PITCH_UM)
+        report.check(flush, f"{name} within one M4 pitch of the {place['edge']} core edge")
 
         if place["half"] == "west":
             inside = box[2] <= middle_x
@@ -152,6 +159,17 @@ def check_srams(report, block, core, plan):
         else:
             side = "mixed"
         report.check(side == place["pin_side"], f"{name} pins face {side}, planned {place['pin_side']}")
+
+        # every signal pin's centre on an M4 track, so that a plain M4 wire reaches it
+        off_track = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin_box = box_um(block, iterm.getBBox())
+            residue = ((pin_box[1] + pin_box[3]) / 2 - M4_TRACK_OFFSET_UM) % M4_TRACK_PITCH_UM
+            if min(residue, M4_TRACK_PITCH_UM - residue) > 0.001:
+                off_track += 1
+        report.check(off_track == 0, f"{name} pins on M4 tracks ({off_track} off track)")
     return boxes
 
 
