@@ -71,7 +71,12 @@ cts: place
 # misses; the SS session sizes their chains for both corners within each
 # pin's setup slack at SS. Its result replaces the copy of 4_1_cts.odb that
 # ORFS made, so the next stage starts from it.
-HOLD_MARGIN = 20
+# Data and SRAM inputs take 10 ps, as scan inputs do. On release 1.0 the
+# placement estimate's error against the final extraction on these endpoints
+# was -0.6 ps at the median and -10.5 ps at the 5th percentile; the routed ECO
+# takes that tail. On release 1.1's placement (run 2681069) a margin of 10 ps
+# gave 2,454 hold buffers after the tree, 20 ps gave 4,294.
+HOLD_MARGIN = 10
 # Scan inputs: after flow/scan_reorder.tcl most hops stay on one leaf net.
 SCAN_HOLD_MARGIN = 10
 ECO_THREADS = 8
