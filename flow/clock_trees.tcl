@@ -30,6 +30,11 @@ namespace eval clock_trees {
   variable align_cell BUFx24_ASAP7_75t_SL
   variable align_margin 5
   variable align_limit 4
+  # An alignment buffer that takes clk_core's latest sink over its insertion limit (SS,
+  # placement estimate) is taken back. The estimate reads later than extraction: in the first
+  # complete run of release 1.1 two buffers gave a latest sink of 360.4 ps on the estimate and
+  # 349.0 ps on the extracted final database, against 350 ps.
+  variable align_insertion_limit 350
   variable align_chain {}
   variable stage_buffers {}
   # the source registers' delay chain
@@ -409,6 +414,35 @@ proc clock_trees_mean_arrival {clock_name} {
   return [expr {$total / $count}]
 }
 
+# latest arrival at a clock's sinks, ps (the walk of clock_trees_mean_arrival)
+proc clock_trees_latest_arrival {clock_name} {
+  set root_instance [dict get $::clock_trees::root_gates $clock_name]
+  set pending [list [get_pins $root_instance/GCLK]]
+  set latest ""
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/Y]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [get_pins [get_full_name $cell]/GCLK]
+      } else {
+        set arrival [get_property $load arrival_max_rise]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "clock_trees: $clock_name has no sinks"
+  }
+  return $latest
+}
+
 # registers clocked from the source net, ahead of the root gates
 # The walk starts at the clk_core port and passes buffers and the test clock mux; it stops at
 # registers and clock gates.
@@ -637,6 +671,24 @@ proc clock_trees_root_loads {root_instance} {
   return [list $root_net $loads]
 }
 
+# a stage buffer out of the tree: its loads go back to its input net
+proc clock_trees_remove_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  set name [$buffer getName]
+  set ::clock_trees::stage_buffers [lsearch -all -inline -not -exact $::clock_trees::stage_buffers $name]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 proc clock_trees_align_core {} {
   set block [ord::get_db_block]
   set root_instance [dict get $::clock_trees::root_gates clk_core]
@@ -660,9 +712,21 @@ proc clock_trees_align_core {} {
     set index [llength $::clock_trees::align_chain]
     set inputs [clock_trees_add_stage $root_net $loads $::clock_trees::align_cell [llength $loads] 0 \
       clock_clk_core_align$index $centre]
-    lappend ::clock_trees::align_chain [[[lindex $inputs 0] getInst] getName]
+    set buffer [[lindex $inputs 0] getInst]
     estimate_parasitics -placement
     set now [clock_trees_mean_arrival clk_core]
+    set latest [clock_trees_latest_arrival clk_core]
+    puts [format "clock_trees: alignment buffer %d: clk_core mean %.1f ps, latest %.1f ps" \
+      $index $now $latest]
+    if {$latest > $::clock_trees::align_insertion_limit} {
+      clock_trees_remove_buffer $buffer
+      estimate_parasitics -placement
+      set core [clock_trees_mean_arrival clk_core]
+      puts [format "clock_trees: alignment buffer %d taken back: latest sink over %.0f ps" \
+        $index $::clock_trees::align_insertion_limit]
+      break
+    }
+    lappend ::clock_trees::align_chain [$buffer getName]
     set per_buffer [expr {$now - $core}]
     set core $now
     if {$per_buffer <= 1.0} {

@@ -18,6 +18,18 @@ scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 # The clock unit's module name carries its instance path (anthem_clk$...).
 setattr -set init 1'b0 {anthem_clk$*/w:core_enable}
 
+# map the RTL's register arrays to registers, one register a word
+# synth's memory pass lets memory_share merge an array's constant-address
+# writes into wide words, and opt_mem drops the bit columns that no port
+# writes: the FFE's delay line became words of 48, 48 and 42 bits, whose
+# registers line_sample[1][0] to [5] took the names of the RTL's tap 1 while
+# holding tap 8, and the branch-metric energies of each decoder moved to other
+# bit positions of their words. Collected and mapped here before any memory
+# optimization, every register keeps its RTL word's name and bit. Sign-off's
+# rtl check matches registers by these names.
+memory_collect
+memory_map
+
 # keep the units as modules
 synth -run :fine
 convert_liberty_areas
