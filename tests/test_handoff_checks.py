@@ -194,6 +194,24 @@ def test_merge_model(tmp_path):
     assert '    pin("VDD")' not in text
 
 
+def test_merge_model_capacitance_rounding(tmp_path):
+    derated = edited(tmp_path, "model_derated.lib", "capacitance : 0.0000;", "capacitance : 0.0001;")
+    out = tmp_path / "merged.lib"
+    code, output = run("merge_model.py", "--nominal", CASES / "model_nominal.lib", "--derated", derated,
+                       "--out", out, "--power", "VDD", "--ground", "VSS")
+    assert code == 0
+    assert "1 capacitances within 0.001" in output
+    assert "capacitance : 0.0001;" not in out.read_text()
+
+
+def test_merge_model_capacitance_differs(tmp_path):
+    derated = edited(tmp_path, "model_derated.lib", "capacitance : 0.0000;", "capacitance : 0.0020;")
+    code, output = run("merge_model.py", "--nominal", CASES / "model_nominal.lib", "--derated", derated,
+                       "--out", tmp_path / "merged.lib", "--power", "VDD", "--ground", "VSS")
+    assert code == 1
+    assert "the models differ" in output and "0.0020" in output
+
+
 def test_merge_model_different_arcs(tmp_path):
     code, output = run("merge_model.py", "--nominal", CASES / "model_nominal.lib", "--derated",
                        CASES / "model_other_arcs.lib", "--out", tmp_path / "merged.lib")

@@ -8,6 +8,13 @@ the top applies its own derates as to any cell, and takes the setup and hold
 tables from the derated model, which carry the block's own derates and the
 divided clocks' extra uncertainty. The supply pins, which the writer gives as
 inputs, become pg_pins with a voltage map.
+
+A pin capacitance may differ in its last printed digit between the two
+models: the derated model reads the derated copies of the libraries and the
+parasitics, whose numbers are written again. In run release-1.1 w_data[5]
+read 2.8779 in the nominal model and 2.8780 in the derated one. Capacitances
+within CAPACITANCE_TOLERANCE of each other pass and keep the nominal value;
+any other difference outside the constraint tables stops the merge.
 """
 
 import argparse
@@ -18,6 +25,9 @@ from pathlib import Path
 CONSTRAINT_TABLE = re.compile(r"^\s*(rise|fall)_constraint\s*\(")
 PIN_GROUP = re.compile(r'^(\s*)pin\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*$')
 NOMINAL_VOLTAGE = re.compile(r"^\s*nom_voltage\s*:\s*([\d.]+)\s*;")
+CAPACITANCE = re.compile(r"^capacitance\s*:\s*(-?[\d.]+)\s*;$")
+# in the library's capacitance unit (fF); the writer prints four decimals
+CAPACITANCE_TOLERANCE = 0.001
 
 
 def fail(message):
@@ -32,10 +42,13 @@ def merge(nominal, derated):
     in_table = False
     depth = 0
     taken = 0
+    rounded = 0
     for number, (line, other) in enumerate(zip(nominal, derated), 1):
         stripped = line.strip()
         if not stripped.startswith("values") and stripped != other.strip():
-            fail(f"the models differ at line {number}: '{stripped}' and '{other.strip()}'")
+            if not capacitances_agree(stripped, other.strip()):
+                fail(f"the models differ at line {number}: '{stripped}' and '{other.strip()}'")
+            rounded += 1
         if not in_table and CONSTRAINT_TABLE.match(line):
             in_table, depth = True, 0
         if in_table and stripped.startswith("values"):
@@ -49,7 +62,16 @@ def merge(nominal, derated):
                 in_table = False
     if taken == 0:
         fail("no setup or hold table in the models")
-    return merged, taken
+    return merged, taken, rounded
+
+
+def capacitances_agree(line, other):
+    """Whether two lines are capacitances within the tolerance."""
+    first = CAPACITANCE.match(line)
+    second = CAPACITANCE.match(other)
+    if not first or not second:
+        return False
+    return abs(float(first.group(1)) - float(second.group(1))) <= CAPACITANCE_TOLERANCE
 
 
 def supply_pins(lines, power, ground):
@@ -93,7 +115,7 @@ def main():
 
     nominal = Path(args.nominal).read_text().splitlines()
     derated = Path(args.derated).read_text().splitlines()
-    merged, taken = merge(nominal, derated)
+    merged, taken, rounded = merge(nominal, derated)
     merged = supply_pins(merged, args.power, args.ground)
 
     voltage = None
@@ -117,7 +139,8 @@ def main():
 
     Path(args.out).write_text("\n".join(out) + "\n")
     print(f"merge_model: wrote {args.out}: {taken} setup and hold tables from {args.derated}, "
-          f"supplies {' '.join(args.power + args.ground)} at {voltage} V and 0 V")
+          f"supplies {' '.join(args.power + args.ground)} at {voltage} V and 0 V; "
+          f"{rounded} capacitances within {CAPACITANCE_TOLERANCE} of the derated model's, nominal kept")
     return 0
 
 
