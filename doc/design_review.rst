@@ -67,7 +67,11 @@ Findings of the first review
        skew, ``clk_div2`` 346.3/389.1 ps with 75.8 ps, ``clk_div4``
        333.8/351.3 ps with 46.9 ps; crossing pairs within -51.0 to
        +70.4 ps. TT and FF are within the limits too, and sign-off's
-       ``clocks`` check passes. Unit gates take a stage's place, SRAMs have
+       ``clocks`` check passes. Closed again in run ``release-1.1``
+       (``runs/reports/release11_final_clocks_*.txt``): at SS ``clk_core``
+       285.8/302.8 ps with 43.2 ps, ``clk_div2`` 321.8/350.1 ps with
+       46.9 ps, ``clk_div4`` 327.1/350.8 ps with 49.6 ps; crossing pairs
+       within -49.9 to +60.2 ps; TT and FF within the limits. Unit gates take a stage's place, SRAMs have
        leaves at their pins, and early leaves are delayed toward the latest
        (specification, Clock trees). Run ``full-pass`` had 483 to 521 ps
        mean at SS and up to 120 ps of skew
@@ -122,12 +126,17 @@ Findings of the first review
        divider is held at 0 from the fifth consecutive low sample, so a
        power-up reset of 8 cycles defines it; shorter resets keep release
        1.0's edges.
-     - ``make reset_x_final`` (high first) and ``make
-       reset_x_final_power_up`` (low from time 0) on the final netlist
-     - open: fails on release 1.0's final netlist (``signoff/pending``,
-       ``reset_x_power_up``); release 1.1's synthesized netlist passes with
-       8 and 4 cycles and fails with 3; its final netlist waits for the
-       release 1.1 run
+     - release 1.0: ``make reset_x_final`` (high first) and ``make
+       reset_x_final_power_up`` (low from time 0) on the final netlist, at
+       release 1.0.1's commit; release 1.1: ``make reset_x_final`` (low from
+       time 0 for 8 cycles)
+     - closed in release 1.1: the final netlist of run ``release-1.1``
+       passes ``make reset_x_final`` with ``rst_n`` low from time 0 for 8
+       cycles, in func and shift (452 s,
+       ``runs/reports/release11_reset_x_final.txt``); the synthesized
+       netlist passed with 8 and 4 cycles and failed with 3. Release 1.0's
+       final netlist still fails from a power-up reset and passes with one
+       high sample first, as its specification asked
 
 Findings of the second review
 -----------------------------

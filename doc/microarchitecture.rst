@@ -616,10 +616,190 @@ equal), not from rebuilt layouts.
   hold repair of shift paths comes from the flow SDC, which leaves
   ``scan_en`` free; the routed ECO's shift measures add nothing.
 
+Hold and clock cells in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Built into the flow of release 1.1 from the analysis above (commit
+``2681069``; the hold margin in commit ``1736cab``):
+
+- ``flow/eco_hold.tcl`` reads the constraints again after the estimate, so
+  that the port budgets count from the reference register that the estimated
+  clock wires give (the 9.5 ps part of ``scan_in[7]``'s miss).
+- A scan input fed from a port goes with the guarded endpoints: the setup
+  slack at SS, less 30 ps, bounds its chain, at most 12 buffers. The hold
+  ECO no longer makes a port path the worst functional setup path.
+- ``flow/clock_trees.tcl`` aligns ``clk_core``'s tree with the divided
+  trees: buffers after its root gate bring its mean to within 5 ps of the
+  earlier divided tree's mean, at SS on the placement estimate. Where it
+  adds buffers, it removes the 22.2 ps part of ``scan_in[7]``'s miss and the offset that the
+  core-to-divided crossings paid for in hold buffers. In the run of
+  ``2681069`` one BUFx24 took the mean from 316.7 to 335.0 ps (divided mean
+  346.8 ps). In the first complete run of ``1736cab`` it overshot: the step
+  measures a buffer's delay from the first buffer, which also takes the root
+  buffers' load off the root gate and so adds less than the next one; two
+  buffers took the mean from 310.7 to 348.3 ps against a target of 336.4 ps
+  (divided mean 341.4 ps), and the latest sink to 360.4 ps on the estimate
+  (349.0 ps on the extracted final database, limit 350 ps). Commit
+  ``0915747`` takes back a buffer that brings the latest sink over 350 ps on
+  the estimate. In run ``release-1.1`` the first buffer took the mean from
+  311.2 to 329.7 ps and the latest sink to 350.4 ps; it was taken back, so
+  the release has no alignment buffer, and ``clk_core``'s mean is 26.1 ps
+  ahead of the earlier divided mean (337.3 ps) on the estimate.
+- Hold margin of the ECO on data and SRAM inputs: 10 ps in place of 20
+  (commit ``1736cab``); the routed ECO takes the estimate's tail.
+
+Not built:
+
+- Heading each chain with a flop near the port clock's mean. A chain ordered
+  from its latest leaf to its earliest has one step against the clock: from
+  the port's reference to its first flop. Heading it with a flop at the mean
+  moves that step inside the chain (the mean flop to the latest leaf); only
+  the pessimism removal on the shared clock path differs, about 15 ps on
+  eight chains, a few buffers in all.
+- Clocking the SRAMs earlier. ``clk_div2``'s skew at the final extraction of
+  release 1.0 was 75.8 ps of 80, so the SRAM leaves have no room below the
+  tree's earliest registers.
+- Buffering the root-to-tap wires of the late subtrees, which would let the
+  balance step go. The balance window stays at 50 ps: on release 1.0 it gave
+  52.2 ps of ``clk_div2`` skew on the estimate and 75.8 ps on the extraction,
+  so a wider window would pass the 80 ps limit. ``clk_core`` took no balance
+  buffer in release 1.1: none of its leaves was more than 50 ps early.
+
+.. list-table:: Hold buffers by the pin their chain ends at (``flow/hold_buffer_classes.tcl`` on ``4_cts.odb``)
+   :header-rows: 1
+
+   * - Database
+     - Scan, from a port
+     - Scan
+     - Data
+     - SRAM
+     - All
+   * - Release 1.0 (rebuild of ``08ec34c``)
+     - 48
+     - 539
+     - 2,044
+     - 1,015
+     - 3,646
+   * - First release 1.1 run (``7e2ee70``, stopped in detailed routing)
+     - 32
+     - 621
+     - 2,946
+     - 963
+     - 4,562
+   * - Trial: that placement with alignment and the ECO changes
+     - 30
+     - 588
+     - 2,352
+     - 838
+     - 3,808
+   * - Trial: the same with a 10 ps margin
+     - 28
+     - 588
+     - 865
+     - 586
+     - 2,067
+   * - Run of ``2681069`` (margin 20 ps; stopped in detailed routing)
+     - 33
+     - 570
+     - 2,764
+     - 927
+     - 4,294
+   * - The same placement with a margin of 10 ps (a run beside it, from a
+       commit not kept)
+     - 27
+     - 570
+     - 1,195
+     - 662
+     - 2,454
+   * - First complete run of ``1736cab`` (margin 10 ps, two alignment
+       buffers)
+     - 22
+     - 585
+     - 737
+     - 560
+     - 1,904
+   * - Run ``release-1.1`` (``0915747``, margin 10 ps, no alignment buffer)
+     - 31
+     - 572
+     - 1,606
+     - 518
+     - 2,727
+
+The first run and the trials share one placement; the two runs of
+``2681069`` share another (the outline changed between them, see Outline of
+release 1.1). The ECO sizes its chains from the delay of one buffer, measured
+on one probe pin: 9.8 ps at FF in the first run, 11.8 ps in the trials and in
+both runs of ``2681069``. Part of the first run's larger count comes from that
+probe. At an equal 10 ps a buffer, the FF record of the first run asks for
+3,845 buffers on data and SRAM inputs and the first trial's for 3,574 (-7%),
+which is the alignment's share. The two runs of ``1736cab`` and
+``0915747`` differ in the synthesized netlist and placement as well as in
+the alignment; with ``clk_core`` 26 ps ahead of the divided trees on the
+estimate, run ``release-1.1`` needed 869 more data buffers after the tree,
+and its routed ECO added 204 more, most on ``clk_core``-to-divided
+crossings (``runs/release-1.1.rst``, Routed ECO).
+
+Outline of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan.py`` derives the outline from the synthesized netlist of
+run ``release-1.1`` (77,091 cells, 11,191 flops, 8 SRAMs): 11,115.9 um2 of
+logic with every flop counted as a scan flop, and 2,809.0 um2 of SRAM. At
+the requirements' 54% the core needs 25,786.9 um2. At 2:1 that is 113.55 um
+high; the height is rounded up to whole steps of 2 rows, 113.94 um, and the
+width to the site, 227.88 um. The core is then 25,964.6 um2 at 53.6%, and a
+margin of 1.08 um on each side gives a 230.04 x 116.10 um die, 26,708 um2.
+The SRAMs stand as in release 1.0: in back-to-back pairs, the sample and
+FFE-output histories on the north edge of the west half, decoder A's
+survivor banks on the north edge and decoder B's on the south edge of the
+east half, each pair's pins facing its logic. ``signoff/anthem_mlse.toml``
+sets the project's goal of at most 27,000 um2 on ``die_area_um2``; the
+locked goal of at most 34,000 um2 stays.
+
+Each SRAM stands less than one M4 pitch (48 nm) off its core edge, so that
+its signal pins lie on M4 tracks: north SRAMs at y 73.008 um, 12 nm below
+the core's top edge less the SRAM's height, and south SRAMs at y 1.104 um,
+24 nm above the core's bottom edge. The SRAM's 75 signal pins are 24 nm
+squares on M4 at its edge, with centres 12 nm above a multiple of the
+pitch. Flush with the edges, as in release 1.0, the pins lay between tracks
+in this outline, and the detailed router had via access points only (0
+planar, 450 via in its pin access). Two release runs stopped in its first
+iteration with DRT-0255, no path to three pins of ``u_surv_a0`` (commit
+``7e2ee70``) and to four of ``u_surv_b1`` (commit ``2681069``, whose
+outline had 8-row steps). Trials on the global route of ``2681069``: with
+the router's seed changed, or with ``u_surv_b1`` moved by 24 nm in y or by
+one site in x, the fault came on ``u_surv_a0`` within 20% of the first
+iteration; with every SRAM moved 24 nm up, pin access found 450 planar
+points and the iteration passed 30% with no DRT-0255 (stopped there).
+``scripts/check_floorplan.py`` checks each SRAM's pins against the M4 tracks;
+on the database of ``7e2ee70`` it reports 75 pins off track on every SRAM.
+
+Register arrays at synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Yosys reads 13 of the RTL's register arrays as memories, among them the
+FFE's delay line, windows, products and coefficients and the decoders'
+branch-metric energies (``1_1_yosys_canonicalize.rtlil``). Synth's memory pass merged an array's constant-address
+writes into wide words (``memory_share``) and dropped the bit columns that
+no port writes (``opt_mem``) before it mapped them to registers. The
+registers then took names that the RTL gives to other bits: in the first
+complete run of ``1736cab`` the netlist's ``u_ffe/line_sample[1][0]`` to
+``[5]`` held tap 8 of the delay line, which the RTL names
+``line_sample[8]``, and sign-off's ``rtl`` check, which matches registers
+by name before it proves their next states, found 400 of 11,409 registers
+different or without a partner (``runs/release-1.1.rst``). The function
+was not in question: the bench, gate-level simulation and ``equiv`` passed.
+
+``flow/synth.tcl`` now collects and maps every array to registers before
+synth's first pass (``memory_collect``, ``memory_map``), so each register
+keeps its word's name and bit. Synthesis then gave 77,091 cells against
+77,471 with the old order (``make synth``, the same RTL), and the ``rtl``
+check passed on the synthesized netlist (7 of 7 items).
+
 What the plan reaches
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Synthesized standard cells by unit, release 1.0 and the plan
+.. list-table:: Synthesized standard cells by unit, release 1.0, the plan and release 1.1
    :header-rows: 1
 
    * - Unit
@@ -627,27 +807,33 @@ What the plan reaches
      - F1
      - F1 and F2
      - Plan (estimate)
+     - Run ``release-1.1``
    * - ``u_vit_a``
      - 32,202
      - 25,732
      - 23,402
      - about 19,800 (V1, V2)
+     - 19,443
    * - ``u_vit_b``
      - 32,234
      - 25,765
      - 23,389
      - about 19,800 (V1, V2)
+     - 19,338
    * - ``u_lms``
      - 33,036
      - 22,730
      - 22,730
      - about 19,800 (L1 to L5 measured together: -2,927)
+     - 19,384
    * - ``u_ffe``
      - 11,973
      - 11,973
      - 11,985
      - 11,985
+     - 11,718
    * - ``u_out``
+     - 2,375
      - 2,375
      - 2,375
      - 2,375
@@ -657,11 +843,13 @@ What the plan reaches
      - 4,803
      - 4,803
      - 4,805
+     - 4,825
    * - Total
      - 116,623
      - 93,378
      - 88,684
      - about 78,600
+     - 77,083
 
 Unit counts are ``scripts/count_by_unit.py`` on each ``1_2_yosys.v``.
 The F1 and F2 columns are full ``make synth`` runs (``flow/synth.tcl`` with

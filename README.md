@@ -10,109 +10,109 @@ sign-sign update adapts the post-filter at quarter rate. The chip places 64
 copies. The level is `anthem_mlse`, one flat block in ASAP7 with eight
 `fakeram7_256x32` SRAMs, `clk_core` at 1.0625 GHz and two divided clocks.
 
-![Final layout of run release-1.0](doc/images/release1_final_small.png)
+![Final layout of run release-1.1](doc/images/release11_final_small.png)
 
-Final layout of run `release-1.0` (259.2 x 130.7 um die). Magenta: adaptation
+Final layout of run `release-1.1` (230.0 x 116.1 um die). Magenta: adaptation
 (`u_lms`). Green: FFE. Red: history. Blue: post-filter. Yellow and cyan:
-decoders A and B. Dark green: output. The eight SRAMs stand in pairs on the
-north and south edges.
+decoders A and B. Dark green: output. The eight SRAMs stand in pairs: three
+pairs on the north edge, decoder B's pair on the south edge.
 
-**State.** Release 1.0.1: release 1.0's database (commit `08ec34c`) with
-the checks and corrections that `doc/release-1.0.rst` (Release 1.0.1)
-lists: the four-state reset simulation, coverage in CI, the clock-gate
-enables in the specification, the final database's SLVT share and a tool
-check before `make ci` and `make signoff`. Run `release-1.0` built the
-design with `make signoff` on a clean clone of `main`: the flow's stages at
-commit `06fdf4e`, the reports and the recorded sign-off run at `1dfe1bf` in
-the same checkout (`runs/release-1.0.rst` says why there are two). A
-rebuild from `08ec34c` on a clean clone for release 1.0.1 gave the same
-sign-off figures (`runs/release-1.0.1.rst`). Its sign-off run reads
-**SIGNOFF PASS**: 28 checks pass, in both modes at SS, TT and FF. `signoff
-run signoff/anthem_mlse.toml --release` on the same database reads **SIGNOFF
-PASS** too (29 checks, the record among them;
-`runs/reports/release1_signoff_release.txt`), and `make -j2 handoff` built
-the hand-off views and passed their checks. Two misses of release 1.0 stand, listed in
-`signoff/pending`: the instance count, 2.4 times the plan of about 50,000,
-and the four-state run from a power-up reset with `rst_n` low from time 0
-(the specification asks for one high sample first).
+**State.** Release 1.1 is commit `98f5e96` on `main`
+(`doc/release-1.1.rst`). It recovers area from release 1.0 without a change
+at the ports, in the function, the latency or the throughput: 78,807
+instances against 118,995, on a 26,708 um2 die against 33,872 um2. Run
+`release-1.1` built it with `make signoff` on a clean clone of commit
+`0915747` (`runs/release-1.1.rst`); `98f5e96` differs from it only in the
+hand-off model merge (`flow/handoff/merge_model.py`) and its tests, which no
+stage of the flow uses. Its sign-off run reads **SIGNOFF PASS**: 28 checks
+pass, in both modes at SS, TT and FF. `signoff run signoff/anthem_mlse.toml
+--release` on the same database reads **SIGNOFF PASS** too (29 checks, the
+record among them; `runs/reports/release11_signoff_release.txt`), and `make
+-j2 handoff` at `98f5e96` built the hand-off views and passed every check.
+A second `make signoff`, on a clean clone of `98f5e96` (run
+`release-1.1-check`), started at 04:07 UTC to show that the release commit
+builds the same database; `runs/release-1.1.rst` gives its state. One miss stands, listed in `signoff/pending`: the instance
+count, 1.6 times the plan of about 50,000.
 
-**Release 1.1, in progress on `main`.** From commit `71793fc`, `main` holds
-the RTL and flow of the area plan (`doc/microarchitecture.rst`, Area plan for
-release 1.1; reviewed in `doc/design_review.rst`, AR-1 to AR-10): 77,520
-synthesized cells against 116,623, 74,744 placed instances on a 230.0 x
-116.1 um die (26,708 um2), worst setup at SS after placement +208.3 ps (run
-`area-2`, `runs/area-2.rst`). After the clock trees and the hold ECO the
-trees meet 350/420 ps insertion and 80 ps skew at SS on the placement
-estimate, with 4,219 hold buffers (3,646 in release 1.0) and 251 balance
-buffers (612). It is not yet routed or signed off, and the
-figures in the table below are release 1.0's. Release 1.0 stays buildable
-from its commit: `git checkout 08ec34c`, link `build/` to an empty folder,
-then `make signoff` (about 2 h 30 min to the final database and 41 min more
-on an idle 15-core machine).
+Release 1.0 (commit `08ec34c`, `doc/release-1.0.rst`) stays buildable from
+its commit: `git checkout 08ec34c`, link `build/` to an empty folder, then
+`make signoff` (about 2 h 30 min to the final database and 41 min more on
+the earlier 15-core machine, idle).
 
 ## Targets and results
 
-Every figure below is from run `release-1.0` (`runs/release-1.0.rst`): its
+Every figure below is from run `release-1.1` (`runs/release-1.1.rst`): its
 recorded sign-off run, `signoff run signoff/anthem_mlse.toml -j 15 --record`
-at commit `1dfe1bf` (`runs/signoff.csv`,
-`runs/reports/release1_signoff_recorded.txt`), and the project's own reports
-in the same `make signoff` on the same database.
+at commit `0915747` (`runs/signoff.csv`,
+`runs/reports/release11_signoff_recorded.txt`), and the project's own
+reports in the same `make signoff` on the same database.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Throughput | one sample per core cycle | 1000 samples per 1000 cycles | bench `test=workload` |
 | Latency, last sample to last decision | at most 1,200 core cycles, fixed | 1,088 in every block, on the RTL and both netlists | bench, gate-level simulation (24 of 24) |
-| Setup at SS with 5% OCV | met in every mode | func +84.2 ps (TT +183.6, FF +239.2); shift +4560.8 ps | sign-off `slack` |
-| Hold at SS and FF | met in every mode | func and shift: SS +22.7, TT +11.8, FF +5.6 ps | sign-off `slack` |
+| Setup at SS with 5% OCV | met in every mode | func +123.1 ps (TT +213.8, FF +264.1); shift +4602.8 ps | sign-off `slack` |
+| Hold at SS and FF | met in every mode | func and shift: SS +28.5, TT +15.4, FF +5.0 ps | sign-off `slack` |
 | Uncertainty | setup 30, 50, 80 ps; hold 10 ps | as required, in `constraints/` | sign-off `sdc` |
-| Insertion delay at SS | clk_core at most 350 ps; divided clocks at most 420 ps | clk_core 302.5 ps mean, 328.0 ps max; clk_div2 346.3/389.1; clk_div4 333.8/351.3 | `flow/clock_report.tcl` on the final database with extracted parasitics (`runs/reports/release1_final_clocks_ss.txt`) |
-| Skew within each clock at SS | at most 80 ps | clk_core 41.8, clk_div2 75.8, clk_div4 46.9 ps (TT 33.5/69.3/43.5, FF 30.6/68.6/43.3) | same |
-| Skew at crossing register pairs | at most 80 ps | -51.0 to +70.4 ps at SS, -32.7 to +40.0 ps at FF | same |
-| Clock-gate enables across clocks | timed by the gate's check (outside the 80 ps pair limit by construction; specification, Clock-gate enables) | worst clock-gating setup +271.9 ps, hold +83.3 ps at SS and FF | `flow/clock_gating_report.tcl` (`runs/reports/release1_clock_gating_ss.txt`, `_ff.txt`) |
-| Clock pin slew at TT | at most 60 ps (sign-off) | 47.5 ps | sign-off `clocks` |
+| Insertion delay at SS | clk_core at most 350 ps; divided clocks at most 420 ps | clk_core 285.8 ps mean, 302.8 ps max; clk_div2 321.8/350.1; clk_div4 327.1/350.8 | `flow/clock_report.tcl` on the final database with extracted parasitics (`runs/reports/release11_final_clocks_ss.txt`) |
+| Skew within each clock at SS | at most 80 ps | clk_core 43.2, clk_div2 46.9, clk_div4 49.6 ps (TT 35.0/42.9/47.8, FF 33.4/42.7/48.3) | same |
+| Skew at crossing register pairs | at most 80 ps | -49.9 to +60.2 ps at SS, -37.1 to +41.1 ps at FF | same |
+| Clock-gate enables across clocks | timed by the gate's check (outside the 80 ps pair limit by construction; specification, Clock-gate enables) | worst clock-gating setup +322.1 ps (SS), hold +57.9 ps (FF) across clocks; +218.3 ps and +41.8 ps over all 196 gates | `flow/clock_gating_report.tcl` (`runs/reports/release11_clock_gating_ss.txt`, `_ff.txt`) |
+| Clock pin slew at TT | at most 60 ps (sign-off) | 37.7 ps | sign-off `clocks` |
 | Slew and capacitance | the library's limits | no pin over them at any corner | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 6.6% placed; 8.0% final (9,530 of 118,987 cells) | `scripts/slvt_share.py` on the placed and the final database (`runs/reports/release1_slvt_final.txt`) |
-| Outline | 2:1, long side east-west, 54% at the floorplan; die at most 34,000 um2 | 259.2 x 130.7 um die, 33,872 um2; 53.7% at the floorplan, 55.3% final | `flow/floorplan.py`, sign-off `goals` and `routing` |
-| Routing layers | M1 to M7 | signals M2 to M7, clocks M4 to M7, supply straps to M7; 512,184 um of wire, 0 router violations | sign-off `routing` |
-| Static IR drop | at most 2% per rail, each SRAM at 1.2 mW | 0.58% (4.06 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 6.6% placed; 8.3% final (6,513 of 78,799 cells) | `scripts/slvt_share.py` on the placed and the final database (`runs/reports/release11_slvt_final.txt`) |
+| Outline | 2:1, long side east-west, 54% at the floorplan; die at most 34,000 um2 (locked), at most 27,000 um2 (the project's goal for release 1.1) | 230.04 x 116.10 um die, 26,708 um2; 53.6% at the floorplan, 55.6% final | `flow/floorplan.py`, sign-off `goals` and `routing` |
+| Routing layers | M1 to M7 | signals M2 to M7; 378,191 um of wire, 0 router violations | sign-off `routing` |
+| Static IR drop | at most 2% per rail, each SRAM at 1.2 mW | 0.54% (3.79 mV, VSS); VDD 0.49% | sign-off `ir` |
 | Clocks timed as one system | no groups or false paths among the functional clocks | none; 4 exceptions, each with its reason | sign-off `sdc`, `exceptions` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 0 in 73 of 364 windows; LVS 7 of 7 | sign-off `drc`, `lvs` |
-| Power | reported | 47.09 mW on the workload at TT (SRAMs 22.15, combinational 10.40, sequential 7.26, clock 7.28, leakage 1.28) | sign-off `power` |
-| Instances | about 50,000 | 118,995 final (118,987 standard cells, 8 SRAMs); 116,623 synthesized | `scripts/count_by_unit.py` (listed miss, `cell_count`) |
-| No control output unknown after reset | four-state simulation in Icarus | RTL passes; final netlist passes with the specification's power-up sequence (func and shift, 862 s); fails with `rst_n` low from power-up (listed miss) | `scripts/reset_x_sim.sh` (`runs/reset-x.rst`, `runs/reports/reset_x_final_release1.txt`) |
-| Mutants | 26 of 30; 14 of 20 in control | 26 of 30; 17 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 98.7% of lines, 98.3% of branches | sign-off `coverage` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built by `make -j2 handoff` on the release database (about 11 min); pins, SDC, parasitics and both models pass their checks; model port slacks within +5.7 ps (SS) and -2.5 ps (FF) of the flat sign-off timing (`runs/reports/release1_handoff_checks.txt`) | `make -j2 handoff`, `doc/integration.rst` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 0 in 58 of 288 windows; LVS 7 of 7 | sign-off `drc`, `lvs` |
+| Final netlist against the RTL | proved where the proof completes | `rtl` 7 of 7: 11,521 of 11,565 registers proved, 44 compare points on 64 random runs of 20,000 cycles with 0 differences; `equiv` 6 of 6 | sign-off `rtl`, `equiv` |
+| Power | reported | 42.07 mW on the workload at TT (SRAMs 22.15, combinational 7.44, sequential 6.83, clock 5.66, leakage 1.23) | sign-off `power` |
+| Instances | about 50,000 | 78,807 final (78,799 standard cells, 8 SRAMs); 77,083 synthesized | `scripts/count_by_unit.py` (listed miss, `cell_count`) |
+| No control output unknown after reset | four-state simulation in Icarus | RTL passes; final netlist passes with `rst_n` low from time 0 for 8 cycles, func and shift (452 s) | `scripts/reset_x_sim.sh` (`runs/reports/release11_reset_x_final.txt`) |
+| Mutants | 26 of 30; 14 of 20 in control | 27 of 30; 16 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.4% of branches | sign-off `coverage` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built by `make -j2 handoff` at `98f5e96` on the release database (4 min 18 s); pins (8 of 8), SDC, parasitics and both models pass their checks; model port slacks within +6.8 ps (SS, `rst_n` setup) and -2.0 ps (FF, `w_cfg` setup) of the flat sign-off timing (`runs/reports/release11_handoff_checks.txt`) | `make -j2 handoff`, `doc/integration.rst` |
 
 ## Closed and open
 
-Closed in run `release-1.0`, each against its sign-off run or the project's
+Closed in run `release-1.1`, each against its sign-off run or the project's
 report named above: setup and hold in both modes at every corner, slew and
 capacitance, insertion and skew of all three trees and at every crossing
-pair (DR-5), clock slew, DRC, LVS, IR drop, equivalence, crossings, mutants
-(26 of 30), coverage and the outline goal. Hold buffers fell from 17,984
-in run `full-pass` to 3,657 (scan inputs 593, data 2,047, SRAM inputs
-1,017; `flow/hold_buffer_classes.tcl`). The scan flush on the final netlist
-passes (1,988 cycles, 0 errors). The full rebuild with sign-off took about
-four hours on this machine, with a second run beside it for most of the
-flow.
+pair (DR-5), clock slew, DRC, LVS, IR drop, equivalence to the synthesized
+netlist and to the RTL, crossings, mutants (27 of 30), coverage, both
+outline goals, and the four-state reset from power-up (DR-12). Hold buffers
+fell from 3,657 in release 1.0 to 2,931 (scan inputs 611, data 1,800, SRAM
+inputs 520; `flow/hold_buffer_classes.tcl`), balance buffers from 612 to
+260. The scan flush on the final netlist passes (1,979 cycles, 0 errors).
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Instances: 118,995 in release 1.0 against about 50,000. Release 1.1's
-  RTL and flow on `main` bring it to 74,744 placed instances (run
-  `area-2`); within the requirements' architecture (23 taps, two
-  half-rate decoders, quarter-rate adaptation) the area plan reaches about
-  78,600 synthesized cells, not 50,000. The project's cell-count measure
-  fails on it, so `make signoff` ends with an error after its sign-off run.
-- Four-state reset from power-up (release 1.0): with `rst_n` low from time 0, the final
-  netlist keeps `e_valid`, `e_sob` and `e_stat` unknown from cycle 34
-  until a second reset, since the divider clears only on a low sample that
-  follows a high one (design review DR-12). With one high sample first, as
-  release 1.0's specification asked, it passes. Release 1.1's clock unit
-  holds the divider from the fifth low sample; its synthesized netlist
-  passes with an 8-cycle power-up reset, and `make signoff` runs that case
-  on the final netlist (`make reset_x_final`).
+- Instances: 78,807 in release 1.1 (118,995 in release 1.0) against about
+  50,000. Within the requirements' architecture (23 taps, two half-rate
+  decoders, quarter-rate adaptation) the area plan reaches about 78,600
+  synthesized cells, not 50,000. The project's cell-count measure fails on
+  the placed database (74,391 instances), so `make signoff` ends with an
+  error after its sign-off run.
+
+Open, not in `signoff/pending` (no check fails on them):
+
+- Surviving mutants: 3 of 30 and 4 of 20 in control survive the bench
+  (`rtl/anthem_vit_acs.sv:27`, `rtl/anthem_out.sv:248`,
+  `rtl/anthem_pf.sv:145`; control: `rtl/anthem_lms_grad.sv:132`,
+  `rtl/anthem_pf.sv:254`, `rtl/anthem_lms_stats.sv:182`,
+  `rtl/anthem_lms.sv:342`). They pass the bars (85% and 70%); no new
+  vector pair for them was written in release 1.1.
+- The `clk_core` tree has no alignment buffer in release 1.1: the one the
+  step added took the latest sink to 350.4 ps on the estimate and was taken
+  back. `clk_core` runs 36.0 to 41.2 ps ahead of the divided means at SS,
+  and the routed ECO added 204 hold buffers, most on `clk_core`-to-divided
+  crossings into `u_lms`.
+- Every call of the flow's `finish` streams `6_final.gds` again (ORFS's
+  merge rule depends on a phony target), so a target run after the sign-off
+  run rewrites the signed-off GDS with new header dates. In run
+  `release-1.1`, `make layout_image` did so; the judged file was restored
+  from the hand-off copy (`runs/release-1.1.rst`).
 
 ## Building
 
@@ -122,30 +122,30 @@ function checks (lock, design, bench, mutants, coverage), the model and
 script tests, the four-state reset simulation of the RTL and its bad-input
 case, the flow to global placement, `signoff run --early` on the placed
 database, the floorplan check and the scan flush. Rehearsals of `.ci/run`
-on a clean clone with an empty HOME passed at commit `89d9a6d` (release
-1.0.1's RTL, 34 min) and at `71793fc` (release 1.1's RTL and flow, 26.5
-min), each with a flow and other jobs beside it on the machine:
+on a clean clone with an empty HOME (`env -i`) passed at commit `71793fc`
+(release 1.1's RTL and flow, 26.5 min on the machine of release 1.0) and at
+`0915747` (release 1.1, 17.0 min on the present machine, at `nice 19` beside
+the first 17 minutes of run `release-1.1`):
 
-| CI step | `89d9a6d` (s) | `71793fc` (s) |
+| CI step | `71793fc` (s) | `0915747` (s) |
 |---|---|---|
-| sign-off function checks (lock, design, bench, mutants, coverage) | 226 | 227 |
-| model and script tests (`make test`) | 21 | 35 |
-| four-state reset simulation, RTL (`make reset_x_rtl`) | 6 | 11 |
-| its bad-input case (`make reset_x_bad`) | 7 | 4 |
-| synthesis, floorplan and global placement (`make place`) | 1,346 | 983 |
-| `signoff run --early` on the placed database | 192 | 150 |
-| floorplan check | 9 | 6 |
-| scan flush on the placed netlist | 225 | 172 |
+| sign-off function checks (lock, design, bench, mutants, coverage) | 227 | 195 |
+| model and script tests (`make test`) | 35 | 16 |
+| four-state reset simulation, RTL (`make reset_x_rtl`) | 11 | 2 |
+| its bad-input case (`make reset_x_bad`) | 4 | 4 |
+| synthesis, floorplan and global placement (`make place`) | 983 | 588 |
+| `signoff run --early` on the placed database | 150 | 94 |
+| floorplan check | 6 | 5 |
+| scan flush on the placed netlist | 172 | 112 |
 
 The requirements aim at 20 minutes. Synthesis, floorplan and placement set
-the time: 16 of the 26.5 minutes at `71793fc`; the rest takes 10 minutes.
-The clones had no lock folder beside them, so sign-off's lock check read
-N/A there; it passes in the working checkout.
+the time: 9.8 of the 17.0 minutes at `0915747`. The clones lay beside the
+lock folder, so sign-off's lock check compared the locked files (3 of 3).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | the tool check, the tests and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or a listed four-state run fails (the cell count and the power-up run do) |
+| `make signoff` | the tool check, the tests and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or the four-state run fails (the cell count does) |
 | `make reset_x_rtl`, `make reset_x_final` | the four-state reset simulation of the RTL and of the final netlist |
 | `make -j2 handoff` | the hand-off views of the final database and their checks into `build/handoff`; it needs the sign-off run of the same database (`doc/integration.rst`) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages; each keeps its database under `build/flow` |
@@ -157,9 +157,9 @@ N/A there; it passes in the working checkout.
 
 Thread counts are pinned: the flow runs on 8 threads, routing and the routed
 ECO's repair on 12, its four measures on 2 each, the sign-off run on 15. Run
-`release-1.0` took 3 h 2 min from the clone to the final database and about
-an hour more for the reports and the sign-off run; `runs/release-1.0.rst`
-gives each stage.
+`release-1.1` took 1 h 44 min for the whole `make signoff`, from the clone
+to the end of the sign-off run, on the present machine;
+`runs/release-1.1.rst` gives each stage.
 
 The project needs these tools, all found on the build machine: the sign-off
 tool `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and
