@@ -22,8 +22,9 @@ Reset and the divider phase
 
 ``rst_n`` is synchronous to ``clk_core`` and active low, and it is timed as a
 west input with the west budgets. Below, c is the first cycle in which
-``rst_n`` is low and r the first cycle in which it is high again. One low
-cycle is a full reset.
+``rst_n`` is low, r the first cycle in which it is high again, and L = r - c.
+One low cycle is a full reset. The ANTHEM-MLSE specification (Reset) is the
+reference; this table repeats it for release 1.1's clock unit.
 
 .. list-table::
    :header-rows: 1
@@ -33,65 +34,100 @@ cycle is a full reset.
    * - edge c + 1
      - samples ``rst_n`` low, asserts the core reset and clears the divider.
        The divided domains take their resets at their next own edges.
+   * - edges c + 2 to c + 4
+     - the divider counts on
+   * - from edge c + 5 (L of 5 or more)
+     - the fifth consecutive low sample: the divider is held at 0 on every
+       low sample, and no divided edge comes from c + 6 to r + 1
    * - cycles c to c + 3
      - east outputs not specified
    * - from cycle c + 4
      - east outputs 0 until the first decision of a new block
    * - edge r + 17 to r + 20
      - releases the three internal resets together, on the first
-       ``clk_div4`` edge at least 16 cycles after edge r + 1
+       ``clk_div4`` edge at least 16 cycles after edge r + 1: r + 20, r + 19,
+       r + 18 and r + 17 for L = 1 to 4, r + 20 for L of 5 or more
    * - cycles before r + 24
      - every west word ignored
    * - cycle r + 24
      - the first west word taken, which may be a sample with ``w_sob``
 
-The divider counts ``clk_core`` cycles, and the first low sample of a reset
-clears it. Cycle k after the reset therefore has ``div_phase`` (k - c - 1)
-mod 4. ``clk_div2`` rises on the edges at which k - c - 1 is even and
-``clk_div4`` on those at which it is a multiple of 4. Edge c + 1 still
-follows the phase from before the reset. Later low samples of the same reset
-do not clear the divider again, so the release edge moves between r + 17 and
-r + 20 with the length of the reset, while the first word taken stays at
-r + 24.
+A reset of 1 to 4 cycles keeps release 1.0's edges: a block whose ``w_sob``
+is in cycle t runs at divider phase (t - c - 1) mod 4. A reset of 5 cycles
+or more holds the divider; ``clk_div2`` rises again on edge r + 2 and
+``clk_div4`` on r + 4, so no divided period is shortened, and a block runs at
+phase (t - r) mod 4. The first word taken stays at r + 24 for every length.
 
 Latency does not depend on the phase. After every reset each block has
 ``e_sob`` 1152 cycles after its ``w_sob`` and its last decision 1088 cycles
 after its last sample. The testbench's reset run checks this for four resets,
 1 to 4 cycles long, at each divider phase, and it reads the phase at the
 SRAMs' clock pins after each reset (verification plan, Divider phase after
-reset). Sign-off's gate-level simulation of run ``release-1.0`` repeats that
-run on the synthesized and final netlists, and it passes on both.
+reset). Sign-off's gate-level simulation repeats that run on the synthesized
+and final netlists; in run ``release-1.1`` it passes on both.
 
-This paragraph and the next describe release 1.0's clock unit. Release
-1.1's (``main`` from ``71793fc``) holds the divider at 0 from the fifth
-consecutive low sample of ``rst_n``, so a power-up reset of at least 8
-cycles defines it (ANTHEM-MLSE specification, Reset).
-
-You must assert ``rst_n`` after power-up for the phase rule to hold. The
-divider registers (``u_clk/source_phase``) and the register that remembers
-the last sample of ``rst_n`` (``u_clk/reset_low_seen``) have no reset and
-power up at any value. On each edge ``reset_low_seen`` takes the inverse of
-``rst_n``. The divider is cleared only on an edge that samples ``rst_n`` low
-while ``reset_low_seen`` is 0, which is an edge whose previous edge sampled
-``rst_n`` high. When ``rst_n`` is low from power-up, the first edge clears
-the divider only if ``reset_low_seen`` powered up at 0, and no later edge
-clears it until ``rst_n`` has been high. The block still resets, opens the
-west port at r + 24 and keeps its latency, but the divider phase is any of
-the four. So, after power-up, hold ``test_mode`` at 0, run ``clk_core``,
-drive ``rst_n`` high for at least one cycle and then low. An RTL simulation
-from unknown values takes the clear branch and shows a clear that silicon
-need not make. The verification plan leaves the power-up reset unjudged for
-that reason.
+Power-up: hold ``rst_n`` low for at least 8 ``clk_core`` cycles from
+power-up, with ``test_mode`` at 0 and ``clk_core`` running. The divider
+(``u_clk/source_phase``), its record of the last four ``rst_n`` samples
+(``u_clk/low_sample_history``) and the core gate's enable register have no
+reset and power up at any value; the fifth consecutive low sample defines
+the divider whatever it held. A ``rst_n`` that is high on at least one edge
+and then low for at least one cycle defines it too. The project's
+four-state simulation of the final netlist (``make reset_x_final``) starts
+with ``rst_n`` low from time 0 for 8 cycles. In run ``release-1.1`` it passes
+in the functional run and in the shift run, 452 s in all
+(``runs/reports/release11_reset_x_final.txt``).
+Release 1.0's divider cleared only on a low sample that followed a high one,
+so it asked for one high sample first.
 
 These source registers run on the selected source clock, which is ``tck``
 while ``test_mode`` is 1. After a scan test, set ``test_mode`` to 0 and give
-the same high-then-low reset. The source select is a plain multiplexer
+a reset of at least 8 cycles. The source select is a plain multiplexer
 without a glitch guard, so change ``test_mode`` while ``clk_core`` and
 ``tck`` are both low, or reset the block after the change.
 
-In run ``release-1.0`` the hold check of ``rst_n`` at these source registers
-passes in the functional mode at every corner: +42.4 ps at SS, +41.1 ps at
-TT and +42.5 ps at FF, each at ``u_clk/reset_low_seen``.
+In run ``release-1.1`` the hold check of ``rst_n`` at these source registers
+and at ``u_clk/div_phase``, the divider's copy on the ``clk_core`` tree,
+passes in the functional mode at every corner. The figures below are from
+sign-off's slack of each endpoint, which names the start point of the
+endpoint's worst path. Where another register starts that path, the slack of
+``rst_n``'s own path at the pin was not read; it is no less than the worst
+path's, given in brackets. The seven source registers are in no chain, and
+each has its ``SI`` tied to its ``D`` net. ``div_phase`` is in a chain, and
+``rst_n`` reaches its ``D`` pins only. ``u_clk/core_enable``, the core gate's
+enable register, has no path from ``rst_n``: its ``D`` is tied high.
+
+.. list-table:: Hold slack of ``rst_n`` in ps, functional mode, run ``release-1.1``
+   :header-rows: 1
+
+   * - Register (pins)
+     - SS
+     - TT
+     - FF
+   * - ``u_clk/low_sample_history[0]`` (``SI``; ``D``)
+     - +43.5; +47.0
+     - +39.3; +44.0
+     - +37.7; +38.7
+   * - ``u_clk/source_phase[0]`` (``SI``; ``D``)
+     - +61.2; +64.5
+     - not read (+48.5)
+     - not read (+33.9)
+   * - ``u_clk/source_phase[1]`` (``SI``; ``D``)
+     - +62.3; +65.6
+     - +54.0; +55.2
+     - not read (+44.5)
+   * - ``u_clk/div_phase[0]`` (``D``)
+     - not read (+107.2)
+     - not read (+51.8)
+     - not read (+18.1)
+   * - ``u_clk/div_phase[1]`` (``D``)
+     - +86.5
+     - not read (+46.2)
+     - not read (+14.1)
+
+Over all of ``rst_n``'s endpoints the worst hold slack of run ``release-1.1``
+is at ``u_clk/cycles_since_reset[4]`` on the ``clk_core`` tree: +38.8 ps at
+SS, +18.1 ps at TT and +5.7 ps at FF.
 
 Scan test
 ---------
@@ -125,7 +161,7 @@ with the functional inputs.
      - out
      - bit i ends chain i, and reads 0 while ``scan_en`` is 0
 
-.. list-table:: Chains of run ``release-1.0`` (chain plan of the final database)
+.. list-table:: Chains of run ``release-1.1`` (chain plan of the final database)
    :header-rows: 1
 
    * - Chains
@@ -134,12 +170,12 @@ with the functional inputs.
      - Flops in the tree
    * - 0, 1
      - ``clk_core``
-     - 1185
-     - 2,370
+     - 1166
+     - 2,332
    * - 2 to 5
      - ``clk_div2``
-     - 1731
-     - 6,924
+     - 1722
+     - 6,888
    * - 6, 7
      - ``clk_div4``
      - 982
@@ -152,20 +188,26 @@ and numbers the chains in the order ``clk_core``, ``clk_div2``, ``clk_div4``.
 ``flow/scan_reorder.tcl`` orders each chain again after the clock tree, from
 its latest clock leaf to its earliest, to ease hold on the scan paths. It
 keeps each chain's flops, length, tree and ports. Chain count, tree and
-length therefore follow from the flop count of each tree, which the frozen
-RTL sets; runs ``full-pass`` and ``closure-1`` have the same lengths. The
-order within a chain changes with every placement. Take it from the
-delivered netlist, in which each ``QN`` drives the next ``SI``. The flow also writes a chain plan,
-``scan_chains.json``, beside the final database with each chain's length,
-tree and first and last flop. The hand-off folder holds no chain file. The
-four registers of the clock source select sit ahead of the root gates and
-are in no chain.
+length therefore follow from the flop count of each tree, which the RTL and
+its synthesis set. Run ``release-1.0``, like runs ``full-pass`` and
+``closure-1``, had 2,370, 6,924 and 1,964 flops in the three trees and
+chains of 1185, 1731 and 982 flops; run ``release-1.1`` has the figures of
+the table. The order within a chain changes with every placement. Take it
+from the delivered netlist, in which each ``QN`` drives the next ``SI``. The
+flow also writes a chain plan, ``scan_chains.json``, beside the final
+database with each chain's length, tree and first and last flop. The
+hand-off folder holds no chain file. In run ``release-1.1`` the seven
+registers of the clock source select (``u_clk/core_enable``,
+``u_clk/low_sample_history[3:0]`` and ``u_clk/source_phase[1:0]``) sit ahead
+of the root gates and are in no chain.
 
 The scan flop (``SDFHx1``) has a ``QN`` output only, and each ``QN`` feeds the
 next ``SI``, so the data inverts at every stage. A bit driven on ``scan_in``
 comes out of ``scan_out`` L ``tck`` cycles later for a chain of L flops,
-inverted when L is odd. Chains 0 to 5 therefore return the shifted pattern
-inverted, and chains 6 and 7 return it as shifted. Counting positions from 1
+inverted when L is odd. Every chain of run ``release-1.1`` has an even length,
+so every chain returns the shifted pattern as shifted. In run
+``release-1.0`` chains 0 to 5, of odd length, returned it inverted. Counting
+positions from 1
 at ``scan_in``, the flop at position k loads the shifted bit inverted when k
 is even, and its value comes out inverted when L - k is even. ``scan_out`` is
 the AND of the last flop's ``QN`` with ``scan_en``, so it reads 0 while
@@ -185,12 +227,13 @@ The shift-mode constraints leave 5 ns of each 10 ns ``tck`` period outside
 the block at every port, counted from the mean ``tck`` arrival at the block's
 registers. ``scan_in`` may therefore change up to 5 ns after a rising edge,
 and ``scan_out`` is valid 5 ns before the next one. Driving and sampling at
-the falling edge meets both. Run ``release-1.0`` met setup in shift mode at
-every corner, with +4,560.8 ps at SS. Its chain flush on the final netlist
-(``make scan_flush_final``) passes on all eight chains with the lengths and
-inversions above (1,988 cycles, 0 errors). The flush's failure with the
-``SI`` of two flops swapped was shown on run ``full-pass``'s netlist (536
-errors) and was not repeated on run ``release-1.0``.
+the falling edge meets both. Run ``release-1.1`` met setup in shift mode at
+every corner, with +4,602.8 ps at SS. Its chain flush on the final netlist
+(``make scan_flush_final``) passes on all eight chains with the lengths
+above and no inverted chain (1,979 cycles shifted, 0 errors, SCAN FLUSH
+PASS). The flush's failure with the ``SI`` of two flops swapped was shown on
+run ``full-pass``'s netlist (536 errors) and was not repeated on run
+``release-1.0`` or ``release-1.1``.
 
 Capture is not covered by sign-off. Its two modes are the functional one,
 with ``test_mode`` and ``scan_en`` at 0, and shift, with both at 1. No mode
@@ -200,18 +243,19 @@ gates following the divider on ``tck`` edges), and neither times a change of
 paths that sign-off has not checked, and the time that ``scan_en`` takes to
 settle at its loads is not known from sign-off.
 
-``scan_en`` drives 11,435 ``SE`` pins and the eight ``scan_out`` gates (run
-``release-1.0``, final netlist). ``flow/hooks/pre_resize.tcl`` lifts the
-functional mode's case on ``scan_en`` before ``repair_design``, so that the
-placement repair builds its fanout tree. In run ``release-1.0`` the placement
-log reads "Inserted 225 buffers in 6 nets". A read of that run's final
-netlist (``6_final.v``) finds 215 buffers below the port on the ``scan_en``
-net, the port buffer included, up to 27 buffers between the port and an
-``SE`` pin, and at most 72 loads on one net. Sign-off's slew check of run
-``release-1.0`` finds no pin over the 320 ps limit in either mode at any
+``scan_en`` drives 11,387 ``SE`` pins, those of 11,191 scan flops and 196
+clock gates, and the eight ``scan_out`` gates (run ``release-1.1``, final
+netlist). ``flow/hooks/pre_resize.tcl`` lifts the functional mode's case on
+``scan_en`` before ``repair_design``, so that the placement repair builds its
+fanout tree. In run ``release-1.1`` the placement log reads "Inserted 221
+buffers in 6 nets". A read of that run's final netlist (``6_final.v``) finds
+212 buffers below the port on the ``scan_en`` net, the port buffer included,
+up to 24 buffers between the port and an ``SE`` pin, the port buffer among
+them, and at most 79 loads on one net. Sign-off's slew check of run
+``release-1.1`` finds no pin over the 320 ps limit in either mode at any
 corner; the slew at the ``SE`` pins was not read on its own.
 ``flow/hooks/post_global_place.tcl`` puts a BUFx2 between each ``scan_out``
-AND gate and its port. In run ``release-1.0`` each of the eight ports is
+AND gate and its port. In run ``release-1.1`` each of the eight ports is
 driven by its BUFx2, and sign-off finds 0 ports that meet logic without a
 buffer.
 
@@ -219,7 +263,8 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power switch. Both
-pins are on M7 and cover the whole block (abstract LEF of run ``release-1.0``):
+pins are on M7 and cover the whole block (``6_final.def`` and abstract LEF of
+run ``release-1.1``, which hold the same pin shapes):
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +276,16 @@ pins are on M7 and cover the whole block (abstract LEF of run ``release-1.0``):
    * - ``VDD``
      - power
      - M7
-     - 24 vertical stripes, 0.544 um wide, y 1.071 to 129.609 um, centres at
-       x 3.72 to 252.12 um every 10.8 um
+     - 21 vertical stripes, 0.544 um wide, y 1.071 to 115.029 um, centres at
+       x 3.72 to 219.72 um every 10.8 um
    * - ``VSS``
      - ground
      - M7
-     - 24 vertical stripes, 0.544 um wide, y 1.071 to 129.609 um, centres at
-       x 3.08 to 251.48 um every 10.8 um
+     - 21 vertical stripes, 0.544 um wide, y 1.071 to 115.137 um, centres at
+       x 3.08 to 219.08 um every 10.8 um
 
 ``flow/hooks/pdn.tcl`` builds the grid below. The shape counts are those of
-``6_final.def`` of run ``release-1.0``.
+``6_final.def`` of run ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -254,22 +299,22 @@ pins are on M7 and cover the whole block (abstract LEF of run ``release-1.0``):
      - rails along the cell rows
      - 0.018
      - 0.54
-     - one rail on each row edge (238 VDD and 239 VSS), broken at the SRAMs
+     - one rail on each row edge (211 VDD and 212 VSS), broken at the SRAMs
    * - M5
      - vertical
      - 0.12
      - 5.4
-     - 48
+     - 43
    * - M6
      - horizontal
      - 0.288
      - 5.4
-     - 24
+     - 21 VDD, 22 VSS
    * - M7
      - vertical, the pins
      - 0.544
      - 10.8
-     - 24
+     - 21
 
 Vias join M1 to M2, M2 to M5 through stacks on M3 and M4, M5 to M6, and M6 to
 M7, where the V6 cuts sit at a 0.078 um pitch to meet the rules' spacing. The
@@ -277,19 +322,21 @@ SRAMs' M4 supply rails connect to the M5 straps that cross each macro.
 
 The block routes on M1 to M7 and leaves M8 and M9 to you. Run your M8 straps
 across the block and drop V7 vias onto the M7 stripes. Every stripe spans the
-block's height, so each M8 strap that crosses the block meets all 24 stripes
+block's height, so each M8 strap that crosses the block meets all 21 stripes
 of each rail.
 
-Sign-off's IR check of run ``release-1.0`` solved the static drop of each rail
+Sign-off's IR check of run ``release-1.1`` solved the static drop of each rail
 at the workload's power at TT (0.7 V, functional mode), with each rail fed at
-its 24 M7 pin shapes. The requirements count each SRAM at 1.2 mW. The locked
+its 21 M7 pin shapes. The requirements count each SRAM at 1.2 mW. The locked
 limits give sign-off that figure (``[power] macro_mw``), and sign-off adds it
 to each SRAM's own Liberty power on the workload (1.56 to 1.58 mW). Each SRAM
-therefore counts 2.76 to 2.78 mW, and the block 47.09 mW in all, so the
+therefore counts 2.76 to 2.78 mW, and the block 42.07 mW in all, so the
 figures below lie above the requirements' count. The specification's limit
-is 2% of the supply on each rail.
+is 2% of the supply on each rail. The worst drops are from sign-off's
+report, the mean drops from the IR solver's log of each rail in the same run
+(``ir/VDD.log`` and ``ir/VSS.log`` in sign-off's output folder).
 
-.. list-table:: Static drop, run ``release-1.0`` (sign-off IR check, TT, 0.7 V, 47.09 mW)
+.. list-table:: Static drop, run ``release-1.1`` (sign-off IR check, TT, 0.7 V, 42.07 mW)
    :header-rows: 1
 
    * - Rail
@@ -297,22 +344,22 @@ is 2% of the supply on each rail.
      - Mean drop
      - Limit
    * - ``VDD``
-     - 4.06 mV (0.58%)
-     - 0.353 mV
+     - 3.42 mV (0.49%)
+     - 0.390 mV
      - 14.0 mV (2%)
    * - ``VSS``
-     - 3.86 mV (0.55%)
-     - 0.350 mV
+     - 3.79 mV (0.54%)
+     - 0.365 mV
      - 14.0 mV (2%)
 
 Drops add across levels, so the 2% is shared between your grid and the
 block's. Add the block's own drop above to your grid's drop at the block's M7
 stripes. For the path from your supply to the block's cells to stay within
-2%, your grid may drop at most 9.94 mV on ``VDD`` and 10.14 mV on ``VSS`` at
-the stripes of any copy at this power. Sign-off holds every point of each
+2%, your grid may drop at most 10.58 mV on ``VDD`` and 10.21 mV on ``VSS``
+at the stripes of any copy at this power. Sign-off holds every point of each
 stripe at the pin voltage, so the drop along a stripe between two of your V7
-vias is part of your share. At this power each copy draws about 67 mA, and 64
-copies draw 3.0 W. Sign-off solves TT only. No drop is computed at SS or FF.
+vias is part of your share. At this power each copy draws about 60 mA, and 64
+copies draw 2.7 W. Sign-off solves TT only. No drop is computed at SS or FF.
 
 Hand-off views
 --------------
@@ -366,26 +413,53 @@ latency come from sign-off's run of the same database:
 ``flow/handoff/signoff_source.py`` compares the SHA-256 of ``6_final.odb`` and
 ``6_final.gds`` with the hashes in sign-off's report and stops the build when
 they differ. Each OpenROAD and OpenSTA session runs on 4 threads; ``make -j2``
-runs two at a time. Every figure in this section is from run ``release-1.0``
-(``make -j2 handoff`` with the defaults, in the release checkout after its
-``make signoff``; about 11 min, 10:56:27 to 11:07:21 UTC), except where a
-paragraph names run ``full-pass``.
+runs two at a time.
+
+Run ``release-1.1``'s first ``make -j2 handoff`` (04:00:02 to 04:04:16 UTC),
+with the defaults in the release checkout at commit 0915747 after its
+``make signoff``, stopped with exit code 2 in ``flow/handoff/merge_model.py``:
+the nominal and the derated SS model differed in one pin capacitance
+(``w_data[5]``: 2.8779 fF against 2.8780 fF). Commit 98f5e96 changed
+``merge_model.py`` to accept a capacitance within 0.001 fF of the derated
+model's and keep the nominal value. The hand-off scripts of release 1.1 are
+those of 98f5e96. That commit changes ``merge_model.py`` and its tests only,
+and no stage of ``make signoff`` uses that script. ``make -j2 handoff`` then
+ran again with the defaults in the release checkout at 98f5e96, on the
+database that ``make signoff`` at 0915747 built, from 04:23:31 to 04:27:49
+UTC. It ended with exit code 0 and every check passing.
+``signoff_source.py`` found ``6_final.odb`` and ``6_final.gds`` to be those
+that sign-off judged (verdict PASS). The SS merge counted 1 capacitance
+within 0.001 fF, kept at its nominal value, and the FF merge 0; the SS model
+gives ``w_data[5]`` 2.8779 fF. The second build did not write the LEF, the
+two netlists and the derated copies of the cell libraries in ``work/``
+again: these files are those that the first build wrote from the same
+database between 04:00:02 and 04:01:56 UTC, with scripts that are the same
+at both commits. Each paragraph below names the run of its figures:
+``release-1.1`` for the second build, ``release-1.0`` (``make -j2 handoff``
+with the defaults, in the release checkout after its ``make signoff``; about
+11 min, 10:56:27 to 11:07:21 UTC) where a paragraph compares with it, and
+``full-pass`` where a paragraph says so.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
 Every signal pin sits on the block's edge, and the supply pins cover the
 block on M7 (Power). The block routes on M1 to M7 and leaves M8 and M9 to
-the top. The abstract's obstructions cover M1 to M7 over the
-span of the block's shapes (y 0.07 to 129.84 um, the whole width), less a
-notch one routing pitch around each pin, so the top reaches a pin from
+the top. The abstract's obstructions cover M1 to M7 over the span of the
+block's shapes (run ``release-1.1``: y 0.13 to 115.33 um, the whole width),
+less a notch one routing pitch around each pin, so the top reaches a pin from
 outside the edge and crosses the block on M8 and M9 only. The writer also
-covers the six threshold-voltage implant layers.
+covers the six threshold-voltage implant layers. In run ``release-1.1``
+``check_pins.py`` passes 8 of 8 checks (Checks): the LEF's 37 pins agree in
+name and direction with the ports of both netlists (35 without supplies, 37
+with) and with the 37 pins of each model, the GDS holds 37 pin labels on
+them and 77 pin shapes at the LEF's positions, and the outline is 230.04 x
+116.1 um in the LEF and the GDS.
 
-.. Generated by flow/handoff/pin_table.py from the abstract LEF of run release-1.0.
+.. Generated by flow/handoff/pin_table.py from the abstract LEF of run release-1.1.
 
-Outline 259.2 x 130.68 um. The table is written by ``flow/handoff/pin_table.py``
-from the abstract LEF of run ``release-1.0``; positions are pin centres in um from
+Outline 230.04 x 116.1 um. The table is written by ``flow/handoff/pin_table.py``
+from the abstract LEF of run ``release-1.1``; positions are pin centres in um from
 the block's lower left corner.
 
 .. list-table::
@@ -400,118 +474,121 @@ the block's lower left corner.
      - input
      - west
      - M4
-     - x 0.042, y 76.86
+     - x 0.042, y 69.56
    * - ``w_sob``
      - input
      - west
      - M4
-     - x 0.042, y 75.90
+     - x 0.042, y 68.60
    * - ``w_valid``
      - input
      - west
      - M4
-     - x 0.042, y 74.94
+     - x 0.042, y 67.64
    * - ``w_data[5:0]``
      - input
      - west
      - M4
-     - x 0.042, y 69.18 (bit 0) to 73.98 (bit 5)
+     - x 0.042, y 61.88 (bit 0) to 66.68 (bit 5)
    * - ``rst_n``
      - input
      - west
      - M4
-     - x 0.042, y 68.22
+     - x 0.042, y 60.92
    * - ``clk_core``
      - input
      - west
      - M4
-     - x 0.042, y 65.34
+     - x 0.042, y 58.04
    * - ``tck``
      - input
      - west
      - M4
-     - x 0.042, y 62.46
+     - x 0.042, y 55.16
    * - ``test_mode``
      - input
      - west
      - M4
-     - x 0.042, y 61.50
+     - x 0.042, y 54.20
    * - ``scan_en``
      - input
      - west
      - M4
-     - x 0.042, y 60.54
+     - x 0.042, y 53.24
    * - ``scan_in[7:0]``
      - input
      - west
      - M4
-     - x 0.042, y 52.86 (bit 0) to 59.58 (bit 7)
+     - x 0.042, y 45.56 (bit 0) to 52.28 (bit 7)
    * - ``scan_out[7:0]``
      - output
      - west
      - M4
-     - x 0.042, y 45.18 (bit 0) to 51.90 (bit 7)
+     - x 0.042, y 37.88 (bit 0) to 44.60 (bit 7)
    * - ``e_dec[1:0]``
      - output
      - east
      - M4
-     - x 259.158, y 66.30 (bit 0) to 67.26 (bit 1)
+     - x 229.998, y 59.00 (bit 0) to 59.96 (bit 1)
    * - ``e_valid``
      - output
      - east
      - M4
-     - x 259.158, y 65.34
+     - x 229.998, y 58.04
    * - ``e_sob``
      - output
      - east
      - M4
-     - x 259.158, y 64.38
+     - x 229.998, y 57.08
    * - ``e_stat``
      - output
      - east
      - M4
-     - x 259.158, y 63.42
+     - x 229.998, y 56.12
    * - ``VSS``
      - ground
      - all
      - M7
-     - 24 stripes 0.544 um wide, x 3.08 to 251.48, y 1.07 to 129.61
+     - 21 stripes 0.544 um wide, x 3.08 to 219.08, y 1.07 to 115.14
    * - ``VDD``
      - power
      - all
      - M7
-     - 24 stripes 0.544 um wide, x 3.72 to 252.12, y 1.07 to 129.61
+     - 21 stripes 0.544 um wide, x 3.72 to 219.72, y 1.07 to 115.03
 
 Clock entry
 ~~~~~~~~~~~
 
-``clk_core`` enters on M4 at the middle of the west edge (y 65.34 um).
-``tck`` enters on the same edge and reaches the same trees through the
-block's clock source select. The top needs it in shift mode only.
+``clk_core`` enters on M4 at the middle of the west edge (y 58.04 um in run
+``release-1.1``). ``tck`` enters on the same edge and reaches the same trees
+through the block's clock source select. The top needs it in shift mode
+only.
 
 Your tree balances the 64 copies at their ``clk_core`` pins. Every copy is
 the same layout, so the insertion below the pin is the same in each. Add it
 to your arrival at a pin to find the arrival at that copy's registers, from
 which the port budgets count.
 
-The views of this page are built from run ``release-1.0``. Their Liberty
-models give the insertion of ``clk_core`` from the pin to the registers,
-without derates, as clock tree path arcs: 252.2 to 366.1 ps for a rising
-edge at SS (270.8 to 401.4 ps falling), 161.1 to 273.3 ps at FF (165.1 to
-298.5 ps falling). With the SDC's derates the mean arrival at the block's
-registers is 279.9 ps at SS and 198.1 ps at FF, as sign-off's run
-``release-1.0`` measured it, and the hand-off's reference arrivals give the
-same means (279.942 ps and 198.095 ps, Port budgets and their reference).
+Run ``release-1.1``'s models (Hand-off views) give the insertion of
+``clk_core`` from the pin to the registers, without derates, as clock tree
+path arcs: 228.8 to 329.6 ps for a rising edge at SS (246.8 to 364.7 ps
+falling), 143.6 to 245.6 ps at FF (147.0 to 269.4 ps falling). With the
+SDC's derates the mean arrival at the block's registers is 264.4 ps at SS and
+183.8 ps at FF, as sign-off's run ``release-1.1`` measured it, and the
+reference arrivals of that run's hand-off SDC files and ``MANIFEST.txt`` give
+the same means (264.370 ps and 183.773 ps, Port budgets and their
+reference).
 
 The project's clock report on the extracted final database of run
-``release-1.0`` (``6_final.odb`` with ``6_final.spef``) gives the insertion
+``release-1.1`` (``6_final.odb`` with ``6_final.spef``) gives the insertion
 of the three trees below. The figures are late arrivals with the SDC's
 derates, counted from the ``clk_core`` port
-(``runs/reports/release1_final_clocks_ss.txt``, ``_tt.txt`` and
-``_ff.txt``). Its ``clk_core`` mean, 302.5 ps at SS and 213.8 ps at FF, lies
-above sign-off's.
+(``runs/reports/release11_final_clocks_ss.txt``, ``_tt.txt`` and
+``_ff.txt``). The ``clk_div2`` sinks are 6,888 registers and the 8 SRAMs.
+Its ``clk_core`` mean, 285.8 ps at SS and 198.4 ps at FF, lies above
+sign-off's.
 
-.. list-table:: Insertion in ps, mean (min to max) over all sinks, run ``release-1.0``, extracted final database
+.. list-table:: Insertion in ps, mean (min to max) over all sinks, run ``release-1.1``, extracted final database
    :header-rows: 1
 
    * - Clock
@@ -520,20 +597,20 @@ above sign-off's.
      - TT
      - FF
    * - ``clk_core``
-     - 2,370
-     - 302.5 (286.2 to 328.0)
-     - 244.1 (229.2 to 262.6)
-     - 213.8 (199.4 to 230.0)
+     - 2,332
+     - 285.8 (259.6 to 302.8)
+     - 228.3 (206.6 to 241.7)
+     - 198.4 (178.0 to 211.4)
    * - ``clk_div2``
-     - 6,932
-     - 346.3 (313.4 to 389.1)
-     - 276.8 (253.3 to 322.6)
-     - 240.4 (220.6 to 289.2)
+     - 6,896
+     - 321.8 (303.2 to 350.1)
+     - 253.4 (237.0 to 279.9)
+     - 217.8 (201.1 to 243.8)
    * - ``clk_div4``
      - 1,964
-     - 333.8 (304.4 to 351.3)
-     - 270.7 (247.5 to 291.0)
-     - 238.2 (218.2 to 261.5)
+     - 327.1 (301.2 to 350.8)
+     - 265.5 (242.5 to 290.3)
+     - 233.9 (211.8 to 260.1)
 
 The specification's limits are 350 ps for ``clk_core`` and 420 ps for the
 divided clocks, and every sink is within them at each corner. At the
@@ -541,7 +618,7 @@ crossings inside the block the skew is the capture register's arrival less
 the launch register's, against the specification's 80 ps, which every pair
 meets:
 
-.. list-table:: Skew at crossing register pairs in ps, run ``release-1.0``, extracted final database
+.. list-table:: Skew at crossing register pairs in ps, run ``release-1.1``, extracted final database
    :header-rows: 1
 
    * - Launch to capture
@@ -551,24 +628,30 @@ meets:
      - FF
    * - ``clk_core`` to ``clk_div2``
      - 185
-     - +5.9 to +70.4
-     - +3.5 to +50.9
-     - +2.2 to +40.0
+     - +19.0 to +60.2
+     - +12.4 to +46.5
+     - +9.3 to +39.5
    * - ``clk_core`` to ``clk_div4``
      - 1,367
-     - +9.8 to +54.3
-     - +6.1 to +41.6
-     - +4.1 to +36.0
+     - +10.6 to +56.7
+     - +7.5 to +45.3
+     - +5.5 to +41.1
    * - ``clk_div2`` to ``clk_core``
      - 1,962
-     - -49.0 to -10.4
-     - -36.1 to -9.2
-     - -30.5 to -8.5
+     - -46.6 to -15.5
+     - -35.0 to -12.1
+     - -28.8 to -10.0
    * - ``clk_div4`` to ``clk_core``
      - 247
-     - -51.0 to -5.3
-     - -38.7 to -1.6
-     - -32.7 to +0.5
+     - -49.9 to -15.2
+     - -40.4 to -10.1
+     - -37.1 to -6.7
+
+In run ``release-1.1`` the ``clk_core`` tree holds no alignment buffer: the
+flow's alignment step added one and took it back, since it brought the latest
+sink over 350 ps on the SS estimate (the run's clock tree log). The tree's
+mean arrival at SS lies 36.0 ps before ``clk_div2``'s and 41.2 ps before
+``clk_div4``'s (the same reports).
 
 The divided clocks reach no port, so their insertion concerns you only
 through these crossings, which sign-off judges inside the block.
@@ -582,7 +665,9 @@ register, the register nearest the mean arrival, found on the final database
 at each corner. OpenSTA counts a ``-max`` delay from the reference's late
 arrival and a ``-min`` delay from its early one, so the stand-alone SDC writes
 each delay from the ideal clock edge as the budget plus (inputs) or less
-(outputs) that arrival:
+(outputs) that arrival. The figures below are those of run ``release-1.1``'s
+hand-off SDC files and its ``MANIFEST.txt``, which list the same reference
+arrivals (Hand-off views):
 
 .. list-table::
    :header-rows: 1
@@ -593,38 +678,41 @@ each delay from the ideal clock edge as the budget plus (inputs) or less
      - FF: reference arrival, SDC value
    * - west inputs, ``-max``
      - 470 ps
-     - 301.823 ps late; 771.823 ps
-     - 213.476 ps late; 683.476 ps
+     - 285.692 ps late; 755.692 ps
+     - 198.275 ps late; 668.275 ps
    * - west inputs, ``-min``
      - 0 ps
-     - 258.061 ps early; 258.061 ps
-     - 182.713 ps early; 182.713 ps
+     - 243.057 ps early; 243.057 ps
+     - 169.268 ps early; 169.268 ps
    * - east outputs, ``-max``
      - 425 ps
-     - 301.823 ps late; 123.177 ps
-     - 213.476 ps late; 211.524 ps
+     - 285.692 ps late; 139.308 ps
+     - 198.275 ps late; 226.725 ps
    * - east outputs, ``-min``
      - 0 ps
-     - 258.061 ps early; -258.061 ps
-     - 182.713 ps early; -182.713 ps
+     - 243.057 ps early; -243.057 ps
+     - 169.268 ps early; -169.268 ps
 
-In run ``release-1.0`` the reference register is
-``u_hist/z_lane[1][0]$_DFFE_PP_`` at SS and
-``u_frm/cfg_tap[48]$_SDFFE_PN0P_`` at FF (``MANIFEST.txt``, reference
-arrivals of the port budgets). The functional SDC applies the same budgets
-to the test ports (``scan_in``, ``scan_out``), as the project's SDC does. In
-shift mode every port has 5 ns each side of ``tck``, counted from
-``u_clk/source_phase[0]$_DFF_P_``: 286.851 ps late and 252.229 ps early at
-SS, 174.243 and 153.645 ps at FF, with a mean of 271.600 ps at SS and
-165.793 ps at FF. Sign-off's run ``release-1.0`` measures the mean ``tck``
-arrival at 306.4 ps at SS and 215.0 ps at FF. The shift SDC's delays
-therefore count from an arrival about 35 ps earlier than sign-off's mean at
-SS and about 49 ps earlier at FF; against 5 ns budgets this moves no result.
-The cause of this difference was not examined on run ``release-1.0``. In run
-``full-pass`` the difference had the other sign (52 ps later at SS) and came
-from the integrated clock gates' clock-to-out arcs, which sign-off's timing
-read without their ``when`` condition. For ``clk_core`` the hand-off's means
-equal sign-off's at both corners.
+In run ``release-1.1`` the reference register is
+``u_frm/cfg_tap[47]$_SDFFE_PN0P_`` at SS and
+``u_lms/u_front/quad_error[35]$_DFF_P_`` at FF. The SDC files name it in a
+comment, and ``MANIFEST.txt`` lists it with its late, early and mean
+arrivals. The functional SDC applies the same budgets to the test ports
+(``scan_in``, ``scan_out``), as the project's SDC does. In shift mode every
+port has 5 ns each side of ``tck``, counted from
+``u_clk/source_phase[0]$_DFF_P_``: in run ``release-1.1`` 255.381 ps
+late and 223.932 ps early at SS, 155.769 and 137.276 ps at FF, with a mean of
+240.001 ps at SS and 146.800 ps at FF. Sign-off's run ``release-1.1``
+measures the mean ``tck`` arrival at 287.3 ps at SS and 198.0 ps at FF. The
+shift SDC's delays therefore count from an arrival about 47 ps earlier than
+sign-off's mean at SS and about 51 ps earlier at FF; against 5 ns budgets this
+moves no result. Run ``release-1.0`` had about 35 ps at SS and 49 ps at FF.
+The cause of this difference was not examined on run ``release-1.0`` or
+``release-1.1``. In run ``full-pass`` the difference had the other sign (52 ps
+later at SS) and came from the integrated clock gates' clock-to-out arcs,
+which sign-off's timing read without their ``when`` condition. For
+``clk_core`` the hand-off's means equal sign-off's at both corners in run
+``release-1.1``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -644,7 +732,8 @@ facts of the writer shape the models:
   ``flow/handoff/merge_model.py`` keeps the nominal clock-to-output delays and
   insertion, to which the top applies its own derates, and takes the setup
   and hold tables from the derated model. The top applies no derate to the
-  model's checks.
+  model's checks. A pin capacitance within 0.001 fF of the derated model's
+  keeps its nominal value; a larger difference stops the merge.
 - It drops the checks against a clock generated inside the block. The
   writer's session therefore times every register from ``clk_core``'s port,
   and takes the divided clocks' extra setup uncertainty (20 ps for
@@ -652,9 +741,9 @@ facts of the writer shape the models:
   early clock arrival at their root gates, so that the checks against their
   registers carry it. The top times every port against ``clk_core`` alone.
 
-The models were timed against the port budgets above, as the top would time
-them, and compared port by port with the flat database at the same corner
-(``flow/handoff/check_model.py``, tolerance 10 ps):
+Run ``release-1.1``'s models were timed against its port budgets, as the top
+would time them, and compared port by port with the flat database at the same
+corner (``flow/handoff/check_model.py``, tolerance 10 ps):
 
 .. list-table::
    :header-rows: 1
@@ -663,45 +752,54 @@ them, and compared port by port with the flat database at the same corner
      - Setup, all ports, and hold, inputs
      - Hold at the east outputs (not judged)
    * - SS
-     - 41 slacks; model less flat -5.6 to +5.7 ps
-     - +13.5 to +14.1 ps (flat 83.9 to 124.5 ps)
+     - 41 slacks; model less flat -6.2 to +6.8 ps
+     - +13.2 to +13.6 ps (flat 80.7 to 119.1 ps)
    * - FF
-     - 41 slacks; model less flat -2.5 to +1.8 ps
-     - +8.7 to +9.1 ps (flat 39.0 to 57.2 ps)
+     - 41 slacks; model less flat -2.0 to +2.0 ps
+     - +8.1 to +8.4 ps (flat 34.8 to 51.9 ps)
 
-Both checks of run ``release-1.0`` pass. The largest differences are +5.7 ps
-at SS (``w_cfg`` setup) and -2.5 ps at FF (``rst_n`` setup), against the
-tolerance of 10 ps. They are at ``rst_n``, ``w_cfg`` and ``w_valid``, the
-inputs with the longest wire from their pin (20 to 40 ps at SS in run
-``full-pass``; not measured on run ``release-1.0``): the model's
-checks are single numbers written for an ideal input edge, and do not follow
-the driver's edge along that wire. At the outputs the model holds one clock-to-output
-delay per arc, the late path's, so its early arrival is that of the late
-path; the hold slacks at the east outputs are the flat figures above.
+Both checks of run ``release-1.1`` pass. The largest differences are +6.8 ps
+at SS (``rst_n`` setup) and -2.0 ps at FF (``w_cfg`` setup), against the
+tolerance of 10 ps. At SS every difference over 4 ps is at ``rst_n``,
+``w_cfg``, ``w_sob``, ``w_valid``, ``w_data[1]``, ``w_data[3]`` or
+``w_data[4]``, and the eight scan inputs stay within 0.9 ps. In run
+``full-pass`` the largest differences were at the inputs with the longest
+wire from their pin (20 to 40 ps at SS); the wires were not measured on run
+``release-1.1``. The model's checks are single numbers written for an ideal
+input edge, and do not follow the driver's edge along such a wire. At the
+outputs the model holds one clock-to-output delay per arc, the late path's,
+so its early arrival is that of the late path; the hold slacks at the east
+outputs are the flat figures above.
 
 Parasitics
 ~~~~~~~~~~
 
 One SPEF serves SS and FF: the kit has one set of extraction rules, and
 sign-off's extraction of the final database wrote identical files for SS, TT
-and FF (run ``release-1.0``, ``MANIFEST.txt``). ``anthem_mlse.spef`` is that
-extraction. In run ``full-pass`` the flow's ``6_final.spef`` was written
-before the final names stage: on the final database 8 port-buffer drivers
-found no parasitics and 8 were partly annotated, and ``check_parasitics.py``
-failed on it; the two files held the same resistances and capacitances under
-the other names. That comparison was not repeated on run ``release-1.0``.
+and FF (run ``release-1.0``, ``MANIFEST.txt``; run ``release-1.1``, the same
+SHA-256 for the three files in sign-off's output folder, and its
+``MANIFEST.txt``, which compares SS and FF and gives ``anthem_mlse.spef`` the
+same SHA-256). ``anthem_mlse.spef`` is that extraction. In run
+``full-pass`` the flow's ``6_final.spef`` was written before the final names
+stage: on the final database 8 port-buffer drivers found no parasitics and 8
+were partly annotated, and ``check_parasitics.py`` failed on it; the two
+files held the same resistances and capacitances under the other names. That
+comparison was not repeated on runs ``release-1.0`` and ``release-1.1``.
 The file's divider is ``|``, so that the block's flat names, which hold
-``/``, read as they are. In run ``release-1.0`` the check finds 16 drivers
-without a load at SS and at FF, which need no parasitics (915 in run
-``full-pass``: dummy clock loads and unused SRAM outputs).
+``/``, read as they are. In run ``release-1.1``, as in run ``release-1.0``,
+the check finds 16 drivers without a load at SS and at FF, which need no
+parasitics (915 in run ``full-pass``: dummy clock loads and unused SRAM
+outputs).
 
 Latency
 ~~~~~~~
 
 From a block's last sample to its last decision: 1,088 core cycles in every
-block (sign-off's bench and gate-level simulation of run ``release-1.0``, 24
-of 24 gate-level runs pass; ``MANIFEST.txt`` repeats the figure, least 1,088
-and most 1,088). The first decision comes 1,152 cycles after ``w_sob``.
+block (sign-off's bench and gate-level simulation of run ``release-1.1``, 24
+of 24 gate-level runs pass; bench least 1,088 and most 1,088). Run
+``release-1.1``'s ``MANIFEST.txt`` repeats the same figures (1,088 core
+cycles, least 1,088, most 1,088). The first decision comes 1,152 cycles
+after ``w_sob``.
 
 Checks
 ~~~~~~
@@ -712,25 +810,30 @@ on good and bad cases in ``tests/cases/handoff``. Each was seen to fail on a
 bad copy of a view of run ``full-pass``: a renamed and a moved pin, an SDC
 with a misspelt port, the flow's own SPEF, a model with one setup value moved
 by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``). These
-demonstrations were not repeated on the views of run ``release-1.0``.
+demonstrations were not repeated on the views of runs ``release-1.0`` and
+``release-1.1``. In run ``release-1.1`` every check passes
+(``runs/reports/release11_handoff_checks.txt``, the lines of ``checks/`` in
+full).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - What passes (run ``release-1.0``)
+     - What passes
    * - ``flow/handoff/check_pins.py``
-     - 8 of 8 checks: LEF pins, netlist ports with and without supplies (35
-       and 37), both models' pins and the 37 GDS pin labels agree in name
-       and direction; the 83 GDS pin shapes sit at the LEF's positions;
-       outline 259.2 x 130.68 um in both; obstructions on M1 to M7 and on no
-       pin
+     - run ``release-1.1``: 8 of 8 checks: LEF pins, netlist ports without
+       and with supplies (35 and 37), the 37 pins of each model and the 37
+       GDS pin labels agree in name and direction; the 77 GDS pin shapes sit
+       at the LEF's positions; outline 230.04 x 116.1 um in both;
+       obstructions on M1 to M7 and on no pin
    * - ``flow/handoff/check_sdc.py``
-     - each of the four SDC files sources nothing and loads on the final
-       netlist in OpenSTA with no warning (3 clocks in each functional file,
-       ``tck`` in each shift file)
+     - run ``release-1.1``: 4 of 4: each of the four SDC files sources
+       nothing and loads on the final netlist in OpenSTA with no warning (3
+       clocks in each functional file, ``tck`` in each shift file)
    * - ``flow/handoff/check_parasitics.py``
-     - the SPEF names no net or pin the database lacks and annotates every
-       driver with a load, at SS and FF (16 drivers without a load)
+     - run ``release-1.1``: the SPEF names no net or pin the database lacks
+       and annotates every driver with a load, at SS and FF (16 drivers
+       without a load)
    * - ``flow/handoff/check_model.py``
-     - the table above
+     - run ``release-1.1``: the table above; 41 slacks at SS and at FF
+       within the 10 ps tolerance

@@ -37,7 +37,10 @@ count, 1.6 times the plan of about 50,000.
 Release 1.0 (commit `08ec34c`, `doc/release-1.0.rst`) stays buildable from
 its commit: `git checkout 08ec34c`, link `build/` to an empty folder, then
 `make signoff` (about 2 h 30 min to the final database and 41 min more on
-the earlier 15-core machine, idle).
+the earlier 15-core machine, idle). Its last rebuild ran on that machine
+(run `release-1.0.1`); it was not rebuilt on the present one, whose
+sign-off tool ran the `rtl` check that failed on the first complete run of
+`1736cab` (`runs/release-1.1.rst`).
 
 ## Targets and results
 
