@@ -23,9 +23,10 @@ took any difference outside the constraint tables for a fault. Commit
 ``98f5e96`` accepts capacitances within 0.001 fF and changes nothing else
 but that script's tests; no stage of ``make signoff`` uses the script.
 A second ``make signoff``, on a clean clone of
-``98f5e96`` (run ``release-1.1-check``), started at 04:07 UTC to show that
-the release commit builds the same database; ``runs/release-1.1.rst``
-gives its state. Commits after ``98f5e96`` change records and documents only.
+``98f5e96`` (run ``release-1.1-check``), built the same final DEF and
+netlist and read SIGNOFF PASS with every sign-off figure equal to run
+``release-1.1``'s but the RTL simulation's wall time
+(``runs/release-1.1.rst``). Commits after ``98f5e96`` change records and documents only.
 
 .. list-table:: Verdicts
    :header-rows: 1

@@ -378,6 +378,16 @@ Run ``release-1.1-check``
 -------------------------
 
 A second ``make signoff`` on a clean clone of ``main`` at ``98f5e96``, the
-release commit, started at 04:07:52 UTC on 2026-12-22 (``build/`` under
-``/var/cache``), to show that the release commit builds the database of run
-``release-1.1``. It was in detailed routing when this record was written.
+release commit, ran from 04:07:52 to 05:57:11 UTC on 2026-12-22 (``build/``
+under ``/var/cache``), beside the hand-off build and the release run for its
+first 20 minutes. Its synthesized netlist, placed, tree and routed databases
+and the first routed ECO record have the same SHA-256 as run
+``release-1.1``'s; its final ``6_final.def`` and ``6_final.v`` too, while
+``6_final.odb`` differs in its bytes. Its project clock and clock-gating
+reports at every corner and its cell-count measure equal run
+``release-1.1``'s line for line, and its scan flush passes. Its recorded
+sign-off run reads **SIGNOFF PASS**, 28 checks, and its 93 figures equal run
+``release-1.1``'s except ``rtl_simulation_s``, a wall time
+(``runs/reports/release11_check_signoff_recorded.txt``). Release 1.1's
+figures therefore hold for the release commit as built by one ``make
+signoff``.

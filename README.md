@@ -29,9 +29,11 @@ pass, in both modes at SS, TT and FF. `signoff run signoff/anthem_mlse.toml
 --release` on the same database reads **SIGNOFF PASS** too (29 checks, the
 record among them; `runs/reports/release11_signoff_release.txt`), and `make
 -j2 handoff` at `98f5e96` built the hand-off views and passed every check.
-A second `make signoff`, on a clean clone of `98f5e96` (run
-`release-1.1-check`), started at 04:07 UTC to show that the release commit
-builds the same database; `runs/release-1.1.rst` gives its state. One miss stands, listed in `signoff/pending`: the instance
+A second `make signoff`, on a clean clone of the release commit `98f5e96`
+(run `release-1.1-check`, 1 h 49 min), built the same final DEF and netlist
+and read **SIGNOFF PASS** with every one of its 93 sign-off figures equal to
+run `release-1.1`'s but the RTL simulation's wall time
+(`runs/reports/release11_check_signoff_recorded.txt`). One miss stands, listed in `signoff/pending`: the instance
 count, 1.6 times the plan of about 50,000.
 
 Release 1.0 (commit `08ec34c`, `doc/release-1.0.rst`) stays buildable from
