@@ -17,6 +17,7 @@ RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include flow/handoff.mk
 include flow/reset_x.mk
+include eco/eco.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
 NETLIST      = $(RESULTS)/1_2_yosys.v
 PLACED_ODB   = $(RESULTS)/3_place.odb
@@ -374,6 +375,10 @@ CI_CHECKS = lock,design,bench,mutants,coverage
 ci:
 	scripts/check_tools.sh ci
 	$(call ci_step,function,$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function)
+	$(call ci_step,eco_function,$(MAKE) eco_function)
+	$(call ci_step,eco_test,$(MAKE) eco_test)
+	$(call ci_step,eco_frozen_rtl,$(MAKE) eco_frozen_rtl)
+	$(call ci_step,eco_frozen_bench,$(MAKE) eco_frozen_bench)
 	$(call ci_step,test,$(MAKE) test)
 	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
 	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)

@@ -350,3 +350,224 @@ all inputs; at least 397 cycles between the update and block k+3's
 completion; V1's write windows against the reads; K1's release at r + 20 with
 9 ``clk_div2`` and 4 ``clk_div4`` reset edges before it, for resets of 1 to
 100 cycles at every phase.
+
+ECO 1
+-----
+
+The plan of ECO 1 (microarchitecture, ECO 1 (release 1.2)) was reviewed from
+the requirements, the specification with the ECO's patch and the plan only.
+Cycle numbers count from block k's ``w_sob``. The state column says
+"fixed in the plan" where the plan or the specification patch now carries
+the fix, and "open" where the fix is for the model and bench patches, the
+bench or the ECO's stage, which no run has shown yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 22 7 23 18 12
+
+   * - Id
+     - Case
+     - Fault
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - ECO-1
+     - E1 and E2 at the ports: failing blocks, runs, saturation, resets
+     - The plan named no model or bench patch and no case. An unpatched model
+       fails every run with a failing block; ``equiv`` shows only that the
+       layout matches the patched RTL.
+     - high
+     - The plan names ``eco/02-model.patch`` and ``eco/03-tests.patch`` and
+       eight bench cases (``fail_update``, ``fail_cfg``, ``frozen_fail``,
+       ``fail_run_saturation``, ``reset_mid_record``, ``reset_between_blocks``,
+       ``first_block``, ``abort_in_run``); the mutants of the new logic are to
+       be killed by the first and the fourth.
+     - ``make eco_function`` (bench, mutants, coverage on the patched copy);
+       ``make eco_frozen_rtl``; the bench on the ECO netlist
+     - open: the model and bench patches; no target runs the bench on the ECO
+       netlist
+   * - ECO-2
+     - The clock leaf of the new flops
+     - No arrival, skew or hold figure for ``clock_clk_core_gate1_leaf_2`` (19
+       to 24 sinks) or for the crossing pairs that end on it; the 350 ps limit
+       not named; no fallback.
+     - high
+     - The plan estimates 2 ps later at the 19 sinks and 5 ps at the new ones
+       at SS, sets goals (latest ``clk_core`` sink at most 350 ps, skew at most
+       80 ps, hold slack at least 0 ps at SS and FF), routes the spur with the
+       clock rule and names leaf 0 of the same gate as the fallback. The stage
+       reports before and after.
+     - ``make eco_clock_report`` at SS, TT and FF with leaf 2 and its crossing
+       pairs; sign-off hold at SS and FF in func mode (run ``eco1``)
+     - open: the stage
+   * - ECO-3
+     - The span of that leaf
+     - The plan checked the count (24 of 24) but not the 20 um bound, and did
+       not say how the bound reads.
+     - low
+     - The plan and the specification patch read "within 20 um" as the half
+       perimeter of the sinks' bounding box, as ``flow/clock_trees.tcl`` builds
+       it. The place step keeps leaf 2's 24 sinks within it.
+     - span of leaf 2's sinks before and after (run ``eco1``)
+     - fixed in the plan and the specification patch (the reading); open: the
+       span figure (stage)
+   * - ECO-4
+     - The new flops' scan predecessor
+     - Predecessors chosen by distance, not by clock leaf: shift-mode hold on 7
+       changed ``SI`` pins open, and a scan repair budget of 4 short.
+     - high
+     - One run of five after a scan flop that is a sink of leaf 2: six ``SI``
+       pins change, all launching on leaf 2; scan repair budget 0.
+     - shift-mode hold slack at FF of the six changed ``SI`` pins (run
+       ``eco1``); sign-off hold in shift mode
+     - open: the stage
+   * - ECO-5
+     - Chain lengths and polarity after the ECO
+     - Which chain turns odd, the lengths and the polarity were not given; the
+       integration notes and the specification's scan paragraph kept older
+       figures.
+     - medium
+     - The plan gives 1,171 flops (inverted) and 1,166 (as shifted); the stage
+       writes each chain's length, ends, inverting cells and polarity into
+       ``scan_chains.json``. The specification patch gives 982 to 1,722 flops
+       for releases 1.1 and 1.2; the integration notes give the two lengths and
+       refer to run ``eco1`` for the chain that holds the five.
+     - ``make eco_scan_flush`` through all 8 chains on the ECO netlist and on
+       the routed ECO database's netlist
+     - fixed in the plan, the specification patch and the integration notes;
+       open: the chain plan and the flush (stage)
+   * - ECO-6
+     - The ``scan_en`` branch of the new flops
+     - The branch of ``scan_en`` that gains 5 ``SE`` pins, its load and its
+       slew were not named; the slew buffer was tied to no figure.
+     - medium
+     - The stage names the branch net and reports its load and worst slew at SS
+       before and after; the budget holds one slew buffer for it.
+     - sign-off slew, capacitance and fanout checks in shift mode (run
+       ``eco1``)
+     - open: the stage
+   * - ECO-7
+     - Reuse of layout nets
+     - Reuse on equal random signatures is no proof; two false matches were
+       found by reading, and others would show only in ``equiv`` after routing.
+     - medium
+     - ``eco/netlist_diff.py`` reuses a net only on a SAT proof (51 nets
+       reused, 2 candidates refuted, in its report). The stage's edit step
+       checks the edited netlist against the patched synthesis before placement
+       and stops on any unproven point.
+     - the difference report (``make eco_synth``); the pre-placement check;
+       sign-off ``equiv``
+     - open: the pre-placement check (stage); the net proofs are in the
+       difference report
+   * - ECO-8
+     - The copied fail cone
+     - Seven gates copy ``u_stats``' fail cone, with no reason given to keep
+       them; they load the counter nets.
+     - medium
+     - Tap the ``D`` net of ``u_stats/st_fail``, equal to ``fail_next``
+       whenever ``quad_ends`` and ``rst_n`` are 1, the only case in which the
+       clear reads it; drop the seven copies (72 to 65 cells); the next-state
+       check proves ``live[3:0]``. The clock report adds the ``clk_div4`` pairs
+       into ``live``.
+     - sign-off ``equiv``; ``make eco_clock_report`` with the ``clk_div4``
+       pairs that end on ``live[3:0]``
+     - open: the stage
+   * - ECO-9
+     - Hold buffer chains on the rewired ``D`` nets
+     - Dead chains removed and new buffers bought for the same checks; the
+       ``placement`` exceptions left to the edit log.
+     - medium
+     - The chains stay in use: each new cone drives its chain's input. No hold
+       buffer is removed, ``cells_removed`` is 17, and the ``placement``
+       exceptions are the 17 gates, closed before the run.
+     - sign-off ``[frozen]`` placement with the closed list; hold at SS and FF
+       on ``live[3:0]``, ``record[5]`` and ``record[6]`` ``D``
+     - fixed in the plan (exception list, goals); open: the edit (stage)
+   * - ECO-10
+     - Fill
+     - A refill of the whole die replaces every fill cell; the keep list and
+       the counts said nothing of fill.
+     - medium
+     - The place step removes only the fill under new cells and refills those
+       gaps, logging each fill cell by name and the fill count before and
+       after. If sign-off counts fill, the removed fill cells join the
+       ``placement`` exceptions by the logged names.
+     - sign-off ``[frozen]`` placement; the fill count in run ``eco1``'s record
+     - open: the stage
+   * - ECO-11
+     - Goals
+     - The neighbour allowance (23 nets) was a remainder; the plan would raise
+       a goal after the run; the configured limits exceeded the goals without a
+       reason; the removed gates have 49 input pins, not 51, so the estimate
+       was 225 nets, not 227.
+     - medium
+     - Goals derived again: ``cells_added`` 78 (85 without the tap),
+       ``cells_removed`` 17, ``cells_moved`` 0, ``cells_resized`` 0;
+       ``nets_rerouted`` stands at 250 with its margin stated (44 nets over 206
+       edited nets, 25 over 225 without the tap), since no run records a ratio
+       of neighbours; 49 input pins. A miss goes to ``signoff/pending``; no
+       goal is raised.
+     - the ECO's sign-off configuration's goals, judged by ``signoff`` on the
+       ECO database
+     - fixed in the plan; open: the configuration (``cells_added`` 90 to 78,
+       ``cells_removed`` 30 to 17, a ``cells_resized`` goal of 0)
+   * - ECO-12
+     - The record's power-up state
+     - The four-state argument covered ``record[0]`` and ``record[1]`` only,
+       and the named run checks control outputs, while ``fail_run`` leaves on
+       ``e_dec``.
+     - medium
+     - The plan gives the ``st_fail`` term of all five bits: the patched RTL's
+       ``fail_run_next`` is 0 whenever ``st_fail`` is 0, and each ``D`` gate of
+       the patched synthesis ANDs its load term with ``st_fail``. The reset run
+       also checks ``e_dec`` in words 29 to 31 of the first two records.
+     - ``make eco_reset_x`` on the ECO netlist, ``rst_n`` low from time 0 for 8
+       and for 4 cycles
+     - fixed in the plan; open: the ``e_dec`` check (stage)
+   * - ECO-13
+     - The clear edge and the E1 margin
+     - Clear edge 1608 to 1611 derived against 1606 to 1611 measured; margins
+       of 393, 397 and 440 cycles side by side.
+     - low
+     - The plan gives the derived range and 440 cycles once and rests every
+       margin on cycle 1611; it notes the measured early end as not explained,
+       and calls the RTL comment's 393 a lower bound from the Schedule. The RTL
+       patch is unchanged.
+     - the bench's measured-margins record with the ``live`` clear edge at each
+       divider phase
+     - fixed in the plan; open: the measure at each phase (bench)
+   * - ECO-14
+     - Start cells during repair
+     - ``LOCKED`` stops moves, not a master swap by repair.
+     - low
+     - ``dont_touch`` on every start instance during repair; buffers only on
+       new and edited nets; any master change logged; a ``cells_resized`` goal
+       of 0.
+     - sign-off ``[frozen]`` placement; the start cells' masters before and
+       after in run ``eco1``'s record
+     - open: the stage
+   * - ECO-15
+     - Wording
+     - "and when" where the formula says "or"; "dropped, as for a frozen block"
+       where the update is computed; "no hold path"; Yosys types under a
+       layout-names header.
+     - low
+     - Specification: "0 when block k-1's ``fail`` is 0 or bit 5 is 0" and
+       "computed and never applied", with the interface and the integration
+       notes to match; the plan: "no enable feedback", and a register table
+       with the layout master and the synthesis cell.
+     - none: the patch and the plan as written
+     - fixed in the plan and the specification patch
+
+The review found no fault in these cases: a failing block with a
+configuration change taken at block k+1, k+2, k+3 or k+4 (both rules clear
+the same bit, and the clear leads the apply by at least 440 cycles); a
+frozen block that also fails (it counts in ``fail_run``); the saturation
+logic (32 rotations restore bits 4:0 before the next load); a reset in a
+record and between blocks, and the first block after a reset; the E2 load
+order (block k-1 publishes 51 cycles before block k's load); the record's
+output words; the clock of the new flops below ``u_out/_4513_``; the counts
+(11,196 registers, 72 cells added and 17 removed, 11,392 ``SE`` pins,
+2,337 ``clk_core`` chain flops); the setup classes (no multicycle path);
+and the six keep keys.

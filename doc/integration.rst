@@ -837,3 +837,125 @@ full).
    * - ``flow/handoff/check_model.py``
      - run ``release-1.1``: the table above; 41 slacks at SS and at FF
        within the 10 ps tolerance
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 changes two rules of the function by an ECO on the layout of
+release 1.1 (microarchitecture, ECO 1). Ports, port timing, the latency of
+1,088 core cycles and the throughput of one sample per core cycle stay as
+they are. The ANTHEM-MLSE specification (Adaptation, Update rule; East
+output) is the reference; this section gives what firmware and the DSP see.
+
+Status record: ``fail_run``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 4:0 of block k's status record, 0 in release 1.1, carry ``fail_run``:
+the number of consecutive blocks, ending with block k-1, whose ``fail`` is
+1, saturating at 31.
+
+Reading it. The 32 status words follow the decisions in cycles t + 1600 to
+t + 1631 of a block whose ``w_sob`` is in cycle t, with ``e_stat`` at 1.
+Word w carries bits ``[63-2w : 62-2w]``, ``e_dec[1]`` the higher. The last
+three words hold bits 5:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Cycle
+     - ``e_dec[1]``
+     - ``e_dec[0]``
+   * - 29
+     - t + 1629
+     - bit 5: block k-1 exists since the last reset
+     - ``fail_run[4]``
+   * - 30
+     - t + 1630
+     - ``fail_run[3]``
+     - ``fail_run[2]``
+   * - 31
+     - t + 1631
+     - ``fail_run[1]``
+     - ``fail_run[0]``
+
+``fail``'s own bit 18 is ``e_dec[0]`` of word 22 (cycle t + 1622).
+
+What the value says:
+
+- 0: block k-1 passed, or bit 5 is 0 and there is no block k-1.
+- n from 1 to 30: blocks k-n to k-1 failed, and block k-n-1 passed or does
+  not exist since the last reset.
+- 31: blocks k-31 to k-1 failed; the run may be longer.
+
+With bit 5 at 1, ``fail_run`` is at least 1 exactly when bit 18 is 1.
+Firmware can check this on every record.
+
+The run counts complete blocks, as the block number does. An aborted
+attempt neither counts in a run nor ends one; its framing error shows in
+bits 17:14 of the next complete block's record. A configuration change does not clear the
+run. Each record carries the whole run, so firmware that misses a record
+loses nothing: the next record counts the missed block. The field stays at
+31 while blocks keep failing and reads 0 in the first record after a
+passing block.
+
+Reset. The first record after a reset carries bit 5 at 0 and ``fail_run``
+0, also when the reset came during a record or at power-up; the second
+carries the first block's ``fail``. Firmware written for release 1.1 that
+expects 0 in bits 4:0 has to drop that expectation.
+
+Adaptation through failing blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Block k's update (the taps' ``U_j`` and ``p``'s ``V_p``) is applied when
+block k+3 completes and used from block k+4. In release 1.2 the update of a
+block whose ``fail`` is 1 is computed and never applied, so the taps and
+``p`` are those that a frozen block would leave. The updates of passing
+blocks are applied as in release 1.1.
+
+Through a run of failing blocks a to b, the taps and ``p`` hold. The
+updates of the blocks before the run (a-3 to a-1) still land, when blocks
+a to a+2 complete, so blocks a+3 to b+4 all use the taps and ``p`` that
+block a-1's update left. A record that reads ``fail_run`` n says that the
+last n blocks' updates were dropped.
+
+What recovers it:
+
+- A passing block. The first block after the run that passes, b+1, has its
+  update applied when block b+4 completes; adaptation moves again from
+  block b+5.
+- Firmware, where the held taps keep every block failing. No update then
+  comes, and ``fail_run`` reaches 31 and stays. Write the taps and ``p`` with
+  a configuration packet: the written values replace the adaptive state at
+  the next ``w_sob`` (specification, Configuration packets), and, as every
+  write, the packet drops the updates in flight. Or relax the rule for a
+  while: ``err_limit`` at 511 and ``occ_min`` at 0 give ``fail`` 0 for every
+  block, since ``err_count`` counts at most 446 steps (steps 17 to 239 of two
+  sub-blocks), so every update is used; write the working values back once
+  ``err_count`` has fallen. A reset returns to the reset taps.
+
+Start-up. After a reset the engine adapts from the reset taps (64 at the
+two centre taps, ``p`` 0). A block that fails there adapts nothing. In the
+expected records of the bench's ``lms_converge`` case for release 1.1
+(wrong starting taps on a channel case), blocks 1 and 2 count 66 and 72
+errors against an ``err_limit`` of 64 and fail; in release 1.2 their updates
+are dropped and the taps move on block 0's update and those of the passing
+blocks from block 3. Where the channel makes the first blocks fail, load
+starting taps or use the relaxed rule above during acquisition.
+
+``freeze`` stays as it was: at 1 it stops every update, passing or failing.
+
+Scan chains of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five new flops of the record (``u_out/record[4:0]``) are scan flops on
+the ``clk_core`` tree. The ECO plan (microarchitecture, ECO 1) puts them in
+one run in one of the ``clk_core`` chains 0 and 1, which held 1,166 flops
+each in release 1.1: that chain holds 1,171 flops, odd, and returns the
+shifted pattern inverted; the other holds 1,166 and returns it as shifted.
+Chains 2 to 7 keep release 1.1's lengths (1,722 and 982). Which of chains 0
+and 1 holds the five, the lengths and polarity of release 1.2's final
+database and its chain flush are in the record of run ``eco1``
+(``runs/eco1.rst``); the chain plan (``scan_chains.json``) beside that
+database gives each chain's length and polarity. Shift each chain by its own
+length, as in release 1.1.

@@ -895,3 +895,614 @@ Within the requirements' architecture (23 taps, two half-rate decoders,
 quarter-rate adaptation), the plan's 78,600 cells are the size that this
 work finds; the gap to about 50,000 stays open in ``signoff/pending``
 (``cell_count``).
+
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 changes two rules of the function on the routed database of
+release 1.1, by a scripted ECO and not by a new run of the flow. Ports,
+latency, throughput and every other field stay as they are.
+
+- E1. When block k's ``fail`` is 1, the update of block k (``U_j`` and
+  ``V_p``) is computed and never applied: the bank and ``p`` are those that
+  a frozen block k would leave (specification, Adaptation, Update rule).
+- E2. Bits 4:0 of block k's status record carry ``fail_run``: the number of
+  consecutive blocks, ending with block k-1, whose ``fail`` is 1, saturating
+  at 31; 0 when block k-1's ``fail`` is 0 or bit 5 is 0; cleared by a reset
+  (specification, East output).
+
+The change comes as four patches, applied in order by ``make eco_copy`` to a
+copy of the frozen design, whose RTL, flow scripts and constraints stay
+byte-identical: ``eco/01-rtl.patch`` (the RTL), ``eco/02-model.patch`` (the
+reference model and its tests), ``eco/03-tests.patch`` (the bench, the
+vector generator, the vectors and the Python tests) and
+``eco/04-docs.patch`` (the specification and the interface). Each applies
+with ``patch -p1``.
+
+The ECO's stage runs as run ``eco1`` (``make eco_stage``, then
+``make eco_clock_report``, ``make eco_scan_flush``, ``make eco_reset_x``,
+``make eco_report`` and ``signoff run signoff/anthem_mlse_eco1.toml``).
+Every figure that this plan leaves to the stage is reported in that run's
+record, ``runs/eco1.rst``. Apart from ``make eco_synth`` and its difference
+report, nothing of run ``eco1`` had run when this plan was written.
+
+How the RTL makes the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E1. ``u_lms/u_stats`` gives two new outputs, ``block_ends`` (its
+``quad_ends``: the quad in the ``clk_div4`` quad registers holds a block's
+last decision) and ``block_fail`` (its ``fail_next``, the value that
+``st_fail`` takes on the same edge). ``u_lms`` clears ``live[quad_num]`` in
+``live_next`` when both are 1. A cleared live bit makes ``apply_now`` 0 at
+the completion of block k+3, so neither the bank nor ``p`` takes block k's
+update. The update is still computed and moved into its slot, and never
+applied. A frozen block's live bit is never set, so at the ports the two
+cases end alike.
+
+E2. ``u_out``'s 64-bit record rotates by two bits a status word
+(``{record[61:0], record[63:62]}``) where it shifted in zeros. Its load
+writes ``fail_run_next`` into bits 4:0: 0 when ``st_fail`` is 0, else
+``record[4:0] + 1`` saturating at 31. ``record[4:0]`` then holds the
+previous record's ``fail_run`` at the next load. The words on ``e_dec`` are
+those of the shift: after j rotations ``record[63:62]`` holds the loaded
+bits ``[63-2j:62-2j]`` for j = 0 to 31, with either form.
+
+What shows the function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench compares every output cycle with ``model/anthem_model.py``, so the
+model changes with the RTL (``eco/02-model.patch``), and the bench and
+vectors gain the cases of E1 and E2 (``eco/03-tests.patch``). Sign-off's
+``equiv`` shows that the layout matches the patched synthesis; it does not
+show that the RTL meets E1 and E2. The bench does. Its cases, each compared
+cycle by cycle with the patched model (cycles counted from block k's
+``w_sob``, cycle 0):
+
+1. ``fail_update``: default settings; block k carries three-level data
+   (no level 3, noise on), so ``occ_3`` is 0, under ``occ_min`` 32, and block
+   k fails with no packet write. Blocks k-1 and k+1 pass. The decisions and
+   the ``p`` field (bits 13:6) are compared from block k+4's output on.
+2. ``fail_cfg``: case 1 with one packet write taken at the ``w_sob`` of block
+   k+1, k+2 or k+3 (three runs), and one run with the write at block k+4's.
+3. ``frozen_fail``: ``freeze`` is 1 for block k, and block k fails. The next
+   record's ``fail_run`` counts block k.
+4. ``fail_run_saturation``: ``occ_min`` written to 511, so every block fails
+   (the four counts sum to 448, so one is at most 112). 35 blocks: the
+   records after the first failing block carry 1 to 31, then 31 for the
+   last three. Then ``err_limit`` 511 and ``occ_min`` 0 are written: the
+   record after the first passing block carries 0, and the write itself does
+   not clear the count.
+5. ``reset_mid_record``: a reset of 1 cycle, and in a second run of 5
+   cycles, at status word 16 (cycle t + 1616) of a record whose
+   ``fail_run`` is at least 2. The first record after the reset carries 0
+   with bit 5 at 0, the second the first block's ``fail``.
+6. ``reset_between_blocks``: a reset after a record that carries 31, between
+   its last word (t + 1631) and the next block's load (t' + 1150). The
+   records after the reset carry 0 with bit 5 at 0, then the first block's
+   ``fail``.
+7. ``first_block``: the first ``w_sob`` at r + 24, and that first block
+   fails. The records carry 0, then 1.
+8. ``abort_in_run``: a gap, and in a second run an early ``w_sob``, inside an
+   attempt between two failing blocks. The run neither ends nor counts the
+   attempt.
+
+The mutants of the new logic (the saturation constant, the ``st_fail`` AND
+term, the ``quad_num`` index, the ``live`` clear) are to be killed by cases
+1 and 4. Runs: ``make eco_function`` (sign-off's ``bench``, ``mutants`` and
+``coverage`` on the patched copy) and ``make eco_frozen_rtl`` (the E1 and E2
+cases fail on the frozen RTL). The bench on the ECO's final netlist has no
+target yet; run ``eco1``'s record says whether it was run.
+
+Registers whose next state changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout names its flops as synthesis did, with the synthesis cell as a
+suffix (``u_lms/live[0]$_SDFF_PN0_``). The table gives the layout master and
+marks the synthesis cell, a Yosys generic type, as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Layout master
+     - Synthesis cell (Yosys type)
+     - Clock
+     - Change and reason
+   * - ``u_lms/live[3:0]``
+     - ``SDFHx1``; the synchronous clear is a gate of the ``D`` cone
+     - ``$_SDFF_PN0_``
+     - ``clk_div4``
+     - E1: a new clear term from ``block_ends``, ``block_fail`` and
+       ``quad_num``. The flops keep their cell, place and clock.
+   * - ``u_out/record[5]``, ``u_out/record[6]``
+     - ``SDFHx1``; the clear gates are ``AND2x2`` ``u_out/_2383_`` and
+       ``_2384_``
+     - ``$_SDFFCE_PN0P_``, ``$_DFFE_PP_`` after the patch
+     - ``clk_core`` below ``u_out``'s record clock gate
+     - E2: at a rotation they take ``record[3]`` and ``record[4]``, which were
+       constant 0 in release 1.1, so synthesis had made them flops with a
+       synchronous clear. The ECO keeps the layout's instances and places,
+       removes the two clear gates and rewires their ``D``.
+   * - ``u_out/record[63:7]``
+     - ``SDFHx1``
+     - unchanged
+     - the same
+     - none: the rotation loads each from the bit two below, as the shift
+       did
+   * - ``u_out/record[4:0]``
+     - ``SDFHx1`` (``DFFHQNx1`` in synthesis)
+     - ``$_DFFE_PP_``
+     - the same
+     - new (below)
+
+In release 1.1 the load wrote 0 into ``record[4:0]`` and the shift filled
+``record[1:0]`` with 0, so synthesis removed the five flops as constants.
+``eco/netlist_diff.py`` confirms it on the synthesized netlists: 11,191
+registers in the frozen synthesis, 11,196 in the patched one, 6 whose next
+state changed, 5 new and none removed.
+
+New registers
+~~~~~~~~~~~~~
+
+``u_out/record[4:0]``: five ``DFFHQNx1_ASAP7_75t_L`` flops in the
+synthesized netlist, placed as their scan twins ``SDFHx1_ASAP7_75t_L``.
+They are enable flops of the record: synthesis gives the record one
+integrated clock gate (``u_out/_4513_`` in the layout, ``u_out/_4525_`` in
+the patched synthesis), whose enable is the load or a rotation, and the
+flops' ``D`` logic has no enable feedback. Each new flop therefore takes its
+clock from a leaf below that gate on the ``clk_core`` tree, not from the
+nearest ``clk_core`` leaf of another gate, which would capture on every
+cycle.
+
+Clock leaf. ``clock_clk_core_gate1_leaf_2`` is the nearest leaf below
+``u_out/_4513_`` for all five (11.6 to 13.8 um, Manhattan distance, from the
+centre of the cells that each flop connects). It drives 19 sinks, record
+flops; with the five it drives 24, the count limit of a leaf (specification,
+Clock trees). The plan reads the span bound "within 20 um" as the flow
+builds it: the half perimeter of the bounding box of the leaf's sinks
+(``flow/clock_trees.tcl``; the specification patch says so). The leaf buffer
+stands at the centroid of its 19 sinks, so five flops 11.6 to 13.8 um from it
+may take the half perimeter over 20 um. The place step therefore puts each
+flop at the free site nearest its connected cells that keeps the half
+perimeter of the 24 sinks at or under 20 um. The span of the 19 sinks before
+and of the 24 after waits for the stage: run ``eco1`` reports both. If no
+such site is free, the flops that do not fit go to the other leaf below
+``u_out/_4513_`` (``clock_clk_core_gate1_leaf_0``) if its count and span
+allow them; no clock cell is added, moved or resized.
+
+Arrival and skew. The added load is five ``SDFHx1`` clock pins (0.46 fF each
+at SS, 2.3 fF) and about 17 um of clock wire (a spur of up to 14 um and 3 um
+among the five; 0.145 fF and 51 ohm a um, the kit's clock wire figures),
+about 4.8 fF in all. ``BUFx12`` SLVT at SS takes about 0.4 ps a fF at this
+load, so the 19 sinks arrive about 2 ps later; the spur's resistance adds
+about 3 ps at the five new sinks, about 5 ps in all. These are estimates,
+not measures. Against run ``release-1.1``'s clock report at SS
+(``clk_core`` 285.8 ps mean, 302.8 ps latest, 43.2 ps skew; crossing pairs
+-49.9 to +60.2 ps), 5 ps on leaf 2 would keep the latest ``clk_core`` sink at
+or under 307.8 ps against the 350 ps limit and every skew within 80 ps, even
+if leaf 2 held the extreme sink. A later leaf 2 takes the same 2 to 5 ps of
+hold slack from every path into its sinks: ``st_*`` (``clk_div4``) to the
+record at the coincident edge, ``record[63:62]`` to ``record[1:0]``, and the
+new ``st_fail`` to ``record[4:0]``. Release 1.1's worst func hold slack at FF
+was +5.0 ps (run ``release-1.1``, Routed ECO), so these paths are in the
+repair budget below. Goals: latest ``clk_core`` arrival at most 350 ps,
+skew at most 80 ps within ``clk_core`` and ``clk_div4`` and at every
+crossing pair, hold slack at least 0 ps at SS and FF. The stage routes the
+spur with the clock nets' rule and layers. ``make eco_clock_report`` gives,
+on release 1.1's final database and on the ECO's, at SS, TT and FF: leaf 2's
+earliest and latest sink arrival, the worst ``clk_core`` skew, the skew and
+FF hold slack of each crossing pair that ends on leaf 2 (``st_fail`` to
+``record[18]`` among them), and the ``clk_div4`` pairs that end on
+``live[3:0]``. Sign-off's hold at SS and FF in func mode judges the slack.
+
+Scan. The five flops join one ``clk_core`` chain as one run, after a scan
+flop P that is one of leaf 2's 19 sinks, in the order of their places; P's
+old successor S follows the fifth. Six ``SI`` pins change: the five new
+ones and S's. The five new ``SI`` paths launch and capture on leaf 2, so
+their skew is the leaf's own spread of a few ps, and S's path still
+launches on leaf 2 and captures on its old leaf. Each is a short wire from a
+``QN``, so shift-mode hold is expected to pass without a buffer, and the
+scan repair budget is 0. The nearest scan flops, ``u_out/release_active``
+(0.3 to 0.7 um) and ``u_out/queue_num[4]`` (1.0 and 1.3 um), are not known
+to be sinks of leaf 2, so the plan does not use them. Run ``eco1`` reports
+the shift-mode hold slack at FF of the six changed ``SI`` pins.
+
+Chains. P's chain (0 or 1) then holds 1,171 flops and the other 1,166,
+2,337 together (1,166 x 2 + 5). Every ``SDFHx1`` stage inverts and
+``scan_out`` is an AND with ``scan_en``, so the chain of 1,171 returns the
+shifted pattern inverted and the chain of 1,166 returns it as shifted
+(integration notes, Scan test). The stage writes the chain plan
+(``scan_chains.json``) again with, for chains 0 and 1, the length, the first
+and last flop, the number of inverting cells and the polarity.
+``make eco_scan_flush`` shifts all eight chains on the ECO netlist and on
+the netlist of the routed ECO database and checks ``scan_out`` from shift
+edge L_i on with the polarity of the chain plan. Which chain holds the five,
+and both lengths, are in run ``eco1``'s record.
+
+``scan_en``. Each new ``SE`` pin joins the ``scan_en`` net (11,387 ``SE``
+pins in release 1.1, 11,392 after), on its branch nearest leaf 2's sinks.
+The stage names that branch net and reports its load and worst slew at SS
+before and after, against the kit's slew and capacitance limits; sign-off's
+slew, capacitance and fanout checks in shift mode judge it. The repair
+budget holds one slew buffer for it.
+
+Timing of E1
+~~~~~~~~~~~~
+
+Cycle 0 carries block k's ``w_sob``. The figures follow from the
+specification's Schedule and the RTL; they hold at every divider phase and
+at 23 and 31 taps, because ``u_out`` releases on a fixed count of core
+cycles.
+
+- The clear. ``u_out`` puts decision i on ``lms_*`` in cycle 1152 + i, so
+  decision 447 in cycle 1599. ``u_lms/u_front`` registers it (cycle 1600) and
+  delays it by 0 to 3 cycles so that it stands in a cycle with
+  ``div_phase = 3`` (cycles 1600 to 1603); it then moves through the four
+  quad lanes and the ``clk_div4`` edge at the end of cycle 1604 to 1607 takes
+  it. ``quad_ends`` is 1 in the next ``clk_div4`` cycle, and the edge at the
+  end of cycle 1608 to 1611, one for each divider phase, loads ``st_*`` and
+  clears ``live[k mod 4]``. The Measured margins table gives 1606 to 1611
+  for the publication: the same latest cycle, and two cycles earlier at the
+  early end, which this derivation does not explain. The bench's
+  measured-margins record, extended with the ``live`` clear edge at each
+  divider phase (``eco/03-tests.patch``), settles the early end. Every
+  margin below rests on the latest edge, cycle 1611.
+- The use. ``u_frm`` raises ``done_req4`` for block k+3 in cycle
+  ``w_sob(k+3)`` + 513, and the first ``clk_div4`` edge at the end of a cycle
+  with ``div_phase = 3``, 513 to 516 cycles after that ``w_sob``, takes it
+  and applies block k's update. Blocks are at least 512 cycles apart, so
+  ``w_sob(k+3)`` is at least 1536 and that edge ends cycle 2049 or later.
+- The next set. ``start_req4`` of block k+4, which sets ``live[k mod 4]``
+  again, is taken 2 to 5 cycles after its ``w_sob``, which is at least 2048:
+  cycle 2050 or later.
+
+Both pairs are ``clk_div4`` edges, 4 core cycles apart, so the clear comes
+at least 440 core cycles (110 ``clk_div4`` periods) before the edge that
+applies block k's update, and at least 440 before block k+4's start. 440
+cycles is this plan's margin. The comment in the patched ``anthem_lms``
+says "at least 393" for the same interval: a lower bound taken from the
+specification's Schedule, which the RTL's own edges exceed; the plan does
+not change the RTL patch for it.
+
+Same-edge order. ``live_next`` takes the fail clear first, then
+``done_req4``'s clear of ``live[done_num + 1]``, then ``start_req4``: a
+configuration change clears all four bits and ``live[blk_num]`` takes
+``!cfg_freeze``. A later assignment wins on one bit, but on the edge of the
+clear no other event writes ``live[k mod 4]`` with a 1: a completion that
+clears bit k mod 4 is that of block k-1 (before block k's ``w_sob`` + 5) or
+of block k+3 (440 cycles later), a start of that number is block k's own
+(by cycle 5) or block k+4's (440 cycles later), and a configuration change
+writes 0. A bit already cleared, because block k was frozen or a later
+start took a change, stays 0. A reset clears ``live`` and the quad
+registers, so ``block_ends`` is 0 until a block's last quad after it.
+
+Timing of E2
+~~~~~~~~~~~~
+
+- One load a block. ``u_out`` loads the record at the end of cycle 1150 of
+  block k (``RELEASE_LOAD``), with the ``st_*`` of block k-1, which were
+  published by cycle 1611 of block k-1, at most cycle 1099 of block k.
+- 32 rotations. The record moves only on the 32 edges of the status words
+  (``east_load`` with ``decision_phase`` 0, release counts 460 to 491).
+  32 rotations by two bits turn the 64 bits once, so bits 4:0 hold block
+  k's ``fail_run`` again, and nothing writes the record until block k+1's
+  load, at least 512 cycles later.
+- A reset during a record. The core reset clears ``release_active`` and the
+  rotation stops after fewer than 32 edges; ``record`` has no reset and keeps
+  a rotated value in bits 4:0. After the reset ``st_fail`` is 0 (the
+  ``clk_div4`` reset of ``u_stats``) until the first block after it
+  publishes its counters at cycle 1608 or later of its own ``w_sob``. That
+  block's record loads at cycle 1150, earlier, so it writes
+  ``fail_run`` 0 whatever bits 4:0 held, and its bit 5 is 0. The same holds
+  at power-up and for a reset at any other point. The second record after
+  the reset writes 1 or 0 from the first block's ``fail``.
+- Four-state simulation. ``record[4:0]`` powers up unknown. The patched RTL
+  writes ``fail_run_next`` = 0 for all five bits whenever ``st_fail`` is 0
+  (``anthem_out``: ``if (!st_fail) fail_run_next = 5'd0``). The patched
+  synthesis keeps that term on every bit: on a load each ``D`` is a gate
+  whose load term is an AND with ``st_fail`` and whose rotation term is an
+  AND with the inverted load condition (``_3168_``, buffered as
+  ``_3169_``). Bit 0: ``AO21x1`` ``_3182_`` with ``OA211x2`` ``_3181_``
+  (``C`` = ``st_fail``). Bit 1: ``_3186_`` with ``OA211x2`` ``_3185_``
+  (``B`` = ``st_fail``). Bit 2: ``AND2x2`` ``_3191_`` with ``AO21x1``
+  ``_3189_`` (``A1`` = ``st_fail``, ``B`` = the inverted load). Bit 3:
+  ``_3197_`` with ``AND4x1`` ``_3196_`` (``A`` = ``st_fail``). Bit 4:
+  ``_3202_`` with ``AND3x1`` ``_3201_`` (``A`` = ``st_fail``). Names are
+  those of the patched synthesis, as ``diff.txt`` gives them. A 0 on
+  ``st_fail`` at a load therefore gives a 0 on all five ``D`` pins, whatever
+  ``record[4:0]`` holds. ``fail_run`` leaves on ``e_dec``, a data output,
+  in status words 29 to 31, which a run that checks only control outputs
+  does not read. ``make eco_reset_x`` on the ECO netlist therefore also
+  checks ``e_dec`` in words 29 to 31 of the first two records after
+  power-up, with ``rst_n`` low from time 0 for 8 and for 4 cycles; run
+  ``eco1`` reports it.
+
+Setup paths. E1's new gates sit between the ``clk_div4`` quad and
+``u_stats`` registers and ``live``'s ``D`` (one ``clk_div4`` period,
+3,764.7 ps) and between the core registers of ``u_frm``
+(``done_req4``, ``done_num``, ``start_req4``, ``blk_num``,
+``cfg_change``) and ``live`` (a core-to-``clk_div4`` crossing, one core
+period, 941.2 ps, as before the ECO). E2's are ``record[4:0]`` to
+``record[4:0]`` and ``record[63:62]`` to ``record[1:0]`` (core, 941.2 ps) and
+``st_fail`` to ``record[4:0]`` (a ``clk_div4``-to-core crossing, 941.2 ps,
+which ``st_fail`` to ``record[18]`` already had). The ECO's timing step
+reports each mode and corner before and after (``make eco_report``).
+
+Cells to add and remove
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_synth`` runs the frozen synthesis (``make synth``) on the patched
+copy: 76,954 cells against 77,083 for release 1.1's RTL. The difference of
+whole netlists is ABC's mapping noise. The ECO copies the fan-in cones of the
+changed and new registers instead. ``eco/netlist_diff.py`` simulates both
+netlists with 8,192 random patterns a net (seed 1) to find candidate layout
+nets, reuses a candidate only where a SAT proof in Yosys shows it equal to
+the patched net, and copies the other gates
+(``build/eco1/synth/diff.txt``). Its report reuses 51 layout nets (102
+proofs; 2 candidates refuted and replaced) and lists 67 gates and 5 flops
+to add and 17 gates to remove.
+
+An earlier report, which reused nets on equal signatures alone, listed 62
+gates: it wired the ``D`` of ``record[0]`` and ``record[1]`` to the layout
+nets ``u_out/_0613_`` and ``_0615_``, which lack the load term.
+The load condition (``release_active`` and a release count of 11) is rare
+under random patterns, so a net without the load term matched by
+signature. The proved report feeds each ``D`` from a new ``AO21x1``
+(``_3182_``, ``_3186_``) whose other term is the load of ``fail_run_next``;
+the five gates that the earlier report missed (``_3181_``, ``_3182_``,
+``_3184_`` to ``_3186_``: two ``OA211x2``, two ``AO21x1``, one ``XOR2x2``)
+are among the 67.
+
+Proof of the edit. A net proof covers one reused net. The stage's edit step
+also checks the edited netlist as a whole against the patched synthesis
+before placement (an equivalence check of every register's next state) and
+stops on any unproven point. Sign-off's ``equiv`` repeats the check on the
+final layout.
+
+The fail cone. Seven ``u_lms/u_stats`` gates in the report (``BUFx2``,
+``OR5x1``, ``OR4x1``, ``OA22x2`` and three ``AO21x1``) copy part of
+``u_stats``' fail cone, because no layout net is proved equal to
+``block_fail`` (``fail_next``). The ``D`` net of ``u_lms/u_stats/st_fail``
+serves instead: ``st_fail`` takes ``fail_next`` on the edges where
+``quad_ends`` is 1, so that net equals ``fail_next`` whenever ``quad_ends``
+and ``rst_n`` are 1, however synthesis placed the enable and the
+synchronous reset. The patched RTL reads ``block_fail`` only in an AND with
+``block_ends`` (``quad_ends``), and ``live``'s own synchronous clear covers
+``rst_n`` at 0. The two nets can differ where ``quad_ends`` or ``rst_n`` is
+0, so a net proof refutes the match; the next-state check of ``live[3:0]``
+proves it. The stage taps the ``D`` net of ``st_fail``, names it in the
+edit log and drops the seven copies, which also spares the ``u_stats``
+counter nets their loads. If the check refutes the tapped netlist, the stage keeps the seven
+copies and records why before placement. ``cells_added``'s goal below is
+given for both outcomes.
+
+.. list-table:: Cells to add and remove, by unit and kind (``make eco_synth``, ``eco/netlist_diff.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Arithmetic
+     - Buffers, inverters
+     - Other
+     - Added
+     - Removed
+   * - ``u_lms``, with the ``st_fail`` tap
+     - 0
+     - 0
+     - 3
+     - 20
+     - 23
+     - 15 (other)
+   * - ``u_lms``, the seven copies if there is no tap
+     - 0
+     - 0
+     - 1
+     - 6
+     - 7
+     - 0
+   * - ``u_out``
+     - 5
+     - 1
+     - 9
+     - 27
+     - 42
+     - 2 (other)
+   * - Total
+     - 5
+     - 1
+     - 12 (13)
+     - 47 (53)
+     - 65 (72)
+     - 17
+
+Masters. ``u_lms`` adds ``AND4x1`` 2, ``AO21x1`` 2, ``AOI211x1`` 2,
+``BUFx2`` 2, ``INVx1`` 1, ``NAND2x1`` 4, ``OA211x2`` 4, ``OA33x2`` 2,
+``OAI21x1`` 1, ``OR2x2`` 1 and ``OR3x1`` 2 with the tap; the seven copies
+are ``AO21x1`` 3, ``BUFx2`` 1, ``OA22x2`` 1, ``OR4x1`` 1 and ``OR5x1`` 1.
+``u_out`` adds ``SDFHx1`` 5, ``AND2x2`` 2, ``AND3x1`` 2, ``AND4x1`` 1,
+``AO21x1`` 8, ``BUFx2`` 5, ``INVx1`` 4, ``NAND2x1`` 5, ``NOR2x1`` 3,
+``OA211x2`` 2, ``OAI21x1`` 1, ``OR2x2`` 1, ``OR3x1`` 2 and ``XOR2x2`` 1. Ten
+are SLVT, as synthesis chose them, none of them among the seven copies. The
+removed gates are the fifteen ``u_lms`` gates of the old ``live`` cones that
+nothing reads after the rewire (``AND3x1`` 1, ``AO21x1`` 2, ``NOR2x1`` 3,
+``OA211x2`` 3, ``OA21x2`` 2, ``OAI21x1`` 2, ``OR3x1`` 2) and the two
+``AND2x2`` that cleared ``record[5]`` and ``record[6]`` (``u_out/_2383_``,
+``_2384_``): 17 gates with 49 input pins (``AND3x1`` 3, ``AO21x1`` 2 x 3,
+``NOR2x1`` 3 x 2, ``OA211x2`` 3 x 4, ``OA21x2`` 2 x 3, ``OAI21x1`` 2 x 3,
+``OR3x1`` 2 x 3, ``AND2x2`` 2 x 2). Their names are under The ``[frozen]``
+keep list.
+
+Hold buffer chains. A hold buffer chain on an old ``D`` net of ``live``,
+``record[5]`` or ``record[6]`` stays in use. The crossings into those pins
+keep their launch and capture registers, so the chain still serves the
+same hold check. The edit step connects each new cone's output to the
+input of the chain on that ``D`` pin, where there is one, and names each
+chain in its edit log. No hold buffer is removed.
+
+Repair. Hold and slew repair in func and shift mode inserts buffers on new
+and edited nets only. During repair every start instance is
+``dont_touch``, so no start cell changes its master; the repair step logs
+any master change, and run ``eco1``'s record compares the start cells'
+masters before and after. The budget:
+
+- Hold: the ``D`` pins at risk are the four of ``live[3:0]`` (core to
+  ``clk_div4`` crossings from ``u_frm``, the kind that took most of release
+  1.1's routed hold ECO: 161 of its 198 first-round endpoints were in
+  ``u_lms``) and the seven of ``record[6:0]`` (``st_*`` to the record at the
+  coincident edge, captured on a leaf 2 that arrives 2 to 5 ps later).
+  Release 1.1's routed hold ECO added 204 hold buffers for the 198
+  endpoints of its first round under the 5 ps margin, 1.03 a endpoint
+  (run ``release-1.1``, Routed ECO). 11 pins x 1.03 gives 12 buffers.
+- Scan: 0, since every changed ``SI`` path launches on leaf 2 (above).
+- Slew: 1, on the ``scan_en`` branch; release 1.1's routed ECO took 5 slew
+  buffers for 5 nets over 300 ps, one a net.
+
+The budget is 13 buffers.
+
+Place on the floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+No start cell moves. The place step removes only the fill cells that
+overlap the sites it gives to new cells and repair buffers, places each new
+cell in free sites at the centre of the placed cells it connects (the five
+flops within leaf 2's span, above), with every start cell ``LOCKED``
+through detailed placement and ``PLACED`` again after it, and fills those
+gaps again. It logs each fill cell it removes and adds, by name, and the
+fill count before and after; run ``eco1``'s record gives them.
+
+- ``u_out``: beside the record's flops and the release counter, about
+  x 99.5 to 100.4 um, y 36.9 to 39.8 um (the report's centres for the five
+  flops), south of the die's mid-height in the middle of the 230.04 um
+  width, as the placement of ``u_out`` between ``u_lms`` and the decoders
+  puts it (Floorplan in the specification).
+- ``u_lms``: beside the ``live`` flops and ``u_stats``' counter registers;
+  the report gives no position for gates, and the placement step reads it
+  from the connected cells.
+
+Nets expected to change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are upper estimates, with the ``st_fail`` tap and, in
+brackets, without it.
+
+- New nets: one a new cell, 65 (72).
+- Existing nets that gain loads: 39 (51), the layout nets that the new gates
+  read (among them ``st_fail``, ``st_valid``, ``st_p[0]``, ``done_req4``,
+  ``done_num``, ``blk_num``, ``cfg_change``, the record's rotation nets
+  ``u_out/_0613_`` and ``_0615_``), with the ``D`` net of ``st_fail`` for
+  the tap. Without the tap, 13 ``u_stats`` nets read by the seven copies
+  replace that one.
+- Existing nets that lose loads or drivers: the 17 removed gates' output
+  nets, their input nets (at most 49, many among the nets above) and the
+  old ``D`` nets of the six rewired registers (6, some among the outputs).
+- Clock: the leaf net of ``clock_clk_core_gate1_leaf_2`` (5 new sinks). No
+  clock cell is added, moved or resized.
+- Test: P's ``QN`` net, now to the first new ``SI``, and up to 2
+  ``scan_en`` branch nets (5 ``SE`` pins): 3. The new flops' ``QN`` nets are
+  among the new nets.
+- Repair: two nets a buffer, 26 for 13 buffers.
+
+That is 65 + 39 + 17 + 49 + 6 + 1 + 3 + 26 = 206 nets with the tap and
+72 + 51 + 17 + 49 + 6 + 1 + 3 + 26 = 225 without it.
+
+Goals
+~~~~~
+
+The goals are set here, before the ECO runs, from the figures above. They
+count logic cells: standard cells apart from fill, taps and decaps, as the
+project's cell counts do. Sign-off's ``[frozen]`` figures on the ECO
+database (``signoff run signoff/anthem_mlse_eco1.toml``) and ``make
+eco_report`` give the run's figures; run ``eco1``'s record holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derived
+     - Goal
+     - Configured
+   * - ``cells_added``
+     - 65 cone cells with the ``st_fail`` tap (72 without) and 13 repair
+       buffers
+     - at most 78 (85 without the tap)
+     - 85: the bar takes the case without the tap
+   * - ``cells_removed``
+     - 17 gates; no hold buffer is removed
+     - at most 17
+     - 17
+   * - ``cells_moved``
+     - 0: every start cell is ``LOCKED``
+     - 0
+     - 0: stands
+   * - ``cells_resized``
+     - 0: every start cell is ``dont_touch`` during repair
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 206 edited nets at most with the tap (225 without), and the
+       neighbours that the router moves
+     - at most 250
+     - 250: stands
+
+The router also moves wires of untouched neighbours, which none of these
+counts predicts. No run of the project records rerouted neighbours against
+edited nets (release 1.1's run record gives the routed ECO's cells, not its
+rerouted nets), so the plan derives no ratio for them. ``nets_rerouted``
+stands at the configured 250: 44 nets over the upper estimate with the tap
+(21% of 206), 25 without it (11% of 225). A miss of any goal is listed in
+``signoff/pending`` with the run's figure; no goal is raised after the run.
+If sign-off's figures count fill cells, the fill that the place step swaps
+shows in ``cells_added`` and ``cells_removed``, and that difference is
+listed the same way with its count.
+
+The ``[frozen]`` keep list
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of the ECO compares the final layout with the
+start database (the final database of release 1.1). ``logic`` and
+``netlist`` are not kept, since the function changes; sign-off's
+``equiv`` check against the patched synthesized netlist judges the
+function. The exception list is closed here, before the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep
+     - Expected exception
+     - Reason
+   * - ``ports``
+     - none
+     - E1 and E2 add and remove no port
+   * - ``pins``
+     - none
+     - the pin shapes stay
+   * - ``pin_order``
+     - none
+     - the edges and order stay
+   * - ``outline``
+     - none
+     - die and core stay 230.04 x 116.10 um
+   * - ``placement``
+     - the 17 removed gates (``u_lms/_3488_``, ``_3490_``, ``_3493_``,
+       ``_3495_``, ``_3500_``, ``_3502_`` to ``_3504_``, ``_3509_``,
+       ``_3512_``, ``_3514_``, ``_3515_``, ``_5603_``, ``_5604_``,
+       ``_5608_``, ``u_out/_2383_``, ``_2384_``)
+     - the check counts a removed cell; each is a gate that nothing reads
+       after the change. No start cell moves, and no hold buffer is removed.
+   * - ``clock_tree``
+     - the five new sinks ``u_out/record[0]`` to ``record[4]`` on
+       ``clock_clk_core_gate1_leaf_2`` (or on leaf 0 for any that the
+       fallback moves), by the names the check prints
+     - the check counts an added flop on the tree; no clock cell is added,
+       moved or resized
+
+The sign-off tool's description of ``[frozen]`` says that ``placement``
+counts a moved or removed start cell; it does not say whether fill cells
+count. If run ``eco1``'s sign-off shows that they do, the fill cells that
+the place step removed join the ``placement`` exceptions by the names in
+its log, each with the reason "fill under a new cell"; that log is written
+before routing.
+
+The names above are those of ``diff.txt``, written against the start
+database's netlist (``6_final.v`` of release 1.1's final database, after its
+``make finish``).

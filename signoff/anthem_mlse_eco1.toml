@@ -1,0 +1,73 @@
+# ANTHEM-MLSE ECO 1 (release 1.2) sign-off configuration
+# The design is the patched copy that make eco_copy writes: the frozen
+# project's files with eco/0*.patch applied, its design.json naming its files
+# from the project's root (build/eco1/src/...). The layout is the ECO's
+# database from release 1.1's final one.
+
+include = "signoff/anthem_mlse.limits.toml"
+design = "build/eco1/src/design.json"
+# 113,000 placed instances and 15,000 hold buffers: every tool's time-out is tripled.
+patience = 3
+
+# The ECO's netlist and final database
+[files]
+synth = "build/eco1/synth/1_2_yosys.v"
+odb = "build/eco1/results/6_eco_final.odb"
+gds = "build/eco1/results/6_eco_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anthem_mlse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anthem_mlse_shift.sdc"]
+
+# The kit's SRAM model ORs a write into the old word; the project's model writes plainly.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the scan enable of inferred clock gates are added at the floorplan by flow/scan_swap.tcl; flow/scan_stitch.tcl stitches eight chains after global placement, and scan_out is an AND of the last flop with scan_en"
+
+# Outline of release 1.1, which the ECO keeps (see anthem_mlse.toml)
+[[goal]]
+figure = "die_area_um2"
+max = 27000
+
+# The ECO starts from release 1.1's signed-off database and keeps its ports,
+# pins, outline, placement and clock tree.
+[frozen]
+start = "build/flow/results/asap7/anthem_mlse/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+
+# Bounds on the ECO's edits, as the ANTHEM-MLSE microarchitecture's ECO 1
+# plan derives them
+# cells_added: 65 cone cells with the st_fail tap (72 without) and 13
+# repair buffers; the bar takes the case without the tap
+[[goal]]
+figure = "cells_added"
+max = 85
+
+# cells_removed: the 17 gates that nothing reads after the edit
+[[goal]]
+figure = "cells_removed"
+max = 17
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# start cells are dont_touch during the ECO's repair
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250

@@ -164,11 +164,22 @@ The requirements aim at 20 minutes. Synthesis, floorplan and placement set
 the time: 9.8 of the 17.0 minutes at `0915747`. The clones lay beside the
 lock folder, so sign-off's lock check compared the locked files (3 of 3).
 
+ECO 1 (release 1.2) adds four steps after the function checks, on the
+patched copy in `build/eco1/src` (`eco/eco.mk`): `make eco_function`
+(sign-off's function checks of `signoff/anthem_mlse_eco1.toml`, 320 s),
+`make eco_test` (the copy's model and script tests, 28 s), `make
+eco_frozen_rtl` (the copy's bench and vectors on the frozen RTL, 27 s) and
+`make eco_frozen_bench` (the frozen bench on the frozen RTL, 9 s). The times
+are of each target run alone on 6 cores, not of a CI rehearsal.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make signoff` | the tool check, the tests and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or the four-state run fails (the cell count does) |
 | `make reset_x_rtl`, `make reset_x_final` | the four-state reset simulation of the RTL and of the final netlist |
+| `make eco_copy` | the ECO 1 copy: the project's files with `eco/0*.patch` applied, in `build/eco1/src`, made again when a file's content changes |
+| `make eco_test`, `make eco_function` | the copy's model and script tests; sign-off's function checks of the copy |
+| `make eco_frozen_rtl`, `make eco_frozen_bench` | the copy's bench on the frozen RTL, which passes only if the E1 and E2 cases fail there; the frozen bench on the frozen RTL |
 | `make -j2 handoff` | the hand-off views of the final database and their checks into `build/handoff`; it needs the sign-off run of the same database (`doc/integration.rst`) |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages; each keeps its database under `build/flow` |
 | `make clock_report_cts`, `make clock_report_final` | the project's clock report at SS, TT and FF |
