@@ -15,9 +15,10 @@ FLOW_CONFIG  = flow/config.mk
 WORK_HOME    = build/flow
 RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
+include eco/eco.mk
+include eco/stage.mk
 include flow/handoff.mk
 include flow/reset_x.mk
-include eco/eco.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
 NETLIST      = $(RESULTS)/1_2_yosys.v
 PLACED_ODB   = $(RESULTS)/3_place.odb
@@ -46,6 +47,7 @@ MAX_UTILIZATION_PCT = 65
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
 .PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
+.DEFAULT_GOAL := all
 all: place
 
 # synthesis
@@ -387,7 +389,9 @@ ci:
 	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)
 	$(call ci_step,scan_flush,$(MAKE) scan_flush)
 
-# everything, from a clean checkout to the sign-off verdict
+# everything, from a clean checkout to the sign-off verdicts of the frozen
+# design (signoff/anthem_mlse.toml) and of ECO 1 on its final database
+# (signoff/anthem_mlse_eco1.toml, make eco_signoff in eco/stage.mk)
 # The tool check and the fast tests come before the flow, so that a missing
 # tool or a failing test stops the run in its first minutes.
 # The run writes its figures to runs/signoff.csv, which is committed.
@@ -399,6 +403,7 @@ SIGNOFF_THREADS = 15
 signoff:
 	scripts/check_tools.sh signoff
 	$(MAKE) test
+	$(MAKE) eco_test
 	$(MAKE) reset_x_rtl
 	$(MAKE) finish
 	$(MAKE) early
@@ -410,6 +415,7 @@ signoff:
 	$(MAKE) scan_flush_final && \
 	$(MAKE) reset_x_final && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
+	$(MAKE) eco_signoff || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \
 	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
 	  exit 1; \

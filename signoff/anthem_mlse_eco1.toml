@@ -12,8 +12,8 @@ patience = 3
 # The ECO's netlist and final database
 [files]
 synth = "build/eco1/synth/1_2_yosys.v"
-odb = "build/eco1/results/6_eco_final.odb"
-gds = "build/eco1/results/6_eco_final.gds"
+odb = "build/eco1/final/6_final.odb"
+gds = "build/eco1/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,7 +44,36 @@ max = 27000
 [frozen]
 start = "build/flow/results/asap7/anthem_mlse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# placement: the 17 start gates that nothing reads after the edit are removed
+# (15 of the old next-state logic of live[3:0] in u_lms, 2 of record[6:5]
+# in u_out; the ECO 1 plan's list, build/eco1/results/6_eco_1_edit.txt).
+# clock_tree: the five new flops record[4:0] are new sinks of the core
+# tree, on leaf clock_clk_core_gate1_leaf_2 below the record's clock gate.
+except = [
+  "u_lms._3488_",
+  "u_lms._3490_",
+  "u_lms._3493_",
+  "u_lms._3495_",
+  "u_lms._3500_",
+  "u_lms._3502_",
+  "u_lms._3503_",
+  "u_lms._3504_",
+  "u_lms._3509_",
+  "u_lms._3512_",
+  "u_lms._3514_",
+  "u_lms._3515_",
+  "u_lms._5603_",
+  "u_lms._5604_",
+  "u_lms._5608_",
+  "u_out._2383_",
+  "u_out._2384_",
+  "u_out.record[0]$_DFFE_PP_",
+  "u_out.record[1]$_DFFE_PP_",
+  "u_out.record[2]$_DFFE_PP_",
+  "u_out.record[3]$_DFFE_PP_",
+  "u_out.record[4]$_DFFE_PP_",
+]
+reason = "placement: the 17 start gates of the old next-state logic of live[3:0] and record[6:5] that nothing reads after the edit are removed; clock_tree: the five new flops record[4:0] of E2 are new sinks of the core tree on clock_clk_core_gate1_leaf_2, below the record's clock gate (ANTHEM-MLSE microarchitecture, ECO 1, The [frozen] keep list)"
 
 # Bounds on the ECO's edits, as the ANTHEM-MLSE microarchitecture's ECO 1
 # plan derives them
