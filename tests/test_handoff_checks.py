@@ -293,6 +293,27 @@ def test_signoff_source_other_database(tmp_path):
     assert "is not the 6_final.odb that sign-off judged" in output
 
 
+def test_signoff_source_start_database_beside(tmp_path, monkeypatch):
+    # An ECO's report also names its [frozen] start database, with the same file name
+    results, signoff = make_signoff(tmp_path)
+    report = json.loads((signoff / "report.json").read_text())
+    report["inputs"] = {
+        str(results / "6_final.odb"): hashlib.sha256(b"odb").hexdigest(),
+        str(results / "6_final.gds"): hashlib.sha256(b"gds").hexdigest(),
+        "build/flow/results/6_final.odb": hashlib.sha256(b"start").hexdigest(),
+    }
+    (signoff / "report.json").write_text(json.dumps(report))
+    out = tmp_path / "source.json"
+    code, output = run("signoff_source.py", "--results", results, "--signoff", signoff, "--corners", "SS", "FF", "--out", out)
+    assert code == 0, output
+    # the start database alone, under the results folder's name, is not the one judged
+    report["inputs"][str(results / "6_final.odb")] = hashlib.sha256(b"start").hexdigest()
+    (signoff / "report.json").write_text(json.dumps(report))
+    code, output = run("signoff_source.py", "--results", results, "--signoff", signoff, "--corners", "SS", "FF", "--out", out)
+    assert code == 1
+    assert "is not the 6_final.odb that sign-off judged" in output
+
+
 # pin_table.py
 def test_pin_table(cover_lef):
     code, output = run("pin_table.py", "--lef", cover_lef, "--run", "test")

@@ -11,6 +11,7 @@ corner only when the files are identical.
 import argparse
 import hashlib
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -50,6 +51,11 @@ def main():
         if not local.is_file():
             fail(f"{local}: no such file")
         judged = [digest for path, digest in report["inputs"].items() if path.endswith("/" + name)]
+        # An ECO's sign-off also reads its start database ([frozen] start),
+        # which has the same file name: take the file of this results folder.
+        if len(judged) > 1:
+            wanted = os.path.normpath(str(local))
+            judged = [digest for path, digest in report["inputs"].items() if os.path.normpath(path) == wanted]
         if len(judged) != 1:
             fail(f"{report_path} names {len(judged)} files {name}")
         if sha256(local) != judged[0]:
