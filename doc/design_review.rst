@@ -385,8 +385,13 @@ bench or the ECO's stage, which no run has shown yet.
        be killed by the first and the fourth.
      - ``make eco_function`` (bench, mutants, coverage on the patched copy);
        ``make eco_frozen_rtl``; the bench on the ECO netlist
-     - open: the model and bench patches; no target runs the bench on the ECO
-       netlist
+     - closed in part: the patches landed; the ``fail_flag`` run carries
+       E1 (block 12 fails, its update dropped), E2 (34 failing blocks, 31 held)
+       and a reset inside a run; model tests carry the frozen block that
+       fails and the configuration change before block k+3; sign-off's
+       ``gatesim`` in run ``eco1`` runs the bench on the ECO netlist. Open:
+       ``fail_cfg``, ``frozen_fail`` and ``abort_in_run`` are model tests, not
+       bench cases
    * - ECO-2
      - The clock leaf of the new flops
      - No arrival, skew or hold figure for ``clock_clk_core_gate1_leaf_2`` (19
@@ -400,7 +405,9 @@ bench or the ECO's stage, which no run has shown yet.
        reports before and after.
      - ``make eco_clock_report`` at SS, TT and FF with leaf 2 and its crossing
        pairs; sign-off hold at SS and FF in func mode (run ``eco1``)
-     - open: the stage
+     - closed by run ``eco1``: leaf 2's arrival spread 3.1 ps at SS (1.6
+       before); ``clk_core`` skew 43.2 ps at SS as before; sign-off hold
+       +5.0 ps at FF; no fallback needed
    * - ECO-3
      - The span of that leaf
      - The plan checked the count (24 of 24) but not the 20 um bound, and did
@@ -410,8 +417,10 @@ bench or the ECO's stage, which no run has shown yet.
        perimeter of the sinks' bounding box, as ``flow/clock_trees.tcl`` builds
        it. The place step keeps leaf 2's 24 sinks within it.
      - span of leaf 2's sinks before and after (run ``eco1``)
-     - fixed in the plan and the specification patch (the reading); open: the
-       span figure (stage)
+     - open: run ``eco1`` gives leaf 2's sinks a 15.2 x 11.1 um box (half
+       perimeter 26.3 um, against 20 um; 10.3 x 6.5 um before). The place
+       step puts the new flops beside their logic, not inside the leaf's
+       box. The skew limit holds (spread 3.1 ps)
    * - ECO-4
      - The new flops' scan predecessor
      - Predecessors chosen by distance, not by clock leaf: shift-mode hold on 7
@@ -421,7 +430,8 @@ bench or the ECO's stage, which no run has shown yet.
        pins change, all launching on leaf 2; scan repair budget 0.
      - shift-mode hold slack at FF of the six changed ``SI`` pins (run
        ``eco1``); sign-off hold in shift mode
-     - open: the stage
+     - closed by run ``eco1``: one run of five on leaf 2 in chain 0; changed
+       ``SI`` pins launch and capture on leaf 2; no scan repair buffer
    * - ECO-5
      - Chain lengths and polarity after the ECO
      - Which chain turns odd, the lengths and the polarity were not given; the
@@ -435,8 +445,9 @@ bench or the ECO's stage, which no run has shown yet.
        refer to run ``eco1`` for the chain that holds the five.
      - ``make eco_scan_flush`` through all 8 chains on the ECO netlist and on
        the routed ECO database's netlist
-     - fixed in the plan, the specification patch and the integration notes;
-       open: the chain plan and the flush (stage)
+     - closed by run ``eco1``: chain 0 holds 1,171 flops (inverted),
+       ``scan_chains.json`` written by the scan step; ``make eco_scan_flush``
+       passes through all eight chains
    * - ECO-6
      - The ``scan_en`` branch of the new flops
      - The branch of ``scan_en`` that gains 5 ``SE`` pins, its load and its
@@ -446,7 +457,9 @@ bench or the ECO's stage, which no run has shown yet.
        before and after; the budget holds one slew buffer for it.
      - sign-off slew, capacitance and fanout checks in shift mode (run
        ``eco1``)
-     - open: the stage
+     - closed by run ``eco1``'s sign-off: slew, capacitance and fanout pass
+       in both modes; no slew buffer. The branch's own load figure is not
+       reported
    * - ECO-7
      - Reuse of layout nets
      - Reuse on equal random signatures is no proof; two false matches were
@@ -458,8 +471,10 @@ bench or the ECO's stage, which no run has shown yet.
        and stops on any unproven point.
      - the difference report (``make eco_synth``); the pre-placement check;
        sign-off ``equiv``
-     - open: the pre-placement check (stage); the net proofs are in the
-       difference report
+     - closed: 50 nets reused on SAT proofs, 4 candidates refuted; the
+       check after the scan step proves the next state of 68 registers
+       against the patched synthesis; sign-off ``equiv`` passes (run
+       ``eco1``)
    * - ECO-8
      - The copied fail cone
      - Seven gates copy ``u_stats``' fail cone, with no reason given to keep
@@ -472,7 +487,9 @@ bench or the ECO's stage, which no run has shown yet.
        into ``live``.
      - sign-off ``equiv``; ``make eco_clock_report`` with the ``clk_div4``
        pairs that end on ``live[3:0]``
-     - open: the stage
+     - closed otherwise: no layout net carries ``fail_next`` or its inverse
+       (``st_fail``'s ``D`` merges the enable and the reset), so the seven
+       gates are copied, the plan's case without the tap; ``cells_added`` 70
    * - ECO-9
      - Hold buffer chains on the rewired ``D`` nets
      - Dead chains removed and new buffers bought for the same checks; the
@@ -483,7 +500,8 @@ bench or the ECO's stage, which no run has shown yet.
        exceptions are the 17 gates, closed before the run.
      - sign-off ``[frozen]`` placement with the closed list; hold at SS and FF
        on ``live[3:0]``, ``record[5]`` and ``record[6]`` ``D``
-     - fixed in the plan (exception list, goals); open: the edit (stage)
+     - closed: the old ``D`` nets carry no hold chain; 17 removed, 0 hold
+       buffers (run ``eco1``)
    * - ECO-10
      - Fill
      - A refill of the whole die replaces every fill cell; the keep list and
@@ -494,7 +512,9 @@ bench or the ECO's stage, which no run has shown yet.
        after. If sign-off counts fill, the removed fill cells join the
        ``placement`` exceptions by the logged names.
      - sign-off ``[frozen]`` placement; the fill count in run ``eco1``'s record
-     - open: the stage
+     - closed by run ``eco1``: 90 fill cells under new cells removed and
+       33 added; sign-off counts no fill; ``[frozen]`` placement passes with
+       the 17 gates listed
    * - ECO-11
      - Goals
      - The neighbour allowance (23 nets) was a remainder; the plan would raise
@@ -510,8 +530,9 @@ bench or the ECO's stage, which no run has shown yet.
        goal is raised.
      - the ECO's sign-off configuration's goals, judged by ``signoff`` on the
        ECO database
-     - fixed in the plan; open: the configuration (``cells_added`` 90 to 78,
-       ``cells_removed`` 30 to 17, a ``cells_resized`` goal of 0)
+     - closed: configured ``cells_added`` 85 (the case without the tap),
+       ``cells_removed`` 17, ``cells_moved`` 0, ``cells_resized`` 0,
+       ``nets_rerouted`` 250; run ``eco1``: 70, 17, 0, 0 and 164
    * - ECO-12
      - The record's power-up state
      - The four-state argument covered ``record[0]`` and ``record[1]`` only,
@@ -524,7 +545,9 @@ bench or the ECO's stage, which no run has shown yet.
        also checks ``e_dec`` in words 29 to 31 of the first two records.
      - ``make eco_reset_x`` on the ECO netlist, ``rst_n`` low from time 0 for 8
        and for 4 cycles
-     - fixed in the plan; open: the ``e_dec`` check (stage)
+     - open: ``make eco_reset_x`` passes on the ECO netlist (8 cycles), but
+       its bench is the frozen design's and does not check ``e_dec`` in
+       words 29 to 31; the 4-cycle run was not made
    * - ECO-13
      - The clear edge and the E1 margin
      - Clear edge 1608 to 1611 derived against 1606 to 1611 measured; margins
@@ -546,7 +569,8 @@ bench or the ECO's stage, which no run has shown yet.
        of 0.
      - sign-off ``[frozen]`` placement; the start cells' masters before and
        after in run ``eco1``'s record
-     - open: the stage
+     - closed by run ``eco1``: ``cells_moved`` 0 and ``cells_resized`` 0;
+       every step checks that no start cell moved or changed master
    * - ECO-15
      - Wording
      - "and when" where the formula says "or"; "dropped, as for a frozen block"

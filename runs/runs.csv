@@ -26,3 +26,4 @@ release-1.1-1736cab,1736cab (clean clone; first complete run),23,area plan; rele
 release-1.1,0915747 (clean clone; one commit),23,area plan; release 1.1 flow; arrays mapped word by word,make signoff on a clean clone; SIGNOFF PASS 28 checks; make signoff ends on the cell-count measure,123.1,0,5.0,0,0,227.88x113.94,25965,77083,78807,8.3 (final; 6.6 placed),"die 230.04 x 116.10 um (26,708 um2); 260 balance buffers, 0 alignment buffers (taken back at 350.4 ps); hold buffers 2727 after the tree, 2931 final; routed ECO 3 rounds (204 hold buffers, 5 slew buffers); detailed route 15.4 min; flow and sign-off 1 h 44 min"
 release-1.1-check,98f5e96 (clean clone; release commit),23,as release-1.1,make signoff on a clean clone; SIGNOFF PASS 28 checks,123.1,0,5.0,0,0,227.88x113.94,25965,77083,78807,8.3 (final; 6.6 placed),"same final DEF, netlist, clock reports and sign-off figures as release-1.1 (all 93 but rtl_simulation_s); 1 h 49 min"
 release-1.1.1,24d23b5 (clean clone; release 1.1.1 commit),23,as release-1.1,make signoff on a clean clone; SIGNOFF PASS 27 checks (lock not applicable in the clone); make signoff ends on the cell-count measure,123.1,0,5.0,0,0,227.88x113.94,25965,77083,78807,8.3 (final; 6.6 placed),"same final DEF and netlist as release-1.1; runs/signoff.csv equal; routed ECO 198+6+0 hold buffers, 5 slew buffers; shift view 11,199 registers; detailed route 12.6 min; flow and sign-off 1 h 23 min"
+release-1.2,60ca7ac (clean clone; release 1.2 commit; hand-off at 6f1b954),23,as release-1.1 (frozen); ECO 1 patched copy,make signoff on a clean clone: SIGNOFF PASS anthem_mlse 28 checks and anthem_mlse_eco1 29 checks; make signoff ends on the cell-count measure,123.1,0,5.0,0,0,227.88x113.94,25965,76954 (ECO; frozen 77083),78852 (ECO final placed cells),,"frozen final DEF equal to release 1.1; ECO 1: 70 cells added, 17 removed, 0 moved, 164 nets rerouted, 0 hold buffers; hand-off from the ECO database, LEF equal; 2 h 7 min to the ECO verdict"

@@ -17,21 +17,29 @@ Final layout of run `release-1.1` (230.0 x 116.1 um die). Magenta: adaptation
 decoders A and B. Dark green: output. The eight SRAMs stand in pairs: three
 pairs on the north edge, decoder B's pair on the south edge.
 
-**State.** Release 1.1.1 is commit `24d23b5` on `main` (`doc/release-1.1.rst`,
-section Release 1.1.1). It adds tests, scripts and documents to release 1.1;
-the RTL is as at `98f5e96`. Run `release-1.1.1` built it with `make
-signoff` on a clean clone of `24d23b5` in 1 h 23 min
-(`runs/release-1.1.1.rst`) and read **SIGNOFF PASS** (27 checks, both modes
-at SS, TT and FF). Its final netlist and DEF equal release 1.1's, its
-`runs/signoff.csv` is the same byte for byte, and the database, GDS,
-netlists and parasitics kept their sha256 through `make layout_image` and
-`make -j2 handoff` (`runs/reports/release111_hashes.txt`). The hand-off at
-`24d23b5` passed every check. Release 1.1.1 adds mid-traffic resets of 5, 6
-and 12 or 100 cycles at each divider phase (AR-5 closed), back-to-back
-blocks at phase 2 with an applied update (AR-3 closed), a case for
-surviving mutant 109, and a flow shift-mode view that times all 11,199
-registers. Release 1.2, the functional ECO of the open issue "Release 1.2",
-is not on `main`: its plan, patches and stage are being written.
+**State.** Release 1.2 is commit `60ca7ac` on `main` (`doc/release-1.2.rst`),
+with the hand-off script fix of `6f1b954`. It is release 1.1's design with
+ECO 1, a functional change made as a script on the routed database: E1, a
+failing block's update is never applied; E2, bits 4:0 of the status record
+carry `fail_run`, the run of failing blocks ending with block k-1,
+saturating at 31. Ports, latency, throughput and the other record fields
+stay. The frozen RTL (`rtl/`, as at `98f5e96`), flow scripts and
+constraints are unchanged; the ECO's RTL, model, bench, vector and
+document changes are patches in `eco/`, applied to a copy by `make
+eco_copy`. Run `release-1.2`, one `make signoff` on a clean clone of
+`60ca7ac` (`runs/release-1.2.rst`), built the frozen design (final DEF
+equal to release 1.1's) and read **SIGNOFF PASS** for `anthem_mlse` (28
+checks), then ran the ECO stage on that database (run `eco1`,
+`runs/eco1.rst`) and read **SIGNOFF PASS** for `anthem_mlse_eco1` (29
+checks: `frozen`, `equiv` against the patched netlist, `rtl` against the
+patched RTL, `gatesim`, `drc`, `lvs` and `goals` among them). The ECO added
+70 cells and removed 17, moved and resized none, and left setup at +123.1
+ps (SS) and hold at +5.0 ps (FF). `make -j2 handoff` builds the hand-off
+views from the ECO's database (`doc/integration.rst`, Release 1.2).
+
+Release 1.1.1 is commit `24d23b5` (`doc/release-1.1.rst`, section Release
+1.1.1): tests, scripts and documents on release 1.1, the same database. Run
+`release-1.1.1` read SIGNOFF PASS (`runs/release-1.1.1.rst`).
 
 Release 1.1 is commit `98f5e96` (`doc/release-1.1.rst`). It recovers area
 from release 1.0 without a change at the ports, in the function, the
@@ -90,6 +98,28 @@ so.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.4% of branches | sign-off `coverage` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built by `make -j2 handoff` at `98f5e96` on the release database (4 min 18 s), and at `24d23b5` on run `release-1.1.1`'s (190 s, same checks passing, `runs/reports/release111_handoff.txt`); pins (8 of 8), SDC, parasitics and both models pass their checks; model port slacks within +6.8 ps (SS, `rst_n` setup) and -2.0 ps (FF, `w_cfg` setup) of the flat sign-off timing (`runs/reports/release11_handoff_checks.txt`) | `make -j2 handoff`, `doc/integration.rst` |
 
+### Release 1.2: ECO 1 on the database
+
+Every figure below is from run `release-1.2` at `60ca7ac`
+(`runs/release-1.2.rst`, `runs/eco1.rst`): the ECO's recorded sign-off run
+(`runs/signoff.csv`, rows `anthem_mlse_eco1`;
+`runs/reports/release12_eco1_signoff.txt`) and the project's reports on the
+ECO's final database in the same `make signoff`. The frozen design's rows
+above hold for the ECO's database where this table does not replace them.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS for both configurations from one `make signoff` | `anthem_mlse` 28 checks pass; `anthem_mlse_eco1` 29 checks pass | sign-off |
+| Function | E1 and E2 of the issue "Release 1.2" | patched copy: bench 12 of 12, lines 98.8%, branches 98.4%, mutants 27 of 30 and 17 of 20; E1 and E2 cases fail on the frozen RTL (`fail_flag` 1,368 cycles, `lms_converge` 255, `noiseless` 2) | `make eco_function`, `make eco_frozen_rtl` |
+| Layout against the patched netlist and RTL | proved | `equiv` 11,197 of 11,197 registers; `rtl` 11,486 of 11,565 proved, 0 differences in 64 random runs; `gatesim` 24 of 24 | sign-off `equiv`, `rtl`, `gatesim` |
+| Frozen layout | ports, pins, pin order, outline, placement and clock trees as release 1.1's | 7 of 7; exceptions: 17 removed gates, 5 new sinks | sign-off `frozen` |
+| ECO goals | cells added at most 85, removed at most 17, moved 0, resized 0, nets rerouted at most 250 (microarchitecture, ECO 1, Goals) | 70, 17, 0, 0, 164 | sign-off `goals` |
+| Setup and hold | met in every mode and corner | func setup +123.1 ps SS (before +123.1), hold +5.0 ps FF (before +5.0) | sign-off `slack`; `make eco_timing` |
+| Skew within each clock at SS | at most 80 ps | clk_core 43.2, clk_div2 46.9, clk_div4 50.1 ps (before 43.2, 46.9, 49.6) | `make eco_clock_report` (`runs/reports/release12_eco1_clocks.txt`) |
+| Scan | every chain flushes | 8 of 8; chain 0 1,171 flops (inverted), 1,979 cycles, 0 errors | `make eco_scan_flush` |
+| Four-state reset | no control output unknown after reset | func and shift pass on the ECO netlist, 8 reset cycles | `make eco_reset_x` |
+| Power, IR drop | reported; at most 2% | 42.07 mW at TT; 0.54% (VSS) | sign-off `power`, `ir` |
+
 ## Closed and open
 
 Closed in run `release-1.1`, each against its sign-off run or the project's
@@ -108,6 +138,12 @@ with an applied update (AR-3), on the RTL and in gate-level simulation of
 both netlists; signed-off files keep their hashes after the sign-off run;
 the flow's shift-mode view times every register (11,199; release 1.1's
 clocked 7).
+
+Closed in run `release-1.2` (release 1.2, `60ca7ac`): ECO 1 (E1 and E2)
+from one `make signoff` with SIGNOFF PASS for `anthem_mlse` and
+`anthem_mlse_eco1`; the ECO's clock report, scan flush and four-state
+reset run; the plan's review items ECO-2, -4 to -11, -14 and -15 (design
+review, ECO 1).
 
 Open, in `signoff/pending` with its figure and cause:
 
@@ -134,7 +170,13 @@ Open, not in `signoff/pending` (no check fails on them):
   crossings into `u_lms`.
 - The first block after the 3-cycle reset of `test=reset` is cut before its
   outputs.
-- Release 1.2 (functional ECO E1 and E2): not on `main`.
+- ECO 1's clock leaf `clock_clk_core_gate1_leaf_2` holds 24 sinks in a
+  15.2 x 11.1 um box, 26.3 um half perimeter against the specification's
+  20 um leaf span (design review, ECO-3); skew holds (43.2 ps).
+- ECO 1 review items still open: the four-state bench does not judge
+  `fail_run` on `e_dec` (ECO-12); the E1 clear edge is not measured at each
+  divider phase (ECO-13); three review cases are model tests, not bench
+  cases (ECO-1). No layout picture of the ECO's database was made.
 
 ## Building
 
@@ -175,12 +217,13 @@ are of each target run alone on 6 cores, not of a CI rehearsal.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make signoff` | the tool check, the tests and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or the four-state run fails (the cell count does) |
+| `make signoff` | the tool check, the tests (the frozen design's and the ECO copy's) and the RTL four-state run, then synthesis to GDS with the routed hold and slew ECO, the project's reports (clock, clock-gating, scan flush, four-state runs of the final netlist), and the full sign-off run on 15 threads, recorded in `runs/signoff.csv`; it ends with an error when a project measure or the four-state run fails (the cell count does) |
 | `make reset_x_rtl`, `make reset_x_final` | the four-state reset simulation of the RTL and of the final netlist |
 | `make eco_copy` | the ECO 1 copy: the project's files with `eco/0*.patch` applied, in `build/eco1/src`, made again when a file's content changes |
 | `make eco_test`, `make eco_function` | the copy's model and script tests; sign-off's function checks of the copy |
 | `make eco_frozen_rtl`, `make eco_frozen_bench` | the copy's bench on the frozen RTL, which passes only if the E1 and E2 cases fail there; the frozen bench on the frozen RTL |
-| `make -j2 handoff` | the hand-off views of the final database and their checks into `build/handoff`; it needs the sign-off run of the same database (`doc/integration.rst`) |
+| `make eco_stage`, `make eco_signoff` | ECO 1's stage on the frozen final database (`eco/stage.mk`, `flow/eco1/`), into `build/eco1/final`; then its sign-off run (`signoff/anthem_mlse_eco1.toml`) and reports (`eco_clock_report`, `eco_scan_flush`, `eco_reset_x`, `eco_timing`, `eco_leaf_report`); `make signoff` runs `eco_signoff` after the frozen design |
+| `make -j2 handoff` | the hand-off views of ECO 1's final database and their checks into `build/handoff`; it needs the sign-off run of the same database (`doc/integration.rst`). The frozen design's: `make -j2 handoff HANDOFF_RESULTS=build/flow/results/asap7/anthem_mlse/base HANDOFF_SIGNOFF=build/signoff/anthem_mlse` |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages; each keeps its database under `build/flow` |
 | `make clock_report_cts`, `make clock_report_final` | the project's clock report at SS, TT and FF |
 | `make scan_flush_final` | the chain flush on the final netlist |
