@@ -953,9 +953,9 @@ the ``clk_core`` tree. The ECO plan (microarchitecture, ECO 1) puts them in
 one run in one of the ``clk_core`` chains 0 and 1, which held 1,166 flops
 each in release 1.1: that chain holds 1,171 flops, odd, and returns the
 shifted pattern inverted; the other holds 1,166 and returns it as shifted.
-Chains 2 to 7 keep release 1.1's lengths (1,722 and 982). Which of chains 0
-and 1 holds the five, the lengths and polarity of release 1.2's final
-database and its chain flush are in the record of run ``eco1``
-(``runs/eco1.rst``); the chain plan (``scan_chains.json``) beside that
-database gives each chain's length and polarity. Shift each chain by its own
+Chains 2 to 7 keep release 1.1's lengths (1,722 and 982). In run ``eco1``
+(``runs/eco1.rst``) chain 0 holds the five: 1,171 flops, inverted; chain 1
+holds 1,166. The flush of all eight chains passed on the ECO's final
+netlist (1,979 cycles, 0 errors); the chain plan (``scan_chains.json``)
+beside that database gives each chain's length and polarity. Shift each chain by its own
 length, as in release 1.1.
