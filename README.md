@@ -212,7 +212,11 @@ patched copy in `build/eco1/src` (`eco/eco.mk`): `make eco_function`
 `make eco_test` (the copy's model and script tests, 28 s), `make
 eco_frozen_rtl` (the copy's bench and vectors on the frozen RTL, 27 s) and
 `make eco_frozen_bench` (the frozen bench on the frozen RTL, 9 s). The times
-are of each target run alone on 6 cores, not of a CI rehearsal.
+are of each target run alone on 6 cores. A rehearsal of `.ci/run` on a
+clean clone of `2c7db99` with an empty HOME (`env -i`) passed in 1,128 s:
+function 175 s, eco_function 298, eco_test 29, eco_frozen_rtl 24,
+eco_frozen_bench 8, test 16, reset_x 3, reset_x_bad 2, place 428, early 67,
+check_floorplan 2, scan_flush 75.
 
 | Command | What it does |
 |---|---|
