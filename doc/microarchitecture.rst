@@ -1506,3 +1506,432 @@ before routing.
 The names above are those of ``diff.txt``, written against the start
 database's netlist (``6_final.v`` of release 1.1's final database, after its
 ``make finish``).
+
+Spare cells (release 1.3)
+-------------------------
+
+The block is placed 64 times on the chip. A fix found after tape-out that
+changes only metal layers keeps every base mask, and that needs logic cells
+already in the base layers. Releases 1.0 to 1.2 have none. Release 1.3 adds
+islands of spare gates and spare scan flops to the frozen design's flow, as
+a scripted step after global placement (``flow/spares.tcl``, sourced by
+``flow/hooks/post_global_place.tcl`` before the scan stitch). The RTL and
+the synthesized netlist are unchanged. This section is the plan; run
+``spares-1`` and the release 1.3 run records give the figures.
+
+What the fixes need
+~~~~~~~~~~~~~~~~~~~
+
+The design's one field fix so far, ECO 1 (run ``eco1``), is control logic:
+65 gates and 5 flops, all on ``clk_core``, in two units (``u_out`` and
+``u_lms``). Its gates, by kind, mapped onto two-input gates, inverters,
+and-or-invert and or-and-invert cells (the spare kinds), give the mix:
+
+.. list-table:: ECO 1's gates (run ``eco1``, ``runs/eco1/report.txt``) on the spare kinds
+   :header-rows: 1
+
+   * - ECO 1 cell
+     - Count
+     - Spare gates for one
+     - INV
+     - NAND2
+     - NOR2
+     - AOI21
+     - OAI21
+     - BUF
+     - XOR
+   * - ``AND2``
+     - 2
+     - NAND2, INV
+     - 2
+     - 2
+     -
+     -
+     -
+     -
+     -
+   * - ``AND3``
+     - 2
+     - NOR2(NAND2(a, b), INV(c))
+     - 2
+     - 2
+     - 2
+     -
+     -
+     -
+     -
+   * - ``AND4``
+     - 3
+     - NOR2(NAND2, NAND2)
+     -
+     - 6
+     - 3
+     -
+     -
+     -
+     -
+   * - ``AO21``
+     - 13
+     - AOI21, INV
+     - 13
+     -
+     -
+     - 13
+     -
+     -
+     -
+   * - ``AOI211``
+     - 2
+     - NOR2(INV(AOI21(a, b, c)), d)
+     - 2
+     -
+     - 2
+     - 2
+     -
+     -
+     -
+   * - ``BUF``
+     - 8
+     - BUFx4f
+     -
+     -
+     -
+     -
+     -
+     - 8
+     -
+   * - ``INV``
+     - 5
+     - INV
+     - 5
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``NAND2``
+     - 8
+     - NAND2
+     -
+     - 8
+     -
+     -
+     -
+     -
+     -
+   * - ``NOR2``
+     - 2
+     - NOR2
+     -
+     -
+     - 2
+     -
+     -
+     -
+     -
+   * - ``OA211``
+     - 6
+     - NOR2(OAI21(a, b, c), INV(d))
+     - 6
+     -
+     - 6
+     -
+     - 6
+     -
+     -
+   * - ``OA22``
+     - 1
+     - NOR2(NOR2, NOR2)
+     -
+     -
+     - 3
+     -
+     -
+     -
+     -
+   * - ``OA33``
+     - 2
+     - NOR2 of two NOR3, each NOR2(INV(NOR2(a, b)), c)
+     - 4
+     -
+     - 10
+     -
+     -
+     -
+     -
+   * - ``OAI21``
+     - 2
+     - OAI21
+     -
+     -
+     -
+     -
+     - 2
+     -
+     -
+   * - ``OR2``
+     - 2
+     - INV(NOR2)
+     - 2
+     -
+     - 2
+     -
+     -
+     -
+     -
+   * - ``OR3``
+     - 4
+     - NAND2(NOR2(a, b), INV(c))
+     - 4
+     - 4
+     - 4
+     -
+     -
+     -
+     -
+   * - ``OR4``
+     - 1
+     - NAND2(NOR2, NOR2)
+     -
+     - 1
+     - 2
+     -
+     -
+     -
+     -
+   * - ``OR5``
+     - 1
+     - NAND2(NOR2(a, b), NOR3(c, d, e))
+     - 1
+     - 1
+     - 3
+     -
+     -
+     -
+     -
+   * - ``XOR2``
+     - 1
+     - XOR2
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1
+   * - Total
+     - 65
+     - 136 spare gates
+     - 41
+     - 24
+     - 39
+     - 15
+     - 8
+     - 8
+     - 1
+
+and 5 scan flops on ``clk_core``. Inverters and two-input NOR gates carry
+most of it, NAND2 and AOI21 follow. One island holds about a fifth of that
+need, so that five islands carry a change of ECO 1's size.
+
+Kinds and mix
+~~~~~~~~~~~~~
+
+Each island holds the same 34 gates, all RVT (the Vt is a base layer and a
+metal change cannot swap it; RVT sits between the design's LVT flops and its
+SLVT clock cells in delay and leakage), and two or three scan flops:
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Kind (name prefix)
+     - Master
+     - Count
+     - Purpose
+   * - ``spare_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 8
+     - inversion, AND/OR from NAND/NOR, a delay stage for hold
+   * - ``spare_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 6
+     - AND and OR terms
+   * - ``spare_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 8
+     - OR and AND terms, enables and clears
+   * - ``spare_aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 4
+     - and-or (next-state with a load enable), with INV
+   * - ``spare_oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 3
+     - or-and (a clear or a hold term)
+   * - ``spare_xor2``, ``spare_xnor2``
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 1 and 1
+     - a parity, a compare or an increment bit
+   * - ``spare_buf4``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 2
+     - a fanout of up to about 20 loads, or a long wire inside the island's reach
+   * - ``spare_buf12``
+     - ``BUFx12f_ASAP7_75t_R``
+     - 1
+     - a long wire: half of a die crossing (115 um, 20 fF by the platform's
+       wire estimate) gives about 35 ps of output slew at SS (Liberty), so two
+       in a chain cross the 230 um die
+   * - ``spare_dffcore``, ``spare_dffdiv2``, ``spare_dffdiv4``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2 or 3
+     - a new state bit; the design's flops are this master, so a used spare
+       flop times as the rest
+   * - ``spare_tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 5
+     - holds the island's spare inputs low, at most 16 pins a tie cell
+
+An island's two flops take the clock of most registers among the cells it
+serves; a third takes the second clock where that clock holds at least a
+quarter of them. A trial of ``flow/spares.tcl`` on the frozen flow's global
+placement (release 1.2's ``3_3_place_gp.odb``) gave 23 flops on
+``clk_core``, 57 on ``clk_div2`` and 24 on ``clk_div4``: ``u_vit_a`` and
+``u_vit_b`` (``clk_div2``) fill the east half, ``u_lms`` (``clk_div4``) the
+south-west, and ``u_frm``, ``u_ffe``, ``u_out`` and ``u_hist``
+(``clk_core``) the middle and the north-west. A fix in ``u_lms`` on
+``clk_div4`` finds its flops in the islands over ``u_lms``.
+
+Count and area
+~~~~~~~~~~~~~~
+
+48 islands, one for every 1,545 placed cells (74,000 cells at the global
+placement of release 1.2 divided into 48 groups): 1,632 gates, about 104
+flops and 240 tie cells, about 1,976 cells. Area from the masters' LEF sizes
+(one row, 0.27 um): 34 gates 3.24 um2, five ties 0.22 um2, two to three
+flops 0.73 to 1.09 um2, about 4.25 um2 an island and 204 um2 in all, 0.79% of
+the core (227.88 x 113.94 um, 25,965 um2). The die stays 230.04 x 116.10 um
+(26,708 um2, goal at most 27,000 um2).
+
+.. list-table:: Utilization (project measure: cell area over core area)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1 and 1.2
+     - Release 1.3, planned
+   * - floorplan (synthesized netlist, ``flow/floorplan.py``)
+     - 53.6%
+     - 53.6%: the spares come after the floorplan
+   * - placement (``make measure_utilization``)
+     - 53.5%
+     - 54.3%
+   * - final database
+     - 55.6%
+     - 56.4%
+
+The release 1.3 run record gives the measured figures.
+
+Placement
+~~~~~~~~~
+
+The placed standard cells (taps, fill and decaps apart) are cut by
+recursive bisection across the longer side into 48 groups of equal count;
+each group gets one island. The islands thus follow the logic and its data
+flow: dense units get more, and an island sits among the registers and gates
+it would serve. An island stands on the group's cell nearest the group's
+centroid, among those at least 3 um outside every SRAM halo (1.08 um) and
+pin channel (2.43 um from the SRAM's pin edge, ``flow/floorplan.py``), so
+that no spare sits where global routing needs the channel, and 3 um inside
+the core. Its cells are put in rows of about 4 um from that point, and
+detailed placement legalizes them with the rest. Each cell is on the
+floorplan's rows; none is fixed.
+
+The reach of an island is 40 um (Manhattan, between cell centres). ECO 1's
+need above must lie in spares within 40 um of its nearest load register
+(``u_out/record``, ``u_lms/live``); the CI floorplan check
+(``scripts/check_floorplan.py``) holds that on every placed database. A
+40 um wire is 1.29 kohm and 6.9 fF by the platform's wire estimate; driven
+by an ``INVx1`` at SS it adds about 40 ps (Liberty, 20 ps input slew: 15 ps
+at 0.72 fF, 58 ps at 7.6 fF). A cone therefore takes its gates from one
+island, so that only its inputs and its output cross the reach, and a path
+with less than 100 ps of setup slack at SS takes a ``spare_buf4`` (about
+10 ps for the same wire) or a nearer island.
+
+Connections
+~~~~~~~~~~~
+
+- Inputs: every spare gate input and every spare flop's ``D`` is tied low
+  by a ``TIELOx1`` of its own island, at most 16 pins a tie cell (under
+  20 fF of pins and wire), 5 tie cells an island and 240 in all. A tie net
+  stays inside its island, so that taking an input for an ECO changes one
+  short net. With inputs low, NAND2, NOR2, INV, AOI21 and OAI21 outputs sit
+  at 1 and XOR2, XNOR2 and buffer outputs at 0 or 1; no output toggles.
+- Outputs: open.
+- dont_touch: every spare gate, every spare tie cell and its net, so that
+  repair neither removes, buffers nor resizes them. Spare flops are left
+  free, since the clock tree builder must reconnect their clock pins (a
+  dont_touch flop stops it).
+- Clock: each spare flop's ``CLK`` is on its tree's root net (the ``GCLK``
+  of ``u_clk/u_gate_core``, ``u_gate_div2`` or ``u_gate_div4``) before the
+  tree is built, so that ``flow/clock_trees.tcl`` puts it on a leaf of its
+  own clock with its neighbours, within the leaf's 24 sinks and 20 um, and
+  balances it with the rest. About 104 sinks join about 11,200.
+- Scan: ``SE`` on ``scan_en``, and ``flow/scan_stitch.tcl`` puts every spare
+  flop on a chain of its clock's tree, like any other flop; ``D`` is tied,
+  so capture loads 0. A metal-only ECO that uses a spare flop connects its
+  ``D`` and adds loads to its ``QN``, and leaves ``SI``, ``SE`` and the
+  chain link alone: the flop stays on its chain, shift through it is
+  unchanged, and capture observes the new logic. The used flop is as
+  testable as the design's own. The spare gates' faults are not tested
+  while they are unused; a used gate's faults are tested through the flop or
+  register its cone ends at.
+- Reset: none. ASAP7's scan flop has no reset pin and the design's
+  registers reset synchronously, so a spare flop that needs a reset takes it
+  through a spare gate in front of ``D`` (for a low-active ``rst_n``
+  branch, an AND from a NAND2 and an INV, or an AOI21 that folds it into the
+  next-state term).
+- Hold: with ``D`` tied, a spare flop has no data path; its ``SI`` is a
+  shift path that the flow's scan hold repair covers. A metal-only ECO that
+  uses it checks hold at FF on the new ``D`` path, and repairs it by wire or
+  with a spare ``INV`` pair or ``BUFx4f`` of the island.
+
+Names
+~~~~~
+
+``spare_<kind>_i<island>_<n>``: the kind as in the table above, the island
+index of two digits (``i00`` to ``i47``), and the cell's number in its kind.
+Tie nets are ``spare_tie_i<island>_<n>``. An ECO script finds the spares of
+a kind by name (``[$block findInst spare_nor2_i07_3]``, or every instance
+whose name matches ``spare_nor2_*``), reads each one's location, and takes
+the nearest free one whose inputs are still on a ``spare_tie_*`` net. The
+flow log of global placement (``3_3_place_gp.log``, lines ``spares:``) gives
+each island's place and flops.
+
+Power and the trees
+~~~~~~~~~~~~~~~~~~~
+
+Spare gates do not toggle. Their leakage and the flops' clock pins are the
+cost: about 104 clock pins of 0.49 fF each (``SDFHx1`` LVT, TT Liberty),
+23 on 1,062.5 MHz, 57 on 531.25 MHz and 24 on 265.6 MHz: C V^2 f at 0.7 V
+gives 15 uW for the pins, and their share of leaf wire comes on top, against
+42.07 mW in all (release 1.2, TT). IR drop follows the
+cells' current, which the spares barely add. The trees gain about 1% of
+their sinks; the clock report at SS, TT and FF gives the skew and insertion
+of the three trees before and after.
+
+ECO 1 on the new base
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 stays the all-layer change of release 1.2 and uses no spare. On the new
+base the synthesized netlist is the same, so the removed gates keep their
+names (``u_lms/_3488_`` ... ``u_out/_2384_``), and the new flops the names
+``u_out/record[0]`` to ``record[4]``; the ``[frozen]`` except list stands.
+What changes is where the cells are: the placement moves by the spares, so
+the leaf that takes the new flops and the nets that the router moves around
+the edit differ, and ``nets_rerouted`` may differ from run ``eco1``'s 164;
+the goal of 250 stands. The new flops now go inside the box of a leaf below
+their clock gate that has room for them (at most 24 sinks) and spans at most
+20 um (``flow/eco1/place.tcl``), and the clock step hangs them on the leaf
+whose box they widen least (``flow/eco1/clock.tcl``): design review ECO-3.
+The leaf report gives the span before and after.

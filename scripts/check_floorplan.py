@@ -195,6 +195,178 @@ def check_keepouts(report, block, plan, sram_boxes):
         report.check(not blockers, f"pin channel of {channel['sram']} clear of other SRAMs")
 
 
+# Spare cells (the microarchitecture's spare-cell plan, release 1.3):
+# 48 islands, each with the gate mix below, two or three SDFHx1 flops on the
+# clock of most registers around it, and TIELO cells of at most 16 loads.
+SPARE_ISLANDS = 48
+SPARE_GATE_MIX = {
+    "inv": ("INVx1_ASAP7_75t_R", 8),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 6),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 8),
+    "aoi21": ("AOI21x1_ASAP7_75t_R", 4),
+    "oai21": ("OAI21x1_ASAP7_75t_R", 3),
+    "xor2": ("XOR2x1_ASAP7_75t_R", 1),
+    "xnor2": ("XNOR2x1_ASAP7_75t_R", 1),
+    "buf4": ("BUFx4f_ASAP7_75t_R", 2),
+    "buf12": ("BUFx12f_ASAP7_75t_R", 1),
+}
+SPARE_FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
+SPARE_FLOP_ROOTS = {
+    "dffcore": "u_clk/u_gate_core/u_icg",
+    "dffdiv2": "u_clk/u_gate_div2/u_icg",
+    "dffdiv4": "u_clk/u_gate_div4/u_icg",
+}
+SPARE_TIE_MASTER = "TIELOx1_ASAP7_75t_R"
+SPARE_TIE_FANOUT = 16
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_i(\d\d)_(\d+)$")
+# ECO 1 (run eco1: 65 gates and 5 flops) mapped onto the spare kinds, and the
+# Manhattan distance (um) from its nearest load register within which the
+# spares must hold it; the mapping is the plan's table.
+ECO1_SPARE_NEED = {"inv": 41, "nor2": 39, "nand2": 24, "aoi21": 15, "oai21": 8, "buf": 8, "xor": 1, "dffcore": 5}
+ECO1_LOADS = re.compile(r"^u_out/record\\?\[\d+\\?\]|^u_lms/live\\?\[\d+\\?\]")
+ECO1_SPARE_DISTANCE_UM = 40.0
+
+
+def clock_root(iterm, depth=0):
+    """The instance that drives a clock pin through buffers, inverters and unit clock gates."""
+    net = iterm.getNet()
+    if net is None or depth > 16:
+        return None
+    for candidate in net.getITerms():
+        if candidate.isOutputSignal():
+            driver = candidate.getInst()
+            name = driver.getMaster().getName()
+            if driver.getName() in SPARE_FLOP_ROOTS.values():
+                return driver.getName()
+            if name.startswith("ICG"):
+                return clock_root(driver.findITerm("CLK"), depth + 1)
+            if re.match(r"^(BUF|INV|HB|CKINV)", name):
+                return clock_root(driver.findITerm("A"), depth + 1)
+            return driver.getName()
+    return None
+
+
+def centre(block, inst):
+    box = box_um(block, inst.getBBox())
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(report, block, plan, sram_boxes):
+    islands = {}
+    misnamed = []
+    wrong_master = []
+    touchable = []
+    driven = []
+    untied = []
+    flop_faults = []
+    ties = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match is None:
+            misnamed.append(name)
+            continue
+        kind, island = match.group(1), int(match.group(2))
+        islands.setdefault(island, []).append((kind, inst))
+        master = inst.getMaster().getName()
+        if kind == "tielo":
+            ties[name] = inst
+            if master != SPARE_TIE_MASTER:
+                wrong_master.append(name)
+            continue
+        if kind in SPARE_FLOP_ROOTS:
+            if master != SPARE_FLOP_MASTER:
+                wrong_master.append(name)
+            if clock_root(inst.findITerm("CLK")) != SPARE_FLOP_ROOTS[kind]:
+                flop_faults.append(f"{name} CLK")
+            data = inst.findITerm("D").getNet()
+            if data is None or not any(i.isOutputSignal() and i.getInst().getName().startswith("spare_tielo_") for i in data.getITerms()):
+                flop_faults.append(f"{name} D")
+            continue
+        if kind not in SPARE_GATE_MIX:
+            misnamed.append(name)
+            continue
+        if master != SPARE_GATE_MIX[kind][0]:
+            wrong_master.append(name)
+        if not inst.isDoNotTouch():
+            touchable.append(name)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if net is not None and len(net.getITerms()) > 1:
+                    driven.append(name)
+            elif iterm.isInputSignal():
+                tied = net is not None and any(
+                    i.isOutputSignal() and i.getInst().getName().startswith("spare_tielo_") for i in net.getITerms()
+                )
+                if not tied:
+                    untied.append(f"{name}/{iterm.getMTerm().getName()}")
+
+    overloaded = []
+    for name, tie in ties.items():
+        net = tie.findITerm("L").getNet()
+        loads = 0 if net is None else len(net.getITerms()) - 1
+        if net is None or loads > SPARE_TIE_FANOUT or not tie.isDoNotTouch() or not net.isDoNotTouch():
+            overloaded.append(f"{name} ({loads} loads)")
+
+    total = sum(len(cells) for cells in islands.values())
+    by_kind = {}
+    for cells in islands.values():
+        for kind, _ in cells:
+            by_kind[kind] = by_kind.get(kind, 0) + 1
+    print(f"check_floorplan: {total} spare cells in {len(islands)} islands: "
+          + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
+    report.check(not misnamed, f"every spare named spare_<kind>_i<island>_<n> ({len(misnamed)} not{': ' + ', '.join(misnamed[:5]) if misnamed else ''})")
+    report.check(sorted(islands) == list(range(SPARE_ISLANDS)), f"{len(islands)} spare islands, {SPARE_ISLANDS} planned")
+    short = []
+    for island, cells in sorted(islands.items()):
+        kinds = [kind for kind, _ in cells]
+        for kind, (_, count) in SPARE_GATE_MIX.items():
+            if kinds.count(kind) != count:
+                short.append(f"i{island:02d} {kind} {kinds.count(kind)}")
+        flops = sum(kinds.count(kind) for kind in SPARE_FLOP_ROOTS)
+        if flops not in (2, 3):
+            short.append(f"i{island:02d} {flops} flops")
+    report.check(not short, f"every island holds the planned gate mix and 2 or 3 flops{': ' + ', '.join(short[:5]) if short else ''}")
+    for kind in SPARE_FLOP_ROOTS:
+        report.check(by_kind.get(kind, 0) > 0, f"{by_kind.get(kind, 0)} spare flops on {kind[3:]}")
+    report.check(not wrong_master, f"every spare on its planned master ({len(wrong_master)} not)")
+    report.check(not touchable, f"every spare gate dont_touch ({len(touchable)} not)")
+    report.check(not untied, f"every spare gate input tied low by a spare TIELO ({len(untied)} not{': ' + ', '.join(untied[:5]) if untied else ''})")
+    report.check(not driven, f"every spare gate output open ({len(driven)} drive a load)")
+    report.check(not overloaded, f"every spare tie dont_touch with at most {SPARE_TIE_FANOUT} loads ({len(overloaded)} not)")
+    report.check(not flop_faults, f"every spare flop clocked by its tree's root gate with D tied low ({len(flop_faults)} not{': ' + ', '.join(flop_faults[:5]) if flop_faults else ''})")
+
+    # no spare inside an SRAM halo or pin channel
+    halo_x, halo_y = plan["halo_um"]
+    keepouts = [[b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y] for b in sram_boxes.values()]
+    keepouts += [channel["box"] for channel in plan["channels"]]
+    inside = []
+    for island, cells in islands.items():
+        for kind, inst in cells:
+            box = box_um(block, inst.getBBox())
+            if any(overlaps(box, keepout) for keepout in keepouts):
+                inside.append(inst.getName())
+    report.check(not inside, f"no spare inside an SRAM halo or pin channel ({len(inside)} found{': ' + ', '.join(inside[:5]) if inside else ''})")
+
+    # ECO 1's change on the spares near its loads
+    loads = [centre(block, inst) for inst in block.getInsts() if ECO1_LOADS.match(inst.getName())]
+    report.check(len(loads) > 0, f"{len(loads)} ECO 1 load registers found (u_out/record, u_lms/live)")
+    near = {}
+    for cells in islands.values():
+        for kind, inst in cells:
+            x, y = centre(block, inst)
+            if loads and min(abs(x - lx) + abs(y - ly) for lx, ly in loads) <= ECO1_SPARE_DISTANCE_UM:
+                key = "buf" if kind.startswith("buf") else "xor" if kind in ("xor2", "xnor2") else kind
+                near[key] = near.get(key, 0) + 1
+    lacking = [f"{kind} {near.get(kind, 0)} of {need}" for kind, need in ECO1_SPARE_NEED.items() if near.get(kind, 0) < need]
+    print("check_floorplan: spares within "
+          f"{ECO1_SPARE_DISTANCE_UM:g} um of ECO 1's loads: " + ", ".join(f"{kind} {count}" for kind, count in sorted(near.items())))
+    report.check(not lacking, f"ECO 1 maps onto spares within {ECO1_SPARE_DISTANCE_UM:g} um of its loads{': short of ' + ', '.join(lacking) if lacking else ''}")
+
+
 def check_pins(report, block, plan):
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
@@ -376,6 +548,7 @@ def main():
     check_pins(report, block, plan)
     check_layers(report, block, args.config, args.top_layer)
     check_scan(report, block)
+    check_spares(report, block, plan, sram_boxes)
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} checks failed")

@@ -403,6 +403,28 @@ proc eco_tree_leaves {gate_inst} {
   return $leaves
 }
 
+# the box (database units) of the register sinks on a clock net: {x0 y0 x1 y1}, by cell centres
+proc eco_leaf_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+      continue
+    }
+    if {[$load getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    lassign [eco_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    error "eco_leaf_box: no placed register on [$net getName]"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 proc eco_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

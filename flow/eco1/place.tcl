@@ -67,15 +67,61 @@ lassign [eco_row_occupancy $rows] taken fill
 set removed_fill {}
 set placed {}
 
-# flops first, at the plan's centre of their cone
+# flops first, inside the box of the leaf that will clock them
+# The specification's leaf (Clock trees) drives at most 24 registers within
+# 20 um (half perimeter of the sinks' box). The new flops below one clock gate
+# go to the leaf below that gate, nearest the plan's centre of their cone,
+# whose sinks leave room for them and whose box spans at most 20 um; each
+# flop's target is the point of that box nearest its cone's centre, so the
+# leaf's span grows only by what free sites force (design review ECO-3). The
+# clock step then puts them on the leaf whose box they widen least.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_size 24
+set leaf_span_um 20.0
+set flop_groups [dict create]
 foreach flop $eco_plan_flops {
-  lassign $flop name master_name pins gate_name near_x near_y
-  set inst [eco_find_inst $name]
-  set target_x [expr {int($near_x * $dbu)}]
-  set target_y [expr {int($near_y * $dbu)}]
-  lappend removed_fill {*}[eco_place_on_free_sites $inst $target_x $target_y rows taken fill]
-  lappend placed $inst
+  dict lappend flop_groups [lindex $flop 3] $flop
+}
+set leaf_record {}
+dict for {gate_name flops} $flop_groups {
+  set gate [eco_find_inst $gate_name]
+  if {$gate eq "NULL"} {
+    error "place: no clock gate $gate_name"
+  }
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach flop $flops {
+    set centre_x [expr {$centre_x + [lindex $flop 4] / [llength $flops]}]
+    set centre_y [expr {$centre_y + [lindex $flop 5] / [llength $flops]}]
+  }
+  set best ""
+  foreach leaf [eco_tree_leaves $gate] {
+    lassign $leaf buffer net sinks
+    lassign [eco_leaf_box $net] x0 y0 x1 y1
+    set span [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+    if {$sinks + [llength $flops] > $leaf_size || $span > $leaf_span_um} {
+      continue
+    }
+    set distance [expr {abs(($x0 + $x1) / 2.0 / $dbu - $centre_x) + abs(($y0 + $y1) / 2.0 / $dbu - $centre_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $sinks $span $x0 $y0 $x1 $y1]
+    }
+  }
+  if {$best eq ""} {
+    error "place: no leaf below $gate_name has room for [llength $flops] flops within $leaf_span_um um"
+  }
+  lassign $best distance net sinks span x0 y0 x1 y1
+  puts [format "place: new flops below %s go to leaf %s (%d sinks, span %.2f um, box centre %.2f um from the cone)" \
+    $gate_name [$net getName] $sinks $span $distance]
+  lappend leaf_record [format "leaf_target %s %s %d %.2f" $gate_name [$net getName] $sinks $span]
+  foreach flop $flops {
+    lassign $flop name master_name pins gate_name near_x near_y
+    set inst [eco_find_inst $name]
+    set target_x [expr {min(max(int($near_x * $dbu), $x0), $x1)}]
+    set target_y [expr {min(max(int($near_y * $dbu), $y0), $y1)}]
+    lappend removed_fill {*}[eco_place_on_free_sites $inst $target_x $target_y rows taken fill]
+    lappend placed $inst
+  }
 }
 
 # then the gates, each once the cells on its nets give it a centre
@@ -119,7 +165,7 @@ foreach inst $placed {
   lappend report "placed [eco_plain [$inst getName]] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
 eco_write_record $record_file [concat [list "cells_placed [llength $placed]" "fill_removed [llength $removed_fill]" \
-  "fill_removed_names [join $removed_fill { }]"] $report]
+  "fill_removed_names [join $removed_fill { }]"] $leaf_record $report]
 puts "place: [llength $placed] cells placed, [llength $removed_fill] fill cells taken out"
 write_db $output_odb
 puts "place: wrote $output_odb"

@@ -1,5 +1,11 @@
 # Post-global-placement hook
 
+# spare cells for metal-only ECOs
+# Inserted ahead of the stitch, so that the spare flops join the scan chains,
+# and ahead of the port buffers, so that their SE pins share the scan_en
+# port's buffer (flow/spares.tcl; plan in the microarchitecture).
+source [file join [file dirname [file dirname [file normalize [info script]]]] spares.tcl]
+
 # stitch the scan chains
 # Stitching comes first, so that the scan_in ports have their loads when the
 # ports are buffered below. The script sits beside the hooks' folder.

@@ -1,0 +1,371 @@
+# Spare cells: islands of tied-off gates and scan flops for metal-only ECOs
+
+# Sourced by flow/hooks/post_global_place.tcl after global placement and
+# before the scan chains are stitched. The plan is in the microarchitecture
+# (Spare cells (release 1.3)).
+#
+# Islands follow the logic: the placed standard cells are cut by recursive
+# bisection into groups of equal count, one island a group, and each island
+# stands on the group's cell nearest its centroid, outside every SRAM halo and
+# pin channel. Its spare flops take the clock of most of the group's
+# registers, and one more flop takes the second clock where that clock holds
+# at least a quarter of them.
+#
+# Every spare gate input and spare flop D is tied low by a TIELO cell of its
+# own island, at most spares_tie_fanout pins a tie cell. Outputs stay open.
+# Spare gates, their tie cells and tie nets are dont_touch, so that repair
+# neither removes nor resizes them. Spare flops stay free: the tree builder
+# must be able to reconnect their clock pins. Each spare flop's CLK is on its
+# tree's root net, SE on scan_en, and SI is left for flow/scan_stitch.tcl, so
+# the flop lies on a leaf of its own clock and on a scan chain.
+#
+# Names: spare_<kind>_i<island>_<n>, and spare_tielo_i<island>_<n>.
+
+namespace eval spares {
+  # island count: one island for about 1,700 placed cells at release 1.2's size
+  variable island_count 48
+  # per island: kind, master, count
+  variable gate_mix {
+    inv    INVx1_ASAP7_75t_R    8
+    nand2  NAND2x1_ASAP7_75t_R  6
+    nor2   NOR2x1_ASAP7_75t_R   8
+    aoi21  AOI21x1_ASAP7_75t_R  4
+    oai21  OAI21x1_ASAP7_75t_R  3
+    xor2   XOR2x1_ASAP7_75t_R   1
+    xnor2  XNOR2x1_ASAP7_75t_R  1
+    buf4   BUFx4f_ASAP7_75t_R   2
+    buf12  BUFx12f_ASAP7_75t_R  1
+  }
+  variable flop_master SDFHx1_ASAP7_75t_L
+  variable flops_majority 2
+  variable flops_second 1
+  variable second_share 0.25
+  variable tie_master TIELOx1_ASAP7_75t_R
+  variable tie_fanout 16
+  # clock trees: kind name of the flop, root gate
+  variable trees {
+    dffcore u_clk/u_gate_core/u_icg
+    dffdiv2 u_clk/u_gate_div2/u_icg
+    dffdiv4 u_clk/u_gate_div4/u_icg
+  }
+  # An island is kept this far (um) from every SRAM halo and pin channel.
+  variable keepout_margin 3.0
+  # island rows: cells are put side by side up to this width (um) a row
+  variable island_row_um 4.0
+}
+
+# the root gate behind a register's clock pin, or "" (walks buffers, inverters and unit clock gates)
+proc spares_clock_root {clock_iterm roots} {
+  set iterm $clock_iterm
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set instance [$driver getInst]
+    set name [$instance getName]
+    if {[dict exists $roots $name]} {
+      return [dict get $roots $name]
+    }
+    set master [[$instance getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$instance findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set iterm [$instance findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# groups of equal count by recursive bisection across the longer side; items are {x y kind}
+proc spares_bisect {items groups} {
+  if {$groups <= 1 || [llength $items] < 2} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set left_groups [expr {$groups / 2}]
+  set split [expr {int(round(double([llength $items]) * $left_groups / $groups))}]
+  return [concat \
+    [spares_bisect [lrange $sorted 0 [expr {$split - 1}]] $left_groups] \
+    [spares_bisect [lrange $sorted $split end] [expr {$groups - $left_groups}]]]
+}
+
+# keep-out boxes (um): every SRAM with its halo, and its pin channel, grown by the margin
+proc spares_keepouts {block} {
+  set margin $::spares::keepout_margin
+  set boxes {}
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$instance getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    # The pin channel lies on the side where the SRAM's signal pins are
+    # (flow/floorplan.py): halo and channel together are 2.43 um wide.
+    set pin_x {}
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pin_x [ord::dbu_to_microns $x]
+        break
+      }
+    }
+    set west_extra 1.08
+    set east_extra 1.08
+    if {[llength $pin_x] > 0} {
+      if {abs([lindex $pin_x 0] - $x0) < abs([lindex $pin_x 0] - $x1)} {
+        set west_extra 2.43
+      } else {
+        set east_extra 2.43
+      }
+    }
+    lappend boxes [list [expr {$x0 - $west_extra - $margin}] [expr {$y0 - 1.08 - $margin}] \
+      [expr {$x1 + $east_extra + $margin}] [expr {$y1 + 1.08 + $margin}] [$instance getName]]
+  }
+  return $boxes
+}
+
+proc spares_in_keepout {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spares_new_cell {block master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "spares: instance $name exists already"
+  }
+  set instance [odb::dbInst_create $block $master $name]
+  $instance setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $instance setPlacementStatus PLACED
+  return $instance
+}
+
+proc spares_insert {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_x0 [ord::dbu_to_microns [$core xMin]]
+  set core_y0 [ord::dbu_to_microns [$core yMin]]
+  set core_x1 [ord::dbu_to_microns [$core xMax]]
+  set core_y1 [ord::dbu_to_microns [$core yMax]]
+  set row_height 0.27
+
+  # the trees' root nets and the scan enable
+  set roots [dict create]
+  set root_nets [dict create]
+  foreach {kind gate} $::spares::trees {
+    set instance [$block findInst $gate]
+    if {$instance eq "NULL"} {
+      error "spares: no root gate $gate"
+    }
+    dict set roots $gate $kind
+    dict set root_nets $kind [[$instance findITerm GCLK] getNet]
+  }
+  set scan_enable_port [$block findBTerm scan_en]
+  if {$scan_enable_port eq "NULL"} {
+    error "spares: no port scan_en"
+  }
+  set scan_enable_net [$scan_enable_port getNet]
+
+  # placed standard cells, each with its register's clock
+  set items {}
+  set clock_of_net [dict create]
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || ![$instance isPlaced] || [$instance getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set master_name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+      continue
+    }
+    set kind ""
+    if {[regexp {^(DFF|SDF)} $master_name]} {
+      set clock_iterm [$instance findITerm CLK]
+      set net [$clock_iterm getNet]
+      set key [expr {$net eq "NULL" ? "" : [$net getId]}]
+      if {![dict exists $clock_of_net $key]} {
+        dict set clock_of_net $key [spares_clock_root $clock_iterm $roots]
+      }
+      set kind [dict get $clock_of_net $key]
+    }
+    set box [$instance getBBox]
+    lappend items [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $kind]
+  }
+  set groups [spares_bisect $items $::spares::island_count]
+  set keepouts [spares_keepouts $block]
+
+  set island 0
+  set records {}
+  set totals [dict create]
+  foreach group $groups {
+    # the group's centroid, then its cell nearest the centroid outside every keep-out
+    set sum_x 0.0
+    set sum_y 0.0
+    set counts [dict create dffcore 0 dffdiv2 0 dffdiv4 0]
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+      set kind [lindex $item 2]
+      if {$kind ne ""} {
+        dict incr counts $kind
+      }
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set best ""
+    set best_distance 1e9
+    foreach item $group {
+      lassign $item x y
+      if {[spares_in_keepout $x $y $keepouts]} {
+        continue
+      }
+      if {$x < $core_x0 + 3.0 || $x > $core_x1 - 3.0 || $y < $core_y0 + 2.0 || $y > $core_y1 - 2.0} {
+        continue
+      }
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $x $y]
+      }
+    }
+    if {$best eq ""} {
+      error "spares: island $island has no cell outside the keep-outs"
+    }
+    lassign $best island_x island_y
+
+    # the island's flops: the group's main clock, and its second where that holds a quarter
+    set registers [expr {[dict get $counts dffcore] + [dict get $counts dffdiv2] + [dict get $counts dffdiv4]}]
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+    set flop_kinds {}
+    for {set n 0} {$n < $::spares::flops_majority} {incr n} {
+      lappend flop_kinds [lindex $ranked 0]
+    }
+    if {$registers > 0 && [lindex $ranked 3] >= $::spares::second_share * $registers} {
+      for {set n 0} {$n < $::spares::flops_second} {incr n} {
+        lappend flop_kinds [lindex $ranked 2]
+      }
+    }
+
+    # cells in rows from the island's point
+    set tag [format i%02d $island]
+    set cells {}
+    foreach {kind master count} $::spares::gate_mix {
+      for {set n 0} {$n < $count} {incr n} {
+        lappend cells [list $kind $master "spare_${kind}_${tag}_$n"]
+      }
+    }
+    set flop_index [dict create]
+    foreach kind $flop_kinds {
+      dict incr flop_index $kind
+      lappend cells [list $kind $::spares::flop_master "spare_${kind}_${tag}_[expr {[dict get $flop_index $kind] - 1}]"]
+    }
+    set x $island_x
+    set y $island_y
+    set row_start $island_x
+    set instances {}
+    foreach cell $cells {
+      lassign $cell kind master name
+      set instance [spares_new_cell $block $master $name $x $y]
+      lappend instances [list $kind $instance]
+      set x [expr {$x + [ord::dbu_to_microns [[$instance getMaster] getWidth]]}]
+      if {$x - $row_start > $::spares::island_row_um} {
+        set x $row_start
+        set y [expr {$y + $row_height}]
+      }
+    }
+
+    # tie every spare input low: gate inputs and flop D
+    set tie_pins {}
+    foreach entry $instances {
+      lassign $entry kind instance
+      if {[string match dff* $kind]} {
+        lappend tie_pins [$instance findITerm D]
+        [$instance findITerm CLK] connect [dict get $root_nets $kind]
+        [$instance findITerm SE] connect $scan_enable_net
+        continue
+      }
+      foreach iterm [$instance getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend tie_pins $iterm
+        }
+      }
+    }
+    set tie_count [expr {([llength $tie_pins] + $::spares::tie_fanout - 1) / $::spares::tie_fanout}]
+    for {set n 0} {$n < $tie_count} {incr n} {
+      set tie [spares_new_cell $block $::spares::tie_master "spare_tielo_${tag}_$n" $x $y]
+      set x [expr {$x + [ord::dbu_to_microns [[$tie getMaster] getWidth]]}]
+      set net [odb::dbNet_create $block "spare_tie_${tag}_$n"]
+      [$tie findITerm L] connect $net
+      foreach iterm [lrange $tie_pins [expr {$n * $::spares::tie_fanout}] [expr {($n + 1) * $::spares::tie_fanout - 1}]] {
+        $iterm connect $net
+      }
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+    }
+    # dont_touch once connected: odb refuses to connect a dont_touch instance
+    foreach entry $instances {
+      lassign $entry kind instance
+      if {![string match dff* $kind]} {
+        $instance setDoNotTouch 1
+      }
+    }
+
+    foreach {kind master count} $::spares::gate_mix {
+      dict incr totals $kind $count
+    }
+    foreach kind $flop_kinds {
+      dict incr totals $kind
+    }
+    dict incr totals tielo $tie_count
+    lappend records [list $island $island_x $island_y [llength $group] $counts $flop_kinds $tie_count]
+    puts [format "spares: island %s at (%.2f, %.2f) um for %d cells (registers core %d, div2 %d, div4 %d): flops %s, %d tie cells" \
+      $tag $island_x $island_y [llength $group] [dict get $counts dffcore] [dict get $counts dffdiv2] \
+      [dict get $counts dffdiv4] [join $flop_kinds {, }] $tie_count]
+    incr island
+  }
+  set total 0
+  foreach {kind count} $totals {
+    incr total $count
+  }
+  puts "spares: $island islands, $total cells: [join [lmap {kind count} $totals {format {%s %d} $kind $count}] {, }]"
+}
+
+spares_insert
