@@ -595,3 +595,248 @@ output words; the clock of the new flops below ``u_out/_4513_``; the counts
 (11,196 registers, 72 cells added and 17 removed, 11,392 ``SE`` pins,
 2,337 ``clk_core`` chain flops); the setup classes (no multicycle path);
 and the six keep keys.
+
+Spare cells (release 1.3)
+-------------------------
+
+The spare-cell plan (microarchitecture, Spare cells (release 1.3)) was
+reviewed from the requirements, the specification and the plan only, with
+the plan's section on ECO 1 and run ``eco1``'s record for ECO 1's cells.
+The review also read the flow step and the CI check that carry the plan
+(``flow/spares.tcl``, the spare lines of ``scripts/check_floorplan.py``),
+the clock tree and scan stitch scripts, the functional constraints'
+uncertainty and derate, and the RTL's reset ports. No flow ran. The review
+ran read-only queries on the frozen base in the build cache: the spare step
+in memory on the clock tree database (``4_1_pre_repair_hold_setup.odb``,
+since the cache holds no ``3_3_place_gp.odb``; it gives the plan's 23, 57
+and 24 flops and 1,976 cells), the final database's timing at SS with its
+extracted parasitics, and the kit's Liberty tables. Delay figures from the
+Liberty are at 20 ps input slew without the 5% derate, and are estimates.
+The state column says "fixed in the plan" where the plan now carries the
+fix, and "open" where a script, another document or a run must follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 22 7 23 18 12
+
+   * - Id
+     - Case
+     - Fault
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - SP-1
+     - An island beside an SRAM pin row
+     - The 3 um margin is tested at the island's point, but the rows grow
+       4.92 um east and 1.08 um north of it. On the base, islands ``i22``
+       (71.25, 93.83 um) and ``i30`` (177.31, 17.41 um) put eight cells each
+       1.5 to 1.6 um into the pin channels of ``u_hist_z0`` and
+       ``u_surv_b0``, and one cell each into the halo, which has no rows.
+       They take channel rows kept for the SRAMs' hold buffers (about five a
+       pin). Their M1 pins do not block the SRAMs' M4 pins. The script's
+       core margin is 2 um in y, against the plan's 3 um.
+     - medium
+     - The margins apply to the island's box: a point is refused less than
+       7.92 um west or 4.08 um south of a keep-out, and as far from the
+       core's east and north edges.
+     - the CI floorplan check's line "no spare inside an SRAM halo or pin
+       channel" on the placed database; the ``spares:`` log lines
+     - closed: ``flow/spares.tcl`` now centres the rows on the point and
+       tests a 5 x 3 um footprint 1 um clear of each keep-out (the plan's
+       Placement); the first placement of run ``spares-1`` failed the CI
+       check's keep-out line (20 cells), the second passes it (0)
+   * - SP-2
+     - ECO 1's cone on the spares: mix and reach
+     - The five new flops are enable flops below ``u_out/_4513_``; a spare
+       flop hangs on the root net and captures on every edge. Each needs a
+       hold term (AOI21, NOR2, INV where ``QN`` needs it): 15 more gates,
+       151 in all. Five islands hold INV 40 and NOR2 40 against 46 and 44;
+       INV is short by one even at the plan's 41. The 17 decompositions and
+       the column sums (INV 41, NAND2 24, NOR2 39, AOI21 15, OAI21 8, BUF 8,
+       XOR 1; 136) are right.
+     - medium
+     - The plan adds the hold terms, or a ``CLK`` moved to a leaf of the
+       record's gate under ECO-2 and ECO-3, and gives six islands. The reach
+       holds them: ten islands within 40 um of ``u_out/record`` with INV 80,
+       NOR2 80, NAND2 60, AOI21 40 and 7 ``spare_dffcore``.
+     - the CI floorplan check's ECO 1 line
+     - closed: the CI check's need table reads the 151 gates (INV 46, NOR2
+       44, AOI21 20); run ``spares-1``'s placed database holds INV 99, NOR2
+       103, NAND2 80, AOI21 53, OAI21 36, BUF 39, XOR 26 and 19
+       ``spare_dffcore`` within 40 um of ECO 1's loads
+   * - SP-3
+     - ECO 1's timing on the spares, and the cost of the reach
+     - A 40 um hop "adds about 40 ps" leaves out 5 ps of wire RC and 15 ps
+       in the next gate, whose input slew rises to 111 ps: about 65 ps at
+       SS. A ``spare_buf4`` "about 10 ps" leaves out its own 28 ps: about
+       50 ps. The ``spare_buf12`` slew of 35 ps is at its pin; the far end
+       of 115 um sees about 75 ps.
+     - low
+     - The plan gives 65 ps a hop, 50 ps with a buffer, and both slews. ECO
+       1 fits: on the base at SS the ``record`` ``D`` pins have +333.7 ps
+       and ``live`` +501.2 ps of setup slack, against about 80 ps more gate
+       levels and one hop of 65 ps.
+     - sign-off's setup check on a metal-only ECO's database (none run)
+     - fixed in the plan
+   * - SP-4
+     - A fix in ``u_lms`` on ``clk_div4`` that crosses to ``clk_core``; the
+       join from ``u_frm`` to ``u_lms``
+     - A used spare flop forms new crossing pairs, which the plan does not
+       bound. In run ``release-1.1``'s clock report at SS ``clk_core`` sinks
+       arrive at 259.6 to 302.8 ps and ``clk_div4`` sinks at 301.2 to
+       350.8 ps, so a new pair can reach 91.2 ps against the 80 ps limit;
+       the existing pairs lie between -49.9 and +60.2 ps.
+     - medium
+     - The ECO picks a spare flop whose arrival keeps each new pair within
+       80 ps. The release 1.3 run lists each spare flop's arrival at SS and
+       FF.
+     - the project's clock report (crossing pairs) on the ECO's database;
+       the release 1.3 run record
+     - fixed in the plan; open: the arrival list (release 1.3 run)
+   * - SP-5
+     - A used spare flop's hold at FF, in func and shift mode
+     - "A spare INV pair or BUFx4f" (about 18 or 16 ps at FF) is the only
+       budget, and shift mode is not named. At FF ``clk_div4``'s latest sink
+       comes 82.1 ps after ``clk_core``'s earliest (run ``release-1.1``), so
+       a short path needs up to about 67 ps of added delay; one island's 8
+       ``INVx1`` and 2 ``BUFx4f`` give about 100 ps. With ``D`` tied, the
+       ``SI`` path is repaired by the flow's scan hold repair; that holds.
+     - medium
+     - The plan gives the figures, checks hold in both modes, reads both
+       ends' arrival before it picks a flop, and takes delay cells from a
+       second island where one is short.
+     - sign-off's hold at FF in func and shift mode on the ECO's database
+     - fixed in the plan
+   * - SP-6
+     - A spare flop of the right clock within reach
+     - The majority rule leaves 62 of 2,332 ``clk_core`` registers and 28
+       of ``u_hist``'s 138 ``clk_div2`` registers without a spare flop of
+       their clock within 40 um; the east port registers of ``u_out`` are
+       128 to 131 um from the nearest ``spare_dffcore``. Every ``clk_div4``
+       register of ``u_lms`` has two or more within 40 um (nearest at most
+       33.8 um), so the ``u_lms`` case holds.
+     - medium
+     - The step adds a flop of a register's clock to the island nearest
+       each register that lacks one, while that island lies within 40 um.
+     - the ``spares:`` log lines; the CI floorplan check's line "every
+       register has a spare flop of its clock within 40 um"
+     - closed: ``flow/spares.tcl`` adds the flops (9 on run ``spares-1``'s
+       global placement) and the check passes with 0 registers uncovered
+   * - SP-7
+     - Reset of a used spare flop
+     - The plan resets it from "a low-active ``rst_n`` branch". The port
+       ``rst_n`` reaches only ``u_clk``'s source registers. A flop reset by
+       it leaves reset on edge r+1 while its domain stays in reset until the
+       release edge.
+     - medium
+     - The reset is the flop's own domain's: ``rst_core_n``,
+       ``rst_div2_n`` or ``rst_div4_n`` from ``u_clk``.
+     - the bench's reset cases and the four-state reset run on the ECO's
+       netlist
+     - fixed in the plan
+   * - SP-8
+     - A new signal from a ``clk_core`` register of ``u_frm`` in the west to
+       ``u_lms`` logic on ``clk_div4``
+     - The plan does not count the load on the source. From
+       ``u_frm/cfg_tap[11]`` (15.9, 85.5 um) to the logic at ``u_lms/live``
+       (78.7, 34.4 um) is 114 um; the first island on the way (``i07``) is
+       38 um off, so the register's ``QN`` takes 6.6 fF of wire and a
+       ``BUFx12f`` pin (2.2 fF), about 60 ps more at SS on every path that
+       already leaves it. The new path holds by estimate: about 230 ps
+       against one core period less 80 ps of uncertainty at SS, and about
+       130 ps of data delay against the 82.1 ps worst launch-to-capture at
+       FF.
+     - medium
+     - The plan gives the load cost; the ECO times the source's existing
+       paths, or takes the signal from an existing buffer nearer an island.
+     - sign-off's setup check on the ECO's database
+     - fixed in the plan
+   * - SP-9
+     - Power of the added sinks
+     - The plan counts the clock pins' C V^2 f (15 uW; correct) and leaves
+       out the flops' internal clock energy, 0.25 to 0.52 fJ a transition in
+       the Liberty, 30 to 60 uW. IR drop holds: run ``eco1`` reads 0.54% and
+       0.49% against 2%.
+     - low
+     - The plan gives about 0.1 mW in all, under 0.3% of 42.07 mW.
+     - sign-off's power and IR checks on the release 1.3 database
+     - fixed in the plan
+   * - SP-10
+     - The requirements
+     - The requirements ask that every cell serve the function. Spare cells
+       serve none until used, and add 1,976 cells to a count already listed
+       in ``signoff/pending`` (78,600 against about 50,000). The plan did not
+       say so.
+     - medium
+     - The plan states the conflict and the cost; whether spare cells are
+       accepted is not decided here.
+     - the cell count of the release 1.3 run in ``signoff/pending``
+     - open
+   * - SP-11
+     - A metal-only ECO on the spares
+     - odb refuses to connect a pin of a ``dont_touch`` instance, and the
+       plan did not say how the ECO edits a spare, nor what shows that no
+       base layer changed.
+     - medium
+     - The ECO clears ``dont_touch`` on the spares and tie nets it uses and
+       sets it again; its sign-off configuration sets ``cells_added``,
+       ``cells_removed``, ``cells_moved`` and ``cells_resized`` to 0 and runs
+       no repair that inserts cells.
+     - sign-off's ``[frozen]`` goals on a metal-only ECO's database (none
+       run)
+     - fixed in the plan
+   * - SP-12
+     - Scan after a metal-only change
+     - "As testable as the design's own" rests on no run: the project's scan
+       test is a shift simulation. The chains grow to 1,177 and 1,178
+       (``clk_core``), 1,736 or 1,737 (``clk_div2``) and 994 (``clk_div4``)
+       flops, which the specification's Scan shift and the integration
+       notes do not carry.
+     - low
+     - The plan says what the shift run shows and gives the new lengths.
+     - ``make scan_flush`` and ``scan_chains.json`` of the release 1.3 run
+     - fixed in the plan; open: the specification and the integration notes
+   * - SP-13
+     - The count table
+     - 74,000 cells over 48 islands is 1,541.7, not 1,545; the flow step's
+       comment says "about 1,700". On the base the groups hold 1,579 or
+       1,580 cells, clock buffers included.
+     - low
+     - The plan gives about 1,540 and the base's figure.
+     - the ``spares:`` log lines of the release 1.3 run
+     - closed: the comment reads about 1,540; run ``spares-1``'s groups
+       hold 1,544 or 1,545 placed cells
+
+   * - SP-14
+     - The trees with the spare flops (found by run ``spares-1``'s first
+       placement, not by the review)
+     - The first rule gave each island the clock of most of its registers,
+       gated or not, and put the flops in the island's rows. Most registers
+       of ``u_vit_a``, ``u_vit_b`` and ``u_lms`` sit behind unit clock
+       gates, while a spare flop hangs on the root net; those flops formed
+       leaves of their own. The tree step built 170 ``clk_div2`` leaves
+       (132 in release 1.2) and 45 ``clk_div4`` leaves (34), delayed 85
+       ``clk_div4`` leaves with balance buffers (18), and ``clk_div4``'s
+       latest leaf came at 393.8 ps (375.0 ps), SS on the placement
+       estimate.
+     - medium
+     - Flops take the clock of most root-clocked registers of their group,
+       and each stands one row above the nearest root-clocked register of
+       its clock within 12 um, so that it joins that register's leaf (94 of
+       111 on run ``spares-1``).
+     - the tree step's log (``4_1_cts.log``, ``clock_trees:`` lines) and the
+       clock report of the release 1.3 run
+     - fixed in the flow; the release 1.3 run record gives the leaf counts
+
+The review found no fault in these parts: the logic of all 17
+decompositions; the island's area (3.24 um2 of gates, 0.22 um2 of ties,
+0.36 um2 a flop), 204 um2 in all and the utilization rows (0.79% of the
+core, 54.3% at placement, 56.4% final); the tie fanout (66 or 67 pins an
+island on five ties of at most 16); the names against the check's pattern;
+``dont_touch`` on spare gates only, so that the tree builder reconnects the
+free spare flops, which it takes as root-net registers under the 24-sink
+and 20 um leaf bound; the scan stitch, which takes every ``SDFH`` flop by
+its tree; and the reach for ECO 1 and for a ``u_lms`` fix on
+``clk_div4``. Insertion and skew of the trees with the added sinks are not
+shown by this review; the release 1.3 run's clock report gives them.

@@ -1519,6 +1519,12 @@ a scripted step after global placement (``flow/spares.tcl``, sourced by
 the synthesized netlist are unchanged. This section is the plan; run
 ``spares-1`` and the release 1.3 run records give the figures.
 
+The requirements ask that every cell serve the function. A spare cell serves
+none until a metal-only ECO uses it. The spares add 1,983 cells (about 2.5%
+of the 78,600 that ``signoff/pending`` lists under ``cell_count``), and the
+cell count of every later run includes them. Whether the requirements accept
+spare cells stays open (design review, SP-10).
+
 What the fixes need
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1732,8 +1738,24 @@ and-or-invert and or-and-invert cells (the spare kinds), give the mix:
      - 1
 
 and 5 scan flops on ``clk_core``. Inverters and two-input NOR gates carry
-most of it, NAND2 and AOI21 follow. One island holds about a fifth of that
-need, so that five islands carry a change of ECO 1's size.
+most of it, NAND2 and AOI21 follow.
+
+The five flops are enable flops: they hang below the record's clock gate
+(``u_out/_4513_``), and their ``D`` logic has no enable feedback (ECO 1, New
+registers). A spare flop hangs on its tree's root net and captures on every
+edge. On spares, each of the five therefore takes a hold term in front of
+``D``: an AOI21 fed by the gate's enable and the new value, a NOR2 of the
+enable and the held value, and an INV where the ``QN`` polarity needs it.
+That is 15 more gates (INV 5, NOR2 5, AOI21 5), and ECO 1's need becomes 151
+spare gates: INV 46, NAND2 24, NOR2 44, AOI21 20, OAI21 8, BUF 8, XOR 1.
+The other way, moving a spare flop's ``CLK`` to a leaf of the record's gate,
+adds a clock spur and a sink to that leaf, whose count and span bind as in
+design review ECO-2 and ECO-3.
+
+Five islands hold INV 40 and NOR2 40, short of 46 and 44 (INV is short
+by one even without the hold terms). A change of ECO 1's size takes six
+islands. Within 40 um of ``u_out/record`` there are ten (design review,
+SP-2), so the reach below holds it.
 
 Kinds and mix
 ~~~~~~~~~~~~~
@@ -1780,9 +1802,10 @@ SLVT clock cells in delay and leakage), and two or three scan flops:
    * - ``spare_buf12``
      - ``BUFx12f_ASAP7_75t_R``
      - 1
-     - a long wire: half of a die crossing (115 um, 20 fF by the platform's
-       wire estimate) gives about 35 ps of output slew at SS (Liberty), so two
-       in a chain cross the 230 um die
+     - a long wire: half of a die crossing (115 um, 3.7 kohm and 20 fF by the
+       platform's wire estimate) gives about 35 ps of slew at its output pin
+       at SS (Liberty) and about 75 ps at the far end, where the wire's own
+       RC (74 ps) dominates, so two in a chain cross the 230 um die
    * - ``spare_dffcore``, ``spare_dffdiv2``, ``spare_dffdiv4``
      - ``SDFHx1_ASAP7_75t_L``
      - 2 or 3
@@ -1793,25 +1816,58 @@ SLVT clock cells in delay and leakage), and two or three scan flops:
      - 5
      - holds the island's spare inputs low, at most 16 pins a tie cell
 
-An island's two flops take the clock of most registers among the cells it
-serves; a third takes the second clock where that clock holds at least a
-quarter of them. A trial of ``flow/spares.tcl`` on the frozen flow's global
-placement (release 1.2's ``3_3_place_gp.odb``) gave 23 flops on
-``clk_core``, 57 on ``clk_div2`` and 24 on ``clk_div4``: ``u_vit_a`` and
-``u_vit_b`` (``clk_div2``) fill the east half, ``u_lms`` (``clk_div4``) the
-south-west, and ``u_frm``, ``u_ffe``, ``u_out`` and ``u_hist``
-(``clk_core``) the middle and the north-west. A fix in ``u_lms`` on
-``clk_div4`` finds its flops in the islands over ``u_lms``.
+A spare flop hangs on its tree's root net, so it can share a leaf only with
+registers that hang there too: the root-clocked registers, not those behind
+a unit clock gate. An island's two flops therefore take the clock of most
+root-clocked registers among the cells it serves; a third takes the second
+clock where that clock holds at least a quarter of them. Where the group has
+no root-clocked register, every register counts. Each spare flop stands one
+row above the root-clocked register of its clock nearest the island's point,
+where one lies within 12 um and outside every keep-out, so that the tree
+builder puts it on that register's leaf; otherwise it stands in the island's
+rows.
+
+A first trial counted every register, gated or not, and put the flops in the
+island's rows: 23 flops on ``clk_core``, 57 on ``clk_div2`` and 24 on
+``clk_div4`` on the frozen flow's global placement. Most of ``u_vit_a``'s,
+``u_vit_b``'s and ``u_lms``'s registers sit behind unit clock gates, so
+those flops formed leaves of their own: its tree step (run ``spares-1``,
+first placement) built 170 ``clk_div2`` leaves against 132 in release 1.2
+and 45 ``clk_div4`` leaves against 34, and ``clk_div4``'s latest leaf came
+at 393.8 ps against 375.0 ps (SS, placement estimate), with 85 leaves
+delayed by balance buffers against 18 (design review SP-14). With the rule
+above, the step on the same global placement gives 44 flops on
+``clk_core``, 52 on ``clk_div2`` and 15 on ``clk_div4``, 9 of them from the
+reach rule below, and 94 of the 111 stand beside a root-clocked register.
+``u_vit_a`` and ``u_vit_b`` (``clk_div2``) fill the east half, ``u_lms``
+(``clk_div4``) the south-west, and ``u_frm``, ``u_ffe``, ``u_out`` and
+``u_hist`` (``clk_core``) the middle and the north-west.
+
+The majority rule leaves registers without a spare flop of their own clock
+in reach. On the frozen base's placement (design review, SP-6), 62 of the
+2,332 ``clk_core`` registers have none within 40 um: the five east port
+registers of ``u_out`` (128 to 131 um from the nearest ``spare_dffcore``),
+``u_out/dec_chunk`` (up to 57 um) and ``u_pf``'s queue registers. So have
+28 of ``u_hist``'s 138 ``clk_div2`` registers (up to 55 um). Every
+``clk_div4`` register has two or more within 40 um. The step
+therefore takes each register that has no spare flop of its clock within
+40 um and adds a flop of that clock to the island nearest it, if that
+island lies within 40 um, until no such register is left. On the global
+placement above this adds 9 flops; the CI floorplan check holds every
+register to a spare flop of its clock within 40 um. The release 1.3 run
+gives the count.
 
 Count and area
 ~~~~~~~~~~~~~~
 
-48 islands, one for every 1,545 placed cells (74,000 cells at the global
-placement of release 1.2 divided into 48 groups): 1,632 gates, about 104
-flops and 240 tie cells, about 1,976 cells. Area from the masters' LEF sizes
-(one row, 0.27 um): 34 gates 3.24 um2, five ties 0.22 um2, two to three
-flops 0.73 to 1.09 um2, about 4.25 um2 an island and 204 um2 in all, 0.79% of
-the core (227.88 x 113.94 um, 25,965 um2). The die stays 230.04 x 116.10 um
+48 islands, one for about 1,540 placed cells (74,000 cells at the global
+placement of release 1.2 divided into 48 groups; the step's groups on the
+frozen base's clock tree database hold 1,579 or 1,580 cells, its clock
+buffers included): 1,632 gates, about 111
+flops and 240 tie cells, about 1,983 cells. Area from the masters' LEF sizes
+(one row, 0.27 um): 34 gates 3.24 um2 and five ties 0.22 um2 an island,
+0.36 um2 a flop: 166 um2 of gates and ties and 40 um2 of flops, 207 um2 in
+all, 0.80% of the core (227.88 x 113.94 um, 25,965 um2). The die stays 230.04 x 116.10 um
 (26,708 um2, goal at most 27,000 um2).
 
 .. list-table:: Utilization (project measure: cell area over core area)
@@ -1840,23 +1896,44 @@ recursive bisection across the longer side into 48 groups of equal count;
 each group gets one island. The islands thus follow the logic and its data
 flow: dense units get more, and an island sits among the registers and gates
 it would serve. An island stands on the group's cell nearest the group's
-centroid, among those at least 3 um outside every SRAM halo (1.08 um) and
-pin channel (2.43 um from the SRAM's pin edge, ``flow/floorplan.py``), so
-that no spare sits where global routing needs the channel, and 3 um inside
-the core. Its cells are put in rows of about 4 um from that point, and
+centroid, among those whose island keeps clear of every SRAM halo (1.08 um)
+and pin channel (2.43 um from the SRAM's pin edge, ``flow/floorplan.py``),
+so that no spare sits where global routing needs the channel, and 3 um (x)
+and 2 um (y) inside the core. Its cells are put in rows around that point, and
 detailed placement legalizes them with the rest. Each cell is on the
 floorplan's rows; none is fixed.
+
+The rows are centred on the island's point, at most 4 um wide (a cell that
+would pass that width starts the next row), five rows or 1.35 um tall. The
+point is refused where that footprint, taken as 5 x 3 um, comes within 1 um
+of a keep-out: an SRAM with its halo and, on its pin side, its pin channel.
+A first version tested the point alone with a 3 um margin and grew the rows
+east and north of it; islands ``i22`` and ``i30`` then put cells 1.5 to
+1.6 um into the pin channels of ``u_hist_z0`` and ``u_surv_b0`` (design
+review SP-1), and the CI floorplan check failed on it. A spare flop placed
+beside a register is refused the same way, with its own 3 x 1 um box.
 
 The reach of an island is 40 um (Manhattan, between cell centres). ECO 1's
 need above must lie in spares within 40 um of its nearest load register
 (``u_out/record``, ``u_lms/live``); the CI floorplan check
 (``scripts/check_floorplan.py``) holds that on every placed database. A
-40 um wire is 1.29 kohm and 6.9 fF by the platform's wire estimate; driven
-by an ``INVx1`` at SS it adds about 40 ps (Liberty, 20 ps input slew: 15 ps
-at 0.72 fF, 58 ps at 7.6 fF). A cone therefore takes its gates from one
-island, so that only its inputs and its output cross the reach, and a path
-with less than 100 ps of setup slack at SS takes a ``spare_buf4`` (about
-10 ps for the same wire) or a nearer island.
+40 um wire is 1.29 kohm and 6.9 fF by the platform's wire estimate. Driven
+by an ``INVx1`` at SS (Liberty, 20 ps input slew, no derate) it costs about
+65 ps against a short wire: 44 ps in the driver (15 ps at 0.72 fF, 60 ps
+at 7.6 fF), 5 ps of wire RC, and 15 ps in the next gate, whose input slew
+grows from 17 to 111 ps. A ``spare_buf4`` in front costs about 50 ps for the
+same wire: 28 ps of its own delay, 10 ps for the load and 10 ps of slower
+stages around it. A cone therefore takes its gates from one island, so that
+only its inputs and its output cross the reach, and a path whose setup
+slack at SS does not cover 65 ps a hop (50 ps with a ``spare_buf4``) takes
+a nearer island.
+
+A new signal taken from an existing register loads that register's ``QN``
+with the wire to the first island. ``SDFHx1``'s output delay at SS grows by
+about 7 ps a fF (Liberty), so a 38 um first hop (6.6 fF) with a
+``spare_buf12`` input (2.2 fF) adds about 60 ps to every path that already
+leaves the register. The ECO times those paths too, or takes the signal
+from an existing buffer of the net that lies nearer an island.
 
 Connections
 ~~~~~~~~~~~
@@ -1882,19 +1959,46 @@ Connections
   so capture loads 0. A metal-only ECO that uses a spare flop connects its
   ``D`` and adds loads to its ``QN``, and leaves ``SI``, ``SE`` and the
   chain link alone: the flop stays on its chain, shift through it is
-  unchanged, and capture observes the new logic. The used flop is as
-  testable as the design's own. The spare gates' faults are not tested
-  while they are unused; a used gate's faults are tested through the flop or
-  register its cone ends at.
+  unchanged, and capture observes the new logic. The project's scan test is
+  the shift simulation through every chain; it shows the shift path, and no
+  run of the project measures capture coverage of the design's flops or of
+  a used spare. The spare gates are not tested while they are unused. The
+  chains grow with the spare flops: by the trial's counts, two ``clk_core``
+  chains of 1,177 and 1,178 flops, four ``clk_div2`` chains of 1,736 or
+  1,737 and two ``clk_div4`` chains of 994, against 1,166, 1,722 and 982 in
+  release 1.2 (five more on one core chain with ECO 1). The release 1.3
+  run record gives the lengths from ``scan_chains.json``.
 - Reset: none. ASAP7's scan flop has no reset pin and the design's
   registers reset synchronously, so a spare flop that needs a reset takes it
-  through a spare gate in front of ``D`` (for a low-active ``rst_n``
-  branch, an AND from a NAND2 and an INV, or an AOI21 that folds it into the
-  next-state term).
+  through a spare gate in front of ``D`` (an AND from a NAND2 and an INV, or
+  an AOI21 that folds it into the next-state term). The reset is the
+  internal one of the flop's clock, from ``u_clk``: ``rst_core_n``,
+  ``rst_div2_n`` or ``rst_div4_n``, tapped from the nearest branch of that
+  net. The port ``rst_n`` is never used: it would release the flop on edge
+  r+1, while the rest of its domain stays in reset until the release edge
+  (specification, Reset).
 - Hold: with ``D`` tied, a spare flop has no data path; its ``SI`` is a
   shift path that the flow's scan hold repair covers. A metal-only ECO that
-  uses it checks hold at FF on the new ``D`` path, and repairs it by wire or
-  with a spare ``INV`` pair or ``BUFx4f`` of the island.
+  uses it checks hold at FF on the new ``D`` path in func and in shift mode,
+  and repairs it by wire or with spare ``INV`` pairs and ``BUFx4f`` cells.
+  The need can be large. In run ``release-1.1``'s clock report at FF the
+  earliest ``clk_core`` sink arrives at 178.0 ps and the latest
+  ``clk_div4`` sink at 260.1 ps, 82.1 ps later; within ``clk_div4`` the
+  spread is 48.3 ps. With 30 ps of ``clk`` to ``QN``, about 5 ps of hold
+  time and the 10 ps hold uncertainty, a short path needs up to about 67 ps
+  of added delay. An ``INVx1`` gives about 9 ps at FF and a ``BUFx4f`` about
+  16 ps, so one island's 8 inverters and 2 buffers give about 100 ps in all.
+  The ECO therefore reads the arrival of both ends before it picks a spare
+  flop, and takes delay cells from more than one island where one is short.
+  The release 1.3 run record lists each spare flop's clock arrival at SS
+  and FF.
+- Crossings: a spare flop on a path from or to another clock forms a new
+  crossing pair, which the 80 ps limit binds like any other. In run
+  ``release-1.1``'s clock report at SS, ``clk_core`` sinks arrive from 259.6
+  to 302.8 ps and ``clk_div4`` sinks from 301.2 to 350.8 ps, so a new pair
+  can reach 91.2 ps, while the existing pairs lie between -49.9 and +60.2 ps.
+  The ECO picks a spare flop whose arrival keeps each of its new pairs
+  within 80 ps, and its clock report lists them.
 
 Names
 ~~~~~
@@ -1908,17 +2012,30 @@ the nearest free one whose inputs are still on a ``spare_tie_*`` net. The
 flow log of global placement (``3_3_place_gp.log``, lines ``spares:``) gives
 each island's place and flops.
 
+odb refuses to connect a pin of a ``dont_touch`` instance, so the ECO script
+clears ``dont_touch`` on each spare that it uses, and on that spare's tie
+net, and sets it again after the edit. A metal-only ECO adds, removes,
+moves and resizes no cell. Its sign-off configuration therefore sets the
+``[frozen]`` goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` to 0, fill included, and runs no repair step that inserts
+cells.
+
 Power and the trees
 ~~~~~~~~~~~~~~~~~~~
 
 Spare gates do not toggle. Their leakage and the flops' clock pins are the
-cost: about 104 clock pins of 0.49 fF each (``SDFHx1`` LVT, TT Liberty),
-23 on 1,062.5 MHz, 57 on 531.25 MHz and 24 on 265.6 MHz: C V^2 f at 0.7 V
-gives 15 uW for the pins, and their share of leaf wire comes on top, against
-42.07 mW in all (release 1.2, TT). IR drop follows the
-cells' current, which the spares barely add. The trees gain about 1% of
-their sinks; the clock report at SS, TT and FF gives the skew and insertion
-of the three trees before and after.
+cost: about 111 clock pins of 0.49 fF each (``SDFHx1`` LVT, TT Liberty),
+44 on 1,062.5 MHz, 52 on 531.25 MHz and 15 on 265.6 MHz: C V^2 f at 0.7 V
+gives 19 uW for the pins. The flop's own clock energy is larger: the
+Liberty gives 0.25 to 0.52 fJ of internal energy at ``CLK`` a transition,
+about 0.5 to 1 fJ a cycle, which makes 39 to 78 uW at the same 78 G cycles a
+second. Leaf wire comes on top, and the leakage of 1,983 cells is at most
+about 32 uW at the design's mean (1.23 mW over about 75,800 cells). The
+spares cost about 0.1 mW, under 0.3% of 42.07 mW (release 1.2, TT). IR
+drop follows the cells' current, which the spares barely add: run ``eco1``
+reads 0.54% on VSS and 0.49% on VDD against the 2% limit. The trees gain
+about 1% of their sinks; the clock report at SS, TT and FF gives the skew
+and insertion of the three trees before and after.
 
 ECO 1 on the new base
 ~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@
 # Names: spare_<kind>_i<island>_<n>, and spare_tielo_i<island>_<n>.
 
 namespace eval spares {
-  # island count: one island for about 1,700 placed cells at release 1.2's size
+  # island count: one island for about 1,540 placed cells at release 1.2's size
   variable island_count 48
   # per island: kind, master, count
   variable gate_mix {
@@ -48,10 +48,15 @@ namespace eval spares {
     dffdiv2 u_clk/u_gate_div2/u_icg
     dffdiv4 u_clk/u_gate_div4/u_icg
   }
-  # An island is kept this far (um) from every SRAM halo and pin channel.
-  variable keepout_margin 3.0
+  # An island's footprint is kept this far (um) from every SRAM halo and pin
+  # channel, so that legalization does not push its cells into them.
+  variable keepout_margin 1.0
   # island rows: cells are put side by side up to this width (um) a row
   variable island_row_um 4.0
+  # a spare flop goes beside a root-clocked register of its tree this near (um, Manhattan) the island
+  variable flop_reach_um 12.0
+  # the reach of an island (um, Manhattan): every register has a spare flop of its clock this near
+  variable reach_um 40.0
 }
 
 # the root gate behind a register's clock pin, or "" (walks buffers, inverters and unit clock gates)
@@ -153,10 +158,16 @@ proc spares_keepouts {block} {
   return $boxes
 }
 
-proc spares_in_keepout {x y keepouts} {
+# whether an island centred on (x, y) would reach into a keep-out
+# The island's cells stand in rows of at most island_row_um, centred on its
+# point: five rows of 4 um, 1.35 um tall; the half sizes below cover that.
+proc spares_in_keepout {x y keepouts {half_width ""} {half_height 1.5}} {
+  if {$half_width eq ""} {
+    set half_width [expr {$::spares::island_row_um / 2.0 + 0.5}]
+  }
   foreach box $keepouts {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+    if {$x + $half_width > $x0 && $x - $half_width < $x1 && $y + $half_height > $y0 && $y - $half_height < $y1} {
       return 1
     }
   }
@@ -206,6 +217,7 @@ proc spares_insert {} {
   # placed standard cells, each with its register's clock
   set items {}
   set clock_of_net [dict create]
+  set ungated_points [dict create dffcore {} dffdiv2 {} dffdiv4 {}]
   foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master isBlock] || ![$instance isPlaced] || [$instance getPlacementStatus] eq "FIRM"} {
@@ -216,6 +228,10 @@ proc spares_insert {} {
       continue
     }
     set kind ""
+    set ungated 0
+    set box [$instance getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[regexp {^(DFF|SDF)} $master_name]} {
       set clock_iterm [$instance findITerm CLK]
       set net [$clock_iterm getNet]
@@ -224,29 +240,44 @@ proc spares_insert {} {
         dict set clock_of_net $key [spares_clock_root $clock_iterm $roots]
       }
       set kind [dict get $clock_of_net $key]
+      # a register on its tree's root net, not behind a unit clock gate
+      if {$kind ne "" && $net eq [dict get $root_nets $kind]} {
+        set ungated 1
+        dict lappend ungated_points $kind [list $x $y]
+      }
     }
-    set box [$instance getBBox]
-    lappend items [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $kind]
+    lappend items [list $x $y $kind $ungated]
   }
   set groups [spares_bisect $items $::spares::island_count]
   set keepouts [spares_keepouts $block]
 
   set island 0
+  set flops_beside 0
   set records {}
+  set plans {}
   set totals [dict create]
   foreach group $groups {
     # the group's centroid, then its cell nearest the centroid outside every keep-out
     set sum_x 0.0
     set sum_y 0.0
+    # Flops count by the registers on each tree's root net: a spare flop is
+    # clocked from the root, and shares a leaf with such registers. Where the
+    # group has none, every register counts.
     set counts [dict create dffcore 0 dffdiv2 0 dffdiv4 0]
+    set all_counts [dict create dffcore 0 dffdiv2 0 dffdiv4 0]
     foreach item $group {
       set sum_x [expr {$sum_x + [lindex $item 0]}]
       set sum_y [expr {$sum_y + [lindex $item 1]}]
-      set kind [lindex $item 2]
+      lassign $item x y kind ungated
       if {$kind ne ""} {
-        dict incr counts $kind
+        dict incr all_counts $kind
+        if {$ungated} {
+          dict incr counts $kind
+        }
       }
+    }
+    if {[dict get $counts dffcore] + [dict get $counts dffdiv2] + [dict get $counts dffdiv4] == 0} {
+      set counts $all_counts
     }
     set centre_x [expr {$sum_x / [llength $group]}]
     set centre_y [expr {$sum_y / [llength $group]}]
@@ -284,6 +315,65 @@ proc spares_insert {} {
       }
     }
 
+    lappend plans [list $island_x $island_y [llength $group] $counts $flop_kinds]
+    incr island
+  }
+
+  # every register with a spare flop of its clock within reach
+  # The majority rule leaves some registers without one (design review SP-6):
+  # each such register gives the island nearest it, if that lies within reach,
+  # one more flop of its clock, until none is left.
+  set reach $::spares::reach_um
+  set added 0
+  set flop_points [dict create dffcore {} dffdiv2 {} dffdiv4 {}]
+  foreach plan $plans {
+    lassign $plan px py size counts kinds
+    foreach kind $kinds {
+      dict lappend flop_points $kind [list $px $py]
+    }
+  }
+  foreach item $items {
+    lassign $item x y kind
+    if {$kind eq ""} {
+      continue
+    }
+    set covered 0
+    foreach point [dict get $flop_points $kind] {
+      lassign $point px py
+      if {abs($px - $x) + abs($py - $y) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set nearest -1
+    set nearest_distance $reach
+    set index 0
+    foreach plan $plans {
+      lassign $plan px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance <= $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    if {$nearest < 0} {
+      continue
+    }
+    set plan [lindex $plans $nearest]
+    lset plans $nearest 4 [concat [lindex $plan 4] [list $kind]]
+    dict lappend flop_points $kind [lrange $plan 0 1]
+    incr added
+  }
+  puts "spares: $added spare flops added for registers without one of their clock within $reach um"
+
+  set island 0
+  foreach plan $plans {
+    lassign $plan island_x island_y group_size counts flop_kinds
+
     # cells in rows from the island's point
     set tag [format i%02d $island]
     set cells {}
@@ -292,24 +382,64 @@ proc spares_insert {} {
         lappend cells [list $kind $master "spare_${kind}_${tag}_$n"]
       }
     }
+    set flop_cells {}
     set flop_index [dict create]
     foreach kind $flop_kinds {
       dict incr flop_index $kind
-      lappend cells [list $kind $::spares::flop_master "spare_${kind}_${tag}_[expr {[dict get $flop_index $kind] - 1}]"]
+      lappend flop_cells [list $kind $::spares::flop_master "spare_${kind}_${tag}_[expr {[dict get $flop_index $kind] - 1}]"]
     }
-    set x $island_x
-    set y $island_y
-    set row_start $island_x
+    # rows centred on the island's point
+    set row_count 5
+    set row_start [expr {$island_x - $::spares::island_row_um / 2.0}]
+    set x $row_start
+    set y [expr {$island_y - $row_count * $row_height / 2.0}]
     set instances {}
+    # A cell that would pass the row's width starts the next row.
     foreach cell $cells {
       lassign $cell kind master name
-      set instance [spares_new_cell $block $master $name $x $y]
-      lappend instances [list $kind $instance]
-      set x [expr {$x + [ord::dbu_to_microns [[$instance getMaster] getWidth]]}]
-      if {$x - $row_start > $::spares::island_row_um} {
+      set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+      if {$x + $width - $row_start > $::spares::island_row_um} {
         set x $row_start
         set y [expr {$y + $row_height}]
       }
+      set instance [spares_new_cell $block $master $name $x $y]
+      lappend instances [list $kind $instance]
+      set x [expr {$x + $width}]
+    }
+
+    # each flop beside the root-clocked register of its tree nearest the
+    # island, where one lies within flop_reach_um, so that the tree builder
+    # puts it on that register's leaf; else in the island's rows
+    set used_points {}
+    foreach cell $flop_cells {
+      lassign $cell kind master name
+      set best ""
+      set best_distance $::spares::flop_reach_um
+      foreach point [dict get $ungated_points $kind] {
+        lassign $point px py
+        set distance [expr {abs($px - $island_x) + abs($py - $island_y)}]
+        # a flop beside it stands one row up, about 1.4 x 0.3 um
+        if {$distance <= $best_distance && [lsearch -exact $used_points $point] < 0 \
+            && ![spares_in_keepout $px [expr {$py + $row_height}] $keepouts 1.5 0.5]} {
+          set best $point
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        lappend used_points $best
+        lassign $best px py
+        set instance [spares_new_cell $block $master $name $px [expr {$py + $row_height}]]
+        incr flops_beside
+      } else {
+        set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+        if {$x + $width - $row_start > $::spares::island_row_um} {
+          set x $row_start
+          set y [expr {$y + $row_height}]
+        }
+        set instance [spares_new_cell $block $master $name $x $y]
+        set x [expr {$x + $width}]
+      }
+      lappend instances [list $kind $instance]
     }
 
     # tie every spare input low: gate inputs and flop D
@@ -329,9 +459,14 @@ proc spares_insert {} {
       }
     }
     set tie_count [expr {([llength $tie_pins] + $::spares::tie_fanout - 1) / $::spares::tie_fanout}]
+    set tie_width [ord::dbu_to_microns [[[ord::get_db] findMaster $::spares::tie_master] getWidth]]
     for {set n 0} {$n < $tie_count} {incr n} {
+      if {$x + $tie_width - $row_start > $::spares::island_row_um} {
+        set x $row_start
+        set y [expr {$y + $row_height}]
+      }
       set tie [spares_new_cell $block $::spares::tie_master "spare_tielo_${tag}_$n" $x $y]
-      set x [expr {$x + [ord::dbu_to_microns [[$tie getMaster] getWidth]]}]
+      set x [expr {$x + $tie_width}]
       set net [odb::dbNet_create $block "spare_tie_${tag}_$n"]
       [$tie findITerm L] connect $net
       foreach iterm [lrange $tie_pins [expr {$n * $::spares::tie_fanout}] [expr {($n + 1) * $::spares::tie_fanout - 1}]] {
@@ -355,9 +490,9 @@ proc spares_insert {} {
       dict incr totals $kind
     }
     dict incr totals tielo $tie_count
-    lappend records [list $island $island_x $island_y [llength $group] $counts $flop_kinds $tie_count]
-    puts [format "spares: island %s at (%.2f, %.2f) um for %d cells (registers core %d, div2 %d, div4 %d): flops %s, %d tie cells" \
-      $tag $island_x $island_y [llength $group] [dict get $counts dffcore] [dict get $counts dffdiv2] \
+    lappend records [list $island $island_x $island_y $group_size $counts $flop_kinds $tie_count]
+    puts [format "spares: island %s at (%.2f, %.2f) um for %d cells (root-clocked registers core %d, div2 %d, div4 %d): flops %s, %d tie cells" \
+      $tag $island_x $island_y $group_size [dict get $counts dffcore] [dict get $counts dffdiv2] \
       [dict get $counts dffdiv4] [join $flop_kinds {, }] $tie_count]
     incr island
   }
@@ -365,7 +500,8 @@ proc spares_insert {} {
   foreach {kind count} $totals {
     incr total $count
   }
+  puts "spares: $flops_beside spare flops beside a root-clocked register of their tree, the rest in their islands' rows"
   puts "spares: $island islands, $total cells: [join [lmap {kind count} $totals {format {%s %d} $kind $count}] {, }]"
 }
 
-spares_insert
+if {![info exists ::spares_no_run]} { spares_insert }

@@ -222,9 +222,14 @@ SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_i(\d\d)_(\d+)$")
 # ECO 1 (run eco1: 65 gates and 5 flops) mapped onto the spare kinds, and the
 # Manhattan distance (um) from its nearest load register within which the
 # spares must hold it; the mapping is the plan's table.
-ECO1_SPARE_NEED = {"inv": 41, "nor2": 39, "nand2": 24, "aoi21": 15, "oai21": 8, "buf": 8, "xor": 1, "dffcore": 5}
+# Each of the five flops sits behind the record's clock gate, so on a
+# root-clocked spare it takes a hold term of an INV, a NOR2 and an AOI21
+# (design review SP-2): 151 gates.
+ECO1_SPARE_NEED = {"inv": 46, "nor2": 44, "nand2": 24, "aoi21": 20, "oai21": 8, "buf": 8, "xor": 1, "dffcore": 5}
 ECO1_LOADS = re.compile(r"^u_out/record\\?\[\d+\\?\]|^u_lms/live\\?\[\d+\\?\]")
 ECO1_SPARE_DISTANCE_UM = 40.0
+# every register has a spare flop of its own clock within this reach (um, Manhattan)
+SPARE_FLOP_REACH_UM = 40.0
 
 
 def clock_root(iterm, depth=0):
@@ -327,9 +332,9 @@ def check_spares(report, block, plan, sram_boxes):
             if kinds.count(kind) != count:
                 short.append(f"i{island:02d} {kind} {kinds.count(kind)}")
         flops = sum(kinds.count(kind) for kind in SPARE_FLOP_ROOTS)
-        if flops not in (2, 3):
+        if flops < 2:
             short.append(f"i{island:02d} {flops} flops")
-    report.check(not short, f"every island holds the planned gate mix and 2 or 3 flops{': ' + ', '.join(short[:5]) if short else ''}")
+    report.check(not short, f"every island holds the planned gate mix and at least 2 flops{': ' + ', '.join(short[:5]) if short else ''}")
     for kind in SPARE_FLOP_ROOTS:
         report.check(by_kind.get(kind, 0) > 0, f"{by_kind.get(kind, 0)} spare flops on {kind[3:]}")
     report.check(not wrong_master, f"every spare on its planned master ({len(wrong_master)} not)")
@@ -338,6 +343,25 @@ def check_spares(report, block, plan, sram_boxes):
     report.check(not driven, f"every spare gate output open ({len(driven)} drive a load)")
     report.check(not overloaded, f"every spare tie dont_touch with at most {SPARE_TIE_FANOUT} loads ({len(overloaded)} not)")
     report.check(not flop_faults, f"every spare flop clocked by its tree's root gate with D tied low ({len(flop_faults)} not{': ' + ', '.join(flop_faults[:5]) if flop_faults else ''})")
+
+    # every register with a spare flop of its clock within reach
+    flop_points = {kind: [] for kind in SPARE_FLOP_ROOTS}
+    for cells in islands.values():
+        for kind, inst in cells:
+            if kind in SPARE_FLOP_ROOTS:
+                flop_points[kind].append(centre(block, inst))
+    root_kind = {root: kind for kind, root in SPARE_FLOP_ROOTS.items()}
+    uncovered = []
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") or not SCAN_FLOP.match(inst.getMaster().getName()):
+            continue
+        kind = root_kind.get(clock_root(inst.findITerm("CLK")))
+        if kind is None:
+            continue
+        x, y = centre(block, inst)
+        if not any(abs(x - fx) + abs(y - fy) <= SPARE_FLOP_REACH_UM for fx, fy in flop_points[kind]):
+            uncovered.append(inst.getName())
+    report.check(not uncovered, f"every register has a spare flop of its clock within {SPARE_FLOP_REACH_UM:g} um ({len(uncovered)} not{': ' + ', '.join(uncovered[:5]) if uncovered else ''})")
 
     # no spare inside an SRAM halo or pin channel
     halo_x, halo_y = plan["halo_um"]

@@ -10,7 +10,10 @@ from collections import Counter, defaultdict
 UNITS = ("u_clk", "u_frm", "u_ffe", "u_pf", "u_vit_a", "u_vit_b", "u_out", "u_hist", "u_lms")
 TOP_LEVEL = "top level"
 SRAMS = "SRAMs"
-ROWS = UNITS + (TOP_LEVEL, SRAMS)
+# spare cells for metal-only ECOs (flow/spares.tcl): a row of their own, by name
+SPARES = "spares"
+SPARE_NAME = re.compile(r"^spare_[a-z0-9]+_i\d\d_\d+$")
+ROWS = UNITS + (TOP_LEVEL, SRAMS, SPARES)
 
 KINDS = ("registers", "arithmetic", "multiplexers", "buffers", "clock", "hold", "other")
 COLUMNS = KINDS + ("cells", "macros", "via nets")
@@ -234,6 +237,8 @@ def unit_by_name(names, macros):
         path = hierarchy(name)
         if name in macros:
             units[name] = SRAMS
+        elif SPARE_NAME.match(clean_identifier(name)):
+            units[name] = SPARES
         elif len(path) > 1 and path[0] in UNITS:
             units[name] = path[0]
         elif len(path) > 1 and path[0] in wrappers:

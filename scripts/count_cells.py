@@ -9,6 +9,8 @@ import sys
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KIT_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)")
+# spare cells for metal-only ECOs (flow/spares.tcl), counted on a line of their own
+SPARE_NAME = re.compile(r"^spare_[a-z0-9]+_i\d\d_\d+$")
 
 
 def read_components(path):
@@ -46,6 +48,7 @@ def main():
     # sort the instances
     cells = 0
     buffers = 0
+    spares = 0
     macros = 0
     physical = 0
     for name, master in components:
@@ -53,6 +56,8 @@ def main():
             physical += 1
         elif KIT_CELL.search(master):
             cells += 1
+            if SPARE_NAME.match(name):
+                spares += 1
             if BUFFER_MASTER.match(master):
                 buffers += 1
         else:
@@ -60,6 +65,7 @@ def main():
     instances = cells + macros
 
     print(f"count_cells: {cells} standard cells ({buffers} buffers and inverters), {macros} macros")
+    print(f"count_cells: {spares} of the standard cells are spare cells; {cells - spares} are the design's logic")
     print(f"count_cells: {physical} taps and fill cells left out")
     if instances == 0:
         print("count_cells: FAIL, the design has no instances")

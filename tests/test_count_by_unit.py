@@ -10,6 +10,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "count_by_unit"
 DEF = CASES / "small.def"
+SPARES_DEF = CASES / "spares.def"
 NETLIST = CASES / "small.v"
 LEF = CASES / "cells.lef"
 
@@ -58,7 +59,7 @@ def test_netlist_by_unit_and_kind(tmp_path):
     assert table_row(output, "top level") == [0, 0, 0, 0, 0, 0, 1, 1, 0, 0]
     rows = {row["unit"]: row for row in csv.DictReader(open(table))}
     assert list(rows) == ["u_clk", "u_frm", "u_ffe", "u_pf", "u_vit_a", "u_vit_b", "u_out", "u_hist", "u_lms",
-                          "top level", "SRAMs", "total"]
+                          "top level", "SRAMs", "spares", "total"]
     assert rows["u_ffe"]["arithmetic"] == "2"
     assert rows["SRAMs"]["macros"] == "1"
     assert rows["total"]["cells"] == "5"
@@ -76,3 +77,19 @@ def test_unreadable_inputs_fail(arguments, reason):
     assert code == 2
     assert "FAIL" in output
     assert reason in output
+
+
+# spare cells (flow/spares.tcl names) count on their own row, not by nets
+def test_spares_on_their_own_row():
+    code, output = run(SPARES_DEF, "--lef", LEF)
+    assert code == 0
+    assert table_row(output, "spares") == [0, 0, 0, 1, 0, 0, 1, 2, 0, 0]
+    assert table_row(output, "top level") == [0, 0, 0, 1, 0, 0, 0, 1, 0, 1]
+    assert table_row(output, "total") == [4, 3, 0, 7, 6, 3, 5, 28, 1, 11]
+
+
+def test_spares_in_the_placed_count():
+    command = [sys.executable, str(ROOT / "scripts" / "count_cells.py"), str(SPARES_DEF), "--max", "100"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0
+    assert "2 of the standard cells are spare cells; 26 are the design's logic" in result.stdout
