@@ -45,7 +45,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
+.PHONY: check_floorplan check_floorplan_spares_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
 all: place
@@ -333,6 +333,25 @@ check_floorplan: placed_database
 	  --odb $(PLACED_ODB) --plan $(FLOORPLAN)/floorplan.json --config $(FLOW_CONFIG) \
 	  --max-utilization $(MAX_UTILIZATION_PCT)
 
+# the spare checks of check_floorplan on a broken copy of the placed database
+# tests/cases/check_floorplan/break_spares.tcl breaks six spare rules (three
+# gates lose dont_touch on the way); the target passes only if the check
+# fails on each of those lines.
+SPARES_BAD_ODB = $(MEASURE)/spares_bad.odb
+SPARES_BAD_LOG = $(MEASURE)/check_floorplan_spares_bad.txt
+check_floorplan_spares_bad: placed_database
+	mkdir -p $(MEASURE)
+	BAD_IN=$(PLACED_ODB) BAD_OUT=$(SPARES_BAD_ODB) $(OPENROAD) -exit -no_splash tests/cases/check_floorplan/break_spares.tcl
+	! $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(SPARES_BAD_ODB) --plan $(FLOORPLAN)/floorplan.json --config $(FLOW_CONFIG) \
+	  --max-utilization $(MAX_UTILIZATION_PCT) > $(SPARES_BAD_LOG)
+	for line in "FAIL every spare gate dont_touch (3 not)" "FAIL every spare gate output open (1 drive a load)" \
+	    "FAIL every spare gate input tied low" "FAIL no spare inside an SRAM halo or pin channel (1 found" \
+	    "FAIL every island holds the planned gate mix" "FAIL 0 spare flops on div4" \
+	    "FAIL every register has a spare flop of its clock within 40 um"; do \
+	  grep -F "$$line" $(SPARES_BAD_LOG) || { echo "check_floorplan_spares_bad: no line '$$line'"; exit 1; }; \
+	done
+
 # scan chain flush on the placed netlist
 PLACED_NETLIST = $(RESULTS)/3_place.v
 SCAN_PLAN      = $(RESULTS)/scan_chains.json
@@ -379,6 +398,7 @@ ci:
 	$(call ci_step,function,$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function)
 	$(call ci_step,eco_function,$(MAKE) eco_function)
 	$(call ci_step,eco_test,$(MAKE) eco_test)
+	$(call ci_step,eco_margins,$(MAKE) eco_margins)
 	$(call ci_step,eco_frozen_rtl,$(MAKE) eco_frozen_rtl)
 	$(call ci_step,eco_frozen_bench,$(MAKE) eco_frozen_bench)
 	$(call ci_step,test,$(MAKE) test)
@@ -387,6 +407,7 @@ ci:
 	$(call ci_step,place,$(MAKE) place)
 	$(call ci_step,early,$(MAKE) early)
 	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)
+	$(call ci_step,check_floorplan_spares_bad,$(MAKE) check_floorplan_spares_bad)
 	$(call ci_step,scan_flush,$(MAKE) scan_flush)
 
 # everything, from a clean checkout to the sign-off verdicts of the frozen

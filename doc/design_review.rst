@@ -385,13 +385,19 @@ bench or the ECO's stage, which no run has shown yet.
        be killed by the first and the fourth.
      - ``make eco_function`` (bench, mutants, coverage on the patched copy);
        ``make eco_frozen_rtl``; the bench on the ECO netlist
-     - closed in part: the patches landed; the ``fail_flag`` run carries
-       E1 (block 12 fails, its update dropped), E2 (34 failing blocks, 31 held)
-       and a reset inside a run; model tests carry the frozen block that
-       fails and the configuration change before block k+3; sign-off's
-       ``gatesim`` in run ``eco1`` runs the bench on the ECO netlist. Open:
-       ``fail_cfg``, ``frozen_fail`` and ``abort_in_run`` are model tests, not
-       bench cases
+     - closed: the ``fail_flag`` run carries E1 (block 12 fails, its update
+       dropped), E2 (34 failing blocks, 31 held) and a reset inside a run;
+       ``fail_cfg`` (write at block k+1, k+2, k+3 or k+4; block k at divider
+       phases 0 to 3) and ``frozen_fail`` are bench cases in run
+       ``config_inflight``, and ``abort_in_run`` (gap, early ``w_sob``;
+       records carry 4 and 3) in run ``framing``, with twelve runs as
+       before. ``make eco_function``: bench 12 of 12, coverage 98.8% of
+       lines and 98.4% of branches, mutants 27 of 30 and 17 of 20.
+       ``make eco_frozen_rtl`` passes: on the release 1.1 RTL
+       ``config_inflight`` fails on its 8, 6 and 14 differing cycles (E1,
+       E2, both) and ``framing`` on 16, 7 and 23. Sign-off's ``gatesim``
+       runs the bench with these vectors on the ECO netlist in the release
+       1.3 run
    * - ECO-2
      - The clock leaf of the new flops
      - No arrival, skew or hold figure for ``clock_clk_core_gate1_leaf_2`` (19
@@ -545,9 +551,14 @@ bench or the ECO's stage, which no run has shown yet.
        also checks ``e_dec`` in words 29 to 31 of the first two records.
      - ``make eco_reset_x`` on the ECO netlist, ``rst_n`` low from time 0 for 8
        and for 4 cycles
-     - open: ``make eco_reset_x`` passes on the ECO netlist (8 cycles), but
-       its bench is the frozen design's and does not check ``e_dec`` in
-       words 29 to 31; the 4-cycle run was not made
+     - closed: ``make eco_reset_x`` judges ``e_dec`` in words 29 to 31 of
+       the func run's first two records (blocks 0 and 2, each the first after
+       a reset: known, and 0 with bit 5 at 0). On release 1.2's ECO netlist
+       it passes with ``rst_n`` low from time 0 for 8 cycles (func and shift)
+       and for 4 cycles (func); the east signatures equal the patched RTL's.
+       The check fails on a netlist with ``record[0]``'s ``D`` tied to 1, and
+       on the RTL without the ``st_fail`` term
+       (``tests/cases/reset_x``)
    * - ECO-13
      - The clear edge and the E1 margin
      - Clear edge 1608 to 1611 derived against 1606 to 1611 measured; margins
@@ -559,7 +570,12 @@ bench or the ECO's stage, which no run has shown yet.
        patch is unchanged.
      - the bench's measured-margins record with the ``live`` clear edge at each
        divider phase
-     - fixed in the plan; open: the measure at each phase (bench)
+     - closed: ``make eco_margins`` (in CI) runs the copy's bench with the
+       live probe; its measured-margins record gives the ``live`` clear on
+       the edge ending cycle 1611, 1610, 1609 and 1608 after ``w_sob`` at
+       divider phases 0, 1, 2 and 3 (13 falls over four runs). The derived
+       1608 to 1611 holds. A clear after 1611, or a bit not cleared on its
+       edge, fails the run (``tests/cases/eco1``)
    * - ECO-14
      - Start cells during repair
      - ``LOCKED`` stops moves, not a master swap by repair.

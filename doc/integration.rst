@@ -406,9 +406,13 @@ Hand-off views
        latency and the reference arrivals
      - ``flow/handoff/manifest.py``
 
-``HANDOFF_RESULTS`` names the flow's results folder (default: the flow's
-own), ``HANDOFF_DIR`` the output folder and ``HANDOFF_SIGNOFF`` sign-off's
-output folder (default ``build/signoff/anthem_mlse``). The parasitics and the
+``HANDOFF_RESULTS`` names the folder of the final database, ``HANDOFF_DIR``
+the output folder and ``HANDOFF_SIGNOFF`` sign-off's output folder of the
+same database. From release 1.2 the defaults are ECO 1's database
+(``build/eco1/final``) and its sign-off run
+(``build/signoff/anthem_mlse_eco1``). The frozen design's views are built
+with ``make -j2 handoff HANDOFF_RESULTS=build/flow/results/asap7/anthem_mlse/base
+HANDOFF_SIGNOFF=build/signoff/anthem_mlse``. The parasitics and the
 latency come from sign-off's run of the same database:
 ``flow/handoff/signoff_source.py`` compares the SHA-256 of ``6_final.odb`` and
 ``6_final.gds`` with the hashes in sign-off's report and stops the build when
@@ -813,7 +817,10 @@ by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``). These
 demonstrations were not repeated on the views of runs ``release-1.0`` and
 ``release-1.1``. In run ``release-1.1`` every check passes
 (``runs/reports/release11_handoff_checks.txt``, the lines of ``checks/`` in
-full).
+full). In run ``release-1.2``, on ECO 1's database at ``6f1b954``, every
+check passes with the same pin, SDC and parasitic counts and the same
+largest model differences, +6.8 ps at SS and -2.0 ps at FF
+(``runs/reports/release12_handoff.txt``).
 
 .. list-table::
    :header-rows: 1

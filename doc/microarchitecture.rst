@@ -2051,4 +2051,9 @@ the goal of 250 stands. The new flops now go inside the box of a leaf below
 their clock gate that has room for them (at most 24 sinks) and spans at most
 20 um (``flow/eco1/place.tcl``), and the clock step hangs them on the leaf
 whose box they widen least (``flow/eco1/clock.tcl``): design review ECO-3.
-The leaf report gives the span before and after.
+The leaf report gives the span before and after. ``eco/netlist_diff.py``
+leaves the spare flops out of its register comparison (they are in no
+netlist's logic); without that it stopped on them as registers missing from
+the patched netlist, in a trial on run ``spares-1``'s tree database. The same
+trial planned 50 reused nets (4 refuted and replaced) and the same 17 removed
+gates as run ``eco1``.

@@ -172,9 +172,9 @@ clock reports equal release 1.0's.
      - ANTHEM-MLSE specification, Reset
    * - Coverage in CI
      - ``make ci`` runs sign-off's ``coverage`` with lock, design, bench and
-       mutants; the README gives CI's time per step (34 min in a rehearsal;
-       synthesis to placement takes 22)
-     - README, Building
+       mutants; CI took 34 min in a rehearsal, synthesis to placement 22
+       (CI rehearsal of release 1.0.1 below)
+     - this file
    * - Clock-gate enables
      - the specification says why launch-to-gate pairs stand outside the 80
        ps crossing limit and gives their clock-gating slack: at least
@@ -195,3 +195,45 @@ clock reports equal release 1.0's.
    * - Release name
      - release 1.0 is named by its commit, ``08ec34c``
      - this file, README
+
+CI rehearsal of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rehearsal of ``.ci/run`` on a clean clone of commit ``89d9a6d`` with an
+empty HOME passed in 34 min, with a flow and other jobs beside it on the
+machine of release 1.0. Synthesis, floorplan and placement of the
+118,000-cell block took 22 minutes of the 34 and set the time; the
+requirements aim at 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CI step
+     - Time (s)
+   * - sign-off function checks (lock, design, bench, mutants, coverage)
+     - 226
+   * - model and script tests (``make test``)
+     - 21
+   * - four-state reset simulation, RTL (``make reset_x_rtl``)
+     - 6
+   * - its bad-input case (``make reset_x_bad``)
+     - 7
+   * - synthesis, floorplan and global placement (``make place``)
+     - 1,346
+   * - ``signoff run --early`` on the placed database
+     - 192
+   * - floorplan check
+     - 9
+   * - scan flush on the placed netlist
+     - 225
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 stays buildable from its commit: ``git checkout 08ec34c``, link
+``build/`` to an empty folder, then ``make signoff``. It takes about 2 h 30
+min to the final database and 41 min more on the earlier 15-core machine,
+idle. Its last rebuild ran on that machine (run ``release-1.0.1``). It was
+not rebuilt on the present machine, whose sign-off tool ran the ``rtl``
+check that failed on the first complete run of ``1736cab`` (run
+``release-1.1-1736cab``).

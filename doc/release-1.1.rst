@@ -9,6 +9,14 @@ and is signed off again. The locked testbench and vectors are release 1.0's.
 The area plan, its review and what it reaches are in the microarchitecture
 (Area plan for release 1.1) and the design review (AR-1 to AR-10).
 
+.. figure:: images/release11_final_small.png
+
+   Final layout of run ``release-1.1`` (230.0 x 116.1 um die). Magenta:
+   adaptation (``u_lms``). Green: FFE. Red: history. Blue: post-filter.
+   Yellow and cyan: decoders A and B. Dark green: output. The eight SRAMs
+   stand in pairs: three pairs on the north edge, decoder B's pair on the
+   south edge.
+
 The run
 -------
 
@@ -212,6 +220,29 @@ machine of release 1.0 was replaced before run ``release-1.1``, and detailed
 routing took 49.5 min there for 118,987 cells and 15.4 min here for
 78,799, so the two times do not compare the designs alone.
 
+Closed
+------
+
+Closed in run ``release-1.1``, each against its sign-off run or the
+project's report: setup and hold in both modes at every corner, slew and
+capacitance, insertion and skew of all three trees and at every crossing
+pair (DR-5), clock slew, DRC, LVS, IR drop, equivalence to the synthesized
+netlist and to the RTL, crossings, mutants, coverage, both outline goals
+(the locked 34,000 um2 and this release's 27,000 um2), and the four-state
+reset from power-up (DR-12). Hold buffers fell from 3,657 to 2,931 (scan
+inputs 611, data 1,800, SRAM inputs 520; ``flow/hold_buffer_classes.tcl``)
+and balance buffers from 612 to 260. The scan flush on the final netlist
+passes (1,979 cycles, 0 errors).
+
+Other figures of the run: 53.6% utilization at the floorplan
+(``flow/floorplan.py``), signals routed on M2 to M7 (sign-off ``routing``),
+and the clock-gating slack of the final database
+(``flow/clock_gating_report.tcl``,
+``runs/reports/release11_clock_gating_ss.txt``, ``_ff.txt``). The gates
+whose enable crosses clocks keep at least +322.1 ps of setup at SS and
++57.9 ps of hold at FF; over all 196 gates the worst are +218.3 ps and
++41.8 ps.
+
 Open misses
 -----------
 
@@ -297,3 +328,49 @@ six surviving mutants, which pass the bars. The mid-traffic resets run on
 the RTL and in gate-level simulation of both netlists (sign-off
 ``gatesim``); the first block after the 3-cycle reset is still cut before
 its outputs.
+
+CI rehearsals of release 1.1
+----------------------------
+
+The figures of this section come from CI rehearsals, not from run
+``release-1.1``. ``make ci`` checks its tools first
+(``scripts/check_tools.sh ci``), then runs the steps below. Rehearsals of ``.ci/run`` on a clean clone with an
+empty HOME (``env -i``) passed at commit ``71793fc`` (release 1.1's RTL and
+flow, 26.5 min on the machine of release 1.0) and at ``0915747`` (release
+1.1, 17.0 min on the present machine, at ``nice 19`` beside the first 17
+minutes of run ``release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CI step
+     - ``71793fc`` (s)
+     - ``0915747`` (s)
+   * - sign-off function checks (lock, design, bench, mutants, coverage)
+     - 227
+     - 195
+   * - model and script tests (``make test``)
+     - 35
+     - 16
+   * - four-state reset simulation, RTL (``make reset_x_rtl``)
+     - 11
+     - 2
+   * - its bad-input case (``make reset_x_bad``)
+     - 4
+     - 4
+   * - synthesis, floorplan and global placement (``make place``)
+     - 983
+     - 588
+   * - ``signoff run --early`` on the placed database
+     - 150
+     - 94
+   * - floorplan check
+     - 6
+     - 5
+   * - scan flush on the placed netlist
+     - 172
+     - 112
+
+The requirements aim at 20 minutes. Synthesis, floorplan and placement set
+the time: 9.8 of the 17.0 minutes at ``0915747``. The clones lay beside the
+lock folder, so sign-off's lock check compared the locked files (3 of 3).

@@ -43,7 +43,8 @@ The plan, with its cells, nets, clock leaf, scan place, ``[frozen]`` keep
 list and goals, is in the microarchitecture (ECO 1 (release 1.2)). Its
 review, made from the requirements, the patched specification and the plan
 only, found 15 faults (design review, ECO 1); the state of each is given
-there.
+there. Run ``release-1.2`` closed ECO-2, ECO-4 to ECO-11, ECO-14 and ECO-15;
+the open ones are listed under Open below.
 
 The run
 -------
@@ -119,11 +120,33 @@ Run ``eco1`` (``runs/eco1.rst``) edited release 1.1's routed database:
   sinks listed).
 - Worst slack after the ECO: func setup +123.1 ps at SS, hold +5.0 ps at FF
   (sign-off); before, +123.1 and +5.0.
-- The five new flops are sinks of ``clock_clk_core_gate1_leaf_2``;
-  ``clk_core`` skew at SS stays 43.2 ps. They form one run in scan chain 0,
-  which now holds 1,171 flops and returns the pattern inverted; the scan
-  flush passes through all eight chains.
+- The five new flops are sinks of ``clock_clk_core_gate1_leaf_2``. Skew
+  at SS is 43.2, 46.9 and 50.1 ps in ``clk_core``, ``clk_div2`` and
+  ``clk_div4`` (before 43.2, 46.9 and 49.6; ``make eco_clock_report``).
+  The flops form one run in scan chain 0, which now holds 1,171 flops and
+  returns the pattern inverted; the scan flush passes through all eight
+  chains (1,979 cycles, 0 errors).
+- Against the patched netlist and RTL (sign-off): ``equiv`` proves 11,197 of
+  11,197 registers; ``rtl`` proves 11,486 of 11,565, with 0 differences in
+  64 random runs; ``gatesim`` passes 24 of 24 runs.
 - Power 42.07 mW at TT on the workload; static IR drop 0.54% (VSS).
+
+CI
+--
+
+The figures of this section come from runs of the CI targets, not from
+run ``release-1.2``. ECO 1 adds four steps to ``make ci`` after sign-off's
+function checks, on
+the patched copy in ``build/eco1/src`` (``eco/eco.mk``): ``make
+eco_function`` (sign-off's function checks of
+``signoff/anthem_mlse_eco1.toml``, 320 s), ``make eco_test`` (the copy's
+model and script tests, 28 s), ``make eco_frozen_rtl`` (the copy's bench and
+vectors on the frozen RTL, 27 s) and ``make eco_frozen_bench`` (the frozen
+bench on the frozen RTL, 9 s). These times are of each target run alone on
+6 cores. A rehearsal of ``.ci/run`` on a clean clone of ``2c7db99`` with an
+empty HOME (``env -i``) passed in 1,128 s: function 175 s, eco_function
+298, eco_test 29, eco_frozen_rtl 24, eco_frozen_bench 8, test 16, reset_x
+3, reset_x_bad 2, place 428, early 67, check_floorplan 2, scan_flush 75.
 
 Hand-off
 --------
@@ -151,7 +174,6 @@ Open
   (ECO-12), the clear edge of E1 is not measured at each divider phase
   (ECO-13), and three review cases are model tests rather than bench cases
   (ECO-1).
-- No layout picture of the ECO's database was made; the README's picture is
-  release 1.1's.
+- No layout picture of the ECO's database was made in this release.
 - The instance count stays the listed miss of releases 1.1 and 1.1.1
   (``signoff/pending``, ``cell_count``).

@@ -270,11 +270,23 @@ eco_scan_flush: $(ECO1_FINAL_ODB) $(ECO1_SCAN_PLAN)
 	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(ECO1_SCAN_NETLIST) $(ECO1_SCAN_PLAN) $(ECO1)/scan_flush
 
 # four-state reset simulation on the ECO netlist, as reset_x_final runs it
-# The bench is the frozen design's; the patched RTL adds no reset.
+# The bench is the frozen design's; the patched RTL adds no reset. Its
+# +fail_run_check=1 also judges e_dec in words 29 to 31 (record bits 5:0:
+# bit 5 and fail_run) of the func run's first two records, those of blocks 0
+# and 2, each the first after a reset: known and 0 (design review ECO-12).
+# Two runs, each from rst_n low at time 0: for 8 cycles, the power-up reset,
+# func and shift as reset_x_final; for 4 cycles, the shortest low time from
+# power-up that the specification (Reset, Power-up) gives as passing on a
+# netlist, func alone (the shift run holds rst_n high). Both run even when the
+# first fails; the target fails when either does.
 eco_reset_x: $(ECO1_FINAL_ODB) $(ECO1_SCAN_PLAN)
 	ANTHEM_ODB=$(ECO1_FINAL_ODB) ANTHEM_NETLIST=$(ECO1_SCAN_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
-	RESET_X_ARGS=+reset_cycles=$(RESET_X_POWER_UP_CYCLES) RESET_X_BUILD=$(ECO1)/reset_x \
-	  scripts/reset_x_sim.sh netlist $(ECO1_SCAN_NETLIST) $(ECO1_SCAN_PLAN)
+	status=0; \
+	RESET_X_ARGS="+reset_cycles=$(RESET_X_POWER_UP_CYCLES) +fail_run_check=1" RESET_X_BUILD=$(ECO1)/reset_x/low_$(RESET_X_POWER_UP_CYCLES) \
+	  scripts/reset_x_sim.sh netlist $(ECO1_SCAN_NETLIST) $(ECO1_SCAN_PLAN) || status=1; \
+	RESET_X_ARGS="+reset_cycles=4 +fail_run_check=1" RESET_X_RUNS=func RESET_X_BUILD=$(ECO1)/reset_x/low_4 \
+	  scripts/reset_x_sim.sh netlist $(ECO1_SCAN_NETLIST) $(ECO1_SCAN_PLAN) || status=1; \
+	exit $$status
 
 # the stage's figures in runs/eco1
 eco_report: eco_stage eco_timing

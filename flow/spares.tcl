@@ -54,7 +54,9 @@ namespace eval spares {
   # island rows: cells are put side by side up to this width (um) a row
   variable island_row_um 4.0
   # a spare flop goes beside a root-clocked register of its tree this near (um, Manhattan) the island
-  variable flop_reach_um 12.0
+  variable flop_reach_um 15.0
+  # the neighbourhood (um, Manhattan) in which a candidate register's root-clocked neighbours count
+  variable flop_cluster_um 8.0
   # the reach of an island (um, Manhattan): every register has a spare flop of its clock this near
   variable reach_um 40.0
 }
@@ -407,21 +409,36 @@ proc spares_insert {} {
       set x [expr {$x + $width}]
     }
 
-    # each flop beside the root-clocked register of its tree nearest the
-    # island, where one lies within flop_reach_um, so that the tree builder
-    # puts it on that register's leaf; else in the island's rows
+    # each flop beside a root-clocked register of its tree within
+    # flop_reach_um of the island, the one with most such registers around
+    # it (within flop_cluster_um), so that the tree builder puts it on a
+    # full leaf rather than on a small one of its own (design review SP-14);
+    # else in the island's rows
     set used_points {}
     foreach cell $flop_cells {
       lassign $cell kind master name
       set best ""
-      set best_distance $::spares::flop_reach_um
-      foreach point [dict get $ungated_points $kind] {
+      set best_score -1
+      set best_distance 0.0
+      set points [dict get $ungated_points $kind]
+      foreach point $points {
         lassign $point px py
         set distance [expr {abs($px - $island_x) + abs($py - $island_y)}]
         # a flop beside it stands one row up, about 1.4 x 0.3 um
-        if {$distance <= $best_distance && [lsearch -exact $used_points $point] < 0 \
-            && ![spares_in_keepout $px [expr {$py + $row_height}] $keepouts 1.5 0.5]} {
+        if {$distance > $::spares::flop_reach_um || [lsearch -exact $used_points $point] >= 0 \
+            || [spares_in_keepout $px [expr {$py + $row_height}] $keepouts 1.5 0.5]} {
+          continue
+        }
+        set score 0
+        foreach other $points {
+          lassign $other ox oy
+          if {abs($ox - $px) + abs($oy - $py) <= $::spares::flop_cluster_um} {
+            incr score
+          }
+        }
+        if {$score > $best_score || ($score == $best_score && $distance < $best_distance)} {
           set best $point
+          set best_score $score
           set best_distance $distance
         }
       }

@@ -19,7 +19,8 @@
 #                         the bad-input target points it at a patched copy
 #   RESET_X_TIMEOUT       seconds for each simulation (default 600 for the RTL, 3600 for a netlist)
 #   RESET_X_SEQ_DELAY_PS  output delay of flops and latches in the run-time cell models (default 0)
-#   RESET_X_ARGS          more plusargs for both runs, such as "+reset_cycles=4"
+#   RESET_X_ARGS          more plusargs for both runs, such as "+reset_cycles=4"; "+fail_run_check=1"
+#                         also judges fail_run in words 29 to 31 of the func run's first two records
 #   RESET_X_RUNS          the runs to make (default "func shift"); a pass needs every run named
 #
 # Exit status: 0 when every run named passes, 1 when a run fails its checks (a RESET_X FAIL line),
@@ -251,7 +252,9 @@ for run in "${runs[@]}"; do
     fi
     log="$build_dir/$run.log"
     summary="$(grep -E "^RESET_X (PASS|FAIL) run=$run( |$)" "$log" | tail -n 1)"
-    grep -E "^(X FOUND|SCHEDULE) " "$log" | head -n 10 | sed 's/^/    /'
+    grep -E "^(X FOUND|SCHEDULE|FAIL_RUN) " "$log" | head -n 10 | sed 's/^/    /'
+    # the fail_run check's record lines (+fail_run_check=1)
+    grep -E "^run=func: record " "$log" | sed 's/^/    /'
     if [[ -n "$summary" ]]; then
         echo "$summary"
     fi

@@ -2,7 +2,8 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "design.json"
-# 113,000 placed instances and 15,000 hold buffers: every tool's time-out is tripled.
+# 78,807 instances and 2,931 hold buffers in the final database (runs release-1.1
+# and release-1.2): every tool's time-out is tripled.
 patience = 3
 
 # ORFS results of the Makefile's flow

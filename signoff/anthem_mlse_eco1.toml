@@ -6,7 +6,8 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "build/eco1/src/design.json"
-# 113,000 placed instances and 15,000 hold buffers: every tool's time-out is tripled.
+# 78,852 standard cells, 8 SRAMs and 2,931 hold buffers in the ECO's final
+# database (run eco1): every tool's time-out is tripled.
 patience = 3
 
 # The ECO's netlist and final database

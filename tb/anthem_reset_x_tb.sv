@@ -16,6 +16,14 @@
 //          holds a bit that came from scan_in, so bit i of scan_out must be known from the
 //          sample after edge +chain<i>_length to the end; a length of 0 (ports tied, as in the
 //          RTL) judges it from the first sample.
+// +fail_run_check=1 (ECO 1, E2) also judges fail_run, bits 4:0 of the status record, with bit
+// 5 (st_valid): words 29 to 31 of the first two records on e_dec carry bits 5:4, 3:2 and 1:0.
+// With the func run's plan these are the records of blocks 0 and 2, each the first record
+// after a reset (block 1 is cut by the second reset before its record). The first record after
+// a reset carries fail_run 0 and bit 5 at 0 (specification, East output), whatever record[4:0]
+// held: X from power-up before block 0's load, block 1's loaded value before block 2's. An X or
+// Z in those six words, another value, or fewer than two records judged fails the run. The
+// release 1.1 design carries 0 in these bits as well; the setting is for the ECO's netlist.
 // +high_first=K holds rst_n high in cycles 0 to K-1 before the first reset (c = K). The
 // divider's clear waits for a low sample of rst_n that follows a high one, so a gate netlist
 // whose rst_n is low from time 0 keeps div_phase, and every divided domain, at X; K = 1 shows
@@ -94,12 +102,15 @@ module anthem_reset_x_tb;
   int reset_cycles = 1;
   int high_first = 0;
   int second_reset = 1;
+  int fail_run_check = 0;
   int chain_length [CHAIN_COUNT];
 
   // Plan of the functional run
   int block_count = 0;
   int block_sob [MAX_BLOCKS];
   int block_cut [MAX_BLOCKS];
+  // 1 for a block whose w_sob is the first after a reset: its record carries fail_run 0, bit 5 at 0
+  bit block_first_after_reset [MAX_BLOCKS];
   int first_reset_cycle = 0;
   int second_reset_cycle = -1;
   int last_cycle = 0;
@@ -113,6 +124,14 @@ module anthem_reset_x_tb;
   int status_cycles = 0;
   int judged_cycles = 0;
   int first_known_sample = -1;
+  // fail_run check (+fail_run_check=1): records and words judged, values off the expected one
+  localparam int FAIL_RUN_RECORDS = 2;
+  localparam int FAIL_RUN_FIRST_WORD = 29;
+  localparam int RECORD_WORDS = 32;
+  int fail_run_records = 0;
+  int fail_run_words = 0;
+  int fail_run_errors = 0;
+  logic [5:0] fail_run_seen = '0;
   // Signature of the east words (cycle and e_dec of every cycle with e_valid = 1), so that runs
   // of the RTL and of a netlist with the same settings can be compared by one number
   logic [31:0] east_signature = 32'h811C9DC5;
@@ -131,6 +150,14 @@ module anthem_reset_x_tb;
     schedule_errors++;
     if (schedule_errors <= REPORT_LIMIT) begin
       $display("SCHEDULE at %0.3f ns, cycle %0d: %s", $realtime, cycle, what);
+    end
+  endtask
+
+  // Report a fail_run word off its expected value
+  task automatic report_fail_run(int cycle, string what);
+    fail_run_errors++;
+    if (fail_run_errors <= REPORT_LIMIT) begin
+      $display("FAIL_RUN at %0.3f ns, cycle %0d: %s", $realtime, cycle, what);
     end
   endtask
 
@@ -161,15 +188,18 @@ module anthem_reset_x_tb;
     release_cycle = first_reset_cycle + reset_cycles;
     block_sob[0] = release_cycle + PORT_READY;
     block_cut[0] = -1;
+    block_first_after_reset[0] = 1;
     block_count = 1;
     last_cycle = block_sob[0] + LAST_STATUS;
     if (second_reset) begin
       block_sob[1] = block_sob[0] + BLOCK_SAMPLES;
       second_reset_cycle = block_sob[1] + LAT_FIRST + SECOND_RESET_AFTER_SOB;
       block_cut[1] = second_reset_cycle;
+      block_first_after_reset[1] = 0;
       second_release = second_reset_cycle + reset_cycles;
       block_sob[2] = second_release + PORT_READY;
       block_cut[2] = -1;
+      block_first_after_reset[2] = 1;
       block_count = 3;
       last_cycle = block_sob[2] + LAST_STATUS;
     end
@@ -223,6 +253,50 @@ module anthem_reset_x_tb;
     return flags;
   endfunction
 
+  // Judge e_dec in words 29 to 31 of the first two records (+fail_run_check=1)
+  // Word w of block b's record comes in cycle block_sob[b] + FIRST_STATUS + w. Bits 5:0 of the
+  // record are word 29's e_dec (bits 5:4), word 30's (3:2) and word 31's (1:0).
+  task automatic judge_fail_run(int cycle);
+    int offset;
+    int word;
+    int pair;
+    logic [1:0] wanted;
+
+    for (int block = 0; block < block_count; block++) begin
+      offset = cycle - block_sob[block];
+      word = offset - FIRST_STATUS;
+      if (word < FAIL_RUN_FIRST_WORD || word >= RECORD_WORDS) begin
+        continue;
+      end
+      if (block_cut[block] >= 0 && cycle >= block_cut[block]) begin
+        continue;
+      end
+      if (fail_run_records >= FAIL_RUN_RECORDS) begin
+        return;
+      end
+      pair = RECORD_WORDS - 1 - word;
+      if (!block_first_after_reset[block]) begin
+        report_fail_run(cycle, $sformatf("record of block %0d: the plan gives no expected fail_run", block));
+        continue;
+      end
+      wanted = 2'b00;
+      fail_run_words++;
+      fail_run_seen[2 * pair +: 2] = e_dec;
+      if ((^e_dec) === 1'bx) begin
+        report_x(cycle, $sformatf("e_dec in word %0d of the record of block %0d (record bits %0d:%0d)",
+                                  word, block, 2 * pair + 1, 2 * pair), $sformatf("%b", e_dec));
+      end else if (e_dec !== wanted) begin
+        report_fail_run(cycle, $sformatf("e_dec %b in word %0d of the record of block %0d (record bits %0d:%0d), expected %b: the first record after a reset carries fail_run 0 and bit 5 at 0",
+                                         e_dec, word, block, 2 * pair + 1, 2 * pair, wanted));
+      end
+      if (word == RECORD_WORDS - 1) begin
+        fail_run_records++;
+        $display("run=func: record %0d (block %0d, w_sob in cycle %0d, first after a reset): bits 5:0 %b (bit 5 %b, fail_run %b), expected 000000",
+                 fail_run_records, block, block_sob[block], fail_run_seen, fail_run_seen[5], fail_run_seen[4:0]);
+      end
+    end
+  endtask
+
   // Judge the east port in cycle k (outputs read at the falling edge)
   task automatic judge_func(int cycle);
     logic [2:0] wanted;
@@ -247,6 +321,9 @@ module anthem_reset_x_tb;
     end
     if (e_valid === 1'b1 && (^e_dec) === 1'bx) begin
       report_x(cycle, "e_dec (e_valid = 1)", $sformatf("%b", e_dec));
+    end
+    if (fail_run_check) begin
+      judge_fail_run(cycle);
     end
     if (e_valid === 1'b1) begin
       valid_cycles++;
@@ -303,6 +380,12 @@ module anthem_reset_x_tb;
     // Output must have come: every block's flags at their cycles, the cut block up to its reset
     if (valid_cycles == 0) begin
       report_schedule(last_cycle, "e_valid never rose");
+    end
+    if (fail_run_check && (fail_run_records != FAIL_RUN_RECORDS
+                           || fail_run_words != FAIL_RUN_RECORDS * (RECORD_WORDS - FAIL_RUN_FIRST_WORD))) begin
+      report_fail_run(last_cycle, $sformatf("%0d records and %0d words judged, not %0d and %0d",
+                                            fail_run_records, fail_run_words, FAIL_RUN_RECORDS,
+                                            FAIL_RUN_RECORDS * (RECORD_WORDS - FAIL_RUN_FIRST_WORD)));
     end
   endtask
 
@@ -373,6 +456,7 @@ module anthem_reset_x_tb;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("second_reset=%d", second_reset));
     void'($value$plusargs("high_first=%d", high_first));
+    void'($value$plusargs("fail_run_check=%d", fail_run_check));
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       length_setting = 0;
       void'($value$plusargs($sformatf("chain%0d_length=%%d", chain), length_setting));
@@ -384,6 +468,10 @@ module anthem_reset_x_tb;
       figures = $sformatf("reset_cycles=%0d high_first=%0d second_reset=%0d cycles=%0d judged_from=%0d x_errors=%0d schedule_errors=%0d valid_cycles=%0d sob_cycles=%0d stat_cycles=%0d east_signature=%08h",
                           reset_cycles, high_first, second_reset, last_cycle + 1, judged_from, x_errors,
                           schedule_errors, valid_cycles, sob_cycles, status_cycles, east_signature);
+      if (fail_run_check) begin
+        figures = $sformatf("%s fail_run_records=%0d fail_run_words=%0d fail_run_errors=%0d",
+                            figures, fail_run_records, fail_run_words, fail_run_errors);
+      end
     end else if (run_name == "shift") begin
       test_mode = 1;
       scan_en = 1;
@@ -395,7 +483,7 @@ module anthem_reset_x_tb;
       $fatal(1, "bad settings");
     end
 
-    if (x_errors == 0 && schedule_errors == 0 && judged_cycles > 0) begin
+    if (x_errors == 0 && schedule_errors == 0 && fail_run_errors == 0 && judged_cycles > 0) begin
       $display("RESET_X PASS run=%s %s", run_name, figures);
       $finish;
     end

@@ -90,3 +90,17 @@ def test_proof_of_equal_registers(tmp_path):
     result = run(case("old.v"), case("same.v"), "--expect-same", "--prove", "q*", "--work-dir", str(tmp_path))
     assert result.returncode == 0, result.stdout
     assert "proven equal by SAT (Yosys) for 2 registers: q[0] q[1]" in result.stdout
+
+
+def test_spare_cells_of_the_layout_are_left_out():
+    # a layout netlist with spare cells (flow/spares.tcl) against the logic without them
+    result = run(case("same_with_spares.v"), case("old.v"), "--expect-same")
+    assert result.returncode == 0, result.stdout
+    assert "registers: 2 old, 2 new (spare flops left out: 1 old, 0 new)" in result.stdout
+
+
+def test_a_register_outside_the_spare_pattern_is_not_left_out():
+    # the bad input: the same flop under another name counts as a register
+    result = run(case("extra_register.v"), case("old.v"), "--expect-same")
+    assert result.returncode != 0, result.stdout
+    assert "extra_q_reg" in result.stdout
