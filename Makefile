@@ -45,7 +45,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan check_floorplan_spares_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
+.PHONY: check_floorplan check_floorplan_spares_bad spare_report scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
 all: place
@@ -279,6 +279,14 @@ clock_report_final: final_database
 	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || exit 1; \
 	done
+
+# the spare cells of the final database: count and area by kind, each spare
+# flop's clock arrival, and their power against the block's at TT under a
+# default activity (flow/spare_report.tcl)
+spare_report: final_database
+	mkdir -p $(CLOCKS)
+	SPARE_REPORT_ODB=$(FINAL_ODB) SPARE_REPORT_SPEF=$(FINAL_SPEF) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(CLOCKS)/spares_TT.txt
 
 # clock-gating setup and hold of every clock gate, by launch and gate clock,
 # at SS and FF, one corner a session (flow/clock_gating_report.tcl)

@@ -966,3 +966,62 @@ holds 1,166. The flush of all eight chains passed on the ECO's final
 netlist (1,979 cycles, 0 errors); the chain plan (``scan_chains.json``)
 beside that database gives each chain's length and polarity. Shift each chain by its own
 length, as in release 1.1.
+
+Release 1.3 (spare cells)
+-------------------------
+
+Release 1.3 adds spare cells to the frozen design for metal-only ECOs and
+carries ECO 1 onto the new base. Ports, pins, pin order, outline and the
+hand-off views' form are release 1.1's. The plan is in the
+microarchitecture (Spare cells (release 1.3)); its review is in the design
+review (Spare cells (release 1.3)).
+
+Where the spares are
+~~~~~~~~~~~~~~~~~~~~
+
+48 islands over the standard-cell area, one for about 1,540 placed cells,
+each within about 3 um of its point. The flow log of global placement
+(``3_3_place_gp.log`` of the frozen flow, lines starting ``spares: island``)
+gives each island's point, the cells it serves and its flops. No island lies
+in an SRAM halo or pin channel, which the CI floorplan check holds.
+
+Kinds
+~~~~~
+
+Each island holds 8 ``INVx1``, 6 ``NAND2x1``, 8 ``NOR2x1``, 4
+``AOI21x1``, 3 ``OAI21x1``, 1 ``XOR2x1``, 1 ``XNOR2x1``, 2 ``BUFx4f`` and
+1 ``BUFx12f`` (all RVT), at least two ``SDFHx1`` scan flops (LVT), and five
+``TIELOx1``. Spare flops are on ``clk_core``, ``clk_div2`` or ``clk_div4``
+by the registers around the island, and every register of the design has a
+spare flop of its own clock within 40 um.
+
+How an ECO finds and uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Names: ``spare_<kind>_i<island>_<n>``, kinds ``inv``, ``nand2``,
+  ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``xnor2``, ``buf4``, ``buf12``,
+  ``dffcore``, ``dffdiv2``, ``dffdiv4`` and ``tielo``; tie nets
+  ``spare_tie_i<island>_<n>``. A script finds every spare of a kind by
+  name (``spare_nor2_*``), reads each one's location, and takes the nearest
+  whose inputs are all still on a ``spare_tie_*`` net.
+- Spare gates, tie cells and tie nets are ``dont_touch``. odb refuses to
+  connect or disconnect a pin of a ``dont_touch`` instance or net, so the
+  ECO clears ``dont_touch`` on each spare it uses and on that spare's tie
+  net, edits the connections, and sets it again.
+- Inputs are tied low, at most 16 pins a tie cell; outputs are open. An
+  unused input of a used gate stays on its tie net.
+- A spare flop's ``CLK`` is on a leaf of its clock's tree, ``SE`` on
+  ``scan_en`` and ``SI``/``QN`` on its scan chain. A metal-only ECO connects
+  its ``D`` and adds loads to its ``QN``, and leaves the chain as it is. It
+  has no reset pin: take the domain's internal reset (``rst_core_n``,
+  ``rst_div2_n`` or ``rst_div4_n``) through a spare gate in front of ``D``.
+  It is clocked on every edge: a register that the RTL puts behind a unit
+  clock gate takes a hold term in front of ``D`` (an AOI21 and a NOR2 with
+  the gate's enable).
+- Reach: keep a cone on one island, so that only its inputs and output run
+  up to 40 um; a 40 um hop costs about 65 ps at SS from an ``INVx1`` and
+  about 50 ps with a ``BUFx4f`` in front. Check hold at FF in func and in
+  shift mode on every new ``D`` path, and the crossing pairs of a used
+  spare flop against the 80 ps skew limit (design review SP-4, SP-5).
+- A metal-only ECO adds, removes, moves and resizes no cell, fill included;
+  its sign-off configuration sets those ``[frozen]`` goals to 0.

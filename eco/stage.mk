@@ -76,7 +76,7 @@ ECO1_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(w
 # the registers that the change touches, whose next state the check proves
 ECO1_PROVE = u_lms/live* u_out/record*
 
-.PHONY: eco_synth eco_stage eco_stage_clean eco_clock_report eco_scan_flush eco_reset_x eco_report eco_timing eco_leaf_report
+.PHONY: eco_synth eco_stage eco_stage_clean eco_clock_report eco_scan_flush eco_reset_x eco_report eco_timing eco_leaf_report eco_layout_image
 
 # synthesis of the patched copy with the frozen script
 # The netlist is copied only when it differs, so that an unchanged
@@ -287,6 +287,17 @@ eco_reset_x: $(ECO1_FINAL_ODB) $(ECO1_SCAN_PLAN)
 	RESET_X_ARGS="+reset_cycles=4 +fail_run_check=1" RESET_X_RUNS=func RESET_X_BUILD=$(ECO1)/reset_x/low_4 \
 	  scripts/reset_x_sim.sh netlist $(ECO1_SCAN_NETLIST) $(ECO1_SCAN_PLAN) || status=1; \
 	exit $$status
+
+# layout pictures of the ECO's final database: cells by unit with wires, and
+# the small picture with the spare cells and ECO 1's cells marked
+# (flow/layout_image_view.tcl, ANTHEM_MARK_CHANGES)
+ECO1_IMAGES = $(ECO1)/images
+eco_layout_image: $(ECO1_FINAL_ODB)
+	mkdir -p $(ECO1_IMAGES)
+	ANTHEM_ODB=$(ECO1_FINAL_ODB) ANTHEM_PNG=$(ECO1_IMAGES)/final.png ANTHEM_SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
+	ANTHEM_ODB=$(ECO1_FINAL_ODB) ANTHEM_PNG=$(ECO1_IMAGES)/final_marked_small.png ANTHEM_PIXELS=900 ANTHEM_MARK_CHANGES=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/save_layout_image.tcl
 
 # the stage's figures in runs/eco1
 eco_report: eco_stage eco_timing
