@@ -443,6 +443,7 @@ signoff:
 	$(MAKE) clock_gating_report_final && \
 	$(MAKE) scan_flush_final && \
 	$(MAKE) reset_x_final && \
+	$(MAKE) spare_report && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	$(MAKE) eco_signoff || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \

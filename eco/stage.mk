@@ -318,7 +318,7 @@ eco_signoff:
 	$(MAKE) eco_stage
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(ECO1_SIGNOFF_THREADS) --record
 	report_status=0; \
-	for report in eco_clock_report eco_scan_flush eco_reset_x eco_timing eco_leaf_report; do \
+	for report in eco_clock_report eco_scan_flush eco_reset_x eco_timing eco_leaf_report eco_layout_image; do \
 	  $(MAKE) $$report || { echo "eco_signoff: $$report failed"; report_status=1; }; \
 	done; \
 	exit $$report_status

@@ -114,11 +114,14 @@ dict for {gate_name flops} $flop_groups {
   puts [format "place: new flops below %s go to leaf %s (%d sinks, span %.2f um, box centre %.2f um from the cone)" \
     $gate_name [$net getName] $sinks $span $distance]
   lappend leaf_record [format "leaf_target %s %s %d %.2f" $gate_name [$net getName] $sinks $span]
+  # Each flop goes to the free sites nearest the box's centre: aimed at the
+  # point of the box nearest the cone, the flops of run spares-1's trial landed
+  # outside it and the leaf spanned 21.3 um.
   foreach flop $flops {
     lassign $flop name master_name pins gate_name near_x near_y
     set inst [eco_find_inst $name]
-    set target_x [expr {min(max(int($near_x * $dbu), $x0), $x1)}]
-    set target_y [expr {min(max(int($near_y * $dbu), $y0), $y1)}]
+    set target_x [expr {($x0 + $x1) / 2}]
+    set target_y [expr {($y0 + $y1) / 2}]
     lappend removed_fill {*}[eco_place_on_free_sites $inst $target_x $target_y rows taken fill]
     lappend placed $inst
   }
