@@ -3,7 +3,8 @@ Release run 1.0: make signoff on a clean checkout
 
 Run ``release-1.0`` built the design from the committed files of one
 checkout, from synthesis to the recorded sign-off run, with ``make signoff``.
-It is the run of release 1.0 and of every figure in the README.
+It is the run of release 1.0 and of every figure in ``doc/release-1.0.rst``
+(the README of release 1.0 gave them too).
 
 - A clean clone of ``main`` at ``06fdf4e``, with ``build/`` a link to an
   empty folder under ``/var/cache``. ``make signoff`` built every stage

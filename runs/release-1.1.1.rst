@@ -3,13 +3,14 @@ Release run 1.1.1: make signoff on a clean checkout of commit 24d23b5
 
 Run ``release-1.1.1`` built release 1.1.1 from the committed files of commit
 ``24d23b5``, from synthesis to the recorded sign-off run, with ``make
-signoff``. It is the run of every release 1.1.1 figure in the README and in
-``doc/release-1.1.rst`` (section Release 1.1.1). Its final database is the
+signoff``. It is the run of every release 1.1.1 figure in
+``doc/release-1.1.rst`` (section Release 1.1.1; the README of that release
+gave them too). Its final database is the
 start database of the ECO of release 1.2.
 
 - A clean clone of ``main`` at ``24d23b5``, with ``build/`` a link to an
   empty folder under ``/var/cache``, and ``make signoff`` in it from
-  10:27 UTC on 2026-12-22. Two helper sessions of 4 threads each ran beside
+  10:27 UTC on 2026-12-22. Two other sessions of 4 threads each ran beside
   it. No file of the checkout changed during the run.
 - Wall time 4,964 s (1 h 23 min) to the end of the sign-off run. Thread
   counts as in run ``release-1.1``: the flow on 8 threads, routing and the

@@ -3,8 +3,8 @@ Release run 1.1: make signoff on a clean checkout of one commit
 
 Run ``release-1.1`` built release 1.1 from the committed files of one
 commit, from synthesis to the recorded sign-off run, with ``make signoff``.
-It is the run of every release 1.1 figure in the README and in
-``doc/release-1.1.rst``.
+It is the run of every release 1.1 figure in ``doc/release-1.1.rst`` (the
+README of release 1.1 gave them too).
 
 - A clean clone of ``main`` at ``0915747``, with ``build/`` a link to an
   empty folder under ``/var/cache``, and ``make signoff`` in it from

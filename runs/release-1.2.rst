@@ -6,11 +6,11 @@ Run ``release-1.2`` built release 1.2 from the committed files of commit
 its recorded sign-off run, then ECO 1's stage on that run's final database
 to the ECO's recorded sign-off run and the project's reports on it (run
 ``eco1``, ``runs/eco1.rst``). It is the run of every release 1.2 figure in
-the README and in ``doc/release-1.2.rst``.
+``doc/release-1.2.rst`` (the README of release 1.2 gave them too).
 
 - A clean clone of ``main`` at ``60ca7ac`` in a folder beside the lock
   folder, with ``build/`` a link to an empty folder under ``/var/cache``,
-  and ``make signoff`` in it from 23:40 UTC on 2026-12-22. A helper session
+  and ``make signoff`` in it from 23:40 UTC on 2026-12-22. Another session
   of up to 8 threads ran beside it for the first 20 minutes. No file of the
   checkout changed during the run.
 - Wall time to the ECO's sign-off verdict 2 h 7 min (23:40 to 01:47 UTC): the frozen design's final database at 00:52, its sign-off report at 01:17, the ECO's GDS at 01:33 and its sign-off report at 01:47; the ECO's reports (clock, scan flush, four-state, slack before and after, leaf) followed. Thread counts: the flow on 8 threads, routing and the
