@@ -1752,6 +1752,15 @@ The other way, moving a spare flop's ``CLK`` to a leaf of the record's gate,
 adds a clock spur and a sink to that leaf, whose count and span bind as in
 design review ECO-2 and ECO-3.
 
+``eco/spare_map.py`` maps ECO 1's 65 gates (run ``eco1``'s plan) onto the
+spare kinds with Yosys' ``abc`` and a Liberty of those kinds only, and proves
+the result equal to the plan's gates (Yosys ``equiv_simple``): 95 gates,
+AOI21 14, INV 23, NAND2 12, NOR2 24, OAI21 21 and XOR2 1, no buffer. That is
+fewer gates than the hand mapping but more OAI21 (21 against 8). The CI
+floorplan check holds the larger figure of each kind: INV 46, NOR2 44, NAND2
+24, AOI21 20, OAI21 21, BUF 8, XOR 1 and five ``clk_core`` flops within
+40 um of ECO 1's loads.
+
 Five islands hold INV 40 and NOR2 40, short of 46 and 44 (INV is short
 by one even without the hold terms). A change of ECO 1's size takes six
 islands. Within 40 um of ``u_out/record`` there are ten (design review,

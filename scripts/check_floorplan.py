@@ -224,8 +224,10 @@ SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_i(\d\d)_(\d+)$")
 # spares must hold it; the mapping is the plan's table.
 # Each of the five flops sits behind the record's clock gate, so on a
 # root-clocked spare it takes a hold term of an INV, a NOR2 and an AOI21
-# (design review SP-2): 151 gates.
-ECO1_SPARE_NEED = {"inv": 46, "nor2": 44, "nand2": 24, "aoi21": 20, "oai21": 8, "buf": 8, "xor": 1, "dffcore": 5}
+# (design review SP-2): 151 gates by the plan's hand mapping. eco/spare_map.py
+# (Yosys abc onto the spare kinds) maps the 65 gates to 95, with 21 OAI21
+# against the hand mapping's 8; each kind's need is the larger of the two.
+ECO1_SPARE_NEED = {"inv": 46, "nor2": 44, "nand2": 24, "aoi21": 20, "oai21": 21, "buf": 8, "xor": 1, "dffcore": 5}
 ECO1_LOADS = re.compile(r"^u_out/record\\?\[\d+\\?\]|^u_lms/live\\?\[\d+\\?\]")
 ECO1_SPARE_DISTANCE_UM = 40.0
 # every register has a spare flop of its own clock within this reach (um, Manhattan)
