@@ -16,6 +16,7 @@ WORK_HOME    = build/flow
 RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include eco/eco.mk
+include eco/eco2.mk
 include eco/stage.mk
 include flow/handoff.mk
 include flow/reset_x.mk
@@ -409,6 +410,9 @@ ci:
 	$(call ci_step,eco_margins,$(MAKE) eco_margins)
 	$(call ci_step,eco_frozen_rtl,$(MAKE) eco_frozen_rtl)
 	$(call ci_step,eco_frozen_bench,$(MAKE) eco_frozen_bench)
+	$(call ci_step,eco2_function,$(MAKE) eco2_function)
+	$(call ci_step,eco2_test,$(MAKE) eco2_test)
+	$(call ci_step,eco2_on_eco1,$(MAKE) eco2_on_eco1)
 	$(call ci_step,test,$(MAKE) test)
 	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
 	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)

@@ -13,7 +13,13 @@
 #
 # Settings from the environment: ECO_SRC (build/eco1/src), ECO_FROZEN_RTL
 # (rtl), ECO_FROZEN_OUT (build/eco1/frozen_rtl), ECO_THREADS (Verilator's
-# build jobs, 6).
+# build jobs, 6), and for another ECO (ECO 2 on ECO 1's RTL, eco/eco2.mk):
+# ECO_SETS, the vector sets as NAME=RULES separated by spaces, the first the
+# control that must pass, RULES empty for the copy's committed files
+# (default release_1_1=none e1=E1 e2=E2 release_1_2=); ECO_CASES, the run or
+# runs that hold each set's cases, as SET=RUN[,RUN] separated by spaces
+# (default e1=fail_flag e2=fail_flag); ECO_LABEL, the verdict's words
+# (default ECO FROZEN RTL).
 
 set -euo pipefail
 
@@ -24,7 +30,26 @@ src="${ECO_SRC:-build/eco1/src}"
 rtl="${ECO_FROZEN_RTL:-rtl}"
 out="${ECO_FROZEN_OUT:-build/eco1/frozen_rtl}"
 threads="${ECO_THREADS:-6}"
-sets=(release_1_1 e1 e2 release_1_2)
+sets_spec="${ECO_SETS:-release_1_1=none e1=E1 e2=E2 release_1_2=}"
+cases_spec="${ECO_CASES:-e1=fail_flag e2=fail_flag}"
+label="${ECO_LABEL:-ECO FROZEN RTL}"
+
+# The sets and their rules, in order
+read -r -a set_entries <<< "$sets_spec"
+sets=()
+declare -A set_rules
+for entry in "${set_entries[@]}"; do
+    if [[ "$entry" != *=* ]]; then
+        echo "eco_frozen_rtl: set $entry has no =RULES"
+        exit 1
+    fi
+    sets+=("${entry%%=*}")
+    set_rules["${entry%%=*}"]="${entry#*=}"
+done
+if [[ "${#sets[@]}" -lt 2 ]]; then
+    echo "eco_frozen_rtl: ECO_SETS names ${#sets[@]} sets; a control and at least one judged set are needed"
+    exit 1
+fi
 
 for needed in "$src/design.json" "$src/tb" "$src/tests/gen_cases.py" "$src/tests/cases" "$src/scripts/run_bench.sh" "$rtl"; do
     if [[ ! -e "$needed" ]]; then
@@ -44,12 +69,7 @@ echo "eco_frozen_rtl: RTL from $rtl ($(cat "$out/tree/rtl/"*.sv | sha256sum | cu
 # The vector sets
 for set in "${sets[@]}"; do
     folder="$out/vectors/$set"
-    case "$set" in
-        release_1_1) rules=none ;;
-        e1) rules=E1 ;;
-        e2) rules=E2 ;;
-        release_1_2) rules="" ;;
-    esac
+    rules="${set_rules[$set]}"
     if [[ -z "$rules" ]]; then
         mkdir -p "$folder"
         cp "$src/tests/cases/"*.hex "$folder/"
@@ -71,4 +91,4 @@ for set in "${sets[@]}"; do
     reuse=1
 done
 
-python3 eco/judge_frozen_rtl.py "$out"
+python3 eco/judge_frozen_rtl.py "$out" --sets "${sets[*]}" --cases "$cases_spec" --label "$label"

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
-"""Judge release 1.2's bench on the release 1.1 RTL (the logs of eco/frozen_rtl.sh).
+"""Judge an ECO's bench on the RTL before it (the logs of eco/frozen_rtl.sh).
 
-Passes only when
-- every run passes with release 1.1's vectors, so the bench, its stimulus and
-  its limits hold on that RTL;
+By default (ECO 1): release 1.2's bench on the release 1.1 RTL. Passes only when
+- every run passes with the control set's vectors (release 1.1's), so the
+  bench, its stimulus and its limits hold on that RTL;
 - with the vectors of E1 alone and of E2 alone, run fail_flag fails (the
   rule's case), and with those and with release 1.2's vectors every run fails
   with exactly as many mismatches as its expected file has cycles that differ
   from release 1.1's, no check or vector error, and passes where none differ.
+--sets, --cases and --label give another ECO's sets (ECO 2: release 1.2's
+vectors as the control and release 1.4's judged, on the release 1.2 RTL).
 A missing log, file or verdict line fails.
 """
 
+import argparse
 import json
 import pathlib
 import re
@@ -19,7 +22,8 @@ import sys
 CONTROL = "release_1_1"
 JUDGED = ["e1", "e2", "release_1_2"]
 # The run that holds each rule's case (tests/gen_cases.py, fail_flag_rules)
-CASE_RUNS = {"e1": "fail_flag", "e2": "fail_flag"}
+CASE_RUNS = {"e1": ["fail_flag"], "e2": ["fail_flag"]}
+LABEL = "ECO FROZEN RTL"
 
 FAIL_LINE = re.compile(r"BENCH FAIL: (\d+) mismatches, (\d+) check errors, (\d+) vector errors")
 
@@ -47,16 +51,16 @@ def read_lines(path):
     return path.read_text().splitlines()
 
 
-def differing_cycles(out, vector_set, test):
-    """Cycles whose expected word differs from release 1.1's; the stimulus must be the same."""
-    base = out / "vectors" / CONTROL
+def differing_cycles(out, vector_set, test, control=CONTROL):
+    """Cycles whose expected word differs from the control set's; the stimulus must be the same."""
+    base = out / "vectors" / control
     other = out / "vectors" / vector_set
     if read_lines(base / f"{test}.stim.hex") != read_lines(other / f"{test}.stim.hex"):
-        raise Fault(f"{vector_set}/{test}.stim.hex differs from {CONTROL}'s")
+        raise Fault(f"{vector_set}/{test}.stim.hex differs from {control}'s")
     old = read_lines(base / f"{test}.exp.hex")
     new = read_lines(other / f"{test}.exp.hex")
     if len(old) != len(new):
-        raise Fault(f"{vector_set}/{test}.exp.hex has {len(new)} lines, {CONTROL}'s {len(old)}")
+        raise Fault(f"{vector_set}/{test}.exp.hex has {len(new)} lines, {control}'s {len(old)}")
     return sum(a != b for a, b in zip(old, new))
 
 
@@ -78,18 +82,18 @@ def bench_verdict(out, vector_set, name):
     return "FAIL", counts
 
 
-def judge(out):
+def judge(out, control=CONTROL, judged=JUDGED, case_runs=CASE_RUNS):
     problems = []
     rows = []
     runs = runs_of(out / "tree")
     for name, test in runs:
-        verdict, _ = bench_verdict(out, CONTROL, name)
-        rows.append((CONTROL, name, 0, verdict, "-"))
+        verdict, _ = bench_verdict(out, control, name)
+        rows.append((control, name, 0, verdict, "-"))
         if verdict != "PASS":
-            problems.append(f"{CONTROL}: run {name} fails on this RTL with release 1.1's vectors")
-    for vector_set in JUDGED:
+            problems.append(f"{control}: run {name} fails on this RTL with {control}'s vectors")
+    for vector_set in judged:
         for name, test in runs:
-            differing = differing_cycles(out, vector_set, test)
+            differing = differing_cycles(out, vector_set, test, control)
             verdict, counts = bench_verdict(out, vector_set, name)
             rows.append((vector_set, name, differing, verdict, "-" if counts is None else counts[0]))
             if differing == 0:
@@ -104,25 +108,49 @@ def judge(out):
                 problems.append(f"{vector_set}: run {name} shows {counts[0]} mismatches, "
                                 f"{counts[1]} check errors and {counts[2]} vector errors; "
                                 f"{differing} cycles differ")
-        case = CASE_RUNS.get(vector_set)
-        if case is not None:
+        for case in case_runs.get(vector_set, []):
             case_names = [name for name, test in runs if test == case]
             if not case_names:
                 problems.append(f"{vector_set}: no bench run of {case}")
-            elif differing_cycles(out, vector_set, case) == 0:
+            elif differing_cycles(out, vector_set, case, control) == 0:
                 problems.append(f"{vector_set}: the case run {case} has no cycle that differs "
-                                f"from release 1.1, so this RTL cannot fail it")
+                                f"from {control}, so this RTL cannot fail it")
+    for vector_set in case_runs:
+        if vector_set not in judged:
+            problems.append(f"cases are named for {vector_set}, which is not a judged set")
     return rows, problems
 
 
+def parse_cases(text):
+    """'SET=RUN[,RUN] ...' into {set: [runs]}."""
+    cases = {}
+    for entry in text.split():
+        vector_set, _, names = entry.partition("=")
+        if not vector_set or not names:
+            raise Fault(f"case entry {entry!r} is not SET=RUN[,RUN]")
+        cases[vector_set] = names.split(",")
+    return cases
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: judge_frozen_rtl.py OUT (the folder of eco/frozen_rtl.sh)")
-    out = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("out", help="the folder of eco/frozen_rtl.sh")
+    parser.add_argument("--sets", default=" ".join([CONTROL] + JUDGED),
+                        help="the vector sets, separated by spaces, the control first")
+    parser.add_argument("--cases", default=" ".join(f"{s}={','.join(r)}" for s, r in CASE_RUNS.items()),
+                        help="the runs that hold each set's cases, as SET=RUN[,RUN] separated by spaces")
+    parser.add_argument("--label", default=LABEL, help="the verdict's words")
+    arguments = parser.parse_args()
+    out = pathlib.Path(arguments.out)
+    label = arguments.label
+    sets = arguments.sets.split()
     try:
-        rows, problems = judge(out)
+        if len(sets) < 2:
+            raise Fault(f"--sets names {len(sets)} sets; a control and a judged set are needed")
+        control, judged = sets[0], sets[1:]
+        rows, problems = judge(out, control, judged, parse_cases(arguments.cases))
     except (Fault, OSError, ValueError, KeyError) as error:
-        print(f"ECO FROZEN RTL FAIL: {error}")
+        print(f"{label} FAIL: {error}")
         return 1
 
     print(f"{'vectors':<12} {'run':<24} {'differing':>9}  verdict  mismatches")
@@ -131,11 +159,11 @@ def main():
     if problems:
         for problem in problems:
             print(f"  {problem}")
-        print(f"ECO FROZEN RTL FAIL: {len(problems)} problems")
+        print(f"{label} FAIL: {len(problems)} problems")
         return 1
     failing = {vector_set: [name for s, name, d, v, m in rows if s == vector_set and v == "FAIL"]
-               for vector_set in JUDGED}
-    print("ECO FROZEN RTL PASS: release 1.1's vectors pass; failing runs, each on exactly its "
+               for vector_set in judged}
+    print(f"{label} PASS: {control}'s vectors pass; failing runs, each on exactly its "
           "differing cycles: " + "; ".join(f"{s} {', '.join(n)}" for s, n in failing.items()))
     return 0
 

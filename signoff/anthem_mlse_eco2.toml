@@ -1,0 +1,74 @@
+# ANTHEM-MLSE ECO 2 (release 1.4) sign-off configuration
+# The design is the patched copy that make eco2_copy writes: the frozen
+# project's files with ECO 1's patches (eco/0*.patch) and then ECO 2's
+# (eco/eco2/0*.patch) applied, its design.json naming its files from the
+# project's root (build/eco2/src/...). The layout is to be the ECO's database
+# from ECO 1's final one, changed in metal only, with spare cells.
+
+include = "signoff/anthem_mlse.limits.toml"
+design = "build/eco2/src/design.json"
+# As for ECO 1 (78,852 standard cells, 8 SRAMs and 2,931 hold buffers in
+# run eco1's final database): every tool's time-out is tripled.
+patience = 3
+
+# The ECO's netlist and final database
+[files]
+synth = "build/eco2/synth/1_2_yosys.v"
+odb = "build/eco2/final/6_final.odb"
+gds = "build/eco2/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anthem_mlse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anthem_mlse_shift.sdc"]
+
+# The kit's SRAM model ORs a write into the old word; the project's model writes plainly.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the scan enable of inferred clock gates are added at the floorplan by flow/scan_swap.tcl; flow/scan_stitch.tcl stitches eight chains after global placement, and scan_out is an AND of the last flop with scan_en"
+
+# Outline of release 1.1, which ECO 1 and ECO 2 keep (see anthem_mlse.toml)
+[[goal]]
+figure = "die_area_um2"
+max = 27000
+
+# ECO 2 starts from ECO 1's final database and changes metal alone: the
+# base layers (every cell in its place, fill too), ports, pins, outline and
+# clock tree stay. The new registers (u_frm cfg_fail_hold, u_lms
+# set_fail_hold[3:0]) and their gates are to be built from the spare cells
+# placed in release 1.3, so no cell is added, removed, moved or resized.
+[frozen]
+start = "build/eco1/final/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 2 is a metal-only change on ECO 1's final database: the spare cells of release 1.3 take E3's registers and gates"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# nets_rerouted: 60 for now, until the ECO 2 plan derives the bound from the
+# spare cells it uses and the nets it rewires
+[[goal]]
+figure = "nets_rerouted"
+max = 60
