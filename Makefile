@@ -18,6 +18,7 @@ LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include eco/eco.mk
 include eco/eco2.mk
 include eco/stage.mk
+include eco/eco2_stage.mk
 include flow/handoff.mk
 include flow/reset_x.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc

@@ -14,6 +14,12 @@ the plan's gates (equiv_make, equiv_simple, equiv_status -assert). It writes
 the mapped gates, each with its kind and its nets, as JSON, and a summary by
 kind.
 
+A new flop whose synthesized clock gate is not its tree's root gate takes a
+spare flop on the root: the module then holds its enable term (D' = ENA ? D
+: Q, see cone_module), and flop_d in the output names the net that each
+flop's D takes. An output that abc joins to an input or a constant, with no
+gate, is listed under passed.
+
     spare_map.py --plan plan.json --liberty LIB... --work-dir DIR --out mapped.json
 
 A plan whose cells have no output that a register or a port takes, a Yosys
@@ -100,39 +106,76 @@ def escaped(name):
     return "\\" + name + " "
 
 
+def held_net(flop):
+    """The net that a held flop's spare takes on D: its QN net's name with _qn changed to _d."""
+    qn = flop["pins"]["QN"]["new"]
+    return (qn[:-3] if qn.endswith("_qn") else qn) + "_d"
+
+
+def verilog_reference(reference):
+    if "tie" in reference:
+        return "1'b1" if str(reference["tie"]) == "1" else "1'b0"
+    return escaped(reference.get("net") or reference.get("new"))
+
+
 def cone_module(plan):
-    """The plan's new gates as one module: (text, inputs, outputs)."""
+    """The plan's new gates as one module: (text, inputs, outputs, flop_d).
+
+    A new flop whose clock gate in the layout is not its tree's root gate
+    (netlist_diff.py: clock.root false) will sit on a spare flop, which hangs
+    on the root (flow/spares.tcl). Its D then holds the gate's enable term:
+    D' = ENA ? D : Q, with Q the inverse of the flop's own QN. The term is a
+    line of the module, so that abc maps it with the rest and the proof holds
+    it. flop_d names the net that each flop's D takes.
+    """
     inputs = set()
     made = set()
     for cell in plan["cells"]:
         for reference in cell["pins"].values():
             if "net" in reference:
                 inputs.add(reference["net"])
-            else:
+            elif "new" in reference:
                 made.add(reference["new"])
     outputs = set()
     for rewire in plan.get("rewires", []):
         if "new" in rewire["ref"]:
             outputs.add(rewire["ref"]["new"])
+    flop_d = {}
+    holds = []
     for flop in plan.get("flops", []):
         data = flop["pins"].get("D", {})
-        if "new" in data:
-            outputs.add(data["new"])
         state = flop["pins"].get("QN", {})
         if "new" in state:
             inputs.add(state["new"])
+        clock = flop.get("clock", {})
+        if clock.get("root", True):
+            if "new" in data:
+                outputs.add(data["new"])
+            flop_d[flop["name"]] = data
+            continue
+        if "enable" not in clock or "new" not in state:
+            raise InputError(f"{flop['name']}: a gated flop without its gate's enable net or its QN net")
+        inputs.add(clock["enable"])
+        if "net" in data:
+            inputs.add(data["net"])
+        held = held_net(flop)
+        outputs.add(held)
+        flop_d[flop["name"]] = {"new": held}
+        holds.append(f"  assign {escaped(held)} = {escaped(clock['enable'])} ? {verilog_reference(data)} : ~{escaped(state['new'])};")
     if not outputs:
         raise InputError("the plan's new gates drive no register input")
+    inputs -= outputs
     lines = ["module cone(" + ", ".join(escaped(name) for name in sorted(inputs) + sorted(outputs)) + ");"]
     lines += [f"  input {escaped(name)};" for name in sorted(inputs)]
     lines += [f"  output {escaped(name)};" for name in sorted(outputs)]
     lines += [f"  wire {escaped(name)};" for name in sorted(made - outputs - inputs)]
     for cell in plan["cells"]:
-        pins = ", ".join(f".{pin}({escaped(reference.get('net') or reference.get('new'))})"
+        pins = ", ".join(f".{pin}({verilog_reference(reference)})"
                          for pin, reference in sorted(cell["pins"].items()))
         lines.append(f"  {cell['master']} {escaped(cell['name'])} ({pins});")
+    lines += holds
     lines.append("endmodule")
-    return "\n".join(lines) + "\n", sorted(inputs), sorted(outputs)
+    return "\n".join(lines) + "\n", sorted(inputs), sorted(outputs), flop_d
 
 
 def run_yosys(work_dir, liberty_paths, spare_liberty):
@@ -182,10 +225,30 @@ def mapped_gates(work_dir):
                 continue
             if bit not in names or (names[bit].startswith("$") and not name.startswith("$")):
                 names[bit] = name
+    # a port's name, an input's before an output's: an output that abc joined
+    # to an input is that input's layout net
+    for direction in ("output", "input"):
+        for name, port in module["ports"].items():
+            if port["direction"] != direction:
+                continue
+            for bit in port["bits"]:
+                if isinstance(bit, int):
+                    names[bit] = name
+    # outputs that abc left without a gate: the same bit as an input, or a constant
+    input_of_bit = {}
     for name, port in module["ports"].items():
-        for bit in port["bits"]:
-            if isinstance(bit, int):
-                names[bit] = name
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                input_of_bit[bit] = name
+    passed = {}
+    for name, port in module["ports"].items():
+        if port["direction"] != "output":
+            continue
+        bit = port["bits"][0]
+        if isinstance(bit, str):
+            passed[name] = {"constant": bit}
+        elif bit in input_of_bit:
+            passed[name] = {"net": input_of_bit[bit]}
     gates = []
     for name, cell in module["cells"].items():
         if cell["type"].startswith("$scopeinfo"):
@@ -198,7 +261,7 @@ def mapped_gates(work_dir):
             bit = bits[0]
             pins[pin] = {"constant": bit} if isinstance(bit, str) else {"net": names.get(bit, f"$bit{bit}")}
         gates.append({"name": name, "kind": kind, "master": cell["type"], "pins": pins})
-    return gates
+    return gates, passed
 
 
 def main():
@@ -214,17 +277,18 @@ def main():
         os.makedirs(args.work_dir, exist_ok=True)
         spare_liberty = os.path.join(args.work_dir, "spare_kinds.lib")
         write_spare_liberty(args.liberty, spare_liberty)
-        text, inputs, outputs = cone_module(plan)
+        text, inputs, outputs, flop_d = cone_module(plan)
         with open(os.path.join(args.work_dir, "cone.v"), "w") as handle:
             handle.write(text)
         run_yosys(args.work_dir, args.liberty, spare_liberty)
-        gates = mapped_gates(args.work_dir)
+        gates, passed = mapped_gates(args.work_dir)
     except (OSError, ValueError, KeyError, InputError) as error:
         print(f"spare_map: FAIL: {error}")
         return 2
     counts = Counter(gate["kind"] for gate in gates)
     with open(args.out, "w") as handle:
-        json.dump({"inputs": inputs, "outputs": outputs, "gates": gates, "by_kind": dict(sorted(counts.items()))}, handle, indent=1)
+        json.dump({"inputs": inputs, "outputs": outputs, "flop_d": flop_d, "passed": passed, "gates": gates,
+                   "by_kind": dict(sorted(counts.items()))}, handle, indent=1)
     print(f"spare_map: {len(plan['cells'])} plan cells, {len(inputs)} inputs, {len(outputs)} outputs; "
           f"{len(gates)} spare gates: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
     return 0
