@@ -15,8 +15,9 @@ tie net spare_tie_i<island>_<n> of a TIELO cell.
 - Each mapped gate takes the free spare of its kind nearest the centre of
   the cells that it connects: layout nets count at their driver (or, for a
   port's net, the centre of their loads), new nets at the spares and
-  registers on them. Gates are taken in order, the one with the most placed
-  neighbours first, and each assignment fixes the point of its cell.
+  registers on them. Gates are taken in order, the one with the largest
+  share of connections already placed first, and each assignment fixes the
+  point of its cell.
 - Each gate that nothing reads any more stays in place: its inputs join the
   nearest tie net that has room (at most --tie-fanout pins), its outputs are
   cut, so that it becomes a spare.

@@ -192,6 +192,9 @@ def run_yosys(work_dir, liberty_paths, spare_liberty):
         "hierarchy -top cone",
         "flatten",
         "opt",
+        # the hold terms' $mux and $not cells to gates, which abc maps
+        "techmap",
+        "opt",
         "copy cone gold",
         f"abc -liberty {spare_liberty}",
         "opt_clean",
