@@ -2066,3 +2066,271 @@ netlist's logic); without that it stopped on them as registers missing from
 the patched netlist, in a trial on run ``spares-1``'s tree database. The same
 trial planned 50 reused nets (4 refuted and replaced) and the same 17 removed
 gates as run ``eco1``.
+
+ECO 2 (release 1.4)
+-------------------
+
+Release 1.4 adds rule E3 to the function of release 1.2. Ports, latency,
+throughput and every other field and rule stay as they are.
+
+- E3. Bit 1 of control register 46 is ``fail_hold``, reset value 0. Each
+  block keeps its own copy, taken at its ``w_sob`` as ``freeze`` is. Block
+  k's update is dropped for its ``fail`` (E1) only when block k's copy is 1.
+  With ``fail_hold`` 0 the update rule is release 1.1's. E2 (``fail_run`` in
+  record bits 4:0) is the same for both values. A write to register 46 is a
+  configuration change, as every write is (specification, Configuration
+  packets and Adaptation, Update rule).
+
+The change comes as four patches under ``eco/eco2/``, applied after ECO 1's
+four by ``make eco2_copy`` to a copy of the project in ``build/eco2/src``:
+``01-rtl.patch`` (the RTL), ``02-model.patch`` (the reference model and its
+tests), ``03-tests.patch`` (the vector generator, the vectors and the Python
+tests) and ``04-docs.patch`` (the specification and the interface). Each
+applies with ``patch -p1 --fuzz=0``. The frozen RTL in ``rtl/`` and ECO 1's
+patches stay as they are. ``signoff/anthem_mlse_eco2.toml`` judges the copy.
+The layout is to be a metal-only change of ECO 1's final database, built
+from the spare cells of release 1.3. This section is the function part of
+the plan; the subsection Spare mapping is the physical side's.
+
+How the RTL makes the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``u_frm``: a new output register ``cfg_fail_hold`` beside ``cfg_freeze``.
+  The write of address 46 loads ``packet_value[1]`` into it on the enable
+  that loads ``packet_value[0]`` into ``cfg_freeze``, and sets
+  ``cfg_change`` as before. ``rst_core_n`` clears it to 0.
+- ``u_lms``: four new registers ``set_fail_hold[3:0]``, one a block number.
+  Bit ``blk_num`` loads ``cfg_fail_hold`` on the ``clk_div4`` edge that
+  takes ``start_req4``, as the other ``set_*`` copies load and as
+  ``live[blk_num]`` takes ``!cfg_freeze``. They have no reset, as the other
+  ``set_*`` copies: a block's copy is written at its start, before its last
+  quad reads it.
+- ``u_lms``: E1's clear of ``live[quad_num]`` in ``live_next`` takes one more
+  AND term. The condition ``stats_block_ends && stats_block_fail`` becomes
+  ``stats_block_ends && stats_block_fail && set_fail_hold[quad_num]``.
+- ``anthem_mlse``: one new net ``cfg_fail_hold`` from ``u_frm`` to
+  ``u_lms``. No port of ``anthem_mlse`` changes.
+
+The new logic in RTL terms: a 4-to-1 selection of ``set_fail_hold`` by
+``quad_num``, one AND input on the clear term of ``live``, the hold-or-load
+term of ``cfg_fail_hold`` with its synchronous reset, and the load enables
+of ``set_fail_hold``, which are those of the other ``set_*`` copies.
+
+Registers whose next state changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Layout master
+     - Synthesis cell (Yosys type)
+     - Clock
+     - Change and reason
+   * - ``u_lms/live[3:0]``
+     - ``SDFHx1``, as ECO 1 left them
+     - ``$_SDFF_PN0_``
+     - ``clk_div4``
+     - E3: E1's clear term gains ``set_fail_hold[quad_num]``. The flops keep
+       their cell, place and clock.
+
+No other register's next state changes. ``cfg_freeze``, ``cfg_change`` and
+the other ``set_*`` copies keep their logic.
+
+New registers
+~~~~~~~~~~~~~
+
+The clock nets are those of the synthesized netlist of the ECO 2 copy
+(``make synth`` in ``build/eco2/src`` with ``NUM_CORES=4``, the command of
+``make eco_synth`` on ECO 2's copy, at ``10b7b4d``: 76,887 cells, 11,201
+registers against ECO 1's 11,196, and 196 clock gates, as many as run
+``release-1.1``'s clock-gating report counts; no clock gate is new).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Synthesis cell
+     - Clock net
+     - Load
+   * - ``u_frm/cfg_fail_hold``
+     - ``DFFHQNx1`` ``cfg_fail_hold$_SDFFE_PN0P_``
+     - ``clk_core_g``, ``u_frm``'s ``clk``: the ``GCLK`` of
+       ``u_clk/u_gate_core``, timed as clock ``clk_core``. No synthesis clock
+       gate, as for ``cfg_freeze$_SDFFE_PN0P_`` on the same net: the
+       enable drives fewer than 8 flops (``CLOCK_GATE_MIN_FLOPS``,
+       ``flow/config.mk``)
+     - ``D`` is a hold-or-load gate (``OA211x2`` ``_2798_`` with ``BUFx2``
+       ``_2799_`` in that synthesis), whose terms are those of
+       ``cfg_freeze``'s ``D`` (``_1729_``): the write decode and ``rst_n``
+   * - ``u_lms/set_fail_hold[i]``, i = 0 to 3
+     - ``DFFHQNx1`` ``set_fail_hold[i]$_DFFE_PP_``
+     - ``clk_div4`` below the clock gate of block number i's settings
+       (``ICGx1`` ``u_lms/_5510_``, ``_5509_``, ``_5508_``, ``_5507_`` for
+       i = 0 to 3 in that synthesis): the gate that clocks ``set_limit[i]``,
+       ``set_mu_ffe[i]``, ``set_mu_pf[i]``, ``set_occ_min[i]``, ``set_p[i]``
+       and ``set_threshold[i]``, 41 flops, 42 with the new one
+     - ``D`` is ``cfg_fail_hold`` itself; the gate's enable
+       (``start_req4`` and ``blk_num`` = i) is the load
+
+In the layout of release 1.1 ``u_frm``'s configuration registers sit on
+leaves of the ``clk_core`` tree below ``u_clk/u_gate_core/u_icg``
+(``clock_clk_core_leaf_51`` drives ``u_frm/cfg_tap[47]`` in run
+``release-1.1``'s worst func setup path). Which leaf drives
+``u_frm/cfg_freeze`` in ECO 1's final database, and the layout names of the
+four settings gates, are read from that database by the physical side; the
+gates are found by their sinks (``u_lms/set_limit[i][0]$_DFFE_PP_`` and the
+others), whose names synthesis keeps. A spare flop on an ungated
+``clk_div4`` leaf takes the load as a hold term in its ``D`` cone instead
+(``D`` = enable ? ``cfg_fail_hold`` : ``Q``); either form is the same
+register.
+
+Timing of E3
+~~~~~~~~~~~~
+
+Cycle 0 carries block k's ``w_sob``; the edges are those of Timing of E1.
+
+- The copy. The ``clk_div4`` edge that takes ``start_req4`` of block k, 2 to
+  5 cycles after its ``w_sob``, writes ``set_fail_hold[k mod 4]``. A write
+  of register 46 comes between blocks, so ``cfg_fail_hold`` holds from its
+  write through that edge.
+- The use. The edge that clears ``live[k mod 4]`` for block k's ``fail``
+  reads the copy, at the end of cycle 1608 to 1611.
+- The next write of the same bit. Block k+4's start, at cycle 2050 or later:
+  at least 440 core cycles after the use, the margin of E1's clear. An
+  aborted attempt keeps ``blk_num``, so it writes the copy of its own
+  number, which its retry writes again; an attempt of number k mod 4 comes
+  only after block k+3 completes.
+
+Paths and their constraint. ``cfg_fail_hold`` (``u_frm``, ``clk_core``) to
+the ``D`` pins of ``set_fail_hold[3:0]`` (``u_lms``, ``clk_div4``) is a
+core-to-divided crossing, as ``cfg_freeze`` to ``live`` and every
+``cfg_*`` to its ``set_*`` copy are. In ``constraints/anthem_mlse_func.sdc``
+``clk_div4`` is a generated clock of ``clk_core`` (``create_generated_clock
+-source [get_ports clk_core] -edges {1 2 9}`` on
+``u_clk/u_gate_div4/u_icg/GCLK``), and the file has no clock group, false
+path or multicycle path. The crossing is therefore timed as one path from
+each ``clk_core`` launch edge to the next ``clk_div4`` capture edge: one
+core period, 941.2 ps, less the ``clk_div4`` setup uncertainty of 80 ps
+(``set_clock_uncertainty -setup 80``, as run ``release-1.1``'s worst func
+setup path into a ``clk_div4`` register shows), with 10 ps hold
+uncertainty, on-chip variation of 5% on cells and nets, and the clock
+arrivals of both trees. The enables of the four settings gates are the
+existing ones (``start_req4`` and ``blk_num`` from ``u_frm``), whose
+clock-gating checks cross from ``clk_core`` to ``clk_div4`` as before.
+``set_fail_hold[3:0]`` and ``quad_num`` to ``live``'s ``D`` stay inside
+``clk_div4``: one ``clk_div4`` period, 3,764.7 ps.
+
+What shows the function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench compares every output cycle with ``model/anthem_model.py``, which
+``eco/eco2/02-model.patch`` gives the rule E3 (``RELEASE_1_4_RULES``;
+``RELEASE_1_2_RULES`` gives release 1.2). The cases of E3 sit in the vectors
+of runs ``reset`` and ``lms_converge``, written by ``tests/gen_cases.py``
+(``eco/eco2/03-tests.patch``; Test vectors, ECO 2 cases in existing runs,
+in the copy, lists them). Each starts after a reset, from the reset taps, on a channel with
+75% excess gain (``ACQUIRE_CHANNEL``), on which the first blocks count 78
+to 102 errors against ``err_limit`` 64 and fail. ``tests/test_eco2_bench_cases.py``
+checks from the model that each case holds in the generated traffic, and
+that each check fails on a generator changed so that its case does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (run)
+     - Stimulus
+     - Expected (copy, fail, update of each block)
+   * - ``acquire_hold_0`` (``reset``)
+     - ``fail_hold`` 0, its reset value, not written; first ``w_sob`` at
+       divider phase 0
+     - blocks 0 to 3 fail and their updates are applied; blocks pass from
+       block 4 on
+   * - ``acquire_hold_1`` (``reset``)
+     - ``fail_hold`` 1; first ``w_sob`` at phase 1; the second block starts
+       1,700 cycles after the first, so block 0's clear comes while the
+       copies of numbers 1 to 3 still hold ``acquire_hold_0``'s 0
+     - every block fails and every update is dropped; the taps stay at the
+       reset values
+   * - ``hold_change_1`` (``reset``)
+     - ``fail_hold`` 0 taken at block k+1's ``w_sob``, k the last block with
+       1
+     - block k's update is dropped; the failing blocks from k+1 on are
+       applied
+   * - ``hold_change_2``, ``hold_change_3`` (``lms_converge``)
+     - from the reset taps with ``fail_hold`` 1, block k = 0 fails;
+       ``fail_hold`` 0 is taken at block k+2's or k+3's ``w_sob``, before
+       block k+3 completes; first ``w_sob`` at phase 2 and 3
+     - as ``hold_change_1``
+   * - ``reset_clears_hold`` (``lms_converge``)
+     - ``fail_hold`` 1 written and taken by one block and standing at the
+       next reset; no write of ``fail_hold`` after the reset
+     - as ``acquire_hold_0``: the reset sets ``fail_hold`` to 0
+
+ECO 1's cases that mean E1 (``fail_cfg``, ``frozen_fail``, ``abort_in_run``
+and run ``fail_flag``'s E1 part) write ``fail_hold`` 1 with their first
+write, so that their failing blocks' updates are dropped as in release 1.2.
+Runs ``config_inflight``, ``framing`` and ``fail_flag`` give the same
+expected outputs under the rules of releases 1.2 and 1.4.
+
+Runs at ``10b7b4d``:
+
+- ``make eco2_test``: 260 model and script tests pass (83 s).
+- ``make eco2_function`` (``build/signoff/eco2_function``): bench 16 of 16
+  items, twelve runs; coverage 1,379 of 1,396 lines (98.8%) and 499 of 507
+  branches (98.4%), no uncovered point in E3's code; mutants 27 of 30 (90%,
+  one set aside) and 17 of 20 in control logic (85%, two proved
+  equivalent). The draw holds no mutant of E3's code, and its six
+  survivors are release 1.1's 0, 5, 12, 93, 95 and 107 (verification
+  plan, Mutants).
+- ``make eco2_on_eco1`` (``build/eco2/on_eco1``): the ECO 2 copy's bench on
+  ECO 1's RTL passes all twelve runs with vectors generated with
+  ``--rules E1,E2`` from the same stimulus, and with release 1.4's vectors
+  fails runs ``reset`` and ``lms_converge`` with exactly as many mismatches
+  as cycles that differ, 336 and 808, and no check or vector error. The
+  other ten runs have no differing cycle and pass. With the ECO 2 copy's
+  own RTL in place of ECO 1's (``ECO2_ON_ECO1_RTL=build/eco2/src/rtl``) the
+  check fails with 4 problems.
+
+Faults planted by hand in copies of ``build/eco2/src`` (under
+``build/eco2/planted``, never in ``rtl/`` or the patches), each bench run
+twice, from zeros and from all ones (``+verilator+rand+reset+1``); the
+unchanged copy passes all twelve runs both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail (zeros; ones)
+   * - the clear reads ``set_fail_hold[blk_num]``
+     - ``reset``; ``reset``
+   * - ``cfg_fail_hold`` loads ``packet_value[0]``
+     - ``config_inflight``, ``framing``, ``reset``, ``fail_flag``; the same
+   * - the clear term's copy stuck at 0 (release 1.1's rule)
+     - ``config_inflight``, ``framing``, ``reset``, ``fail_flag``; the same
+   * - the clear term's copy stuck at 1 (ECO 1's rule)
+     - ``reset``, ``lms_converge``; the same
+   * - ``cfg_fail_hold`` without its reset
+     - ``lms_converge``; ``reset``, ``lms_converge``
+   * - the clear reads ``cfg_fail_hold`` instead of the copy
+     - none; none
+   * - ``set_fail_hold[blk_num]`` loads on every ``clk_div4`` edge
+     - none; none
+
+Without ``reset_clears_hold`` the fault without reset passed all twelve
+runs from zeros; that case was added for it. The last two faults change no
+east output under the framing rules. A write of register 46 lands between
+blocks, after block k's last sample, and the next ``w_sob`` takes it as a
+configuration change, which clears every live bit of the blocks before it;
+block k's update needs block k+3 to complete, which starts after that
+``w_sob``. So a value that differs from block k's copy at its clear edge
+reaches only a live bit that the change clears anyway. The copy of number
+``blk_num`` can change only until block k completes, since ``blk_num``
+counts completions and no write lands inside a block. This is an argument
+from the specification's framing rules and the two bench runs, not a
+proof. The RTL keeps the per-block copy that the specification states.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The physical side fills this subsection.
