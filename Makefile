@@ -424,8 +424,10 @@ ci:
 	$(call ci_step,scan_flush,$(MAKE) scan_flush)
 
 # everything, from a clean checkout to the sign-off verdicts of the frozen
-# design (signoff/anthem_mlse.toml) and of ECO 1 on its final database
-# (signoff/anthem_mlse_eco1.toml, make eco_signoff in eco/stage.mk)
+# design (signoff/anthem_mlse.toml), of ECO 1 on its final database
+# (signoff/anthem_mlse_eco1.toml, make eco_signoff in eco/stage.mk) and of
+# ECO 2, metal only, on ECO 1's (signoff/anthem_mlse_eco2.toml, make
+# eco2_signoff in eco/eco2_stage.mk)
 # The tool check and the fast tests come before the flow, so that a missing
 # tool or a failing test stops the run in its first minutes.
 # The run writes its figures to runs/signoff.csv, which is committed.
@@ -438,6 +440,7 @@ signoff:
 	scripts/check_tools.sh signoff
 	$(MAKE) test
 	$(MAKE) eco_test
+	$(MAKE) eco2_test
 	$(MAKE) reset_x_rtl
 	$(MAKE) finish
 	$(MAKE) early
@@ -451,6 +454,7 @@ signoff:
 	$(MAKE) spare_report && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	$(MAKE) eco_signoff || exit 1; \
+	$(MAKE) eco2_signoff || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \
 	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
 	  exit 1; \

@@ -12,12 +12,13 @@
 
 HO_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-# Release 1.2 hands off ECO 1's final database (eco/stage.mk); the frozen
-# design's is handed off with HANDOFF_RESULTS=$(RESULTS) and
-# HANDOFF_SIGNOFF=build/signoff/anthem_mlse.
-HANDOFF_RESULTS ?= $(ECO1_FINAL)
+# Release 1.4 hands off ECO 2's final database (eco/eco2_stage.mk); ECO 1's
+# is handed off with HANDOFF_RESULTS=$(ECO1_FINAL) and
+# HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1, the frozen design's with
+# HANDOFF_RESULTS=$(RESULTS) and HANDOFF_SIGNOFF=build/signoff/anthem_mlse.
+HANDOFF_RESULTS ?= $(ECO2_FINAL)
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/anthem_mlse_eco1
+HANDOFF_SIGNOFF ?= build/signoff/anthem_mlse_eco2
 HANDOFF_THREADS ?= 4
 # largest difference between a port slack of a model and of the flat database (ps)
 HANDOFF_MODEL_TOLERANCE ?= 10
