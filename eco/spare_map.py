@@ -186,7 +186,9 @@ def run_yosys(work_dir, liberty_paths, spare_liberty):
         plain = os.path.join(work_dir, f"cells_{index}.lib")
         with open(plain, "w") as handle:
             handle.write(read_text(liberty))
-        reads.append(f"read_liberty -ignore_miss_func {plain}")
+        # a macro's view (bus pins) only as a black box, as netlist_diff.py reads it
+        has_bus = re.search(r"\bbus\s*\(", read_text(liberty)) is not None
+        reads.append(f"read_liberty {'-lib' if has_bus else '-ignore_miss_func'} {plain}")
     script = "; ".join(reads + [
         f"read_verilog {os.path.join(work_dir, 'cone.v')}",
         "hierarchy -top cone",
