@@ -47,7 +47,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan check_floorplan_spares_bad spare_report scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
+.PHONY: check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
 all: place
@@ -285,10 +285,31 @@ clock_report_final: final_database
 # the spare cells of the final database: count and area by kind, each spare
 # flop's clock arrival, and their power against the block's at TT under a
 # default activity (flow/spare_report.tcl)
+# It fails when a spare's supply pin is on no supply net, or when a free
+# spare flop's QN reaches a pin other than a scan SI (flow/spare_report.tcl).
 spare_report: final_database
 	mkdir -p $(CLOCKS)
 	SPARE_REPORT_ODB=$(FINAL_ODB) SPARE_REPORT_SPEF=$(FINAL_SPEF) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
-	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(CLOCKS)/spares_TT.txt
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(CLOCKS)/spares_TT.txt || \
+	  { grep "FAIL" $(CLOCKS)/spares_TT.txt; exit 1; }
+
+# the spare report's checks on the placed database, then on a copy with one
+# spare supply pin cut and a free spare flop's QN on a functional input
+# (tests/cases/spare_report/break_spares.tcl): the first passes, the second
+# fails on exactly those two
+SPARE_REPORT_BAD_ODB = $(MEASURE)/spares_report_bad.odb
+spare_report_bad: placed_database
+	mkdir -p $(MEASURE)
+	SPARE_REPORT_ODB=$(PLACED_ODB) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(MEASURE)/spare_report_placed.txt || \
+	  { grep FAIL $(MEASURE)/spare_report_placed.txt; echo "spare_report_bad: the placed database fails already"; exit 1; }
+	BAD_IN=$(PLACED_ODB) BAD_OUT=$(SPARE_REPORT_BAD_ODB) $(OPENROAD) -exit -no_splash tests/cases/spare_report/break_spares.tcl
+	! SPARE_REPORT_ODB=$(SPARE_REPORT_BAD_ODB) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(MEASURE)/spare_report_bad.txt
+	for line in "supply pins of spares on no supply net of their kind: 1" "FAIL supply: spare_nand2_i00_0/VDD" \
+	            "QN loads other than scan SI pins: 1" "-> spare_inv_i01_0/A"; do \
+	  grep -F -e "$$line" $(MEASURE)/spare_report_bad.txt || { echo "spare_report_bad: no line '$$line'"; exit 1; }; \
+	done
 
 # clock-gating setup and hold of every clock gate, by launch and gate clock,
 # at SS and FF, one corner a session (flow/clock_gating_report.tcl)
@@ -421,6 +442,7 @@ ci:
 	$(call ci_step,early,$(MAKE) early)
 	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)
 	$(call ci_step,check_floorplan_spares_bad,$(MAKE) check_floorplan_spares_bad)
+	$(call ci_step,spare_report_bad,$(MAKE) spare_report_bad)
 	$(call ci_step,scan_flush,$(MAKE) scan_flush)
 
 # everything, from a clean checkout to the sign-off verdicts of the frozen

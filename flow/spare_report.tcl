@@ -77,6 +77,86 @@ if {[llength $spare_names] == 0} {
   puts "FAIL count: no spare cell in $odb_file"
   exit 1
 }
+# checks (the report fails on any miss):
+# - every spare's supply pins are on supply nets of their kind;
+# - every free spare flop (D on a spare tie net) is unobservable in
+#   functional mode: its QN reaches, through buffers only, nothing but SI pins
+#   of scan flops, which scan_en = 0 leaves unread. Sign-off's equiv cannot
+#   decide such registers on the divided trees (signoff/pending); this check
+#   stands in for it.
+proc supply_misses {inst} {
+  set misses {}
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend misses "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $misses
+}
+
+# the input pins that a net reaches through single-input buffers
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set found [concat $found [loads_through_buffers [$output getNet]]]
+        continue
+      }
+    }
+    lappend found $iterm
+  }
+  return $found
+}
+
+set supply_missing {}
+set free_flops 0
+set observable {}
+foreach name $spare_names {
+  set inst [$block findInst $name]
+  set supply_missing [concat $supply_missing [supply_misses $inst]]
+  if {![string match spare_dff* $name]} {
+    continue
+  }
+  set data_net [[$inst findITerm D] getNet]
+  if {$data_net eq "NULL" || ![string match spare_tie_* [$data_net getName]]} {
+    continue
+  }
+  incr free_flops
+  set output_net [[$inst findITerm QN] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  foreach load [loads_through_buffers $output_net] {
+    set load_master [[[$load getInst] getMaster] getName]
+    if {[[$load getMTerm] getName] ne "SI" || ![string match SDFH* $load_master]} {
+      lappend observable "$name -> [[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+}
+puts "spare_report: supply pins of spares on no supply net of their kind: [llength $supply_missing]"
+puts "spare_report: free spare flops (D tied): $free_flops; QN loads other than scan SI pins: [llength $observable]"
+set check_failed 0
+if {[llength $supply_missing] > 0} {
+  puts "FAIL supply: [lrange $supply_missing 0 4]"
+  set check_failed 1
+}
+if {[llength $observable] > 0} {
+  puts "FAIL observable: [lrange $observable 0 4]"
+  set check_failed 1
+}
+
 set total_area 0.0
 foreach kind [lsort [dict keys $kinds]] {
   set total_area [expr {$total_area + [dict get $areas $kind]}]
@@ -109,3 +189,9 @@ foreach {label names} [list gates_and_ties $gate_names flops $flop_names] {
   puts [format "spare_report: %s power %.4f mW (internal %.4f, switching %.4f, leakage %.4f)" $label \
     [expr {($internal + $switching + $leakage) * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
 }
+
+if {$check_failed} {
+  puts "spare_report: FAIL"
+  exit 1
+}
+puts "spare_report: PASS"

@@ -198,6 +198,9 @@ proc spares_insert {} {
   set core_x1 [ord::dbu_to_microns [$core xMax]]
   set core_y1 [ord::dbu_to_microns [$core yMax]]
   set row_height 0.27
+  # cells and nets to set dont_touch after global_connect
+  set held_insts {}
+  set held_nets {}
 
   # the trees' root nets and the scan enable
   set roots [dict create]
@@ -489,14 +492,13 @@ proc spares_insert {} {
       foreach iterm [lrange $tie_pins [expr {$n * $::spares::tie_fanout}] [expr {($n + 1) * $::spares::tie_fanout - 1}]] {
         $iterm connect $net
       }
-      $tie setDoNotTouch 1
-      $net setDoNotTouch 1
+      lappend held_insts $tie
+      lappend held_nets $net
     }
-    # dont_touch once connected: odb refuses to connect a dont_touch instance
     foreach entry $instances {
       lassign $entry kind instance
       if {![string match dff* $kind]} {
-        $instance setDoNotTouch 1
+        lappend held_insts $instance
       }
     }
 
@@ -512,6 +514,17 @@ proc spares_insert {} {
       $tag $island_x $island_y $group_size [dict get $counts dffcore] [dict get $counts dffdiv2] \
       [dict get $counts dffdiv4] [join $flop_kinds {, }] $tie_count]
     incr island
+  }
+  # supply pins: the cells come after the floorplan's global_connect, so
+  # their VDD and VSS join the supply nets here (release 1.3 had them on no
+  # net: sign-off's grid and ir checks failed on 3,744 pins)
+  global_connect
+  # dont_touch once connected: odb refuses to connect a dont_touch instance
+  foreach instance $held_insts {
+    $instance setDoNotTouch 1
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
   }
   set total 0
   foreach {kind count} $totals {
