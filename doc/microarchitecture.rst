@@ -2333,4 +2333,173 @@ proof. The RTL keeps the per-block copy that the specification states.
 Spare mapping
 ~~~~~~~~~~~~~
 
-The physical side fills this subsection.
+ECO 2 is a scripted stage of make on ECO 1's final database
+(``eco/eco2_stage.mk``, ``make eco2_stage``). It changes connections only:
+no cell is created, removed, moved or resized, and fill stays. The figures
+of this subsection are those of run ``eco2-trial``: the stage at ``p_eco2``
+on the ECO 1 database that ECO 1's stage built from run
+``release-1.3-try``'s frozen database (commit ``4542f61``). The release run
+builds them again; ``runs/eco2.rst`` gives its figures.
+
+The steps:
+
+1. ``make eco2_synth``: the ECO 2 copy synthesized with the frozen script.
+2. ``eco/netlist_diff.py --prefix eco2`` against ECO 1's synthesized
+   netlist, planned on ECO 1's final netlist and DEF (``diff.txt``,
+   ``plan.json``).
+3. ``eco/spare_map.py``: the plan's gates, and for each new flop whose
+   synthesized clock gate is not its tree's root gate its enable term
+   ``D' = ENA ? D : Q``, mapped by Yosys' abc onto the spare kinds and
+   proved equal to the plan's gates (``mapped.json``).
+4. ``eco/spare_assign.py``: the spare cell of each flop and gate, the
+   tie nets of the gates left unread (``assign.json``, ``assign.tcl``,
+   ``alias.json``, ``spares.txt``).
+5. ``flow/eco2/edit.tcl``: the connections by metal. Then the check: the
+   edited netlist against the ECO 2 synthesis, every register and output
+   simulated (the used spare flops by the registers that they stand for,
+   ``--alias``, in their effective next state), ``u_lms/live[3:0]`` proved
+   by SAT.
+6. ``flow/eco2/route.tcl``: the touched nets routed again incrementally, as
+   ECO 1's route step does.
+7. The measure: hold in func and shift at FF and SS and slew at SS on the
+   extracted route (``flow/eco_route_hold.tcl``, margin 5 ps, slew limit
+   300 ps). A miss stops the stage: a metal-only ECO has only spare buffers
+   to repair with, and the plan would have to place them first.
+8. The final database, DEF, netlist, parasitics and GDS, and the GDS
+   layers that differ from ECO 1's (``eco/gds_layers.py``).
+
+What the plan changes (run ``eco2-trial``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Detail
+   * - Registers rewired
+     - 4
+     - ``u_lms/live[0]`` and ``live[2]`` at their ``D``; ``live[1]`` and
+       ``live[3]`` at the head of the buffer chain that feeds only their
+       ``D`` (ECO 1's ``u_lms/eco1_18_5500/A``, ``u_lms/eco1_30_3467/A``)
+   * - Planned gates (synthesis masters)
+     - 31
+     - 25 in ``u_lms`` (the four ``live`` cones again from the first nets
+       that the layout has, 33 layout nets reused, each proved equal by
+       SAT, 1 candidate refuted), 6 in ``u_frm`` (``cfg_fail_hold``'s load
+       and reset term)
+   * - Spare gates used
+     - 61
+     - NOR2 15, NAND2 13, INV 12, AOI21 11, OAI21 10 (abc on the spare
+       kinds, with the four enable terms)
+   * - Spare flops used
+     - 5
+     - one ``dffcore``, four ``dffdiv4`` (table below)
+   * - Gates left unread, tied off
+     - 25
+     - all in ``u_lms``: the old ``live`` cones, 18 of them ECO 1's
+       ``eco1_*`` gates. Their inputs join the nearest spare tie net with
+       room (at most 16 pins a net, none over), their outputs are cut; 17
+       nets go with them. They stay in place and become spares of their
+       masters.
+   * - Nets whose pins change
+     - 157
+     - 96 layout nets and 61 new nets (``spares.txt``); 140 after the edit,
+       since the 17 nets of the tied-off gates go
+
+The new registers, each on the free spare flop of its tree nearest the
+centre of the placed cells that it connects (``near`` in the plan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop (island)
+     - Distance from the centre
+     - ``D``
+   * - ``u_frm/cfg_fail_hold``
+     - ``spare_dffcore_i05_1`` (05)
+     - 7.72 um
+     - the load and reset term, as synthesis gives it: the synthesized
+       register has no clock gate, so the spare on the ``clk_core`` root
+       takes its ``D`` as it stands
+   * - ``u_lms/set_fail_hold[0]``
+     - ``spare_dffdiv4_i14_0`` (14)
+     - 11.77 um
+     - ``_2078_ ? cfg_fail_hold : Q``: the enable of the settings gate
+       ``u_lms/_5612_`` held in ``D``
+   * - ``u_lms/set_fail_hold[1]``
+     - ``spare_dffdiv4_i15_1`` (15)
+     - 29.81 um
+     - the same with ``_5611_``'s enable ``_2079_``
+   * - ``u_lms/set_fail_hold[2]``
+     - ``spare_dffdiv4_i15_0`` (15)
+     - 30.29 um
+     - the same with ``_5610_``'s enable ``_2080_``
+   * - ``u_lms/set_fail_hold[3]``
+     - ``spare_dffdiv4_i16_0`` (16)
+     - 30.56 um
+     - the same with ``_5609_``'s enable ``_2081_``
+
+Each used spare flop stays on its leaf and its scan chain: its ``QN`` net,
+the chain's link to the next flop's ``SI``, now also feeds the ECO's gates,
+and its ``SE`` stays on ``scan_en``. Shift mode therefore shifts through it
+as before, and a capture loads the new function; no test coverage is lost.
+The enable term gives the root-hung flop the synthesized register's load
+on the same ``clk_div4`` edges; with ``scan_en`` 1 the scan mux takes
+``SI`` as the gated register's clock would. No spare flop moves to another
+clock net, so the trees keep their cells, places and sinks.
+
+The gates by island (island centre at its first tie cell, um): 13 at
+(70.7, 31.6) 22, 14 at (72.5, 45.9) 19, 16 at (99.7, 28.6) 11, 17 at
+(97.4, 43.5) 4, 05 at (47.1, 46.4) 2, 08 at (51.2, 65.6) 2, 18 at (65.6,
+64.5) 1. Every spare lies within 30.56 um (Manhattan) of the centre of the
+cells that it connects, 11.72 um on average; the stage's reach is 40 um,
+as in the spare plan. ``u_lms/live[3:0]`` sit at (77.8 to 78.8, 33.5 to
+35.4) and ``cfg_freeze`` at (75.3, 34.3), between islands 13 and 14.
+
+Spares near the logic. After ECO 2, island 13 has no NAND2, AOI21 or
+OAI21 left and island 14 no AOI21 or OAI21; islands 16 and 17 keep most of
+theirs, and every other island keeps its full mix (``spares.txt``, spares
+left by island). A further change to ``live``'s logic would reach 25 um
+or more, to islands 16, 17 and 18, or use the 25 tied-off gates (AND3 4,
+OA211 4, NAND2 3 and others) beside it. Where the reach of 40 um does not
+suffice, ``spare_assign.py`` stops with the spare and its distance, before
+any edit; the plan then restructures the logic onto kinds that are there.
+
+New paths and their expected timing. The only crossing is
+``cfg_fail_hold`` (``clk_core``) to the enable terms of
+``set_fail_hold[3:0]`` (``clk_div4``): the spare flop in island 05, an
+inverter, about 30 um of wire to islands 13 to 16, an AOI21 or OAI21 pair,
+and the ``D`` of the spare ``dffdiv4`` flop. The budget at SS is one core
+period less the 80 ps setup uncertainty, 861 ps; four gate stages and the
+wire come to well under 300 ps, so setup at SS keeps more than 500 ps.
+Hold at FF: the path has at least the flop's clock-to-output and two gate
+stages, against the 10 ps hold uncertainty and the skew between a
+``clk_core`` leaf and a ``clk_div4`` leaf. ``set_fail_hold`` and
+``quad_num`` to ``live`` stay inside ``clk_div4``. The measure of run
+``eco2-trial`` on the extracted route found no endpoint under 5 ps of hold
+at FF or SS in func or shift mode and no net over 300 ps of slew at SS,
+with no buffer; sign-off's slack check gives the slacks per mode and
+corner (``runs/eco2.rst``).
+
+The ``[frozen]`` keep list of ``signoff/anthem_mlse_eco2.toml``:
+``base_layers`` (every cell in its place, fill too), ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``. It has no exception: no cell
+is added, removed, moved or resized, and no spare flop changes clock net.
+
+The ECO's goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Goal
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - 0 each
+   * - ``nets_rerouted``
+     - 140 touched nets, and the neighbours that the router moves (ECO 1
+       on the release 1.2 base: 164 at sign-off for at most 206 edited
+       nets)
+     - at most 200: the 140 and 60 neighbours (43%)

@@ -67,8 +67,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets_rerouted: 60 for now, until the ECO 2 plan derives the bound from the
-# spare cells it uses and the nets it rewires
+# nets_rerouted: the 140 nets that the edit touches and 60 neighbours that
+# the router may move (ANTHEM-MLSE microarchitecture, ECO 2, Spare mapping)
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 200

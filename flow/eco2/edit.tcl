@@ -188,9 +188,17 @@ if {[llength $undriven] > 0} {
   error "edit: [llength $undriven] nets without exactly one driver, among them [lrange $undriven 0 4]"
 }
 
-# every changed cell dont_touch again, so that no repair sizes or removes it
+# every changed cell dont_touch again, so that no repair sizes or removes it,
+# and every spare tie net, as flow/spares.tcl made them
 foreach inst [lsort -unique $changed_insts] {
   $inst setDoNotTouch 1
+}
+set tie_nets 0
+foreach net [$block getNets] {
+  if {[string match spare_tie_* [$net getName]]} {
+    $net setDoNotTouch 1
+    incr tie_nets
+  }
 }
 
 if {[llength [$block getInsts]] != $start_insts} {
@@ -198,6 +206,7 @@ if {[llength [$block getInsts]] != $start_insts} {
 }
 
 set touched [eco_touched_nets]
+puts "edit: $tie_nets spare tie nets dont_touch"
 puts "edit: [llength $eco_spare_flops] spare flops and [llength $eco_spare_gates] spare gates connected, [llength $eco_spare_rewires] registers rewired, [llength $eco_spare_dead] gates tied off; $moved_pins pins moved, [llength $touched] nets touched, $destroyed_nets nets removed"
 
 eco_write_record $record_file [list \
