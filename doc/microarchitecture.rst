@@ -2398,13 +2398,13 @@ What the plan changes (run ``eco2-trial``):
      - 25
      - all in ``u_lms``: the old ``live`` cones, 18 of them ECO 1's
        ``eco1_*`` gates. Their inputs join the nearest spare tie net with
-       room (at most 16 pins a net, none over), their outputs are cut; 17
-       nets go with them. They stay in place and become spares of their
-       masters.
+       room (at most 16 pins a net, none over), their outputs are cut; their
+       25 output nets go. They stay in place, dont_touch, with the property
+       ``eco_tied_spare``, and become spares of their masters.
    * - Nets whose pins change
      - 157
-     - 96 layout nets and 61 new nets (``spares.txt``); 140 after the edit,
-       since the 17 nets of the tied-off gates go
+     - 96 layout nets and 61 new nets (``spares.txt``); 132 after the edit,
+       since the 25 output nets of the tied-off gates go
 
 The new registers, each on the free spare flop of its tree nearest the
 centre of the placed cells that it connects (``near`` in the plan):
@@ -2499,7 +2499,7 @@ The ECO's goals:
      - 0
      - 0 each
    * - ``nets_rerouted``
-     - 140 touched nets, and the neighbours that the router moves (ECO 1
+     - 132 touched nets, and the neighbours that the router moves (ECO 1
        on the release 1.2 base: 164 at sign-off for at most 206 edited
        nets)
-     - at most 200: the 140 and 60 neighbours (43%)
+     - at most 200: the 132 and 68 neighbours (52%)

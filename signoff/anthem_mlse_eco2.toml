@@ -67,7 +67,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets_rerouted: the 140 nets that the edit touches and 60 neighbours that
+# nets_rerouted: the 132 nets that the edit touches and 68 neighbours that
 # the router may move (ANTHEM-MLSE microarchitecture, ECO 2, Spare mapping)
 [[goal]]
 figure = "nets_rerouted"

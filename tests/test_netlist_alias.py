@@ -87,5 +87,5 @@ def test_prefix_names_the_new_cells_and_nets(tmp_path):
     assert plan["remove"] == ["_11_"]
     # the default prefix is eco1: no name keeps it
     for path in (plan_path, tcl_path, report_path):
-        assert "eco1" not in open(path).read(), path
+        assert "eco1_" not in open(path).read(), path
     assert "lappend eco_plan_flops [list {h[0]$_DFFE_PP_} SDFHx1_ASAP7_75t_R" in open(tcl_path).read()

@@ -165,6 +165,25 @@ foreach gate $eco_spare_dead {
   lappend changed_insts $inst
 }
 
+# the tied-off gates carry the property eco_tied_spare, so that a later ECO
+# finds them by query beside the spare_* cells
+foreach gate $eco_spare_dead {
+  set inst [find_inst_or_fail [lindex $gate 0]]
+  if {[odb::dbBoolProperty_find $inst eco_tied_spare] eq "NULL"} {
+    odb::dbBoolProperty_create $inst eco_tied_spare 1
+  }
+}
+
+# nets left without a pin go (a tied-off gate's output net whose readers
+# were tied-off gates too)
+foreach net [eco_touched_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    release $net
+    odb::dbNet_destroy $net
+    incr destroyed_nets
+  }
+}
+
 # no net may be left with loads and no driver
 set undriven {}
 foreach net [eco_touched_nets] {
