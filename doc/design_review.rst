@@ -856,3 +856,412 @@ and 20 um leaf bound; the scan stitch, which takes every ``SDFH`` flop by
 its tree; and the reach for ECO 1 and for a ``u_lms`` fix on
 ``clk_div4``. Insertion and skew of the trees with the added sinks are not
 shown by this review; the release 1.3 run's clock report gives them.
+
+ECO 2 (release 1.4)
+-------------------
+
+The ECO 2 plan (microarchitecture, ECO 2 (release 1.4), with its subsection
+Spare mapping) was reviewed from the requirements, the specification and the
+interface specification with ECO 2's patch, the plan's section Spare cells
+(release 1.3) for the spare cells, and the two reports of run
+``eco2-trial`` that the plan cites: the spare assignment (``spares.txt``)
+and the netlist difference (``diff.txt``). No RTL, script or patch was read,
+and no flow, bench or test ran. Delay figures are the plan's own (run
+``release-1.1``'s clock reports, Liberty at 20 ps input slew without the
+derate) and are estimates. Cycle numbers count from block k's ``w_sob``.
+The state column says "closed" where the plan already holds the fix, and
+"open" where the plan, a patch, a script, the sign-off configuration or a
+run must follow.
+
+The eight cases below were worked through the plan. The last column names
+the findings that each verdict rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 56 15
+
+   * - Case
+     - Verdict
+     - Text that decides it
+     - Findings
+   * - 1. ``fail_hold`` written in the same packet as taps
+     - holds
+     - The address wraps at 64, so one packet from address 46 writes
+       register 46, passes 47 to 63 (not in the table, ignored) and writes
+       taps 0 to 22, 41 value pairs in all. Every write belongs to the next
+       block, and at its ``w_sob`` the taps are replaced and the block takes
+       its copy of ``fail_hold`` (specification, Configuration packets).
+       ``cfg_fail_hold`` loads on the enable that loads ``cfg_freeze`` and
+       sets ``cfg_change`` as before (plan, How the RTL makes the change).
+       The spare cone keeps that decode (``u_frm/_0635_`` and ``_0698_`` in
+       the difference report). The change drops the updates of the blocks
+       that started before that ``w_sob``.
+     - none
+   * - 2. ``fail_hold`` changed while blocks k to k+3 are in flight
+     - holds
+     - A write taken after block k's ``w_sob`` and before block k+3
+       completes does not change block k's copy, and as a configuration
+       change it drops block k's update (specification, Adaptation, Update
+       rule). The copy of number k mod 4 is written again only at block
+       k+4's start (plan, Timing of E3). Block k's clear comes by the edge
+       at the end of cycle 1611 and that start at cycle 2050 or later. Both
+       are ``clk_div4`` edges, so they lie at least 440 cycles apart. Cases
+       ``hold_change_1`` to ``hold_change_3`` carry it.
+     - E2R-6: the copy itself reaches no east output
+   * - 3. ``freeze`` and ``fail_hold`` both 1
+     - holds with a condition
+     - A frozen block's update is not computed, and ``live[blk_num]`` takes
+       ``!cfg_freeze``, 0, at the block's start, so the new clear term acts
+       on a bit that is already 0. Under both rules ``bank_j`` and ``p`` are
+       those of a frozen block, and ``fail_run`` counts the block
+       (specification, Update rule and East output). The text says two
+       different things about the update.
+     - E2R-1
+   * - 4. A reset in a run of failing blocks
+     - holds
+     - A reset clears all configuration to its reset values, so
+       ``fail_hold`` is 0, and it clears ``fail_run`` (specification, Reset
+       and East output). ``rst_core_n`` clears ``cfg_fail_hold``, and the
+       spare cone keeps that term (input C of ``u_frm/eco2_33_2798``). The
+       copies have no reset, but each block writes its own at cycle 2 to 5
+       and its clear reads it at cycle 1608 to 1611, and the reset clears
+       ``live``.
+     - E2R-2, E2R-9
+   * - 5. The first block after a reset
+     - holds with a condition
+     - The west port takes words from cycle r + 24, after the release at
+       r + 17 to r + 20 (specification, Reset). The first block writes its
+       copy before its clear reads it. Case ``acquire_hold_1`` shows that
+       the clear reads number 0's copy while numbers 1 to 3 still hold
+       older values. No E3 case is named whose write of register 46 is the
+       first word taken after the reset.
+     - E2R-3
+   * - 6. Shift mode through a used spare flop
+     - holds with a condition
+     - Each used flop keeps its clock net, its ``SE`` on ``scan_en`` and
+       its place in its chain, and its ``QN`` stays the chain's link while
+       it also drives the ECO's gates (plan, Spare mapping). In shift the
+       scan mux takes ``SI`` and the ``D`` cone is not read. In capture the
+       root-hung ``ENA ? D : Q`` loads what the gated register loads, since
+       ``scan_en`` opens the settings gate only in shift. The claim on test
+       coverage and the equivalence of the five registers rest on no run.
+     - E2R-4, E2R-5, E2R-6
+   * - 7. Hold at FF on the new connections without a new buffer
+     - holds with a condition
+     - Run ``eco2-trial``'s measure on the extracted route found no
+       endpoint under 5 ps of hold at FF or SS in func or shift mode, with
+       no buffer (plan, Spare mapping). Each copy's own hold term runs from
+       one flop's ``QN`` to its own ``D`` through two gates and has no
+       skew. The plan names one crossing of several, gives no clock
+       arrival or slack, picked the spare flops by distance, and has no
+       repair if the release run misses.
+     - E2R-7, E2R-8, E2R-9
+   * - 8. Not enough spares of a kind near the logic
+     - fault
+     - ``spare_assign.py`` stops before any edit and the logic is then
+       restructured onto kinds that are there (plan, Spare mapping). The
+       plan's account of what is left contradicts the report's spares left
+       by island, gives no answer for flops, and counts tied-off gates that
+       the spare scripts cannot find.
+     - E2R-10, E2R-11
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 22 7 23 18 12
+
+   * - Id
+     - Case
+     - Fault
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - E2R-1
+     - 3. ``freeze`` and ``fail_hold`` both 1 in one block's copy, and the
+       block fails
+     - The specification's Update rule says that a frozen block's update
+       "is not computed", and that with ``fail`` 1 and ``fail_hold`` 1 it
+       "is computed and never applied". Both sentences apply to this block.
+       The outcome at the ports is the same, but the text that gives the
+       function bit for bit states two things. The plan names
+       ``frozen_fail`` among the cases that write ``fail_hold`` 1 with their
+       first write, and does not say whether its write of ``freeze`` keeps
+       bit 1 (value 3) or clears it (value 1).
+     - low
+     - The specification patch states that a frozen block computes no
+       update whatever its copy of ``fail_hold``, and that ``fail_hold``
+       acts on blocks that were not frozen. The plan gives the value that
+       ``frozen_fail`` writes to register 46 with ``freeze``.
+     - bench case ``frozen_fail`` with register 46 written as 3
+     - open
+   * - E2R-2
+     - 4. A reset in a run of failing blocks (found by the plan's planted
+       faults, not by the review)
+     - A ``cfg_fail_hold`` without its reset passed all twelve runs from
+       zeros. A ``fail_hold`` of 1 then outlives the reset and drops the
+       updates of the failing blocks of the acquisition after it.
+     - medium
+     - Case ``reset_clears_hold``: ``fail_hold`` 1 taken by one block and
+       standing at the next reset, and no write after it. In the layout the
+       spare cone of ``cfg_fail_hold`` takes ``rst_core_n``.
+     - run ``lms_converge`` fails with the planted fault from zeros, and
+       runs ``reset`` and ``lms_converge`` fail from all ones
+     - closed: the case is in run ``lms_converge`` at ``10b7b4d``
+   * - E2R-3
+     - 5. The first block after a reset, and an access in the first cycle
+       after it
+     - The requirements ask for an access in the first cycle after each
+       reset ends. The E3 cases give the divider phase of their first
+       ``w_sob`` but not its cycle, and ``reset_clears_hold`` writes nothing
+       after its reset. No case is named whose packet to register 46 starts
+       with the word of cycle r + 24 (``PORT_READY``). Whether the reset of
+       ``reset_clears_hold`` comes inside a block is not stated either.
+     - low
+     - The plan names the E3 case whose packet to register 46 starts in
+       cycle r + 24, or the tests patch adds one to run ``reset``: that
+       packet writes ``fail_hold`` 1, and the failing first block's update
+       is dropped. The plan states when ``reset_clears_hold``'s reset comes.
+     - run ``reset``
+     - open
+   * - E2R-4
+     - 6. Shift mode and test coverage through a used spare flop
+     - The plan says that a capture loads the new function and that "no
+       test coverage is lost". No run of the project measures capture
+       coverage (Spare cells (release 1.3), Connections), so the claim rests
+       on no figure. The stage's steps name no scan shift simulation on
+       ECO 2's netlist, which is the run that shows shift through the five
+       used flops. Their ``QN`` nets now carry the ECO's loads besides the
+       next flop's ``SI``: the hold term of their own ``D`` and the cones of
+       ``live``, up to 30.56 um from the centre of each flop's connections.
+     - low
+     - The plan says what is shown: shift through every chain on ECO 2's
+       final netlist, with each chain's length as in ECO 1's chain plan. It
+       says that capture coverage is not measured.
+     - the scan shift simulation through every chain (``make scan_flush``)
+       on ECO 2's final netlist
+     - open
+   * - E2R-5
+     - 6 and 7. Sign-off's equivalence on registers whose name and clock the
+       spare form changes
+     - The five new registers of the RTL are ``spare_dffcore_i05_1``
+       (``u_frm/cfg_fail_hold``) and ``spare_dffdiv4_i14_0``, ``_i15_1``,
+       ``_i15_0`` and ``_i16_0`` (``u_lms/set_fail_hold[0]`` to ``[3]``) in
+       the layout. The last four sit on the ``clk_div4`` root with their
+       settings gate's enable in ``D``. The synthesized registers hang below
+       ``u_lms/_5612_`` to ``_5609_`` (synthesis ``_5510_`` to ``_5507_``).
+       The stage's own check pairs them through ``alias.json``. The plan
+       does not say how sign-off's equivalence check pairs them, or what it
+       gives.
+     - medium
+     - The plan states how sign-off's equivalence check pairs the five RTL
+       registers with the spare flops that hold them, from the assignment's
+       alias list, and gives the result. A miss stands in
+       ``signoff/pending`` with its figure. A rename of the five spare
+       instances would change the names of base cells, which the plan
+       would then have to square with its ``[frozen]`` goals.
+     - sign-off's equivalence check on ECO 2's final netlist
+     - open
+   * - E2R-6
+     - 2 and 6. The hold terms of the four root-hung copies
+     - The bench cannot see a copy that loads on every ``clk_div4`` edge,
+       nor a clear that reads ``cfg_fail_hold`` instead of the copy: with
+       either planted fault no run fails, from zeros or from all ones (plan,
+       What shows the function). A hold term wired wrong in the spare form,
+       with its enable stuck at 1 or taken from another settings gate, is
+       such a fault. Step 5 proves only ``u_lms/live[3:0]`` by SAT and
+       compares the five used spare flops by random simulation, and the
+       difference report says that equal signatures are not a proof. No
+       check proves the four hold terms or the cone of
+       ``cfg_fail_hold``'s ``D``.
+     - medium
+     - Step 5 proves each aliased register's next state by SAT: the spare
+       flop's ``D`` cone against ``ENA ? D : Q`` of the synthesized
+       register, with ``ENA`` the enable of its settings gate (1 for
+       ``cfg_fail_hold``). A copy of the edit with one hold term's enable
+       tied to 1 is seen to fail that proof once.
+     - step 5 of the stage on run ``eco2-trial``'s database and on the
+       release run
+     - open
+   * - E2R-7
+     - 7. The ``clk_core`` to ``clk_div4`` crossing and its register pairs
+     - The plan names one crossing, ``cfg_fail_hold`` to the four copies.
+       The hold terms also take the settings gates' enables
+       (``u_lms/_2078_`` to ``_2081_``), which ``start_req4`` and
+       ``blk_num`` of ``u_frm`` launch on ``clk_core``. Before the ECO these
+       ended at clock gate ``ENA`` pins, outside the 80 ps limit; now they
+       reach four ``clk_div4`` register ``D`` pins and form new crossing
+       pairs under it. The copies capture on ungated ``clk_div4`` leaves in
+       islands 14 to 16, not on the settings gates' leaves
+       (``clock_clk_div4_gate28_leaf_1`` and the others of the difference
+       report) that the existing ``cfg_*`` to ``set_*`` pairs use. The flops
+       were picked by distance, and the report gives no clock arrival,
+       while the spare rule (Spare cells (release 1.3), Connections, Hold
+       and Crossings) reads both ends' arrival first and lists the new
+       pairs. By run ``release-1.1``'s clock reports a new pair can reach
+       91.2 ps at SS. At FF the worst pair (82.1 ps) needs about 67 ps of
+       data delay beyond clock to ``QN``, while an ``INVx1`` and an AOI21 or
+       OAI21 pair give about 27 ps before the wire, at the inverter's 9 ps a
+       stage. The trial measured no endpoint under 5 ps, so its arrivals
+       are closer, but the plan gives neither the arrivals nor the slacks.
+     - medium
+     - ``spare_assign.py`` reads each candidate flop's clock arrival at SS
+       and FF from ECO 1's final database, with the arrival of each launch
+       register of its ``D`` cone and each capture register of its ``QN``,
+       and refuses a candidate with a pair over 80 ps. ``spares.txt`` lists
+       the pairs. The plan lists the paths (``cfg_fail_hold``,
+       ``start_req4`` and ``blk_num[1:0]`` to the four copies, the copies to
+       ``live[3:0]``) with the trial's slacks.
+     - the project's clock report (crossing pairs); sign-off's skew check
+       and hold at FF in func and shift mode on ECO 2's final database
+     - open
+   * - E2R-8
+     - 7. A hold miss on the release run
+     - Step 7 stops the stage on a miss, since "a metal-only ECO has only
+       spare buffers to repair with, and the plan would have to place them
+       first". The spares are placed: every island holds 8 ``INVx1``, 2
+       ``BUFx4f`` and 1 ``BUFx12f``, and after ECO 2 the report lists INV
+       372, BUF4 96 and BUF12 48 free. The spare rule repairs hold by metal
+       with spare INV pairs and ``BUFx4f`` cells. The release run builds the
+       base again, so its arrivals can differ from the trial's, and a miss
+       there leaves release 1.4 with no database and no planned fix.
+     - medium
+     - On a miss step 7 connects spare INV pairs or ``BUFx4f`` cells from
+       islands within 40 um of the endpoint into the short path (about
+       18 ps a pair and 16 ps a buffer at FF), or the assignment picks
+       another spare flop by arrival (E2R-7). It then measures again and
+       stops only where no spare fits.
+     - step 7 of the release run; the ECO 2 run record
+     - open
+   * - E2R-9
+     - 7. Existing nets that take new loads
+     - The reset term of ``cfg_fail_hold`` connects to the net named
+       ``rst_core_n`` (input C of ``u_frm/eco2_33_2798``). The rule that
+       reuses "the first nets that the layout has" takes that net at the
+       root of the core reset's buffering, while the spare rule taps the
+       reset "from the nearest branch of that net". The report gives
+       neither the branch nor the wire that it adds. The settings gates'
+       enables ``_2078_`` to ``_2081_`` also gain hold-term pins in islands
+       14 to 16. Step 7 measures hold and slew only. Setup on the existing
+       paths through these nets (every ``clk_core`` register's synchronous
+       reset, and the four clock-gating checks, with 435.7 ps of setup
+       slack at SS in run ``release-1.0``) is first seen at sign-off, where
+       a metal-only ECO can only change the tap.
+     - medium
+     - The plan taps ``rst_core_n`` at the buffered branch nearest the
+       spare cone, proved equal by SAT like the other reused nets.
+       ``spares.txt`` lists each reused layout net with the wire and pins
+       that it gains. Step 7 also measures setup at SS on the paths through
+       those nets.
+     - step 7's setup line; sign-off's setup check at SS on ECO 2's final
+       database
+     - open
+   * - E2R-10
+     - 8. Not enough spares of a kind near the logic
+     - The plan says that islands 16 and 17 keep most of their spares and
+       that every other island keeps its full mix. The report's spares left
+       by island shows island 16 with OAI21 0 of 3, NOR2 4 of 8 and NAND2 4
+       of 6, and islands 05 (INV 7, NAND2 5, one ``spare_dffcore``), 08
+       (INV 6), 15 (no ``spare_dffdiv4``) and 18 (AOI21 3) below their mix.
+       Islands 13, 14, 16 and 17 lie 10 to 28 um from ``live[3:0]`` (78.3,
+       34.4 um) and keep AOI21 6, OAI21 2, NAND2 12, NOR2 17 and INV 23,
+       against 16, 12, 24, 32 and 32 before ECO 2 and the AOI21 11 and OAI21
+       10 that ECO 2 used. A further change of ECO 2's size on ``live``'s
+       logic does not fit in them. Of the five ``spare_dffdiv4`` in islands
+       14 to 16 one is left (island 16). The other ten free ``clk_div4``
+       flops are in islands 00, 02, 03, 06, 09 and 10, whose distance the
+       plan does not give. Restructuring onto other kinds does not replace
+       a flop.
+     - low
+     - The plan corrects the text. ``spares.txt`` gives the spares of each
+       kind and each flop clock left within 40 um of the registers that ECO
+       2 changed, and the plan says what a further need of ``clk_div4``
+       flops does (a spare flop beyond 40 um with its hop timed, or an
+       all-layer ECO).
+     - ``spares.txt`` of the release run
+     - open
+   * - E2R-11
+     - 8. The 25 tied-off gates as spares
+     - The plan counts the 25 gates that nothing reads as spares of their
+       masters, and names them for a further change of ``live``. They keep
+       their names (``u_lms/_3489_`` to ``u_lms/eco1_9_3446``), which the
+       spare name rule (``spare_<kind>_i<island>_<n>``) does not match. 20
+       of them have masters outside the kinds that ``spare_map.py`` maps
+       onto (AND3 4, AND4 2, AO21 2, AOI211 2, OA211 4, OA21 2, OA33 2, OR3
+       2). The plan sets no ``dont_touch`` on them. Their inputs join tie
+       nets of other islands up to 19.28 um away (``u_lms/eco1_6_3447`` on
+       ``spare_tie_i05_4``), against the rule that a tie net stays inside
+       its island. 25 outputs are cut while 17 nets go, and the plan does
+       not say what the other eight output nets keep, so a load left on a
+       net with no driver is not excluded.
+     - low
+     - The plan leaves the 25 out of the spare count, or the assignment
+       report lists them with their masters for the next ECO's
+       ``spare_assign.py``. ``flow/eco2/edit.tcl`` sets ``dont_touch`` on
+       them and their tie nets. The report lists each cut output net with
+       the pins left on it, and the edit fails on a net with loads and no
+       driver.
+     - ``spares.txt`` and the edit's net check on the release run
+     - open
+   * - E2R-12
+     - The ``[frozen]`` keep list and the goals against the database they
+       compare with
+     - The keep list (``base_layers``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``, ``clock_tree``) has no exception, and the goals set
+       ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` to 0. That holds only against ECO 1's final
+       database, and the plan does not name the database that the
+       ``[frozen]`` table of ``signoff/anthem_mlse_eco2.toml`` compares
+       with. Against the frozen design, ECO 2's database carries ECO 1's
+       cells (72 added and 17 removed, under ECO 1's except list) and ECO
+       1's rerouted nets (164 in run ``eco1``).
+     - medium
+     - The plan and ``signoff/anthem_mlse_eco2.toml`` name ECO 1's final
+       database as the reference of the ``[frozen]`` table and the goals.
+       Otherwise the table carries ECO 1's except list and the goals add
+       ECO 1's counts.
+     - sign-off's ``[frozen]`` goals on ECO 2's final database
+     - open
+   * - E2R-13
+     - The ``nets_rerouted`` goal
+     - The goal of 200 is the 140 touched nets and 60 neighbours (43%).
+       The ECO 1 figures that the plan cites (164 rerouted at sign-off for
+       at most 206 edited nets) give no share of neighbours. The 17 removed
+       nets lose their metal too and are left out of the 140. Run
+       ``eco2-trial`` routed the change (step 6), but the plan gives no
+       rerouted count from it.
+     - low
+     - The goal comes from the trial's measured count with a stated
+       margin, and the plan says whether a removed net counts.
+     - sign-off's ``nets_rerouted`` on ECO 2's final database
+     - open
+   * - E2R-14
+     - Figures and wording of the plan
+     - "25 in ``u_lms``, 6 in ``u_frm``": the difference report lists 26
+       gates in ``u_lms`` (``eco2_6`` to ``eco2_31``) and 5 in ``u_frm``
+       (``eco2_32`` to ``eco2_36``). "About 30 um of wire to islands 13 to
+       16": island 16 (99.7, 28.6 um) lies about 55 um from the point
+       (58.16, 41.58 um) within 7.72 um of which the ``clk_core`` copy
+       stands, and the stage's reach is measured from a spare to the centre
+       of the cells that it connects, which bounds no net's length. New
+       registers: ``cfg_fail_hold``'s ``D`` takes "the write decode and
+       ``rst_n``", where the layout input is ``rst_core_n`` and the spare
+       rule never uses the port ``rst_n``. "No test coverage is lost"
+       (E2R-4) and "the only crossing" (E2R-7).
+     - low
+     - The plan's text.
+     - none: the plan as corrected
+     - open
+
+The review found no fault in these parts: the counts of spares used (61
+gates, NOR2 15, NAND2 13, INV 12, AOI21 11 and OAI21 10; by island 22, 19,
+11, 4, 2, 2 and 1) and left (AOI21 181, INV 372, NAND2 275, NOR2 369, OAI21
+134; 43 ``spare_dffcore``, 52 ``spare_dffdiv2`` and 11 ``spare_dffdiv4``,
+the 111 flops of release 1.3 less the 5 used); the 157 nets whose pins
+change (96 and 61) and the 140 after the edit; the setup budgets, 861 ps
+for the crossing and 3,764.7 ps inside ``clk_div4``; the tie nets, none
+over 16 pins after the edit (``spare_tie_i13_2`` takes 14 pins of tied-off
+gates); the ``clock_tree`` key, since no spare flop changes clock net; and
+the ``cells_*`` goals of 0 against ECO 1's final database, which the
+tie-off in place of removal keeps. Insertion, skew and the slacks of ECO
+2's database are not shown by this review; the release run of ECO 2 gives
+them.
