@@ -2162,7 +2162,7 @@ registers against ECO 1's 11,196, and 196 clock gates, as many as run
        ``flow/config.mk``)
      - ``D`` is a hold-or-load gate (``OA211x2`` ``_2798_`` with ``BUFx2``
        ``_2799_`` in that synthesis), whose terms are those of
-       ``cfg_freeze``'s ``D`` (``_1729_``): the write decode and ``rst_n``
+       ``cfg_freeze``'s ``D`` (``_1729_``): the write decode and ``rst_core_n``
    * - ``u_lms/set_fail_hold[i]``, i = 0 to 3
      - ``DFFHQNx1`` ``set_fail_hold[i]$_DFFE_PP_``
      - ``clk_div4`` below the clock gate of block number i's settings
@@ -2364,7 +2364,10 @@ The steps:
 7. The measure: hold in func and shift at FF and SS and slew at SS on the
    extracted route (``flow/eco_route_hold.tcl``, margin 5 ps, slew limit
    300 ps). A miss stops the stage: a metal-only ECO has only spare buffers
-   to repair with, and the plan would have to place them first.
+   to repair with (INVx1 pairs, BUFx4f and BUFx12f in every island), and
+   no repair step is written yet: a miss stops the stage, and the plan
+   then adds the spare buffers or picks another spare flop (design review
+   E2R-8, open).
 8. The final database, DEF, netlist, parasitics and GDS, and the GDS
    layers that differ from ECO 1's (``eco/gds_layers.py``).
 
@@ -2383,9 +2386,9 @@ What the plan changes (run ``eco2-trial``):
        ``D`` (ECO 1's ``u_lms/eco1_18_5500/A``, ``u_lms/eco1_30_3467/A``)
    * - Planned gates (synthesis masters)
      - 31
-     - 25 in ``u_lms`` (the four ``live`` cones again from the first nets
+     - 26 in ``u_lms`` (the four ``live`` cones again from the first nets
        that the layout has, 33 layout nets reused, each proved equal by
-       SAT, 1 candidate refuted), 6 in ``u_frm`` (``cfg_fail_hold``'s load
+       SAT, 1 candidate refuted), 5 in ``u_frm`` (``cfg_fail_hold``'s load
        and reset term)
    * - Spare gates used
      - 61
@@ -2443,7 +2446,10 @@ centre of the placed cells that it connects (``near`` in the plan):
 Each used spare flop stays on its leaf and its scan chain: its ``QN`` net,
 the chain's link to the next flop's ``SI``, now also feeds the ECO's gates,
 and its ``SE`` stays on ``scan_en``. Shift mode therefore shifts through it
-as before, and a capture loads the new function; no test coverage is lost.
+as before, and a capture loads the new function. What shows it: the scan
+flush through every chain on ECO 2's final netlist with ECO 1's chain plan
+(``make eco2_scan_flush``, run by ``make eco2_signoff``). Capture coverage
+is not measured by any run of the project.
 The enable term gives the root-hung flop the synthesized register's load
 on the same ``clk_div4`` edges; with ``scan_en`` 1 the scan mux takes
 ``SI`` as the gated register's clock would. No spare flop moves to another
@@ -2459,18 +2465,21 @@ as in the spare plan. ``u_lms/live[3:0]`` sit at (77.8 to 78.8, 33.5 to
 
 Spares near the logic. After ECO 2, island 13 has no NAND2, AOI21 or
 OAI21 left and island 14 no AOI21 or OAI21; islands 16 and 17 keep most of
-theirs, and every other island keeps its full mix (``spares.txt``, spares
+theirs but island 16 has no OAI21 left, and islands 05, 08, 15 and 18 have
+lost a few cells (``spares.txt``, spares
 left by island). A further change to ``live``'s logic would reach 25 um
 or more, to islands 16, 17 and 18, or use the 25 tied-off gates (AND3 4,
 OA211 4, NAND2 3 and others) beside it. Where the reach of 40 um does not
 suffice, ``spare_assign.py`` stops with the spare and its distance, before
 any edit; the plan then restructures the logic onto kinds that are there.
 
-New paths and their expected timing. The only crossing is
-``cfg_fail_hold`` (``clk_core``) to the enable terms of
-``set_fail_hold[3:0]`` (``clk_div4``): the spare flop in island 05, an
-inverter, about 30 um of wire to islands 13 to 16, an AOI21 or OAI21 pair,
-and the ``D`` of the spare ``dffdiv4`` flop. The budget at SS is one core
+New paths and their expected timing. The crossings from ``clk_core`` to
+``clk_div4`` are ``cfg_fail_hold`` and the settings gates' enables
+(``u_lms/_2078_`` to ``_2081_``, from ``start_req4`` and ``blk_num`` of
+``u_frm``) to the ``D`` of the four spare ``dffdiv4`` flops, which before
+the ECO ended at the gates' ``ENA`` pins (design review E2R-7). The
+longest runs from the spare flop in island 05 through an inverter and up to
+55 um of wire to island 16, then an AOI21 or OAI21 pair. The budget at SS is one core
 period less the 80 ps setup uncertainty, 861 ps; four gate stages and the
 wire come to well under 300 ps, so setup at SS keeps more than 500 ps.
 Hold at FF: the path has at least the flop's clock-to-output and two gate
@@ -2482,7 +2491,10 @@ at FF or SS in func or shift mode and no net over 300 ps of slew at SS,
 with no buffer; sign-off's slack check gives the slacks per mode and
 corner (``runs/eco2.rst``).
 
-The ``[frozen]`` keep list of ``signoff/anthem_mlse_eco2.toml``:
+The ``[frozen]`` table of ``signoff/anthem_mlse_eco2.toml`` compares ECO
+2's final database with ECO 1's (``start =
+"build/eco1/final/6_final.odb"``), so ECO 1's own cells and nets count in
+none of its figures (design review E2R-12). Its keep list:
 ``base_layers`` (every cell in its place, fill too), ``ports``, ``pins``,
 ``pin_order``, ``outline`` and ``clock_tree``. It has no exception: no cell
 is added, removed, moved or resized, and no spare flop changes clock net.
