@@ -161,25 +161,34 @@ with the functional inputs.
      - out
      - bit i ends chain i, and reads 0 while ``scan_en`` is 0
 
-.. list-table:: Chains of run ``release-1.1`` (chain plan of the final database)
+.. list-table:: Chains of run ``release-1.4`` (chain plans of the final databases; release 1.1 in brackets)
    :header-rows: 1
 
    * - Chains
      - Tree
-     - Flops per chain
-     - Flops in the tree
+     - Flops per chain, frozen database
+     - Flops per chain, ECO 1 and ECO 2
+     - Flops in the tree, frozen database
    * - 0, 1
      - ``clk_core``
-     - 1166
-     - 2,332
+     - 1188, 1188 (1166)
+     - 1193, 1188
+     - 2,376 (2,332)
    * - 2 to 5
      - ``clk_div2``
-     - 1722
-     - 6,888
+     - 1735 (1722)
+     - 1735
+     - 6,940 (6,888)
    * - 6, 7
      - ``clk_div4``
-     - 982
-     - 1,964
+     - 990, 989 (982)
+     - 990, 989
+     - 1,979 (1,964)
+
+The chains of release 1.3 hold the 111 spare flops (44 ``clk_core``, 52
+``clk_div2``, 15 ``clk_div4``) beside the design's; ECO 1 adds its five
+``record`` flops to chain 0, and ECO 2 uses five spare flops where they
+stand, so its chains are ECO 1's.
 
 ``flow/scan_stitch.tcl`` stitches the chains after global placement. It gives
 each tree one chain and each further chain to the tree whose chains are

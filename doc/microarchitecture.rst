@@ -411,6 +411,127 @@ The eight SRAMs themselves are not in the table. In the synthesized netlist
 the top level holds one tie and the eight buffers that drive ``scan_out``
 to 0.
 
+Size with the spare cells (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds 1,983 spare cells (Spare cells (release 1.3)): logic for
+metal-only ECOs, which serves no function until an ECO connects it. They
+are counted on a line of their own. ``scripts/count_by_unit.py`` on the
+frozen final database of run ``release-1.4`` (commit ``c6d0a47``) puts a
+cell in the spares row by its name (``spare_*``) and, like every flow cell
+without a unit, joins to it the 21 hold buffers on the scan links that
+start at spare flops (2,004 in the row). The design's own cells are the
+other rows: 78,775 standard cells and 8 SRAMs, against 78,799 in release
+1.1. Taps (3,558), fill (46,603) and decaps (51,340) are left out.
+
+.. list-table:: Standard cells of the frozen final database by unit and kind, with the spare cells (run ``release-1.4``, commit ``c6d0a47``)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Arithmetic
+     - Buffers, inverters
+     - Clock
+     - Hold
+     - Other
+     - Final
+   * - u_clk
+     - 18
+     - 1
+     - 20
+     - 13
+     - 16
+     - 26
+     - 94
+   * - u_frm
+     - 308
+     - 9
+     - 374
+     - 35
+     - 46
+     - 728
+     - 1,500
+   * - u_ffe
+     - 1,003
+     - 2,952
+     - 1,292
+     - 94
+     - 12
+     - 6,054
+     - 11,407
+   * - u_pf
+     - 183
+     - 279
+     - 223
+     - 49
+     - 106
+     - 941
+     - 1,781
+   * - u_vit_a
+     - 3,325
+     - 6,028
+     - 2,523
+     - 660
+     - 337
+     - 7,068
+     - 19,941
+   * - u_vit_b
+     - 3,325
+     - 5,955
+     - 2,524
+     - 625
+     - 291
+     - 7,066
+     - 19,786
+   * - u_out
+     - 210
+     - 28
+     - 197
+     - 35
+     - 3
+     - 1,696
+     - 2,169
+   * - u_hist
+     - 411
+     - 7
+     - 346
+     - 56
+     - 286
+     - 497
+     - 1,603
+   * - u_lms
+     - 2,408
+     - 4,175
+     - 3,001
+     - 343
+     - 960
+     - 8,861
+     - 19,748
+   * - SRAMs
+     - 0
+     - 0
+     - 159
+     - 9
+     - 578
+     - 0
+     - 746
+   * - Spares
+     - 111
+     - 96
+     - 528
+     - 14
+     - 7
+     - 1,248
+     - 2,004
+   * - Total
+     - 11,302
+     - 19,530
+     - 11,187
+     - 1,933
+     - 2,642
+     - 34,185
+     - 80,779
+
 Area plan for release 1.1
 -------------------------
 
