@@ -1034,3 +1034,67 @@ How an ECO finds and uses them
   spare flop against the 80 ps skew limit (design review SP-4, SP-5).
 - A metal-only ECO adds, removes, moves and resizes no cell, fill included;
   its sign-off configuration sets those ``[frozen]`` goals to 0.
+
+Release 1.4 (ECO 2)
+-------------------
+
+Release 1.4 is release 1.3's ECO 1 database with ECO 2, a metal-only change
+built from release 1.3's spare cells: every base layer, fill included, is
+release 1.3's, and only the metal and via layers M1 to M7 and V1 to V6
+differ (``build/eco2/results/6_eco2_layers.txt`` of run ``release-1.4``).
+Ports, pins, pin order, outline, latency, throughput and the hand-off
+views' form are unchanged. The plan is in the microarchitecture (ECO 2
+(release 1.4)); its review is in the design review (ECO 2 (release 1.4)).
+
+``fail_hold``
+~~~~~~~~~~~~~
+
+Bit 1 of control register 46 is ``fail_hold``; bit 0 stays ``freeze``.
+Its reset value is 0. Each block takes its own copy at its ``w_sob``, as
+it takes ``freeze``, and keeps it until its update is applied or dropped.
+
+- ``fail_hold`` 0: a block's ``fail`` does not touch its update, as in
+  release 1.1. The block's update is applied like any other.
+- ``fail_hold`` 1: the update of a block whose ``fail`` is 1 is computed
+  and never applied, as ECO 1 made it in release 1.2 (Adaptation through
+  failing blocks).
+- Either value: ``fail`` and ``fail_run`` (record bits 4:0) are the same.
+- ``freeze`` at 1 stops every update, whatever ``fail_hold`` is.
+- A write to register 46 is a configuration change, as every write is: it
+  drops the updates in flight. Write both bits in one value: 0 (adapt
+  through failing blocks), 2 (drop failing blocks' updates), 1 or 3
+  (frozen).
+
+Acquisition with ``fail_hold``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 dropped every failing block's update, so a channel whose first
+blocks fail after a reset never adapted from the reset taps, and firmware
+relaxed ``err_limit`` to 511 and ``occ_min`` to 0 during acquisition and
+wrote the working values back later (Adaptation through failing blocks,
+Start-up). Release 1.4 replaces that procedure:
+
+1. After the reset ``fail_hold`` is 0: the engine adapts from the reset
+   taps on every block, failing or not, with the working ``err_limit`` and
+   ``occ_min`` in place, so ``fail`` and ``fail_run`` report the channel
+   from the first block.
+2. Once the records show ``fail`` 0 (``fail_run`` 0), write register 46 with
+   2: from the block that takes the write, a failing block's update is
+   dropped and the taps hold through a burst.
+3. To adapt again through failing blocks (a channel change), write 0.
+
+No write of ``err_limit`` or ``occ_min`` is needed for acquisition. The
+bench's cases ``acquire_hold_0``, ``acquire_hold_1``, ``hold_change_1`` to
+``hold_change_3`` and ``reset_clears_hold`` (runs ``reset`` and
+``lms_converge`` of the ECO 2 copy) show each step.
+
+Spares after ECO 2
+~~~~~~~~~~~~~~~~~~
+
+ECO 2 uses 61 spare gates and 5 spare flops, all within 31 um of the logic
+they connect, mostly in islands 13 and 14 around ``u_lms/live``; the gates
+that nothing reads any more (25, the old ``live`` logic) stay in place with
+their inputs on tie nets and the property ``eco_tied_spare``.
+``build/eco2/synth/spares.txt`` gives the spares used and those left by
+island. After ECO 2 islands 13 and 14 hold no AOI21 or OAI21, and island 13
+no NAND2; a further change around ``u_lms/live`` reaches islands 16 to 18.
