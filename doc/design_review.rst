@@ -423,10 +423,12 @@ bench or the ECO's stage, which no run has shown yet.
        perimeter of the sinks' bounding box, as ``flow/clock_trees.tcl`` builds
        it. The place step keeps leaf 2's 24 sinks within it.
      - span of leaf 2's sinks before and after (run ``eco1``)
-     - open: run ``eco1`` gives leaf 2's sinks a 15.2 x 11.1 um box (half
-       perimeter 26.3 um, against 20 um; 10.3 x 6.5 um before). The place
-       step puts the new flops beside their logic, not inside the leaf's
-       box. The skew limit holds (spread 3.1 ps)
+     - closed by run ``release-1.4`` (release 1.3): the place step aims the
+       new flops at the centre of their leaf's box, and leaf 2's 24 sinks
+       lie in 11.23 x 6.21 um (half perimeter 17.44 um, within 20 um;
+       10.37 x 6.21 um with 19 sinks before), arrivals 295.5 to 297.2 ps at
+       SS (``make eco_leaf_report``). Release 1.2's run ``eco1`` had 15.2 x
+       11.1 um (26.3 um)
    * - ECO-4
      - The new flops' scan predecessor
      - Predecessors chosen by distance, not by clock leaf: shift-mode hold on 7
@@ -709,7 +711,12 @@ fix, and "open" where a script, another document or a run must follow.
        FF.
      - the project's clock report (crossing pairs) on the ECO's database;
        the release 1.3 run record
-     - fixed in the plan; open: the arrival list (release 1.3 run)
+     - fixed in the plan; open in part: run ``release-1.4``'s spare report
+       lists the 111 spare flops' arrivals at TT only (``clk_core`` 225.6 to
+       258.0 ps, ``clk_div2`` 246.3 to 294.3, ``clk_div4`` 235.6 to 246.9),
+       not at SS and FF; ECO 2 picked its flops by distance, and the clock
+       report on its database keeps every crossing pair within the limit
+       (``runs/eco2.rst``)
    * - SP-5
      - A used spare flop's hold at FF, in func and shift mode
      - "A spare INV pair or BUFx4f" (about 18 or 16 ps at FF) is the only
@@ -812,7 +819,12 @@ fix, and "open" where a script, another document or a run must follow.
      - low
      - The plan says what the shift run shows and gives the new lengths.
      - ``make scan_flush`` and ``scan_chains.json`` of the release 1.3 run
-     - fixed in the plan; open: the specification and the integration notes
+     - fixed in the plan; the integration notes (Scan test) give run
+       ``release-1.4``'s lengths (1,188, 1,188, 1,735 four times, 990 and
+       989; ECO 1's chain 0 1,193), and the scan flush passes through every
+       chain on the frozen, ECO 1 and ECO 2 netlists; open: the
+       specification's Scan shift still names release 1.0's lengths, since
+       ECO 1's documentation patch rewrites that sentence
    * - SP-13
      - The count table
      - 74,000 cells over 48 islands is 1,541.7, not 1,545; the flow step's
