@@ -1051,7 +1051,7 @@ the findings that each verdict rests on.
        says that capture coverage is not measured.
      - the scan shift simulation through every chain (``make scan_flush``)
        on ECO 2's final netlist
-     - open
+     - closed by run ``release-1.4``: the scan flush passes through all eight chains on ECO 2's final netlist (1,992 cycles, 0 errors), and the plan says that capture coverage is not measured
    * - E2R-5
      - 6 and 7. Sign-off's equivalence on registers whose name and clock the
        spare form changes
@@ -1072,7 +1072,7 @@ the findings that each verdict rests on.
        instances would change the names of base cells, which the plan
        would then have to square with its ``[frozen]`` goals.
      - sign-off's equivalence check on ECO 2's final netlist
-     - open
+     - closed by run ``release-1.4``: sign-off's equiv pairs the five spare flops with the RTL's registers by itself (no alias is configured) and proves them; its only undecided points are 43 free spare flops (the ``tool:`` row)
    * - E2R-6
      - 2 and 6. The hold terms of the four root-hung copies
      - The bench cannot see a copy that loads on every ``clk_div4`` edge,
@@ -1125,7 +1125,7 @@ the findings that each verdict rests on.
        ``live[3:0]``) with the trial's slacks.
      - the project's clock report (crossing pairs); sign-off's skew check
        and hold at FF in func and shift mode on ECO 2's final database
-     - open
+     - closed by run ``release-1.4``: the clock report on ECO 2's database has 1,383 ``clk_core`` to ``clk_div4`` pairs (1,367 before), -23.6 to +14.2 ps at SS and -23.1 to +9.2 ps at FF, within 80 ps; the plan lists the crossings. Open in part: the assignment reads no arrival
    * - E2R-8
      - 7. A hold miss on the release run
      - Step 7 stops the stage on a miss, since "a metal-only ECO has only
@@ -1232,7 +1232,7 @@ the findings that each verdict rests on.
        Otherwise the table carries ECO 1's except list and the goals add
        ECO 1's counts.
      - sign-off's ``[frozen]`` goals on ECO 2's final database
-     - open
+     - closed: the plan and ``signoff/anthem_mlse_eco2.toml`` name ECO 1's final database as the start; sign-off reads 0 cells added, removed, moved and resized against it
    * - E2R-13
      - The ``nets_rerouted`` goal
      - The goal of 200 is the 140 touched nets and 60 neighbours (43%).
@@ -1245,7 +1245,7 @@ the findings that each verdict rests on.
      - The goal comes from the trial's measured count with a stated
        margin, and the plan says whether a removed net counts.
      - sign-off's ``nets_rerouted`` on ECO 2's final database
-     - open
+     - open: sign-off counts 160 nets in run ``release-1.4`` against the goal of 200, the edit's 157 nets (132 routed again and 25 removed) and 3 more; the goal stands as set before the run
    * - E2R-14
      - Figures and wording of the plan
      - "25 in ``u_lms``, 6 in ``u_frm``": the difference report lists 26
@@ -1262,7 +1262,7 @@ the findings that each verdict rests on.
      - low
      - The plan's text.
      - none: the plan as corrected
-     - open
+     - closed: the plan's text corrected (26 and 5 gates, the 55 um wire to island 16, ``rst_core_n``)
 
 The review found no fault in these parts: the counts of spares used (61
 gates, NOR2 15, NAND2 13, INV 12, AOI21 11 and OAI21 10; by island 22, 19,

@@ -9,68 +9,80 @@ alternate sub-blocks, and block LMS adapts the taps at quarter rate. The
 level is `anthem_mlse`, one flat ASAP7 block with eight `fakeram7_256x32`
 SRAMs, `clk_core` at 1.0625 GHz and two divided clocks.
 
-![Final layout of release 1.1](doc/images/release11_final_small.png)
+![Final layout of release 1.4](doc/images/release14_final_small.png)
 
-Final layout of release 1.1 (230.0 x 116.1 um die), which release 1.2's ECO
-1 keeps. Magenta: adaptation. Green: FFE. Red: history. Blue: post-filter.
-Yellow and cyan: decoders A and B. Dark green: output. Release 1.3 (spare
-cells, ECO 1 carried onto them) is being built; its picture replaces this one.
+Final layout of release 1.4 (230.0 x 116.1 um die), ECO 2's database of run
+`release-1.4`. Red: the 1,983 spare cells of release 1.3 in 48 islands.
+Yellow: ECO 1's 72 cells. Cyan: the 66 spares that ECO 2 connects by
+metal. Units are uncoloured.
 
-**State.** The current release is 1.2, commit `60ca7ac`, with the hand-off
-fix of `6f1b954` ([ANTHEM-MLSE release 1.2](doc/release-1.2.rst)). It is
-release 1.1's layout with ECO 1, a script on the routed database: a failing
-block's update is never applied (E1), and bits 4:0 of the status record
-carry `fail_run`, the run of failing blocks before it (E2). The frozen RTL,
-flow and constraints are release 1.1's; the ECO's changes are patches in
-`eco/`. Run `release-1.2` reads SIGNOFF PASS for the frozen design (28
-checks) and ECO 1's database (29). **The design is not signed off**: the
-project's cell-count measure fails (`signoff/pending`). Earlier releases'
-figures are in [release 1.0](doc/release-1.0.rst) and [release 1.1 and
-1.1.1](doc/release-1.1.rst).
+**State.** The current release is 1.4, commit `c6d0a47`
+([release 1.4](doc/release-1.4.rst)); the same commit is release 1.3
+([release 1.3](doc/release-1.3.rst)). Release 1.3 rebuilds the frozen design
+of release 1.1 with spare cells in its base layers and carries ECO 1 (E1:
+a failing block's update is dropped; E2: `fail_run` in record bits 4:0) onto
+it. Release 1.4 adds ECO 2 as a metal-only change from those spares: bit 1
+of register 46, `fail_hold`, chooses whether a failing block's update is
+dropped (E3). Run `release-1.4`, one `make signoff` on a clean clone of
+`c6d0a47`, reads **SIGNOFF OPEN** for all three configurations: 27, 28 and
+28 checks pass, and in each only `equiv` is open, since it
+cannot decide the spare flops of the divided trees (a `tool:` row in
+`signoff/pending`, with the project's spare report standing in). **The
+design is not signed off**: equiv is open and the cell-count measure fails.
+Earlier releases' figures are in their notes:
+[1.0](doc/release-1.0.rst), [1.1 and 1.1.1](doc/release-1.1.rst),
+[1.2](doc/release-1.2.rst).
 
 ## Targets and results
 
-Each figure is of ECO 1's final database (`anthem_mlse_eco1`) unless its row
-says otherwise, and each row names the run and commit that made it.
+Each figure is of ECO 2's final database (`anthem_mlse_eco2`) in run
+`release-1.4` at `c6d0a47` unless its row says otherwise.
 
-| Target | Required | Release 1.2 | Run, commit | Check |
+| Target | Required | Release 1.4 | Run, commit | Check |
 |---|---|---|---|---|
-| Clocks | `clk_core` 1.0625 GHz; two divided clocks timed with it as one system, no groups or false paths | period 941.2 ps; 4 exceptions, each with its reason, 0 excepted endpoints | `release-1.2`, `60ca7ac` | sign-off `clocks`, `sdc`, `exceptions` |
-| Throughput; latency, last sample to last decision | one sample per core cycle; at most 1,200 core cycles, fixed | 1,000 samples per 1,000 cycles; 1,088 in every block, on the RTL and both netlists | `release-1.2`, `60ca7ac` | sign-off `bench`, `gatesim` |
-| Setup, func and shift | met at SS with 5% OCV; uncertainty 30, 50, 80 ps | func SS +123.1 ps (TT +213.8, FF +264.5); shift SS +4,603.2 ps | `release-1.2`, `60ca7ac` | sign-off `slack`; `make eco_timing` |
-| Hold, func and shift | met at SS and FF; uncertainty 10 ps | SS +28.6, TT +15.4, FF +5.0 ps in both modes | `release-1.2`, `60ca7ac` | sign-off `slack`; `make eco_timing` |
-| Insertion, skew at SS | insertion at most 350 ps (`clk_core`), 420 ps (divided); skew at most 80 ps in each clock and at every crossing pair | latest sink 302.8, 350.2, 351.5 ps; skew 43.2, 46.9, 50.1 ps; pairs -49.9 to +60.2 ps (FF -36.7 to +40.6) | `release-1.2`, `60ca7ac` | `make eco_clock_report` |
-| SLVT share | at most 32% of cells | 8.3% final, 6.6% placed, on the frozen database; not measured on ECO 1's | `release-1.1`, `0915747` | `scripts/slvt_share.py` |
-| Outline | 2:1, long side east-west; die at most 34,000 um2 (locked) and 27,000 um2 (goal) | 230.04 x 116.10 um, 26,708 um2, kept by the ECO | `release-1.2`, `60ca7ac` | sign-off `goals`, `frozen` |
-| Utilization | 54% at the floorplan | 53.6% at the floorplan, 53.5% placed, 55.6% final, on the frozen database | `release-1.1`, `0915747` | `flow/floorplan.py`, sign-off `routing` |
-| Routing; slew, capacitance | M1 to M7; the library's limits | 379,826 um of wire, the ECO's route 0 violations; no pin over the limits at any corner | `release-1.2`, `60ca7ac` | sign-off `routing`, `electrical` |
-| Static IR drop; power | at most 2% per rail, each SRAM at 1.2 mW; reported | 0.54% on VSS (3.79 mV), 0.49% on VDD; 42.07 mW on the workload at TT (SRAMs 22.15) | `release-1.2`, `60ca7ac` | sign-off `ir`, `power` |
-| DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items on 58 of 288 windows; LVS 7 of 7 | `release-1.2`, `60ca7ac` | sign-off `drc`, `lvs` |
-| Function; layout against netlist and RTL | the specification with ECO 1 (E1, E2); proved where the proof completes | bench 16 of 16 items on the patched copy; `equiv` 11,197 of 11,197 registers, `rtl` 11,486 of 11,565 proved, 0 differences in 64 random runs | `release-1.2`, `60ca7ac` | sign-off `bench`, `equiv`, `rtl` |
-| ECO 1's cases on the frozen RTL | the E1 and E2 cases fail there | they fail; the frozen bench passes | CI rehearsal, `2c7db99` | `make eco_frozen_rtl`, `eco_frozen_bench` |
-| Coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | 98.8%, 98.4%; 27 of 30, 17 of 20 | `release-1.2`, `60ca7ac`; coverage figures from `make eco_function` at `dfd3924` | sign-off `coverage`, `mutants` |
-| Scan; four-state reset | every chain flushes; no control output unknown after reset | 8 of 8 chains, 1,979 cycles, 0 errors; func and shift pass after 8 reset cycles | `release-1.2`, `60ca7ac` | `make eco_scan_flush`, `make eco_reset_x` |
-| ECO bounds | at most 85 cells added, 17 removed, 0 moved, 0 resized, 250 nets rerouted; ports, pins, outline, placement and trees kept | 70, 17, 0, 0, 164; `frozen` 7 of 7 | `release-1.2`, `60ca7ac` | sign-off `goals`, `frozen` |
-| Cell count | about 50,000 instances | 78,852 standard cells and 8 SRAMs final, 76,954 synthesized; 74,391 placed instances of the frozen design fail the measure | `release-1.2`, `60ca7ac` | `scripts/count_cells.py` (listed miss) |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | every check passes (209 s); model port slacks within +6.8 and -2.0 ps of flat timing | `release-1.2`, `6f1b954` | `make -j2 handoff` |
+| Clocks | `clk_core` 1.0625 GHz; two divided clocks timed with it as one system, no groups or false paths | period 941.2 ps; 4 exceptions, each with its reason, 0 excepted endpoints | `release-1.4`, `c6d0a47` | sign-off `clocks`, `sdc`, `exceptions` |
+| Throughput; latency, last sample to last decision | one sample per core cycle; at most 1,200 core cycles, fixed | 1,000 samples per 1,000 cycles; 1,088 in every block, on the RTL and both netlists | `release-1.4`, `c6d0a47` | sign-off `bench`, `gatesim` |
+| Setup, func and shift | met at SS with 5% OCV; uncertainty 30, 50, 80 ps | func SS +123.1 ps (TT +209.7, FF +257.9); shift SS +4,602.2 ps | `release-1.4`, `c6d0a47` | sign-off `slack`; `make eco2_timing` |
+| Hold, func and shift | met at SS and FF; uncertainty 10 ps | SS +30.8, TT +15.7, FF +5.1 ps in both modes | `release-1.4`, `c6d0a47` | sign-off `slack` |
+| Insertion, skew at SS | insertion at most 350 ps (`clk_core`), 420 ps (divided); skew at most 80 ps in each clock and at every crossing pair | latest sink 327.7, 373.4, 345.9 ps; skew 52.0, 61.7, 52.2 ps; pairs -36.4 to +58.1 ps (FF -23.1 to +33.7) | `release-1.4`, `c6d0a47` | `make eco2_clock_report` |
+| SLVT share | at most 32% of cells | 8.4% final on the frozen database | `release-1.4`, `c6d0a47` | `scripts/slvt_share.py` |
+| Outline | 2:1, long side east-west; die at most 34,000 um2 (locked) and 27,000 um2 (goal) | 230.04 x 116.10 um, 26,708 um2, kept by both ECOs | `release-1.4`, `c6d0a47` | sign-off `goals`, `frozen` |
+| Utilization | 54% at the floorplan | 53.6% at the floorplan, 54.3% placed (spares in), 56.5% final | `release-1.4`, `c6d0a47` | `scripts/check_floorplan.py`, sign-off `routing` |
+| Routing; slew, capacitance | M1 to M7; the library's limits | 381,472 um of wire, ECO 2's route 0 violations; no pin over the limits | `release-1.4`, `c6d0a47` | sign-off `routing`, `electrical` |
+| Static IR drop; power | at most 2% per rail; reported | 0.542% on VSS, 0.564% on VDD; 42.61 mW on the workload at TT; spare cells 72 uW under a default activity | `release-1.4`, `c6d0a47` | sign-off `ir`, `power`; `make spare_report` |
+| DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items on 58 of 288 windows; LVS 7 of 7 | `release-1.4`, `c6d0a47` | sign-off `drc`, `lvs` |
+| Function; layout against netlist and RTL | the specification with ECO 1 and ECO 2 (E1, E2, E3); proved where the proof completes | bench 16 of 16 items on the patched copy; `equiv` proves all 11,201 registers of the synthesis, 43 free spare flops undecided (open); `rtl` 11,606 of 11,662 proved, 0 differences in 64 random runs | `release-1.4`, `c6d0a47` | sign-off `bench`, `equiv`, `rtl` |
+| E3's cases on ECO 1's RTL | they fail there, only where E3 changes the outputs | `reset` 336 and `lms_converge` 808 differing cycles fail; every run passes with vectors made without E3 | CI rehearsal, `0b5ff4e` | `make eco2_on_eco1` |
+| Coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | 98.8%, 98.4%; 27 of 30, 17 of 20 | `release-1.4`, `c6d0a47` | sign-off `coverage`, `mutants` |
+| Scan; four-state reset | every chain flushes; no control output unknown after reset | 8 of 8 chains, 1,992 cycles, 0 errors; func and shift pass after 8 reset cycles, func after 4 | `release-1.4`, `c6d0a47` | `make eco2_scan_flush`, `eco2_reset_x` |
+| Spare cells | derived from the design's fixes; placed, tied, findable | 1,983 in 48 islands; ECO 2 uses 61 gates and 5 flops within 30.56 um | `release-1.4`, `c6d0a47` | `make check_floorplan`, `spare_report`; `runs/eco2/spares.txt` |
+| ECO 2 bounds (metal only) | 0 cells added, removed, moved, resized; at most 200 nets rerouted; base layers, ports, pins, outline, trees kept | 0, 0, 0, 0, 160; `frozen` 6 of 6; layers M1 to M7 and V1 to V6 changed | `release-1.4`, `c6d0a47` | sign-off `goals`, `frozen`; `eco/gds_layers.py` |
+| Cell count | about 50,000 instances | 80,834 standard cells and 8 SRAMs final, 2,004 of them on the spares line; 76,376 placed instances of the frozen design fail the measure | `release-1.4`, `c6d0a47` | `scripts/count_cells.py` (listed miss) |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | every check passes; model port slacks within +6.7 and +1.9 ps of flat timing; LEF equal to release 1.3's, its sha256 not release 1.1's (open) | `release-1.4`, `c6d0a47` | `make -j2 handoff` |
 
 ## Closed and open
 
-Every target of the table is met but the cell count. Run `release-1.2`
-closed ECO 1 and its review items ECO-2, ECO-4 to ECO-11, ECO-14 and ECO-15
-(design review, ECO 1). Open, in `signoff/pending` with its figure and cause: the
-cell count, 1.6 times the plan, since within the requirements' architecture
-(23 taps, two half-rate decoders, quarter-rate adaptation) the area plan
-reaches about 78,600 synthesized cells. Open, with no check failing on them:
+Closed in run `release-1.4`: the spare cells of release 1.3 with their plan
+and review (design review SP-1 to SP-14; SP-10 open), ECO 1 on the new base
+with its leaf within 20 um (ECO-3) and ECO-1, ECO-12 and ECO-13 as bench
+cases and four-state runs, and ECO 2 built from 61 spare gates and 5 spare
+flops with no cell added, removed, moved or resized. Open:
 
+- `equiv` is open in all three configurations: 47, 43 and 43
+  spare flops undecided (`signoff/pending`, `tool:` row); every design
+  register is proved.
+- The cell count, 1.6 times the plan, within the requirements' architecture
+  (`signoff/pending`, `cell_count`); the spare cells are a line of their own
+  and serve no function until used (SP-10).
+- The hand-off LEF has release 1.1's size and pins, but its sha256 differs
+  from release 1.1's; release 1.1's LEF is not kept here to find the bytes.
+- ECO 2's review (E2R-1 to E2R-14): E2R-1, E2R-3, E2R-6, E2R-8 to E2R-11 and E2R-13 are open (design review, ECO 2).
 - Six mutants survive (3 of 30, 3 of 20 in control); the verification plan
-  (Mutants) gives why no case at the ports catches them.
-- `clk_core`'s tree has no alignment buffer and runs 36.0 to 41.2 ps ahead
-  of the divided means at SS; hold at FF is +5.0 ps, at the repair margin.
-- The first block after the 3-cycle reset of `test=reset` is cut before its
-  outputs.
-- ECO 1's clock leaf spans 26.3 um against the specification's 20 um
-  (ECO-3); skew holds. ECO-1, ECO-12 and ECO-13 are open.
+  (Mutants) gives why no case at the ports catches them. Two hand-planted
+  faults of E3 change no east output (microarchitecture, ECO 2, What shows
+  the function).
+- Hold at FF is +5.1 ps, at the repair margin. The first block after the
+  3-cycle reset of `test=reset` is cut before its outputs.
 
 ## Building
 
@@ -84,32 +96,35 @@ writes under `build/`, a link to an empty folder under `/var/cache`
 (`ln -s /var/cache/anthem_mlse build`).
 
 The test command is `make ci`, which `.ci/run` calls after installing
-pytest, numpy, jq and patch where they are missing. Its steps, with their
-times in a rehearsal of `.ci/run` on a clean clone of `2c7db99` with an
-empty HOME (1,128 s; the requirements aim at 20 minutes):
+pytest, numpy, jq and patch where they are missing. A rehearsal of `.ci/run`
+on a clean clone of `0b5ff4e` with an empty HOME (`env -i`) passed in
+2,868 s, at `nice 19` beside run `release-1.4`'s flow, so its times are
+long; the requirements aim at 20 minutes:
 
 | CI step | s |
 |---|---|
-| sign-off's lock, design, bench, mutants and coverage checks | 175 |
-| `make eco_function`: the same checks of ECO 1's patched copy | 298 |
-| `make eco_test`, `eco_frozen_rtl`, `eco_frozen_bench`: the copy's tests; its bench on the frozen RTL, which passes only where the E1 and E2 cases fail; the frozen bench | 29, 24, 8 |
-| `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 16, 3, 2 |
-| `make place`: synthesis, floorplan and global placement | 428 |
-| `make early`, `make check_floorplan`, `make scan_flush` on the placed database | 67, 2, 75 |
+| sign-off's lock, design, bench, mutants and coverage checks | 304 |
+| `make eco_function`, `eco_test`, `eco_margins`, `eco_frozen_rtl`, `eco_frozen_bench`: ECO 1's patched copy | 797, 100, 9, 29, 8 |
+| `make eco2_function`, `eco2_test`, `eco2_on_eco1`: ECO 2's patched copy, and its bench on ECO 1's RTL, which fails exactly where E3 changes the outputs | 701, 98, 20 |
+| `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 60, 2, 2 |
+| `make place`: synthesis, floorplan and global placement with the spares | 473 |
+| `make early`, `check_floorplan`, `check_floorplan_spares_bad`, `spare_report_bad`, `scan_flush` on the placed database | 72, 13, 15, 79, 83 |
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the tool check, tests and RTL four-state run; synthesis to GDS with the routed hold and slew ECO; the project's reports and measures; the recorded sign-off run; then `make eco_signoff`. It ends with an error when a measure fails (the cell count does) |
-| `make eco_copy`, `eco_stage`, `eco_signoff` | the project's files with `eco/0*.patch` applied, in `build/eco1/src`; ECO 1 on the frozen final database into `build/eco1/final`; its sign-off run and reports |
-| `make -j2 handoff` | the hand-off views of ECO 1's database and their checks into `build/handoff` (integration notes, Hand-off views) |
+| `make signoff` | the tool check, tests and RTL four-state run; synthesis to GDS with the spares and the routed hold and slew ECO; the project's reports and measures; the recorded sign-off run; then `make eco_signoff` and `make eco2_signoff`. It ends with an error when a measure fails (the cell count does) |
+| `make eco_stage`, `eco_signoff` | ECO 1 (`eco/0*.patch` on a copy in `build/eco1/src`) on the frozen final database into `build/eco1/final`; its sign-off run and reports |
+| `make eco2_stage`, `eco2_signoff` | ECO 2 (`eco/eco2/0*.patch` after ECO 1's, in `build/eco2/src`), metal only, on ECO 1's final database into `build/eco2/final`; its sign-off run and reports |
+| `make -j2 handoff` | the hand-off views of ECO 2's database and their checks into `build/handoff` (integration notes, Hand-off views); `HANDOFF_RESULTS=build/eco1/final HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1` hands off ECO 1's |
 | `make place`, `cts`, `route`, `finish` | the flow's stages, each with its database under `build/flow` |
-| `make clock_report_final`, `scan_flush_final`, `reset_x_final`, `layout_image` | the project's clock report, chain flush, four-state run and layout pictures of the final database |
+| `make clock_report_final`, `scan_flush_final`, `reset_x_final`, `spare_report`, `layout_image` | the project's clock report, chain flush, four-state run, spare report and layout pictures of the final database |
 
 Thread counts are pinned: the flow on 8, routing and the routed ECO's repair
-on 12, sign-off on 15, ECO 1's stage on 4 with its routing on 8. To rebuild a release, clone the repository, check out its commit, link
-`build/` to an empty folder and run `make signoff`. Release 1.2 is `60ca7ac`
-(2 h 7 min to ECO 1's verdict in run `release-1.2`; check out `6f1b954`
-before `make -j2 handoff`). Release 1.1's database is built by `24d23b5`
-(release 1.1.1, 1 h 23 min in run `release-1.1.1`) and by `98f5e96`
-(release 1.1, 1 h 49 min in run `release-1.1-check`). Release 1.0 is
-`08ec34c` (ANTHEM-MLSE release 1.0, Rebuilding release 1.0).
+on 12, sign-off on 15, the ECO stages on 4 with their routing on 8. To
+rebuild a release, clone the repository, check out its commit, link
+`build/` to an empty folder and run `make signoff`. Releases 1.3 and 1.4 are
+`c6d0a47` (196 min 20 s for the whole `make signoff` in run `release-1.4`; release 1.3's databases are
+`build/flow/results/.../6_final.odb` and `build/eco1/final`). Release 1.2 is
+`60ca7ac` (2 h 7 min to ECO 1's verdict in run `release-1.2`; check out
+`6f1b954` before `make -j2 handoff`). Release 1.1's database is built by
+`24d23b5` and `98f5e96`, release 1.0 by `08ec34c` (their release notes).
