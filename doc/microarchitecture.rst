@@ -2460,7 +2460,7 @@ no cell is created, removed, moved or resized, and fill stays. The figures
 of this subsection are those of run ``eco2-trial``: the stage at ``p_eco2``
 on the ECO 1 database that ECO 1's stage built from run
 ``release-1.3-try``'s frozen database (commit ``4542f61``). The release run
-builds them again; ``runs/eco2.rst`` gives its figures.
+builds them again; run ``release-1.4`` gave the same assignment report, and ``runs/eco2.rst`` gives its figures.
 
 The steps:
 
