@@ -47,7 +47,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
+.PHONY: synth_spares check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
 all: place
@@ -390,6 +390,23 @@ scan_flush: placed_database
 	ANTHEM_ODB=$(PLACED_ODB) ANTHEM_NETLIST=$(PLACED_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
 	SCAN_FLUSH_THREADS=8 scripts/scan_flush.sh $(PLACED_NETLIST) $(SCAN_PLAN) build/scan_flush
 
+# the synthesized netlist with the spare cells, which sign-off's equiv reads
+# as files.synth (signoff/anthem_mlse.toml)
+# The spare step (flow/spares.tcl) creates the spare cells after global
+# placement, so the synthesized netlist lacks them, and equiv left free spare
+# flops of the divided trees undecided (47 in run release-1.4). The spare
+# list is read off the placed database: each spare cell with its master, tie
+# net, clock domain and scan enable, as the spare step made them. Added to
+# the synthesized netlist under the same names, each spare pairs by name with
+# its layout instance, and equiv proves that the layout keeps it clocked from
+# its domain with its inputs tied.
+SPARE_LIST   = $(RESULTS)/3_place_spares.txt
+SYNTH_SPARES = $(RESULTS)/1_3_synth_spares.v
+synth_spares: placed_database
+	ANTHEM_ODB=$(PLACED_ODB) ANTHEM_NETLIST=$(PLACED_NETLIST) $(OPENROAD) -exit -no_splash flow/write_netlist.tcl
+	$(PYTHON) scripts/spare_netlist.py list --netlist $(PLACED_NETLIST) --out $(SPARE_LIST)
+	$(PYTHON) scripts/spare_netlist.py add --netlist $(NETLIST) --spares $(SPARE_LIST) --out $(SYNTH_SPARES)
+
 # scan chain flush on the netlist after the tree, with the chains reordered by leaf
 CTS_NETLIST = $(RESULTS)/4_cts.v
 scan_flush_cts: cts_database
@@ -474,6 +491,7 @@ signoff:
 	$(MAKE) scan_flush_final && \
 	$(MAKE) reset_x_final && \
 	$(MAKE) spare_report && \
+	$(MAKE) synth_spares && \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	$(MAKE) eco_signoff || exit 1; \
 	$(MAKE) eco2_signoff || exit 1; \

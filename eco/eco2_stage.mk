@@ -67,7 +67,7 @@ ECO2_REACH_UM = 40
 ECO2_THREADS = 4
 ECO2_ROUTE_THREADS = 8
 
-.PHONY: eco2_synth eco2_stage eco2_stage_clean eco2_signoff eco2_clock_report eco2_scan_flush eco2_reset_x eco2_timing eco2_layout_image
+.PHONY: eco2_synth eco2_stage eco2_stage_clean eco2_signoff eco2_synth_spares eco2_clock_report eco2_scan_flush eco2_reset_x eco2_timing eco2_layout_image
 
 # synthesis of the patched copy with the frozen script (as eco_synth)
 eco2_synth: eco2_copy
@@ -247,8 +247,19 @@ eco2_layout_image: $(ECO2_FINAL_ODB) $(ECO2_ASSIGN)
 # project's reports on the final database. A failing report does not stop
 # the others; the target then ends with an error after naming it.
 ECO2_SIGNOFF_THREADS = 15
+# ECO 2's synthesized netlist with the spare cells that ECO 2 leaves free,
+# which sign-off's equiv reads as files.synth (the Makefile's synth_spares):
+# the spares that the assignment uses hold ECO 2's logic, which equiv pairs
+# with the synthesized RTL
+ECO2_SYNTH_SPARES = $(ECO2_SYNTH)/1_3_synth_spares.v
+eco2_synth_spares:
+	$(MAKE) synth_spares
+	$(PYTHON) scripts/spare_netlist.py add --netlist $(ECO2_NETLIST) --spares $(SPARE_LIST) \
+	  --exclude-assign $(ECO2_ASSIGN) --out $(ECO2_SYNTH_SPARES)
+
 eco2_signoff:
 	$(MAKE) eco2_stage
+	$(MAKE) eco2_synth_spares
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(ECO2_SIGNOFF_THREADS) --record
 	report_status=0; \
 	for report in eco2_clock_report eco2_scan_flush eco2_reset_x eco2_timing eco2_layout_image; do \

@@ -313,9 +313,17 @@ eco_report: eco_stage eco_timing
 # with an error after naming it. make signoff runs this after the frozen
 # design's sign-off.
 ECO1_SIGNOFF_THREADS = 15
-.PHONY: eco_signoff
+.PHONY: eco_signoff eco_synth_spares
+# ECO 1's synthesized netlist with the frozen design's spare cells, which
+# sign-off's equiv reads as files.synth (the Makefile's synth_spares)
+ECO1_SYNTH_SPARES = $(ECO1_SYNTH)/1_3_synth_spares.v
+eco_synth_spares:
+	$(MAKE) synth_spares
+	$(PYTHON) scripts/spare_netlist.py add --netlist $(ECO1_NETLIST) --spares $(SPARE_LIST) --out $(ECO1_SYNTH_SPARES)
+
 eco_signoff:
 	$(MAKE) eco_stage
+	$(MAKE) eco_synth_spares
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(ECO1_SIGNOFF_THREADS) --record
 	report_status=0; \
 	for report in eco_clock_report eco_scan_flush eco_reset_x eco_timing eco_leaf_report eco_layout_image; do \

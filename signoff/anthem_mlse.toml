@@ -8,7 +8,9 @@ patience = 3
 
 # ORFS results of the Makefile's flow
 [files]
-synth = "build/flow/results/asap7/anthem_mlse/base/1_2_yosys.v"
+# synth: the synthesized netlist with the spare cells of the placed database
+# (make synth_spares), so that equiv pairs each spare by name
+synth = "build/flow/results/asap7/anthem_mlse/base/1_3_synth_spares.v"
 odb = "build/flow/results/asap7/anthem_mlse/base/6_final.odb"
 gds = "build/flow/results/asap7/anthem_mlse/base/6_final.gds"
 

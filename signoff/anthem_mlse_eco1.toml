@@ -12,7 +12,9 @@ patience = 3
 
 # The ECO's netlist and final database
 [files]
-synth = "build/eco1/synth/1_2_yosys.v"
+# synth: ECO 1's synthesized netlist with the frozen design's spare cells
+# (make eco_synth_spares), so that equiv pairs each spare by name
+synth = "build/eco1/synth/1_3_synth_spares.v"
 odb = "build/eco1/final/6_final.odb"
 gds = "build/eco1/final/6_final.gds"
 

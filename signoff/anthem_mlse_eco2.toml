@@ -13,7 +13,9 @@ patience = 3
 
 # The ECO's netlist and final database
 [files]
-synth = "build/eco2/synth/1_2_yosys.v"
+# synth: ECO 2's synthesized netlist with the spare cells that ECO 2 leaves
+# free (make eco2_synth_spares), so that equiv pairs each spare by name
+synth = "build/eco2/synth/1_3_synth_spares.v"
 odb = "build/eco2/final/6_final.odb"
 gds = "build/eco2/final/6_final.gds"
 
