@@ -327,3 +327,123 @@ def test_pin_table_unreadable(tmp_path):
     code, output = run("pin_table.py", "--lef", tmp_path / "absent.lef", "--run", "test")
     assert code == 1
     assert "no such file" in output
+
+
+# check_interface.py: a new LEF against the interface record
+RECORD = CASES / "interface_record.lef"
+NOTES = CASES / "interface_notes.rst"
+
+
+def check_interface(lef, record=RECORD, stated=NOTES):
+    return run("check_interface.py", "--lef", lef, "--record", record, "--stated", stated)
+
+
+def moved_pin(tmp_path, pin, dy="0.96"):
+    out = tmp_path / f"moved_{pin}.lef"
+    command = [sys.executable, str(CASES / "move_pin.py"), "--lef", RECORD, "--pin", pin, "--dy", dy, "--out", out]
+    assert subprocess.run([str(value) for value in command], timeout=60).returncode == 0
+    return out
+
+
+def test_check_interface_record_against_itself():
+    code, output = check_interface(RECORD)
+    assert code == 0
+    assert "check_interface: PASS (no difference)" in output
+    assert "the files are byte for byte the same" in output
+    digest = hashlib.sha256(RECORD.read_bytes()).hexdigest()
+    assert output.count(f"sha256 {digest}") == 2
+
+
+def test_check_interface_moved_pin(tmp_path):
+    code, output = check_interface(moved_pin(tmp_path, "clk"))
+    assert code == 1
+    assert "FAIL pin clk shapes: new M4 (0 3.448 0.084 3.472), record M4 (0 2.488 0.084 2.512)" in output
+    assert "check_interface: FAIL (1 of 1 differences not stated)" in output
+
+
+def test_check_interface_stated_difference(tmp_path):
+    # the notes state 'pin q shapes'
+    code, output = check_interface(moved_pin(tmp_path, "q"))
+    assert code == 0
+    assert "STATED pin q shapes: new M4 (9.916 3.448 10 3.472)" in output
+    assert "check_interface: PASS (1 of 1 differences stated)" in output
+
+
+def test_check_interface_same_numbers_other_text(tmp_path):
+    # other number formats and a comment are not differences; the sha256 still differs
+    lef = edited(tmp_path, "interface_record.lef", "RECT  0 2.488 0.084 2.512 ;",
+                 "RECT  0.000 2.4880 0.0840 2.512 ; # clk")
+    code, output = check_interface(lef)
+    assert code == 0
+    assert "the files are not the same bytes" in output
+    assert "check_interface: PASS (no difference)" in output
+
+
+@pytest.mark.parametrize("old, new, key", [
+    ("SIZE 10 BY 5 ;", "SIZE 10 BY 5.2 ;", "FAIL size: new 10 5.2, record 10 5"),
+    ("  PIN d[0]\n", "  PIN d[2]\n", "FAIL pin d[2] added"),
+    ("DIRECTION OUTPUT ;", "DIRECTION INOUT ;", "FAIL pin q direction: new INOUT, record OUTPUT"),
+    ("     RECT  0.0000 1.1200 0.1320 1.4800 ;\n", "", "FAIL obs M4: 6 rectangles in the new LEF, 7 in the record"),
+    ("CLASS BLOCK ;", "CLASS BLOCK ;\n  ORIGIN 0 0 ;", "FAIL origin: new 0 0, record none"),
+])
+def test_check_interface_unstated(tmp_path, old, new, key):
+    lef = edited(tmp_path, "interface_record.lef", old, new)
+    if "PIN d[2]" in new:
+        lef.write_text(lef.read_text().replace("END d[0]\n", "END d[2]\n"))
+    code, output = check_interface(lef)
+    assert code == 1
+    assert key in output
+
+
+def test_check_interface_pin_order(tmp_path):
+    text = RECORD.read_text()
+    start, end = text.index("  PIN q\n"), text.index("  END q\n") + len("  END q\n")
+    block = text[start:end]
+    lef = tmp_path / "order.lef"
+    rest = text[:start] + text[end:]
+    lef.write_text(rest.replace("  PIN clk\n", block + "  PIN clk\n", 1))
+    code, output = check_interface(lef)
+    assert code == 1
+    assert "FAIL pin_order: position 3 of the common pins: new q, record clk" in output
+    assert "pin q shapes" not in output.replace("NOTE pin q shapes", "")
+
+
+@pytest.mark.parametrize("old, new, text", [
+    ("  SIZE 10 BY 5 ;\n", "  SIZE 10 BY 5 ;\n  PROPERTY anthem 1 ;\n", "unparsed line in macro: PROPERTY anthem 1 ;"),
+    ("RECT  0 1.528 0.084 1.552 ;", "RECT MASK 1 0 1.528 0.084 1.552 ;", "unparsed line in port"),
+    ("RECT  9.916 2.488 10 2.512 ;", "RECT  9.916 2.488 10 2.512", "unparsed line in port"),
+    ("END block\n", "", "unparsed line in macro: END LIBRARY"),
+    ("END block\nEND LIBRARY\n", "", "the file ends inside macro"),
+])
+def test_check_interface_unparsed(tmp_path, old, new, text):
+    lef = edited(tmp_path, "interface_record.lef", old, new)
+    code, output = check_interface(lef)
+    assert code == 1
+    assert text in output
+    assert "check_interface: FAIL (a file could not be read)" in output
+
+
+def test_check_interface_no_pins(tmp_path):
+    text = RECORD.read_text()
+    lef = tmp_path / "no_pins.lef"
+    lef.write_text(text[:text.index("  PIN VDD\n")] + text[text.index("  OBS\n"):])
+    code, output = check_interface(lef, record=lef)
+    assert code == 1
+    assert "macro block has no PIN" in output
+
+
+@pytest.mark.parametrize("missing", ["lef", "record", "stated"])
+def test_check_interface_missing_file(tmp_path, missing):
+    paths = {"lef": RECORD, "record": RECORD, "stated": NOTES}
+    paths[missing] = tmp_path / "absent"
+    code, output = check_interface(paths["lef"], record=paths["record"], stated=paths["stated"])
+    assert code == 1
+    assert "absent: no such file" in output
+
+
+def test_check_interface_stated_without_reason(tmp_path):
+    notes = edited(tmp_path, "interface_notes.rst", "- interface difference: pin q shapes: q moves",
+                   "- interface difference: pin q shapes:\n  q moves")
+    code, output = check_interface(RECORD, stated=notes)
+    assert code == 1
+    assert "a stated difference needs a key and a reason" in output
