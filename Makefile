@@ -438,6 +438,7 @@ ci:
 	$(call ci_step,test,$(MAKE) test)
 	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
 	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)
+	$(call ci_step,handoff_interface_bad,$(MAKE) handoff_interface_bad)
 	$(call ci_step,place,$(MAKE) place)
 	$(call ci_step,early,$(MAKE) early)
 	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)

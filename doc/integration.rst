@@ -831,6 +831,15 @@ check passes with the same pin, SDC and parasitic counts and the same
 largest model differences, +6.8 ps at SS and -2.0 ps at FF
 (``runs/reports/release12_handoff.txt``).
 
+The interface check compares the LEF with the block's interface record, the
+last release's hand-off LEF kept in ``doc/interface`` (its README gives the
+keys of the differences and the line of the release notes that states one).
+A difference that the current release notes do not state fails it, and so
+does a missing record. No record is committed yet, so ``make handoff`` fails
+on this check until one is; it has run on no release's LEF.
+``make handoff_interface_bad`` runs it on a copy of the record with one pin
+moved, which must fail.
+
 .. list-table::
    :header-rows: 1
 
@@ -853,6 +862,11 @@ largest model differences, +6.8 ps at SS and -2.0 ps at FF
    * - ``flow/handoff/check_model.py``
      - run ``release-1.1``: the table above; 41 slacks at SS and at FF
        within the 10 ps tolerance
+   * - ``flow/handoff/check_interface.py``
+     - no run yet (no interface record); on the test record in
+       ``tests/cases/handoff`` the record against itself passes, a copy with
+       one pin moved 0.96 um fails on that pin's shapes, and a stated move
+       passes
 
 Release 1.2 (ECO 1)
 -------------------

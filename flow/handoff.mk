@@ -24,6 +24,11 @@ HANDOFF_THREADS ?= 4
 HANDOFF_MODEL_TOLERANCE ?= 10
 # a Python with the klayout module, for the GDS
 HANDOFF_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+# the interface record, the last release's hand-off LEF (doc/interface/README.rst),
+# and the current release's notes, whose 'interface difference:' lines state
+# how the new LEF may differ from it
+HANDOFF_INTERFACE_RECORD ?= doc/interface/anthem_mlse.lef
+HANDOFF_RELEASE_NOTES    ?= doc/release-1.4.rst
 
 HO_CELL     = anthem_mlse
 HO_TOP      = anthem_mlse_context
@@ -52,7 +57,7 @@ HO_SDCS     = $(foreach mode,$(HO_MODES),$(foreach corner,$(HO_CORNERS),$(HANDOF
 HO_VIEWS    = $(HANDOFF_DIR)/$(HO_CELL).gds $(HANDOFF_DIR)/$(HO_CELL).lef $(HO_NETLIST) \
               $(HANDOFF_DIR)/$(HO_CELL)_pg.v $(HO_SPEF) $(HO_LIBS) $(HO_SDCS)
 HO_TIMING   = $(foreach mode,$(HO_MODES),$(foreach corner,$(HO_CORNERS),$(HO_WORK)/flat_$(mode)_$(corner).json))
-HO_CHECK_FILES = $(HO_CHECKS)/pins.txt \
+HO_CHECK_FILES = $(HO_CHECKS)/pins.txt $(HO_CHECKS)/interface.txt \
               $(foreach sdc,$(HO_SDCS),$(HO_CHECKS)/sdc_$(basename $(notdir $(sdc))).txt) \
               $(foreach corner,$(HO_CORNERS),$(HO_CHECKS)/parasitics_func_$(corner).txt $(HO_CHECKS)/model_$(corner).txt)
 
@@ -61,7 +66,7 @@ HO_CHECK_FILES = $(HO_CHECKS)/pins.txt \
               $(HO_WORK)/libs_$(corner)/done $(HO_WORK)/context_$(corner).sdc $(HO_WORK)/context_$(corner).v \
               $(HO_WORK)/model_timing_$(corner).json) $(HO_WORK)/gds_pins.json
 
-.PHONY: handoff handoff_views handoff_checks
+.PHONY: handoff handoff_views handoff_checks handoff_interface_bad
 
 handoff: handoff_views handoff_checks $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HO_CHECK_FILES) | grep -E '^(PASS|FAIL|check_)'
@@ -170,6 +175,36 @@ $(HO_CHECKS)/pins.txt: $(HANDOFF_DIR)/$(HO_CELL).lef $(HO_NETLIST) $(HANDOFF_DIR
 	  --netlist $(HO_NETLIST) --netlist-pg $(HANDOFF_DIR)/$(HO_CELL)_pg.v --liberty $(HO_LIBS) \
 	  --gds-pins $(HO_WORK)/gds_pins.json --obstruction-layers $(HO_OBS) | tee $@.tmp
 	mv $@.tmp $@
+
+# check: the LEF against the interface record; a difference passes only when
+# the release notes state it (flow/handoff/check_interface.py)
+# The record and the notes are prerequisites only where they exist, so that a
+# missing one reaches the check, which fails on it by name.
+$(HO_CHECKS)/interface.txt: $(HANDOFF_DIR)/$(HO_CELL).lef $(HO_SCRIPTS)/check_interface.py \
+                            $(wildcard $(HANDOFF_INTERFACE_RECORD) $(HANDOFF_RELEASE_NOTES))
+	mkdir -p $(HO_CHECKS)
+	$(PYTHON) $(HO_SCRIPTS)/check_interface.py --lef $< --record $(HANDOFF_INTERFACE_RECORD) \
+	  --stated $(HANDOFF_RELEASE_NOTES) | tee $@.tmp
+	mv $@.tmp $@
+
+# the interface check on the record against itself, then on a copy of the
+# record with one pin moved 0.96 um north (tests/cases/handoff/move_pin.py):
+# the first passes, the second fails on exactly that pin's shapes. It needs
+# the record only, no database.
+HO_INTERFACE_BAD     = build/handoff_interface_bad
+HO_INTERFACE_BAD_PIN = clk_core
+handoff_interface_bad:
+	mkdir -p $(HO_INTERFACE_BAD)
+	$(PYTHON) $(HO_SCRIPTS)/check_interface.py --lef $(HANDOFF_INTERFACE_RECORD) --record $(HANDOFF_INTERFACE_RECORD) \
+	  --stated $(HANDOFF_RELEASE_NOTES) > $(HO_INTERFACE_BAD)/record.txt || \
+	  { cat $(HO_INTERFACE_BAD)/record.txt; echo "handoff_interface_bad: the record fails against itself"; exit 1; }
+	$(PYTHON) tests/cases/handoff/move_pin.py --lef $(HANDOFF_INTERFACE_RECORD) --pin $(HO_INTERFACE_BAD_PIN) \
+	  --dy 0.96 --out $(HO_INTERFACE_BAD)/moved.lef
+	! $(PYTHON) $(HO_SCRIPTS)/check_interface.py --lef $(HO_INTERFACE_BAD)/moved.lef \
+	  --record $(HANDOFF_INTERFACE_RECORD) --stated $(HANDOFF_RELEASE_NOTES) > $(HO_INTERFACE_BAD)/moved.txt
+	for line in "FAIL pin $(HO_INTERFACE_BAD_PIN) shapes: new" "check_interface: FAIL (1 of 1 differences not stated)"; do \
+	  grep -F -e "$$line" $(HO_INTERFACE_BAD)/moved.txt || { echo "handoff_interface_bad: no line '$$line'"; exit 1; }; \
+	done
 
 # check: each SDC loads on the final netlist with no unmatched object
 $(HO_CHECKS)/sdc_$(HO_CELL)_%.txt: $(HANDOFF_DIR)/$(HO_CELL)_%.sdc $(HO_NETLIST) $(HO_SCRIPTS)/load_sdc.tcl $(HO_SCRIPTS)/check_sdc.py

@@ -107,6 +107,7 @@ long; the requirements aim at 20 minutes:
 | `make eco_function`, `eco_test`, `eco_margins`, `eco_frozen_rtl`, `eco_frozen_bench`: ECO 1's patched copy | 797, 100, 9, 29, 8 |
 | `make eco2_function`, `eco2_test`, `eco2_on_eco1`: ECO 2's patched copy, and its bench on ECO 1's RTL, which fails exactly where E3 changes the outputs | 701, 98, 20 |
 | `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 60, 2, 2 |
+| `make handoff_interface_bad`: the hand-off LEF's interface check on a copy of the interface record with one pin moved (`doc/interface`); added after the rehearsal, and fails until the record is committed | not run |
 | `make place`: synthesis, floorplan and global placement with the spares | 473 |
 | `make early`, `check_floorplan`, `check_floorplan_spares_bad`, `spare_report_bad`, `scan_flush` on the placed database | 72, 13, 15, 79, 83 |
 
@@ -115,7 +116,7 @@ long; the requirements aim at 20 minutes:
 | `make signoff` | the tool check, tests and RTL four-state run; synthesis to GDS with the spares and the routed hold and slew ECO; the project's reports and measures; the recorded sign-off run; then `make eco_signoff` and `make eco2_signoff`. It ends with an error when a measure fails (the cell count does) |
 | `make eco_stage`, `eco_signoff` | ECO 1 (`eco/0*.patch` on a copy in `build/eco1/src`) on the frozen final database into `build/eco1/final`; its sign-off run and reports |
 | `make eco2_stage`, `eco2_signoff` | ECO 2 (`eco/eco2/0*.patch` after ECO 1's, in `build/eco2/src`), metal only, on ECO 1's final database into `build/eco2/final`; its sign-off run and reports |
-| `make -j2 handoff` | the hand-off views of ECO 2's database and their checks into `build/handoff` (integration notes, Hand-off views); `HANDOFF_RESULTS=build/eco1/final HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1` hands off ECO 1's |
+| `make -j2 handoff` | the hand-off views of ECO 2's database and their checks into `build/handoff` (integration notes, Hand-off views), the LEF against the interface record in `doc/interface`; `HANDOFF_RESULTS=build/eco1/final HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1` hands off ECO 1's |
 | `make place`, `cts`, `route`, `finish` | the flow's stages, each with its database under `build/flow` |
 | `make clock_report_final`, `scan_flush_final`, `reset_x_final`, `spare_report`, `layout_image` | the project's clock report, chain flush, four-state run, spare report and layout pictures of the final database |
 
