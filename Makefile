@@ -283,31 +283,42 @@ clock_report_final: final_database
 	done
 
 # the spare cells of the final database: count and area by kind, each spare
-# flop's clock arrival, and their power against the block's at TT under a
-# default activity (flow/spare_report.tcl)
-# It fails when a spare's supply pin is on no supply net, or when a free
-# spare flop's QN reaches a pin other than a scan SI (flow/spare_report.tcl).
+# flop's clock arrival at SS, TT and FF, and their power against the block's
+# at TT under a default activity (flow/spare_report.tcl)
+# One session a corner, as for the clock report, writes spares_<corner>.txt;
+# scripts/spare_arrivals.py joins the flops' arrivals of the three into
+# spare_arrivals.txt. It fails when a spare's supply pin is on no supply net,
+# when a free spare flop's QN reaches a pin other than a scan SI, or when a
+# spare flop has no clock arrival at a corner (flow/spare_report.tcl), and
+# when the corners' reports do not hold the same flops.
+SPARE_CORNERS = SS TT FF
 spare_report: final_database
 	mkdir -p $(CLOCKS)
-	SPARE_REPORT_ODB=$(FINAL_ODB) SPARE_REPORT_SPEF=$(FINAL_SPEF) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
-	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(CLOCKS)/spares_TT.txt || \
-	  { grep "FAIL" $(CLOCKS)/spares_TT.txt; exit 1; }
+	for corner in $(SPARE_CORNERS); do \
+	  SPARE_REPORT_ODB=$(FINAL_ODB) SPARE_REPORT_SPEF=$(FINAL_SPEF) SPARE_REPORT_CORNER=$$corner \
+	  SPARE_REPORT_LIBS="$(call corner_libs,$${corner})" \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(CLOCKS)/spares_$$corner.txt || \
+	  { grep "FAIL" $(CLOCKS)/spares_$$corner.txt; exit 1; }; \
+	done
+	$(PYTHON) scripts/spare_arrivals.py $(foreach corner,$(SPARE_CORNERS),$(CLOCKS)/spares_$(corner).txt) \
+	  --corners $(SPARE_CORNERS) --out $(CLOCKS)/spare_arrivals.txt
 
 # the spare report's checks on the placed database, then on a copy with one
-# spare supply pin cut and a free spare flop's QN on a functional input
-# (tests/cases/spare_report/break_spares.tcl): the first passes, the second
-# fails on exactly those two
+# spare supply pin cut, a free spare flop's QN on a functional input and a
+# spare flop's CLK cut (tests/cases/spare_report/break_spares.tcl): the first
+# passes, the second fails on exactly those three
 SPARE_REPORT_BAD_ODB = $(MEASURE)/spares_report_bad.odb
 spare_report_bad: placed_database
 	mkdir -p $(MEASURE)
-	SPARE_REPORT_ODB=$(PLACED_ODB) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
+	SPARE_REPORT_ODB=$(PLACED_ODB) SPARE_REPORT_CORNER=TT SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(MEASURE)/spare_report_placed.txt || \
 	  { grep FAIL $(MEASURE)/spare_report_placed.txt; echo "spare_report_bad: the placed database fails already"; exit 1; }
 	BAD_IN=$(PLACED_ODB) BAD_OUT=$(SPARE_REPORT_BAD_ODB) $(OPENROAD) -exit -no_splash tests/cases/spare_report/break_spares.tcl
-	! SPARE_REPORT_ODB=$(SPARE_REPORT_BAD_ODB) SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
+	! SPARE_REPORT_ODB=$(SPARE_REPORT_BAD_ODB) SPARE_REPORT_CORNER=TT SPARE_REPORT_LIBS="$(call corner_libs,TT)" \
 	  $(OPENROAD) -threads 4 -exit -no_splash flow/spare_report.tcl > $(MEASURE)/spare_report_bad.txt
 	for line in "supply pins of spares on no supply net of their kind: 1" "FAIL supply: spare_nand2_i00_0/VDD" \
-	            "QN loads other than scan SI pins: 1" "-> spare_inv_i01_0/A"; do \
+	            "QN loads other than scan SI pins: 1" "-> spare_inv_i01_0/A" \
+	            "FAIL arrival: 1 spare flops without a clock arrival at TT: spare_dff"; do \
 	  grep -F -e "$$line" $(MEASURE)/spare_report_bad.txt || { echo "spare_report_bad: no line '$$line'"; exit 1; }; \
 	done
 

@@ -1,13 +1,18 @@
 # Spare-cell report: count, area, clock sinks and power of the spare cells
 
-# One corner a session (TT by default, sign-off's power corner). Power is
-# OpenSTA's report_power with the SDC's clocks and a default input activity
+# One corner a session: with several corners loaded, the fast view gets the
+# slow delays. make spare_report runs one session at each of SS, TT and FF
+# and scripts/spare_arrivals.py joins the spare flops' clock arrivals of the
+# three. The checks below do not depend on the corner and run in each
+# session. Power is reported at TT only, sign-off's power corner: OpenSTA's
+# report_power with the SDC's clocks and a default input activity
 # (set_power_activity -input -activity 0.1): the spare gates' inputs are
 # tied (activity 0 on the tie outputs below), so they leak and do not switch; the spare flops
 # switch only their clock pins. The figures compare the spares with the whole block under the
 # same activity, which is not sign-off's workload activity.
 #
-# Inputs: SPARE_REPORT_ODB, SPARE_REPORT_LIBS, SPARE_REPORT_SPEF (optional;
+# Inputs: SPARE_REPORT_ODB, SPARE_REPORT_CORNER (SS, TT or FF, the corner of
+# SPARE_REPORT_LIBS), SPARE_REPORT_LIBS, SPARE_REPORT_SPEF (optional;
 # without it the placement estimate), SPARE_REPORT_SDC (default the func SDC).
 
 proc require_env {name} {
@@ -19,6 +24,11 @@ proc require_env {name} {
 }
 
 set odb_file [require_env SPARE_REPORT_ODB]
+set corner [require_env SPARE_REPORT_CORNER]
+if {$corner ni {SS TT FF}} {
+  puts "FAIL setup: SPARE_REPORT_CORNER is $corner, not SS, TT or FF"
+  exit 1
+}
 set liberty_files [require_env SPARE_REPORT_LIBS]
 set sdc_file constraints/anthem_mlse_func.sdc
 if {[info exists ::env(SPARE_REPORT_SDC)] && $::env(SPARE_REPORT_SDC) ne ""} {
@@ -77,6 +87,7 @@ if {[llength $spare_names] == 0} {
   puts "FAIL count: no spare cell in $odb_file"
   exit 1
 }
+puts "spare_report: corner $corner, [llength $spare_names] spare cells in $odb_file"
 # checks (the report fails on any miss):
 # - every spare's supply pins are on supply nets of their kind;
 # - every free spare flop (D on a spare tie net) is unobservable in
@@ -164,30 +175,44 @@ foreach kind [lsort [dict keys $kinds]] {
 }
 puts [format "spare_report: %d spare cells, %.2f um2" [llength $spare_names] $total_area]
 
-# each spare flop's clock arrival (late, ps) and its leaf net
+# each spare flop's clock arrival at this corner (late, rising, ps) and its leaf net
+# A flop that no clock reaches fails the report: OpenSTA gives such a CLK pin
+# an arrival of 0 (no net) or -INF (a net without a clock), not an error.
+set no_arrival {}
 foreach name $flop_names {
   set pin [get_pins $name/CLK]
   set arrival [get_property $pin arrival_max_rise]
   set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
-  puts [format "spare_report: flop %-24s arrival %7.1f ps on %s" $name [expr {$arrival}] [$net getName]]
+  if {$net eq "NULL" || [llength [get_property $pin clocks]] == 0
+      || ![string is double -strict $arrival] || !(abs($arrival) < 1e30)} {
+    lappend no_arrival $name
+    continue
+  }
+  puts [format "spare_report: flop %-24s arrival %7.1f ps at %s on %s" $name $arrival $corner [$net getName]]
+}
+if {[llength $no_arrival] > 0} {
+  puts "FAIL arrival: [llength $no_arrival] spare flops without a clock arrival at $corner: [lrange $no_arrival 0 4]"
+  set check_failed 1
 }
 
-# power: the block, the spare gates and ties, and the spare flops
-set design [sta::design_power [sta::cmd_scene]]
-puts [format "spare_report: block power %.4f mW (internal %.4f, switching %.4f, leakage %.4f)" \
-  [expr {[lindex $design 3] * 1e3}] [expr {[lindex $design 0] * 1e3}] [expr {[lindex $design 1] * 1e3}] [expr {[lindex $design 2] * 1e3}]]
-foreach {label names} [list gates_and_ties $gate_names flops $flop_names] {
-  set internal 0.0
-  set switching 0.0
-  set leakage 0.0
-  foreach name $names {
-    set values [sta::instance_power [get_cells $name] [sta::cmd_scene]]
-    set internal [expr {$internal + [lindex $values 0]}]
-    set switching [expr {$switching + [lindex $values 1]}]
-    set leakage [expr {$leakage + [lindex $values 2]}]
+# power at TT: the block, the spare gates and ties, and the spare flops
+if {$corner eq "TT"} {
+  set design [sta::design_power [sta::cmd_scene]]
+  puts [format "spare_report: block power %.4f mW (internal %.4f, switching %.4f, leakage %.4f)" \
+    [expr {[lindex $design 3] * 1e3}] [expr {[lindex $design 0] * 1e3}] [expr {[lindex $design 1] * 1e3}] [expr {[lindex $design 2] * 1e3}]]
+  foreach {label names} [list gates_and_ties $gate_names flops $flop_names] {
+    set internal 0.0
+    set switching 0.0
+    set leakage 0.0
+    foreach name $names {
+      set values [sta::instance_power [get_cells $name] [sta::cmd_scene]]
+      set internal [expr {$internal + [lindex $values 0]}]
+      set switching [expr {$switching + [lindex $values 1]}]
+      set leakage [expr {$leakage + [lindex $values 2]}]
+    }
+    puts [format "spare_report: %s power %.4f mW (internal %.4f, switching %.4f, leakage %.4f)" $label \
+      [expr {($internal + $switching + $leakage) * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
   }
-  puts [format "spare_report: %s power %.4f mW (internal %.4f, switching %.4f, leakage %.4f)" $label \
-    [expr {($internal + $switching + $leakage) * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
 }
 
 if {$check_failed} {
