@@ -716,7 +716,10 @@ fix, and "open" where a script, another document or a run must follow.
        258.0 ps, ``clk_div2`` 246.3 to 294.3, ``clk_div4`` 235.6 to 246.9),
        not at SS and FF; ECO 2 picked its flops by distance, and the clock
        report on its database keeps every crossing pair within the limit
-       (``runs/eco2.rst``)
+       (``runs/eco2.rst``). ``make spare_report`` now runs one session at
+       each of SS, TT and FF and joins the flops' arrivals
+       (``build/clocks/spare_arrivals.txt``); it has not run on a release
+       database yet
    * - SP-5
      - A used spare flop's hold at FF, in func and shift mode
      - "A spare INV pair or BUFx4f" (about 18 or 16 ps at FF) is the only

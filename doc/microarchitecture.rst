@@ -2120,8 +2120,10 @@ Connections
   16 ps, so one island's 8 inverters and 2 buffers give about 100 ps in all.
   The ECO therefore reads the arrival of both ends before it picks a spare
   flop, and takes delay cells from more than one island where one is short.
-  The release 1.3 run record lists each spare flop's clock arrival at SS
-  and FF.
+  The spare report (``make spare_report``) gives each spare flop's clock
+  arrival at SS, TT and FF, one OpenROAD session a corner, joined into
+  ``build/clocks/spare_arrivals.txt``. Run ``release-1.4``'s report predates
+  this and gives TT only (design review, SP-4).
 - Crossings: a spare flop on a path from or to another clock forms a new
   crossing pair, which the 80 ps limit binds like any other. In run
   ``release-1.1``'s clock report at SS, ``clk_core`` sinks arrive from 259.6
