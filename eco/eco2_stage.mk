@@ -9,7 +9,8 @@
 # gates that nothing reads any more. The steps of flow/eco2 then change
 # connections only, each writing build/eco2/results/6_eco2_N_STEP.odb:
 #   1 edit    spares, rewired registers and tied-off gates by metal
-#             (then a check: the edited netlist against the patched synthesis)
+#             (then a check: the edited netlist against the patched synthesis,
+#             the changed and new registers proved by SAT)
 #   2 route   the touched nets again, incrementally
 #   3 measure hold (func and shift, FF and SS) and slew on the extracted
 #             route; any endpoint left is an error, since a metal-only ECO
@@ -57,11 +58,12 @@ ECO2_CORNER_SPEF = $(foreach corner,$(ECO1_CORNERS),$(ECO2_FINAL)/6_final_$(corn
 # The scan chains are ECO 1's: a used spare flop stays on its chain.
 ECO2_SCAN_PLAN  = $(ECO2_START_SCAN)
 
-# the registers whose next state the check proves by SAT (u_lms/live: E3's
-# AND term); the new registers on spare flops are compared by simulation of
-# their effective next state (eco/netlist_diff.py --alias), and sign-off's
+# the registers whose next state the check proves by SAT: u_lms/live (E3's
+# AND term) and the new registers on spare flops, those in their effective
+# next state ENA ? D : Q (eco/netlist_diff.py --alias --prove), so that a
+# hold term wired wrong stops the stage (design review E2R-6); sign-off's
 # equiv proves the whole netlist
-ECO2_PROVE = u_lms/live*
+ECO2_PROVE = u_lms/live* u_lms/set_fail_hold* u_frm/cfg_fail_hold
 # a spare is taken only this near (um, Manhattan) the centre of what it connects
 ECO2_REACH_UM = 40
 ECO2_THREADS = 4
@@ -103,7 +105,8 @@ $(ECO2_EDIT): $(ECO2_START_ODB) $(ECO2_ASSIGN_TCL) $(ECO2_SCRIPTS)/edit.tcl $(EC
 	  { tail -n 5 $(ECO2_LOGS)/6_eco2_1_edit.log; exit 1; }
 
 # the edited netlist against the patched synthesis: every register and
-# output simulated, the spare flops by the registers they stand for, u_lms/live proven
+# output simulated, the spare flops by the registers they stand for; the
+# registers of ECO2_PROVE proven by SAT
 $(ECO2_CHECK): $(ECO2_EDIT) $(ECO2_NETLIST) $(ECO2_ALIAS) eco/netlist_diff.py
 	mkdir -p $(ECO2)/tmp
 	ANTHEM_ODB=$(ECO2_EDIT) ANTHEM_NETLIST=$(ECO2_RESULTS)/6_eco2_1_edit.v $(ECO1_OPENROAD) flow/write_netlist.tcl > $(ECO2_LOGS)/6_eco2_1_netlist.log 2>&1

@@ -3,6 +3,7 @@
 import glob
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -62,6 +63,72 @@ def test_spare_flop_on_another_tree_is_a_change():
     assert result.returncode == 1, result.stdout
     # listed as changed, or with a changed clock enable
     assert "\n  h[0]\n" in result.stdout, result.stdout
+
+
+def proof_verdicts(work_dir):
+    """The Yosys verdicts of the one proof run under work_dir."""
+    logs = glob.glob(os.path.join(str(work_dir), "netlist_diff_*", "prove.log"))
+    assert len(logs) == 1, logs
+    return re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", open(logs[0]).read())
+
+
+def test_proof_of_the_held_spare_flop_in_its_effective_next_state(tmp_path):
+    # step 5 of the ECO 2 stage: --prove covers the aliased register too
+    result = run("eco_held.v", "patched.v", "--alias", case("alias.json"), "--prove", "h*", "r*",
+                 "--work-dir", str(tmp_path), "--expect-same")
+    assert result.returncode == 0, result.stdout
+    assert "next state proven equal by SAT (Yosys) for 3 registers: h[0] r[0] r[1]\n" in result.stdout
+    assert "  of them spare flops of --alias, proven in their effective next state ENA ? D : Q: 1 (h[0])\n" in result.stdout
+    assert proof_verdicts(tmp_path) == ["no model found: SUCCESS"] * 3
+
+
+def test_hold_term_with_its_enable_tied_to_1_fails_the_proof(tmp_path):
+    # the bad copy of E2R-6: the spare flop loads on every root edge
+    result = run("eco_enable_tied.v", "patched.v", "--alias", case("alias.json"), "--prove", "h*",
+                 "--work-dir", str(tmp_path), "--expect-same")
+    assert result.returncode == 1, result.stdout
+    assert "next state proven equal by SAT (Yosys) for 0 registers: \n" in result.stdout
+    assert "registers whose next state changed: 1\n  h[0]\n" in result.stdout
+    assert proof_verdicts(tmp_path) == ["model found: FAIL"]
+
+
+def rare_enable_netlist(path, width):
+    """eco_held.v with the hold term's enable en OR (e0 AND ... AND e{width-1}).
+
+    The spare flop then loads, where it should hold, only when every e is 1
+    and en is 0: the random patterns do not draw that, the proof finds it.
+    """
+    text = open(case("eco_held.v")).read().split("\n")
+    body = [line for line in text if not line.startswith("//")]
+    inputs = [f"e{index}" for index in range(width)]
+    out = ["// written by tests/test_netlist_alias.py (rare_enable_netlist) from eco_held.v"]
+    for line in body:
+        if line.startswith("module top ("):
+            line = line.replace(");", ", " + ", ".join(inputs) + ");")
+        if line.strip() == "endmodule":
+            out += [f"  input {name};" for name in inputs]
+            out += [f"  wire t{index};" for index in range(1, width)]
+            out.append("  wire en_rare;")
+            out.append(f"  AND2x2_ASAP7_75t_R a1 (.A({inputs[0]}), .B({inputs[1]}), .Y(t1));")
+            for index in range(2, width):
+                out.append(f"  AND2x2_ASAP7_75t_R a{index} (.A(t{index - 1}), .B({inputs[index]}), .Y(t{index}));")
+            out.append(f"  OR2x2_ASAP7_75t_R o_rare (.A(en), .B(t{width - 1}), .Y(en_rare));")
+        line = line.replace("spare_nor2_i00_0 (.A(en)", "spare_nor2_i00_0 (.A(en_rare)")
+        line = line.replace("spare_aoi21_i00_0 (.A1(en)", "spare_aoi21_i00_0 (.A1(en_rare)")
+        out.append(line)
+    path.write_text("\n".join(out))
+
+
+def test_rare_enable_escapes_simulation_but_not_the_proof(tmp_path):
+    rare = tmp_path / "eco_rare_enable.v"
+    rare_enable_netlist(rare, 200)
+    assert open(rare).read().count("en_rare") == 4
+    simulated = run(str(rare), "patched.v", "--alias", case("alias.json"), "--expect-same")
+    assert simulated.returncode == 0, simulated.stdout
+    proven = run(str(rare), "patched.v", "--alias", case("alias.json"), "--prove", "h*",
+                 "--work-dir", str(tmp_path), "--expect-same")
+    assert proven.returncode == 1, proven.stdout
+    assert "registers whose next state changed: 1\n  h[0]\n" in proven.stdout
 
 
 def test_prefix_names_the_new_cells_and_nets(tmp_path):
