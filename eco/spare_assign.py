@@ -25,9 +25,14 @@ tie net spare_tie_i<island>_<n> of a TIELO cell.
 It writes the assignment as JSON and as Tcl lists for flow/eco2/edit.tcl,
 the alias file of the check (spare flop -> register, eco/netlist_diff.py
 --alias), and a report: each spare used with its distance from the centre
-of its connections, the spares left by island, the nets whose pins change.
-A spare further than --reach-um from its centre, a kind that runs out, or
-an input that cannot be read stops the script with status 2.
+of its connections; the tied-off gates with their masters and each cut
+output net with the pins left on it; the nets whose pins change, and each
+layout net that gains pins with those pins, their taps and the wire they
+add; the spares left by island, and those left within --reach-um of each
+register that the ECO changes or adds. A spare further than --reach-um from
+its centre, a kind that runs out, a cut output net that keeps a pin (it
+would have loads and no driver), or an input that cannot be read stops the
+script with status 2.
 
     spare_assign.py --plan plan.json --mapped mapped.json --layout 6_final.v \\
         --def 6_final.def --liberty LIB... --out assign.json --tcl assign.tcl \\
@@ -350,6 +355,180 @@ def touched_nets(result):
     return sorted(changed), sorted(new)
 
 
+def gained_pins(result, layout):
+    """Layout net name -> the pins that the edit puts on it: [(instance/pin, place)].
+
+    Layout nets are the plan's reused nets (a reference {"net": ...}) and the
+    used spare flops' QN nets (a reference {"qn": ...}), which stay on their
+    scan chains and gain the ECO's gates.
+    """
+    gains = collections.defaultdict(list)
+
+    def add(ref, instance, pin, place):
+        if "net" in ref:
+            name = ref["net"]
+        elif "qn" in ref:
+            name = layout.pin_net(ref["qn"], "QN")
+        else:
+            return
+        gains[name].append((f"{instance}/{pin}", tuple(place)))
+    for flop in result["flops"]:
+        add(flop["d"], flop["spare"], "D", layout.spares[flop["spare"]]["place"])
+    for gate in result["gates"]:
+        for pin, ref in sorted(gate["pins"].items()):
+            if pin != OUTPUT_PIN:
+                add(ref, gate["spare"], pin, layout.spares[gate["spare"]]["place"])
+    for rewire in result["rewires"]:
+        place = layout.places.get(rewire["instance"])
+        if place is None:
+            raise InputError(f"rewired cell {rewire['instance']} has no place")
+        add(rewire["ref"], rewire["instance"], rewire["pin"], place[:2])
+    return gains
+
+
+def leaving_pins(result, layout):
+    """Layout net name -> the pins that leave it: tied-off gates' inputs and rewired pins."""
+    leaving = collections.defaultdict(set)
+    for gate in result["dead"]:
+        pins = layout.netlist.cells[layout.netlist.cell_index[gate["instance"]]][2]
+        for pin in gate["inputs"]:
+            leaving[layout.netlist.net_name(pins[pin])].add(f"{gate['instance']}/{pin}")
+    for rewire in result["rewires"]:
+        if rewire["old_net"] is not None:
+            leaving[rewire["old_net"]].add(f"{rewire['instance']}/{rewire['pin']}")
+    return leaving
+
+
+def net_pins(layout, name):
+    """A layout net's driver and loads: [(instance/pin or port NAME, place or None, is_driver)]."""
+    net = layout.net_by_name.get(name)
+    if net is None:
+        raise InputError(f"no net {name} in the layout netlist")
+    pins = []
+    driver = layout.netlist.driver.get(net)
+    entries = ([(driver, True)] if driver is not None else []) + [(load, False) for load in layout.netlist.loads.get(net, [])]
+    for (index, pin), is_driver in entries:
+        if index == "port":
+            pins.append((f"port {pin}", None, is_driver))
+            continue
+        instance = layout.netlist.cells[index][0]
+        place = layout.places.get(instance)
+        pins.append((f"{instance}/{pin}", None if place is None else tuple(place[:2]), is_driver))
+    return pins
+
+
+def reused_net_wire(result, layout):
+    """Each layout net that gains pins: its pins kept, the pins it gains, and the wire they add.
+
+    The wire is a Manhattan spanning estimate before routing: each gained pin,
+    nearest first, joins the nearest placed pin that the net already has or
+    has just gained (the tap), and adds that distance. Step 7 of the stage
+    measures the routed length.
+    """
+    gains = gained_pins(result, layout)
+    leaving = leaving_pins(result, layout)
+    nets = []
+    for name in sorted(gains):
+        pins = net_pins(layout, name)
+        gone = leaving.get(name, set())
+        kept = [(label, place) for label, place, _ in pins if label not in gone]
+        driver = next((label for label, _, is_driver in pins if is_driver), None)
+        connected = [(label, place) for label, place in kept if place is not None]
+        pending = list(gains[name])
+        taps = []
+        while pending:
+            best = None
+            for position, (label, place) in enumerate(pending):
+                for tap_label, tap_place in connected:
+                    distance = manhattan(place, tap_place)
+                    if best is None or (distance, label) < best[0]:
+                        best = ((distance, label), position, tap_label)
+            if best is None:
+                # nothing placed on the net yet: the first gained pin starts it
+                label, place = pending.pop(0)
+                taps.append((label, None, 0.0))
+                connected.append((label, place))
+                continue
+            (distance, label), position, tap_label = best
+            place = pending.pop(position)[1]
+            taps.append((label, tap_label, distance))
+            connected.append((label, place))
+        loads_kept = sum(1 for label, _, is_driver in pins if not is_driver and label not in gone)
+        nets.append({"net": name, "driver": driver, "loads_kept": loads_kept, "leaving": len(gone),
+                     "gained": [{"pin": label, "tap": tap, "distance_um": round(distance, 2)} for label, tap, distance in taps],
+                     "wire_um": round(sum(distance for _, _, distance in taps), 2)})
+    return nets
+
+
+def cut_output_nets(result, layout):
+    """Each tied-off gate's output net with the pins left on it after the edit.
+
+    A pin left is a load that stays (not a tied-off gate's input, not a
+    rewired pin) or a pin that the edit adds; a net with any pin left would
+    have loads and no driver, so the assignment stops.
+    """
+    gains = gained_pins(result, layout)
+    leaving = leaving_pins(result, layout)
+    nets = []
+    for gate in result["dead"]:
+        for name in gate["output_nets"]:
+            gone = leaving.get(name, set())
+            left = [label for label, _, is_driver in net_pins(layout, name) if not is_driver and label not in gone]
+            left += [label for label, _ in gains.get(name, [])]
+            nets.append({"net": name, "driver": gate["instance"], "pins_left": sorted(left)})
+    undriven = [net for net in nets if net["pins_left"]]
+    if undriven:
+        described = "; ".join(f"{net['net']} (from {net['driver']}): {' '.join(net['pins_left'][:4])}" for net in undriven[:5])
+        raise InputError(f"{len(undriven)} cut output nets keep pins and would have no driver: {described}")
+    return nets
+
+
+def rewired_register(layout, instance):
+    """The register that a rewired pin feeds: the pin's own cell, or the end of
+    the buffer chain that feeds only it (netlist_diff.py's chain_head)."""
+    netlist = layout.netlist
+    for _ in range(64):
+        index = netlist.cell_index.get(instance)
+        if index is None:
+            raise InputError(f"no instance {instance} in the layout netlist")
+        name, kind, pins = netlist.cells[index]
+        if kind.kind == "register":
+            return name
+        outputs = [net for pin, net in pins.items() if pin in kind.outputs]
+        loads = netlist.loads.get(outputs[0], []) if len(outputs) == 1 else []
+        if len(loads) != 1 or loads[0][0] == "port":
+            raise InputError(f"rewired cell {instance} is no register and feeds no single register through buffers")
+        instance = netlist.cells[loads[0][0]][0]
+    raise InputError(f"rewired cell {instance}: no register within 64 buffers")
+
+
+def spares_near_registers(result, layout, reach_um):
+    """The spares left (free and not used) by kind within reach of each register
+    that the ECO changes or adds, and the nearest free spare flop of each tree."""
+    used = {item["spare"] for item in result["flops"] + result["gates"]}
+    left = [(name, spare) for name, spare in layout.spares.items() if spare["free"] and name not in used]
+    registers = []
+    for rewire in result["rewires"]:
+        register = rewired_register(layout, rewire["instance"])
+        if register not in [entry[0] for entry in registers]:
+            place = layout.places.get(register)
+            if place is None:
+                raise InputError(f"register {register} has no place")
+            registers.append((register, tuple(place[:2])))
+    for flop in result["flops"]:
+        registers.append((f"{flop['register']} ({flop['spare']})", tuple(layout.spares[flop["spare"]]["place"])))
+    rows = []
+    for register, place in registers:
+        within = collections.Counter(spare["kind"] for _, spare in left if manhattan(spare["place"], place) <= reach_um)
+        nearest = {}
+        for kind in sorted(set(FLOP_KIND.values())):
+            distances = [manhattan(spare["place"], place) for _, spare in left if spare["kind"] == kind]
+            nearest[kind] = round(min(distances), 2) if distances else None
+        rows.append({"register": register, "place": [round(place[0], 2), round(place[1], 2)],
+                     "within": dict(within), "nearest_flop_um": nearest})
+    return rows
+
+
 def tcl_ref(ref):
     kind = next(iter(ref))
     return f"[list {kind} {netlist_diff.tcl_word(str(ref[kind]))}]"
@@ -372,6 +551,10 @@ def write_tcl(path, result):
     for gate in result["dead"]:
         tie = word(gate["tie"]) if gate["tie"] else "{}"
         lines.append(f"lappend eco_spare_dead [list {word(gate['instance'])} {tie}]")
+    # the layout nets that gain pins, whose paths step 7 times for setup
+    lines.append("set eco_spare_reused_nets {}")
+    for net in result["reused_nets"]:
+        lines.append(f"lappend eco_spare_reused_nets {word(net['net'])}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -396,13 +579,32 @@ def write_report(path, result, layout, changed, new, args):
     for rewire in result["rewires"]:
         ref = rewire["ref"]
         lines.append(f"  {rewire['instance']}/{rewire['pin']}: {rewire['old_net']} -> {next(iter(ref.values()))}")
-    lines.append(f"gates that nothing reads any more, tied by metal and left as spares: {len(result['dead'])}")
+    lines.append(f"gates that nothing reads any more, tied by metal and left in place: {len(result['dead'])}")
     for gate in result["dead"]:
         lines.append(f"  {gate['instance']} ({gate['master']}): inputs {' '.join(gate['inputs']) or '-'} to "
                      f"{gate['tie'] or '-'} ({gate['tie_distance_um']} um), outputs {' '.join(gate['outputs'])} cut")
+    masters = collections.Counter(gate["master"] for gate in result["dead"])
+    lines.append("  by master: " + (", ".join(f"{master} {count}" for master, count in sorted(masters.items())) or "none"))
+    lines.append("  (dont_touch with their tie nets, property eco_tied_spare; not spare_* cells, so this script does not take them)")
+    lines.append(f"output nets cut, with the pins left on them after the edit: {len(result['cut_nets'])}")
+    for net in result["cut_nets"]:
+        left = " ".join(net["pins_left"]) if net["pins_left"] else "none, the net goes"
+        lines.append(f"  {net['net']} (from {net['driver']}): {left}")
     over = {net: count for net, count in result["tie_loads"].items() if count > args.tie_fanout}
     lines.append(f"tie nets over {args.tie_fanout} pins: {len(over)}")
     lines.append(f"nets whose pins change: {len(changed)} layout nets and {len(new)} new nets, {len(changed) + len(new)} in all")
+    reused = result["reused_nets"]
+    lines.append(f"layout nets that gain pins: {len(reused)}, {sum(len(net['gained']) for net in reused)} pins, "
+                 f"about {sum(net['wire_um'] for net in reused):.2f} um of wire")
+    lines.append("  (wire: a Manhattan spanning estimate before routing, each new pin from the nearest placed pin"
+                 " of the net, its tap; step 7 times setup at SS through each net)")
+    for net in reused:
+        leaving = f", {net['leaving']} leave" if net["leaving"] else ""
+        lines.append(f"  {net['net']}: driver {net['driver'] or 'none'}, {net['loads_kept']} loads kept{leaving}; "
+                     f"gains {len(net['gained'])}, about {net['wire_um']:.2f} um")
+        for pin in net["gained"]:
+            tap = f"from {pin['tap']}, {pin['distance_um']:.2f} um" if pin["tap"] else "the first placed pin"
+            lines.append(f"    {pin['pin']} {tap}")
     # spares left by island
     used = {item["spare"] for item in result["flops"] + result["gates"]}
     islands = collections.defaultdict(collections.Counter)
@@ -418,6 +620,18 @@ def write_report(path, result, layout, changed, new, args):
     for counter in islands.values():
         totals.update(counter)
     lines.append("  total  " + " ".join(f"{totals[kind]:7d}" for kind in kinds))
+    lines.append(f"spares left within {args.reach_um} um (Manhattan) of each register that the ECO changes or adds"
+                 " (spare_* cells; the tied-off gates are not counted):")
+    lines.append(f"  {'register':44s} {'place':>16s} " + " ".join(f"{kind:>7s}" for kind in kinds))
+    for row in result["near_registers"]:
+        place = f"({row['place'][0]}, {row['place'][1]})"
+        lines.append(f"  {row['register']:44s} {place:>16s} " + " ".join(f"{row['within'].get(kind, 0):7d}" for kind in kinds))
+    flop_kinds = sorted(set(FLOP_KIND.values()))
+    lines.append("nearest free spare flop of each tree (um, Manhattan):")
+    lines.append(f"  {'register':44s} " + " ".join(f"{kind:>8s}" for kind in flop_kinds))
+    for row in result["near_registers"]:
+        distances = [row["nearest_flop_um"][kind] for kind in flop_kinds]
+        lines.append(f"  {row['register']:44s} " + " ".join(f"{'none' if d is None else f'{d:.2f}':>8s}" for d in distances))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -441,6 +655,9 @@ def main(argv=None):
     try:
         plan, mapped, layout = read_inputs(args)
         result = assign(plan, mapped, layout, args.reach_um, args.tie_fanout, args.prefix)
+        result["cut_nets"] = cut_output_nets(result, layout)
+        result["reused_nets"] = reused_net_wire(result, layout)
+        result["near_registers"] = spares_near_registers(result, layout, args.reach_um)
     except (OSError, KeyError, ValueError, InputError, netlist_diff.InputError) as error:
         print(f"spare_assign: FAIL: {error}")
         return 2

@@ -89,6 +89,12 @@ def test_tcl_lists(assigned):
         "lappend eco_spare_rewires [list {r[1]$_DFF_P_} D [list new {eco2_net_2}]]",
         "set eco_spare_dead {}",
         "lappend eco_spare_dead [list {_11_} {spare_tie_i00_0}]",
+        "set eco_spare_reused_nets {}",
+        "lappend eco_spare_reused_nets {a}",
+        "lappend eco_spare_reused_nets {b}",
+        "lappend eco_spare_reused_nets {en}",
+        "lappend eco_spare_reused_nets {rqn0}",
+        "lappend eco_spare_reused_nets {so}",
     ]
 
 
@@ -156,3 +162,63 @@ def test_a_missing_instance_is_an_input_error(tmp_path):
     result, _ = run(tmp_path / "out", path, None, "--reach-um", "45", "--tie-fanout", TIE_FANOUT)
     assert result.returncode == 2, result.stdout
     assert "FAIL: gate _99_ of the plan's removal list is not in the layout" in result.stdout
+
+
+def test_report_lists_each_layout_net_that_gains_pins_with_its_taps_and_wire(assigned):
+    # E2R-9: the reused nets and the spare flop's QN net, each new pin from
+    # the nearest placed pin that the net keeps or has just gained
+    report = open(assigned["spares.txt"]).read()
+    assert "layout nets that gain pins: 5, 7 pins, about 140.00 um of wire\n" in report
+    assert ("  a: driver port a, 2 loads kept, 1 leave; gains 1, about 12.00 um\n"
+            "    spare_xor2_i01_0/A from spare_xor2_i01_1/A, 12.00 um\n") in report
+    # en gains two pins: the second taps gate_en/ENA, 44 um, no nearer than the first new pin
+    assert ("  en: driver port en, 1 loads kept; gains 2, about 66.00 um\n"
+            "    spare_aoi21_i01_0/A1 from gate_en/ENA, 22.00 um\n"
+            "    spare_nor2_i00_1/A from gate_en/ENA, 44.00 um\n") in report
+    # the spare flop's QN stays on the scan chain (port so) and gains the ECO's gates
+    assert ("  so: driver spare_dffcore_i01_0/QN, 1 loads kept; gains 2, about 42.00 um\n"
+            "    spare_nor2_i01_0/B from spare_dffcore_i01_0/QN, 2.00 um\n"
+            "    spare_nor2_i00_1/B from spare_dffcore_i01_0/QN, 40.00 um\n") in report
+    reused = json.load(open(assigned["assign.json"]))["reused_nets"]
+    assert [net["net"] for net in reused] == ["a", "b", "en", "rqn0", "so"]
+
+
+def test_report_lists_the_tied_off_gates_by_master_and_the_cut_nets(assigned):
+    # E2R-11: masters for the next ECO, and the pins left on each cut output net
+    report = open(assigned["spares.txt"]).read()
+    assert "  by master: NOR2x1_ASAP7_75t_R 1\n" in report
+    assert ("output nets cut, with the pins left on them after the edit: 1\n"
+            "  _1_ (from _11_): none, the net goes\n") in report
+
+
+def test_a_cut_output_net_that_keeps_a_load_is_an_input_error(tmp_path):
+    # the bad input: without the rewire, r[1]/D stays on _1_, whose driver _11_ is cut
+    plan = json.load(open(os.path.join(CASES, "plan.json")))
+    plan["rewires"] = []
+    path = tmp_path / "plan_no_rewire.json"
+    path.write_text(json.dumps(plan))
+    result, outputs = run(tmp_path / "out", path, None, "--reach-um", "45", "--tie-fanout", TIE_FANOUT)
+    assert result.returncode == 2, result.stdout
+    assert ("FAIL: 1 cut output nets keep pins and would have no driver: _1_ (from _11_): r[1]$_DFF_P_/D"
+            in result.stdout)
+    assert not outputs["assign.tcl"].exists()
+
+
+def test_report_gives_the_spares_left_near_each_changed_register(assigned):
+    # E2R-10: r[1] (rewired) at (12, 16) and h[0] on spare_dffcore_i01_0 at (50, 8), reach 45 um
+    report = open(assigned["spares.txt"]).read()
+    assert ("  register                                                place   aoi21 dffcore     inv   nand2    nor2    xor2\n"
+            "  r[1]$_DFF_P_                                     (12.0, 16.0)       1       1       1       1       1       1\n"
+            "  h[0] (spare_dffcore_i01_0)                        (50.0, 8.0)       1       1       1       2       1       1\n") in report
+    assert ("  r[1]$_DFF_P_                                    10.00     none     none\n"
+            "  h[0] (spare_dffcore_i01_0)                      40.00     none     none\n") in report
+
+
+def test_spares_beyond_the_reach_are_not_counted_near_a_register(tmp_path):
+    # the same assignment with reach 41 um: of island 0's spares left, spare_nor2_i00_0 lies
+    # 42 um from h[0]'s spare flop at (50, 8), the others 34 to 40 um
+    result, outputs = run(tmp_path, None, None, "--reach-um", "41", "--tie-fanout", TIE_FANOUT)
+    assert result.returncode == 0, result.stdout
+    rows = json.load(open(outputs["assign.json"]))["near_registers"]
+    near = {row["register"]: row["within"] for row in rows}
+    assert near["h[0] (spare_dffcore_i01_0)"] == {"aoi21": 1, "dffcore": 1, "inv": 1, "nand2": 2, "xor2": 1}
