@@ -13,8 +13,9 @@
 #             the changed and new registers proved by SAT)
 #   2 route   the touched nets again, incrementally
 #   3 measure hold (func and shift, FF and SS) and slew on the extracted
-#             route; any endpoint left is an error, since a metal-only ECO
-#             has no repair buffer but the spares
+#             route, and setup at SS through every layout net that gained
+#             pins; any endpoint left is an error, since a metal-only ECO
+#             has no repair buffer but the spares and no step uses them yet
 #   then the final database, DEF, netlist, per-corner SPEF and the GDS, and
 #   the layers that differ from ECO 1's GDS.
 # No cell is created, removed, moved or resized, and fill stays: sign-off's
@@ -66,6 +67,10 @@ ECO2_SCAN_PLAN  = $(ECO2_START_SCAN)
 ECO2_PROVE = u_lms/live* u_lms/set_fail_hold* u_frm/cfg_fail_hold
 # a spare is taken only this near (um, Manhattan) the centre of what it connects
 ECO2_REACH_UM = 40
+# setup at SS through the layout nets that gained pins (step 3, measure):
+# sign-off's bar, 0 ps, on the same extracted route
+ECO2_SETUP_MARGIN = 0
+ECO2_SETUP_RECORD = $(ECO2_RESULTS)/6_eco2_3_setup_SS_func.txt
 ECO2_THREADS = 4
 ECO2_ROUTE_THREADS = 8
 
@@ -132,8 +137,13 @@ $(ECO2_ROUTE): $(ECO2_EDIT) $(ECO2_CHECK) $(ECO2_SCRIPTS)/route.tcl $(ECO1_COMMO
 # hold and slew on the extracted route, with the frozen flow's measure (as
 # ECO 1's repair rounds): four sessions, func and shift at FF and SS. A
 # metal-only ECO has no buffer to add, so an endpoint under the margin or a
-# net over the slew limit stops the stage, naming the records.
-$(ECO2_MEASURE): $(ECO2_ROUTE) flow/eco1/extract.tcl flow/eco_route_hold.tcl
+# net over the slew limit stops the stage, naming the records; no step
+# repairs a miss yet (design review E2R-8). A fifth session times setup at
+# SS in func mode through each layout net that gained pins
+# (flow/eco2/setup_through.tcl, E2R-9): a slack under ECO2_SETUP_MARGIN, a
+# net without a timed path through it or a net that is not found stops the
+# stage too.
+$(ECO2_MEASURE): $(ECO2_ROUTE) $(ECO2_ASSIGN_TCL) flow/eco1/extract.tcl flow/eco_route_hold.tcl $(ECO2_SCRIPTS)/setup_through.tcl
 	ECO1_IN=$(ECO2_ROUTE) ECO1_SPEF=$(ECO2_RESULTS)/6_eco2_3.spef \
 	  $(STEP_TIME) $(ECO1_OPENROAD) -threads $(ECO2_THREADS) flow/eco1/extract.tcl > $(ECO2_LOGS)/6_eco2_3_extract.log 2>&1
 	pids=""; \
@@ -150,13 +160,27 @@ $(ECO2_MEASURE): $(ECO2_ROUTE) flow/eco1/extract.tcl flow/eco_route_hold.tcl
 	    > $(ECO2_LOGS)/6_eco2_3_measure_$$case.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	ECO2_SETUP_IN=$(ECO2_ROUTE) ECO2_SETUP_BEFORE=$(ECO2_START_ODB) ECO2_SETUP_SPEF=$(ECO2_RESULTS)/6_eco2_3.spef \
+	  ECO2_SETUP_SDC=constraints/anthem_mlse_func.sdc ECO2_SETUP_CORNER=SS ECO2_ASSIGN_TCL=$(ECO2_ASSIGN_TCL) \
+	  ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_SETUP_RECORD=$(ECO2_SETUP_RECORD) \
+	  $(STEP_TIME) $(ECO1_OPENROAD) -threads $(ECO1_MEASURE_THREADS) $(ECO2_SCRIPTS)/setup_through.tcl \
+	    > $(ECO2_LOGS)/6_eco2_3_setup_SS_func.log 2>&1 & \
+	setup_pid=$$!; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then echo "eco2 measure: a session failed (logs $(ECO2_LOGS)/6_eco2_3_measure_*.log)"; exit 1; fi
+	setup_status=0; wait $$setup_pid || setup_status=1; \
+	if [ $$status -ne 0 ]; then echo "eco2 measure: a hold session failed (logs $(ECO2_LOGS)/6_eco2_3_measure_*.log)"; exit 1; fi; \
+	if [ $$setup_status -ne 0 ]; then \
+	  grep -h FAIL $(ECO2_SETUP_RECORD) $(ECO2_LOGS)/6_eco2_3_setup_SS_func.log; \
+	  echo "eco2 measure: setup at SS through the nets that gained pins failed (record $(ECO2_SETUP_RECORD))"; exit 1; \
+	fi
 	if cat $(ECO2_RESULTS)/6_eco2_3_hold_*.txt $(ECO2_RESULTS)/6_eco2_3_slew_SS_func.txt | grep -q .; then \
 	  echo "eco2 measure: endpoints under $(ROUTE_ECO_MARGIN) ps or nets over $(ROUTE_ECO_SLEW_LIMIT) ps (records $(ECO2_RESULTS)/6_eco2_3_*.txt)"; \
 	  exit 1; \
 	fi
-	echo "no endpoint under $(ROUTE_ECO_MARGIN) ps at FF or SS in func or shift, no net over $(ROUTE_ECO_SLEW_LIMIT) ps slew at SS" > $@
+	nets=$$(grep -v '^#' $(ECO2_SETUP_RECORD) | wc -l); \
+	worst=$$(grep -v '^#' $(ECO2_SETUP_RECORD) | sort -g -k2 | head -n 1 | awk '{print $$2 " ps, " $$1 " to " $$3}'); \
+	{ echo "no endpoint under $(ROUTE_ECO_MARGIN) ps at FF or SS in func or shift, no net over $(ROUTE_ECO_SLEW_LIMIT) ps slew at SS"; \
+	  echo "setup at SS in func through the $$nets layout nets that gained pins: worst $$worst ($(ECO2_SETUP_RECORD))"; } > $@
 
 # the final database, DEF and netlist, as ECO 1's final step writes them
 $(ECO2_FINAL_ODB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_V) &: $(ECO2_ROUTE) $(ECO2_MEASURE) $(ECO1_SCRIPTS)/final.tcl $(ECO1_COMMON)

@@ -8,7 +8,11 @@
 # takes its net. The rewired registers' D pins take their new nets. Each
 # gate that nothing reads any more gets its inputs on a tie net and its
 # outputs cut; a net left without pins goes. Every net whose pins change is
-# marked eco1_touched (flow/eco1/common.tcl) for the route step.
+# marked eco1_touched (flow/eco1/common.tcl) for the route step. The net
+# check then fails the edit, before any database is written, on a touched
+# net with loads and no driver or with several drivers (design review
+# E2R-11; tests/test_eco2_edit.py shows it failing on bad copies of an
+# assignment).
 #
 # odb refuses to connect or disconnect a pin of a dont_touch cell or net:
 # the step clears dont_touch on the cells and nets it changes and sets it
@@ -184,27 +188,44 @@ foreach net [eco_touched_nets] {
   }
 }
 
-# no net may be left with loads and no driver
+# the net check: no touched net may be left with loads and no driver, or
+# with more than one driver. An input port drives its net; an output port is
+# a load. The check runs before the database is written, so a failing edit
+# leaves no database behind.
 set undriven {}
+set overdriven {}
 foreach net [eco_touched_nets] {
-  set drivers 0
+  set drivers {}
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      incr drivers
+      lappend drivers "[eco_plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
     } else {
       incr loads
     }
   }
-  if {[llength [$net getBTerms]] > 0} {
-    incr drivers
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers "port [$bterm getName]"
+    } else {
+      incr loads
+    }
   }
-  if {$drivers != 1 && $loads > 0} {
-    lappend undriven "[eco_plain [$net getName]] ($drivers drivers)"
+  if {[llength $drivers] == 0 && $loads > 0} {
+    lappend undriven "[eco_plain [$net getName]] ($loads loads)"
+  } elseif {[llength $drivers] > 1} {
+    lappend overdriven "[eco_plain [$net getName]] ([join $drivers {, }])"
   }
 }
-if {[llength $undriven] > 0} {
-  error "edit: [llength $undriven] nets without exactly one driver, among them [lrange $undriven 0 4]"
+if {[llength $undriven] > 0 || [llength $overdriven] > 0} {
+  puts "edit: FAIL net check: [llength $undriven] nets with loads and no driver, [llength $overdriven] nets with several drivers"
+  foreach line $undriven {
+    puts "edit: FAIL no driver: $line"
+  }
+  foreach line $overdriven {
+    puts "edit: FAIL several drivers: $line"
+  }
+  error "edit: [llength $undriven] nets with loads and no driver, [llength $overdriven] with several drivers; no database written"
 }
 
 # every changed cell dont_touch again, so that no repair sizes or removes it,
@@ -219,13 +240,34 @@ foreach net [$block getNets] {
     incr tie_nets
   }
 }
+# the tied-off gates and the tie nets their inputs joined: dont_touch, so
+# that no later repair removes or resizes them before the next ECO
+set tied_held 0
+set tied_tie_nets {}
+foreach gate $eco_spare_dead {
+  lassign $gate name tie_name
+  set inst [find_inst_or_fail $name]
+  if {![$inst isDoNotTouch]} {
+    error "edit: tied-off gate $name is not dont_touch"
+  }
+  incr tied_held
+  if {$tie_name ne ""} {
+    set tie [eco_find_net $tie_name]
+    if {![$tie isDoNotTouch]} {
+      error "edit: tie net $tie_name of tied-off gate $name is not dont_touch"
+    }
+    lappend tied_tie_nets $tie_name
+  }
+}
+set tied_tie_nets [lsort -unique $tied_tie_nets]
 
 if {[llength [$block getInsts]] != $start_insts} {
   error "edit: the instance count changed from $start_insts to [llength [$block getInsts]]"
 }
 
 set touched [eco_touched_nets]
-puts "edit: $tie_nets spare tie nets dont_touch"
+puts "edit: $tie_nets spare tie nets dont_touch; $tied_held tied-off gates and their [llength $tied_tie_nets] tie nets among them"
+puts "edit: net check: every touched net with loads has one driver"
 puts "edit: [llength $eco_spare_flops] spare flops and [llength $eco_spare_gates] spare gates connected, [llength $eco_spare_rewires] registers rewired, [llength $eco_spare_dead] gates tied off; $moved_pins pins moved, [llength $touched] nets touched, $destroyed_nets nets removed"
 
 eco_write_record $record_file [list \
@@ -235,7 +277,10 @@ eco_write_record $record_file [list \
   "gates_tied_off [llength $eco_spare_dead]" \
   "pins_moved $moved_pins" \
   "nets_touched [llength $touched]" \
-  "nets_removed $destroyed_nets"]
+  "nets_removed $destroyed_nets" \
+  "tied_off_dont_touch $tied_held" \
+  "tied_off_tie_nets_dont_touch [llength $tied_tie_nets]" \
+  "nets_without_driver 0"]
 
 write_db $output_odb
 puts "edit: wrote $output_odb"
