@@ -1093,7 +1093,31 @@ the findings that each verdict rests on.
        tied to 1 is seen to fail that proof once.
      - step 5 of the stage on run ``eco2-trial``'s database and on the
        release run
-     - open
+     - closed by run ``release-1.4``'s equiv, and step 5 proves it on later
+       runs. Sign-off's equiv compares each register's next state in ECO 2's
+       final netlist with ``files.synth``, ECO 2's synthesis, and proves
+       clock gates as enables (``signoff help logic``, equiv). There the
+       synthesized ``set_fail_hold[i]`` sits below its settings gate, so its
+       next state is ``ENA ? cfg_fail_hold : Q``; the spare flop on the
+       ``clk_div4`` root loads on every edge, so its next state is its
+       ``D`` cone, the hold term. The two are equal only where the hold
+       term is right: with its enable tied to 1 the flop loads where the
+       register holds (``ENA`` 0 and ``Q`` unlike ``cfg_fail_hold``), and
+       with another settings gate's enable it loads at another block
+       number's start. Either is a difference of next state, and in equiv
+       an undecided point fails too. ``cfg_fail_hold`` has no gate, so its
+       ``D`` cone is its next state. Run ``release-1.4``'s equiv proves all
+       11,201 registers of the synthesis, the five used spare flops among
+       them, and leaves only the 43 free spare flops undecided: the four
+       hold terms and the cone of ``cfg_fail_hold``'s ``D`` are proved on
+       that database. The pending row of equiv's ``registers`` item covers
+       the whole item, so a later run with a wrong hold term would still
+       read OPEN. Step 5 therefore proves the five by SAT as well, in their
+       effective next state (``ECO2_PROVE``), and stops the stage on a
+       difference; a copy with one hold term's enable tied to 1, and one
+       whose enable differs in a case that the random patterns do not
+       draw, fail that proof in ``make test``. Its first run on a database
+       is the next release run
    * - E2R-7
      - 7. The ``clk_core`` to ``clk_div4`` crossing and its register pairs
      - The plan names one crossing, ``cfg_fail_hold`` to the four copies.
@@ -1143,7 +1167,16 @@ the findings that each verdict rests on.
        another spare flop by arrival (E2R-7). It then measures again and
        stops only where no spare fits.
      - step 7 of the release run; the ECO 2 run record
-     - open
+     - open: no repair step exists. The plan (Spare
+       mapping, step 7) says what a miss does now: the hold session writes
+       each endpoint under 5 ps to its record, the step ends with an error
+       that names the records, and the stage stops with step 6's routed
+       database, so ``make signoff`` stops before ECO 2's sign-off. A
+       repair needs a step that reads those records, puts free spare INV
+       pairs or ``BUFx4f`` cells within 40 um into each short path by metal
+       as far as setup at SS allows, routes and measures again and stops
+       only where no spare fits, or an assignment that picks the spare flop
+       by arrival (E2R-7); and a trial with a planted miss that shows it
    * - E2R-9
      - 7. Existing nets that take new loads
      - The reset term of ``cfg_fail_hold`` connects to the net named
@@ -1166,7 +1199,17 @@ the findings that each verdict rests on.
        those nets.
      - step 7's setup line; sign-off's setup check at SS on ECO 2's final
        database
-     - open
+     - open in part. Landed: ``spares.txt`` lists each layout net that gains
+       pins (the reused nets and the used spare flops' ``QN`` nets) with
+       each new pin, its tap and the estimated wire; step 7 times setup at
+       SS in func mode through each of them on the extracted route, with
+       its routed length before and after, and stops the stage on a slack
+       under 0 ps, a net without a timed path or a net not found. Both are
+       tested on the ``spare_assign`` case in ``make test``, where a tight
+       clock and an unknown net are seen to fail. Open: ``rst_core_n`` is
+       still tapped at the root of the core reset's buffering, not at the
+       nearest buffered branch; the figures come with the next release
+       run
    * - E2R-10
      - 8. Not enough spares of a kind near the logic
      - The plan says that islands 16 and 17 keep most of their spares and
@@ -1190,7 +1233,14 @@ the findings that each verdict rests on.
        flops does (a spare flop beyond 40 um with its hop timed, or an
        all-layer ECO).
      - ``spares.txt`` of the release run
-     - open
+     - open until the next release run's ``spares.txt``. Landed: the plan's
+       text corrected from run ``release-1.4``'s spares left by island, and
+       what a further need of ``clk_div4`` flops does (a spare flop beyond
+       40 um with the reach raised and the hop timed by step 7 and
+       sign-off, or an all-layer ECO); ``spares.txt`` gives the spares of
+       each kind and each flop tree left within the reach of each register
+       that the ECO changes or adds, and the nearest free spare flop of each
+       tree, tested on the ``spare_assign`` case
    * - E2R-11
      - 8. The 25 tied-off gates as spares
      - The plan counts the 25 gates that nothing reads as spares of their
@@ -1213,7 +1263,20 @@ the findings that each verdict rests on.
        the pins left on it, and the edit fails on a net with loads and no
        driver.
      - ``spares.txt`` and the edit's net check on the release run
-     - open
+     - open until the next release run's ``spares.txt`` and edit record.
+       Landed: the plan leaves the 25 out of the spare count;
+       ``spares.txt`` lists them with their masters, by master too, and
+       each cut output net with the pins left on it; ``spare_assign.py``
+       stops before any edit on a cut net that keeps a pin. The edit's net
+       check fails the edit, before any database is written, on a net with
+       loads and no driver, and counts an output port as a load (it had
+       counted it as a second driver); the edit checks and records that the
+       tied-off gates and their tie nets are ``dont_touch``. In ``make
+       test`` the edit runs on a database made from the ``spare_assign``
+       case, and two bad copies of its assignment, one without the rewire
+       that empties a cut net and one without a driver, each fail the net
+       check. The tie nets of other islands (up to 19.28 um) stay as
+       assigned
    * - E2R-12
      - The ``[frozen]`` keep list and the goals against the database they
        compare with
@@ -1245,7 +1308,12 @@ the findings that each verdict rests on.
      - The goal comes from the trial's measured count with a stated
        margin, and the plan says whether a removed net counts.
      - sign-off's ``nets_rerouted`` on ECO 2's final database
-     - open: sign-off counts 160 nets in run ``release-1.4`` against the goal of 200, the edit's 157 nets (132 routed again and 25 removed) and 3 more; the goal stands as set before the run
+     - closed: the plan states that a removed net counts, since it loses
+       its metal, and gives the goal's basis: run ``release-1.4`` measured
+       160 at sign-off, the edit's 157 nets (132 routed again and 25
+       removed) and 3 more, and the goal of 200 keeps 40 nets (25%) over it
+       for a base built again; ``signoff/anthem_mlse_eco2.toml`` says the
+       same
    * - E2R-14
      - Figures and wording of the plan
      - "25 in ``u_lms``, 6 in ``u_frm``": the difference report lists 26

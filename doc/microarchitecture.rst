@@ -2474,21 +2474,51 @@ The steps:
    proved equal to the plan's gates (``mapped.json``).
 4. ``eco/spare_assign.py``: the spare cell of each flop and gate, the
    tie nets of the gates left unread (``assign.json``, ``assign.tcl``,
-   ``alias.json``, ``spares.txt``).
-5. ``flow/eco2/edit.tcl``: the connections by metal. Then the check: the
-   edited netlist against the ECO 2 synthesis, every register and output
-   simulated (the used spare flops by the registers that they stand for,
-   ``--alias``, in their effective next state), ``u_lms/live[3:0]`` proved
-   by SAT.
+   ``alias.json``, ``spares.txt``). The report ``spares.txt`` gives each
+   spare used with its distance; the gates left unread with their masters,
+   and each of their cut output nets with the pins left on it; each layout
+   net that gains pins (the reused nets and the used spare flops' ``QN``
+   nets), with each new pin, its tap (the nearest placed pin of the net)
+   and the wire that it adds by a Manhattan estimate before routing; the
+   spares left by island; and the spares of each kind and each flop tree
+   left within the reach of each register that the ECO changes or adds,
+   with the nearest free spare flop of each tree. The script stops before
+   any edit when a cut output net keeps a pin, since that net would have
+   loads and no driver.
+5. ``flow/eco2/edit.tcl``: the connections by metal. The edit's net check
+   then fails the step, before any database is written, on a touched net
+   with loads and no driver or with more than one driver (an input port
+   drives its net, an output port is a load); the gates left unread and
+   their tie nets are ``dont_touch``. Then the check: the edited netlist
+   against the ECO 2 synthesis, every register and output simulated (the
+   used spare flops by the registers that they stand for, ``--alias``, in
+   their effective next state), and by SAT ``u_lms/live[3:0]`` and the five
+   registers on spare flops, those in their effective next state
+   ``ENA ? D : Q`` with ``ENA`` the enable of the synthesized register's
+   settings gate (1 for ``cfg_fail_hold``). A hold term wired wrong, with
+   its enable tied to 1 or taken from another settings gate, fails that
+   proof and stops the stage (design review E2R-6).
 6. ``flow/eco2/route.tcl``: the touched nets routed again incrementally, as
    ECO 1's route step does.
 7. The measure: hold in func and shift at FF and SS and slew at SS on the
    extracted route (``flow/eco_route_hold.tcl``, margin 5 ps, slew limit
-   300 ps). A miss stops the stage: a metal-only ECO has only spare buffers
-   to repair with (INVx1 pairs, BUFx4f and BUFx12f in every island), and
-   no repair step is written yet: a miss stops the stage, and the plan
-   then adds the spare buffers or picks another spare flop (design review
-   E2R-8, open).
+   300 ps), and setup at SS in func mode through each layout net that
+   gained pins, with each net's routed length before and after
+   (``flow/eco2/setup_through.tcl``; a slack under 0 ps, a net without a
+   timed path through it or a net not found fails). What a hold miss does
+   now: the hold session writes each endpoint under 5 ps with its hold and
+   setup slack to its record, and the step ends with an error that names
+   the records. The stage stops there with the routed database of step 6;
+   no final database, parasitics or GDS is written, and ``make signoff``
+   stops. No step repairs a miss (design review E2R-8, open). A metal-only
+   repair would need a step that reads the hold records, takes free spare
+   INVx1 pairs or BUFx4f cells within 40 um of each endpoint (about 18 ps a
+   pair and 16 ps a buffer at FF, the review's estimates), puts them in
+   front of the endpoint's pin by metal as far as its setup slack at SS
+   allows, routes the touched nets again and measures again, stopping only
+   where no spare fits; or the assignment would take another spare flop
+   by its clock arrival (E2R-7). Either needs a trial with a planted miss
+   before a release run relies on it.
 8. The final database, DEF, netlist, parasitics and GDS, and the GDS
    layers that differ from ECO 1's (``eco/gds_layers.py``).
 
@@ -2523,8 +2553,14 @@ What the plan changes (run ``eco2-trial``):
      - all in ``u_lms``: the old ``live`` cones, 18 of them ECO 1's
        ``eco1_*`` gates. Their inputs join the nearest spare tie net with
        room (at most 16 pins a net, none over), their outputs are cut; their
-       25 output nets go. They stay in place, dont_touch, with the property
-       ``eco_tied_spare``, and become spares of their masters.
+       25 output nets go, none keeping a pin. They stay in place, with
+       their tie nets dont_touch, and carry the property
+       ``eco_tied_spare``. They are not counted as spares:
+       ``spare_assign.py`` takes only ``spare_*`` cells, and 20 of the 25
+       have masters outside the kinds that ``spare_map.py`` maps onto
+       (AND3 4, OA211 4, AND4 2, AO21 2, AOI211 2, OA21 2, OA33 2, OR3 2;
+       NAND2 3 and OAI21 2 are spare kinds). ``spares.txt`` lists them with
+       their masters for a later ECO (design review E2R-11).
    * - Nets whose pins change
      - 157
      - 96 layout nets and 61 new nets (``spares.txt``); 132 after the edit,
@@ -2584,15 +2620,38 @@ cells that it connects, 11.72 um on average; the stage's reach is 40 um,
 as in the spare plan. ``u_lms/live[3:0]`` sit at (77.8 to 78.8, 33.5 to
 35.4) and ``cfg_freeze`` at (75.3, 34.3), between islands 13 and 14.
 
-Spares near the logic. After ECO 2, island 13 has no NAND2, AOI21 or
-OAI21 left and island 14 no AOI21 or OAI21; islands 16 and 17 keep most of
-theirs but island 16 has no OAI21 left, and islands 05, 08, 15 and 18 have
-lost a few cells (``spares.txt``, spares
-left by island). A further change to ``live``'s logic would reach 25 um
-or more, to islands 16, 17 and 18, or use the 25 tied-off gates (AND3 4,
-OA211 4, NAND2 3 and others) beside it. Where the reach of 40 um does not
-suffice, ``spare_assign.py`` stops with the spare and its distance, before
-any edit; the plan then restructures the logic onto kinds that are there.
+Spares near the logic (run ``release-1.4``'s ``spares.txt``, spares left
+by island). Islands 13, 14, 16 and 17 lie 10 to 28 um from
+``u_lms/live[3:0]`` (78.3, 34.4 um). Before ECO 2 they held AOI21 16, OAI21
+12, NAND2 24, NOR2 32 and INV 32; after it they keep AOI21 6, OAI21 2, NAND2
+12, NOR2 17 and INV 23: island 13 has no NAND2, AOI21 or OAI21 left, island
+14 no AOI21 or OAI21, and island 16 no OAI21 (NOR2 4 of 8, NAND2 4 of 6).
+Islands 05 (INV 7, NAND2 5, one ``spare_dffcore``), 08 (INV 6), 15 (no
+``spare_dffdiv4``), 17 (AOI21 3, OAI21 2, NAND2 5, NOR2 7) and 18 (AOI21 3)
+are below their mix; every other island keeps its full gate mix. ECO 2
+used AOI21 11 and OAI21 10, so a further change of its size on ``live``'s
+logic does not fit in those four islands and would reach further, or be
+restructured onto kinds that are there. The 25 tied-off gates are not in
+these counts. Flops: of the five ``spare_dffdiv4`` of islands 14 to 16, one
+is left, in island 16, whose first tie cell lies about 27 um from ``live``
+(a spare flop stands within 15 um of its island); the other ten free
+``clk_div4`` flops are in islands 00, 02, 03, 06, 09 and 10, whose distance
+from ``live`` that report does not give. From the next run on,
+``spares.txt`` gives the spares of each kind and each flop tree left within
+40 um of each register that the ECO changes or adds, and the nearest free
+spare flop of each tree (design review E2R-10).
+
+What a further need does. ``spare_assign.py`` takes, for each new
+register, the nearest free spare flop of its tree, and for each gate the
+nearest free spare of its kind. Where that spare lies beyond the reach of
+40 um, or a kind runs out, it stops with the spare and its distance, before
+any edit. For gates the plan then restructures the logic onto kinds that
+are there. Restructuring does not replace a flop: a further ``clk_div4``
+register takes either a free ``spare_dffdiv4`` beyond 40 um, with the reach
+raised for that run (``ECO2_REACH_UM``) and the longer hop timed by step 7
+(hold at FF and SS, setup at SS through the nets that gain pins) and by
+sign-off, or an all-layer ECO as ECO 1 was, which places a new flop and
+which ECO 2's ``[frozen]`` keep list does not allow.
 
 New paths and their expected timing. The crossings from ``clk_core`` to
 ``clk_div4`` are ``cfg_fail_hold`` and the settings gates' enables
@@ -2611,6 +2670,19 @@ stages, against the 10 ps hold uncertainty and the skew between a
 at FF or SS in func or shift mode and no net over 300 ps of slew at SS,
 with no buffer; sign-off's slack check gives the slacks per mode and
 corner (``runs/eco2.rst``).
+
+Existing nets that gain pins. The reset term of ``cfg_fail_hold`` reads
+the net ``rst_core_n`` where the reuse rule finds it, at the root of the
+core reset's buffering, not at the buffered branch nearest the spare cone
+that the spare rule names (design review E2R-9, open in that part). The
+settings gates' enables ``_2078_`` to ``_2081_`` gain the hold terms' pins
+in islands 14 to 16, and each used spare flop's ``QN`` net gains the
+ECO's gates. Their existing paths, every ``clk_core`` register's
+synchronous reset and the four clock-gating checks among them, carry that
+load and wire. ``spares.txt`` gives each such net with the pins, taps and
+estimated wire that it gains, and step 7 times setup at SS in func mode
+through each of them on the extracted route, with its routed length before
+and after; a slack under 0 ps stops the stage before sign-off.
 
 The ``[frozen]`` table of ``signoff/anthem_mlse_eco2.toml`` compares ECO
 2's final database with ECO 1's (``start =
@@ -2632,7 +2704,12 @@ The ECO's goals:
      - 0
      - 0 each
    * - ``nets_rerouted``
-     - 132 touched nets, and the neighbours that the router moves (ECO 1
-       on the release 1.2 base: 164 at sign-off for at most 206 edited
-       nets)
-     - at most 200: the 132 and 68 neighbours (52%)
+     - the edit's 157 nets, 132 routed again and 25 removed, and the
+       neighbours that the router moves. A removed net counts: it loses
+       its metal as a net routed again changes it. Run ``release-1.4``
+       measured 160 at sign-off, 3 more than the edit's 157 (run record
+       Run eco2, Sign-off)
+     - at most 200: set before the release run as the 132 touched nets and
+       68 neighbours; it stands on run ``release-1.4``'s 160 with 40 nets
+       (25%) of margin for a base built again, whose router may move more
+       neighbours (design review E2R-13)

@@ -67,8 +67,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets_rerouted: the 132 nets that the edit touches and 68 neighbours that
-# the router may move (ANTHEM-MLSE microarchitecture, ECO 2, Spare mapping)
+# nets_rerouted: the edit's 157 nets (132 routed again and 25 removed; a
+# removed net counts, since it loses its metal) and the neighbours that the
+# router moves. Run release-1.4 measured 160; the goal keeps 40 nets (25%)
+# over that for a base built again (ANTHEM-MLSE microarchitecture, ECO 2,
+# Spare mapping, the ECO's goals)
 [[goal]]
 figure = "nets_rerouted"
 max = 200

@@ -76,7 +76,7 @@ flops with no cell added, removed, moved or resized. Open:
   and serve no function until used (SP-10).
 - The hand-off LEF has release 1.1's size and pins, but its sha256 differs
   from release 1.1's; release 1.1's LEF is not kept here to find the bytes.
-- ECO 2's review (E2R-1 to E2R-14): E2R-1, E2R-3, E2R-6, E2R-8 to E2R-11 and E2R-13 are open (design review, ECO 2).
+- ECO 2's review (E2R-1 to E2R-14): E2R-1, E2R-3 and E2R-8 to E2R-11 are open (design review, ECO 2). E2R-8 has no repair step for a hold miss; E2R-9 to E2R-11 have their report lines and checks, tested on small cases, and wait for the next release run's reports; E2R-9 still taps `rst_core_n` at its root.
 - Six mutants survive (3 of 30, 3 of 20 in control); the verification plan
   (Mutants) gives why no case at the ports catches them. Two hand-planted
   faults of E3 change no east output (microarchitecture, ECO 2, What shows
