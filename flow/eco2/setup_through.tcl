@@ -1,5 +1,5 @@
-# ECO 2 step 3 (measure), setup: the worst path through each layout net that
-# the edit gave new pins
+# ECO 2 step 3 (measure; step 7 of the plan), setup: the worst path through
+# each layout net that the edit gave new pins
 
 # The edit hangs the ECO's spare gates on existing nets: the plan's reused
 # nets (rst_core_n, the settings gates' enables and others) and the used
