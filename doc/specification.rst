@@ -286,9 +286,12 @@ netlists kept the three flags unknown with ``rst_n`` low from time 0 (run
 
 Scan shift. In shift mode (``test_mode`` and ``scan_en`` at 1) bit i of
 ``scan_out`` is defined from shift edge L_i on, where L_i is the length of
-chain i (982 to 1,731 flops in release 1.0), once ``scan_in`` has been
-driven with defined values from the first edge. The RTL ties ``scan_out``
-to 0.
+chain i, once ``scan_in`` has been driven with defined values from the
+first edge. The chain plan of the final database gives each L_i. In run
+``release-1.4`` the frozen database of release 1.3, with its 111 spare
+flops, has chains of 1,188 flops (chains 0 and 1), 1,735 (chains 2 to 5),
+990 and 989 (chains 6 and 7); release 1.1 had 982 to 1,722 flops and
+release 1.0 982 to 1,731. The RTL ties ``scan_out`` to 0.
 
 Framing
 -------
@@ -687,3 +690,43 @@ region moved other units: both cost wire length. The flow sources none.
      - none
      - 4,000 um2 does not fit north of the FFE, which lies against the north
        edge; coefficient paths keep +678 ps
+
+Spare cells
+-----------
+
+Since release 1.3 the base layers hold spare cells for changes made in
+metal alone. In run ``release-1.4`` the frozen database holds 1,983 of them
+in 48 islands: INVx1 384, NOR2x1 384, NAND2x1 288, AOI21x1 192, OAI21x1
+144, XOR2x1 48, XNOR2x1 48, BUFx4f 96, BUFx12f 48, TIELOx1 240, and 111
+``SDFHx1`` scan flops (44 on ``clk_core``, 52 on ``clk_div2``, 15 on
+``clk_div4``). Their inputs are tied low and their outputs are open; the
+flops sit on leaves and scan chains of their own clocks. A spare cell
+serves no function until a change connects it.
+
+Why they stay. The DSP places 64 copies of the engine. A change of function
+that uses spare cells changes only metal and via layers, so every base
+layer of the 64 placements stays as it is; without spare cells a change of
+function needs new base layers. Release 1.4's E3 (register 46, bit 1) is
+such a change: in run ``release-1.4`` ECO 2 connects 61 spare gates and 5
+spare flops, adds, removes, moves and resizes no cell, and leaves every
+base layer of ECO 1's GDS unchanged.
+
+What they cost, in run ``release-1.4`` (frozen final database):
+
+- Cells: 2,004 on the spares line of the cell count, the 1,983 spare cells
+  and 21 hold buffers on the scan links that start at spare flops, of
+  80,779 standard cells. The requirements ask that every cell serve the
+  function, and for about 50,000 instances. The spare cells serve none
+  until used, and they add to a count that the design's own 78,775 cells
+  already miss (``signoff/pending``, ``cell_count``).
+- Area: 206.3 um2 by the masters' LEF sizes, 165.9 um2 of gates and ties
+  and 40.5 um2 of flops, 0.79% of the 25,965 um2 core; the 21 hold buffers
+  are not in this figure. Utilization 54.3% placed and 56.4% final,
+  against 53.5% and 55.6% in release 1.1 (run ``release-1.1``).
+- Power at TT under the default activity of 0.1, tie outputs at 0 (``make
+  spare_report``): 0.2 uW of leakage in the gates and ties and 71.9 uW on
+  the spare flops' clock pins, against 84.69 mW for the block under the
+  same activity. On the workload at TT the block takes 42.60 mW, against
+  42.07 mW in release 1.1.
+
+Whether the requirements accept spare cells is not decided here.

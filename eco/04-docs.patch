@@ -15,21 +15,22 @@
  of the stage buffer at the level that its register group needs. A gate with
  at most 24 registers within 20 um drives them as a leaf; a larger one drives
  leaves or branches of its own and moves to their centre. A gate that drives
-@@ -286,9 +288,10 @@
- 
- Scan shift. In shift mode (``test_mode`` and ``scan_en`` at 1) bit i of
+@@ -288,10 +290,10 @@
  ``scan_out`` is defined from shift edge L_i on, where L_i is the length of
--chain i (982 to 1,731 flops in release 1.0), once ``scan_in`` has been
--driven with defined values from the first edge. The RTL ties ``scan_out``
--to 0.
-+chain i (982 to 1,722 flops in releases 1.1 and 1.2, 982 to 1,731 in
-+release 1.0; the chain plan of the final database gives each), once
-+``scan_in`` has been driven with defined values from the first edge. The
-+RTL ties ``scan_out`` to 0.
+ chain i, once ``scan_in`` has been driven with defined values from the
+ first edge. The chain plan of the final database gives each L_i. In run
+-``release-1.4`` the frozen database of release 1.3, with its 111 spare
+-flops, has chains of 1,188 flops (chains 0 and 1), 1,735 (chains 2 to 5),
+-990 and 989 (chains 6 and 7); release 1.1 had 982 to 1,722 flops and
+-release 1.0 982 to 1,731. The RTL ties ``scan_out`` to 0.
++``release-1.4`` ECO 1's final database has chains of 1,193 flops (chain 0,
++with ECO 1's five ``record`` flops), 1,188 (chain 1), 1,735 (chains 2 to
++5), 990 and 989 (chains 6 and 7); releases 1.1 and 1.2 had 982 to 1,722
++flops and release 1.0 982 to 1,731. The RTL ties ``scan_out`` to 0.
  
  Framing
  -------
-@@ -523,6 +526,12 @@
+@@ -526,6 +528,12 @@
     review AR-4). Written values
     taken at block k+4's own ``w_sob`` replace the updated ones.
  
@@ -42,7 +43,7 @@
  Status counters
     For each block, with its own ``err_threshold``, ``err_limit`` and
     ``occ_min``:
-@@ -567,7 +576,18 @@
+@@ -570,7 +578,18 @@
     * - 5
       - 1 when block k-1 exists since the last reset
     * - 4:0

@@ -26,10 +26,27 @@ index 9d2d8e7..6e4775e 100644
       - The block is aborted and the packet is discarded.
     * - ``w_sob`` inside a block
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 8b46f74..4a9a1da 100644
+index 93dba22..64d5c1a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -390,17 +390,22 @@ ignored. A write to an address not in the table is ignored.
+@@ -290,10 +290,12 @@ Scan shift. In shift mode (``test_mode`` and ``scan_en`` at 1) bit i of
+ ``scan_out`` is defined from shift edge L_i on, where L_i is the length of
+ chain i, once ``scan_in`` has been driven with defined values from the
+ first edge. The chain plan of the final database gives each L_i. In run
+-``release-1.4`` ECO 1's final database has chains of 1,193 flops (chain 0,
+-with ECO 1's five ``record`` flops), 1,188 (chain 1), 1,735 (chains 2 to
+-5), 990 and 989 (chains 6 and 7); releases 1.1 and 1.2 had 982 to 1,722
+-flops and release 1.0 982 to 1,731. The RTL ties ``scan_out`` to 0.
++``release-1.4`` the final databases of ECO 1 and ECO 2 have chains of
++1,193 flops (chain 0, with ECO 1's five ``record`` flops), 1,188 (chain
++1), 1,735 (chains 2 to 5), 990 and 989 (chains 6 and 7); ECO 2 uses five
++spare flops where they stand, so its chains are ECO 1's. Releases 1.1 and
++1.2 had 982 to 1,722 flops and release 1.0 982 to 1,731. The RTL ties
++``scan_out`` to 0.
+ 
+ Framing
+ -------
+@@ -392,17 +394,22 @@ ignored. A write to an address not in the table is ignored.
       - [8:0] unsigned
       - 32
     * - 46
@@ -55,7 +72,7 @@ index 8b46f74..4a9a1da 100644
  At a ``w_sob`` that takes a configuration change, every update of a block that
  started before it and has not been used yet is dropped.
  
-@@ -526,11 +531,17 @@ Update rule
+@@ -528,11 +535,17 @@ Update rule
     review AR-4). Written values
     taken at block k+4's own ``w_sob`` replace the updated ones.
  
