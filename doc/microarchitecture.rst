@@ -2352,7 +2352,13 @@ of runs ``reset`` and ``lms_converge``, written by ``tests/gen_cases.py``
 (``eco/eco2/03-tests.patch``; Test vectors, ECO 2 cases in existing runs,
 in the copy, lists them). Each starts after a reset, from the reset taps, on a channel with
 75% excess gain (``ACQUIRE_CHANNEL``), on which the first blocks count 78
-to 102 errors against ``err_limit`` 64 and fail. ``tests/test_eco2_bench_cases.py``
+to 102 errors against ``err_limit`` 64 and fail. Each of these resets comes
+between blocks: its first low cycle is 1,636 cycles after the ``w_sob`` of
+the block before it, four idle cycles after that block's last record word.
+A case that writes ``fail_hold`` 1 after its reset sends the packet to
+register 46 first: its address word is the first word that the port
+accepts, in cycle r + 24 (``PORT_READY``), and ``mu_ffe``'s packet follows
+(design review E2R-3). ``tests/test_eco2_bench_cases.py``
 checks from the model that each case holds in the generated traffic, and
 that each check fails on a generator changed so that its case does not.
 
@@ -2364,33 +2370,44 @@ that each check fails on a generator changed so that its case does not.
      - Expected (copy, fail, update of each block)
    * - ``acquire_hold_0`` (``reset``)
      - ``fail_hold`` 0, its reset value, not written; first ``w_sob`` at
-       divider phase 0
+       divider phase 0, cycle r + 28
      - blocks 0 to 3 fail and their updates are applied; blocks pass from
        block 4 on
    * - ``acquire_hold_1`` (``reset``)
-     - ``fail_hold`` 1; first ``w_sob`` at phase 1; the second block starts
-       1,700 cycles after the first, so block 0's clear comes while the
-       copies of numbers 1 to 3 still hold ``acquire_hold_0``'s 0
-     - every block fails and every update is dropped; the taps stay at the
-       reset values
+     - ``fail_hold`` 1, in the packet that starts in cycle r + 24, the
+       first accepted cycle after the reset; first ``w_sob`` at phase 1,
+       cycle r + 33; the second block starts 1,700 cycles after the first,
+       so block 0's clear comes while the copies of numbers 1 to 3 still
+       hold ``acquire_hold_0``'s 0
+     - every block fails and every update is dropped, the first block's
+       included; the taps stay at the reset values
    * - ``hold_change_1`` (``reset``)
      - ``fail_hold`` 0 taken at block k+1's ``w_sob``, k the last block with
        1
      - block k's update is dropped; the failing blocks from k+1 on are
        applied
    * - ``hold_change_2``, ``hold_change_3`` (``lms_converge``)
-     - from the reset taps with ``fail_hold`` 1, block k = 0 fails;
-       ``fail_hold`` 0 is taken at block k+2's or k+3's ``w_sob``, before
-       block k+3 completes; first ``w_sob`` at phase 2 and 3
+     - from the reset taps with ``fail_hold`` 1, written in the packet that
+       starts in cycle r + 24, block k = 0 fails; ``fail_hold`` 0 is taken
+       at block k+2's or k+3's ``w_sob``, before block k+3 completes; first
+       ``w_sob`` at phase 2 and 3, cycles r + 34 and r + 35
      - as ``hold_change_1``
    * - ``reset_clears_hold`` (``lms_converge``)
      - ``fail_hold`` 1 written and taken by one block and standing at the
-       next reset; no write of ``fail_hold`` after the reset
+       next reset, which comes between blocks: its first low cycle is
+       1,636 cycles after that block's ``w_sob``, after the block's record,
+       with no block in flight; no write of ``fail_hold`` after the reset
      - as ``acquire_hold_0``: the reset sets ``fail_hold`` to 0
 
 ECO 1's cases that mean E1 (``fail_cfg``, ``frozen_fail``, ``abort_in_run``
 and run ``fail_flag``'s E1 part) write ``fail_hold`` 1 with their first
 write, so that their failing blocks' updates are dropped as in release 1.2.
+``frozen_fail`` writes register 46 as 3 with ``freeze`` for its frozen
+block, so that the block's copy holds ``freeze`` 1 and ``fail_hold`` 1,
+and as 2 from the next block. The frozen block fails and computes no
+update whatever its copy of ``fail_hold`` (specification, Adaptation,
+Update rule; design review E2R-1); the model logs it as frozen, not as
+dropped for its fail.
 Runs ``config_inflight``, ``framing`` and ``fail_flag`` give the same
 expected outputs under the rules of releases 1.2 and 1.4.
 
