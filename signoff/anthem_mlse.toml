@@ -2,8 +2,9 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "design.json"
-# 78,807 instances and 2,931 hold buffers in the final database (runs release-1.1
-# and release-1.2): every tool's time-out is tripled.
+# 80,787 instances (80,779 standard cells, 2,004 of them on the spares line, and
+# 8 SRAMs) and 2,642 hold buffers in the final database (run release-1.4):
+# every tool's time-out is tripled.
 patience = 3
 
 # ORFS results of the Makefile's flow

@@ -6,8 +6,10 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "build/eco1/src/design.json"
-# 78,852 standard cells, 8 SRAMs and 2,931 hold buffers in the ECO's final
-# database (run eco1): every tool's time-out is tripled.
+# 80,834 standard cells and 8 SRAMs in the ECO's final database (run
+# release-1.4): ECO 1 adds 72 cells, none a repair buffer, and removes 17 on
+# the frozen database with its 2,642 hold buffers. Every tool's time-out is
+# tripled.
 patience = 3
 
 # The ECO's netlist and final database

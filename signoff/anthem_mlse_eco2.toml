@@ -7,8 +7,9 @@
 
 include = "signoff/anthem_mlse.limits.toml"
 design = "build/eco2/src/design.json"
-# As for ECO 1 (78,852 standard cells, 8 SRAMs and 2,931 hold buffers in
-# run eco1's final database): every tool's time-out is tripled.
+# As for ECO 1 (80,834 standard cells and 8 SRAMs in run release-1.4's final
+# database, on the frozen database's 2,642 hold buffers; ECO 2 adds and
+# removes no cell): every tool's time-out is tripled.
 patience = 3
 
 # The ECO's netlist and final database
