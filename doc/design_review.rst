@@ -795,7 +795,16 @@ fix, and "open" where a script, another document or a run must follow.
      - The plan states the conflict and the cost; whether spare cells are
        accepted is not decided here.
      - the cell count of the release 1.3 run in ``signoff/pending``
-     - open
+     - fixed in the specification (Spare cells) at ``991153b``: why the
+       spares stay (a change in metal alone keeps the base layers of the
+       block's 64 placements; ECO 2 is one) and their cost in run
+       ``release-1.4``: 2,004 cells on the spares line (1,983 spare cells,
+       21 hold buffers) of 80,779, 206.3 um2 by the masters' LEF sizes
+       (0.79% of the core), 0.2 uW of leakage and 71.9 uW on the spare
+       flops' clock pins at TT under the default activity. Open: the
+       requirements' ask that every cell serve the function is not met,
+       and whether spare cells are accepted is not decided (``cell_count``
+       in ``signoff/pending``)
    * - SP-11
      - A metal-only ECO on the spares
      - odb refuses to connect a pin of a ``dont_touch`` instance, and the
@@ -822,9 +831,12 @@ fix, and "open" where a script, another document or a run must follow.
      - fixed in the plan; the integration notes (Scan test) give run
        ``release-1.4``'s lengths (1,188, 1,188, 1,735 four times, 990 and
        989; ECO 1's chain 0 1,193), and the scan flush passes through every
-       chain on the frozen, ECO 1 and ECO 2 netlists; open: the
-       specification's Scan shift still names release 1.0's lengths, since
-       ECO 1's documentation patch rewrites that sentence
+       chain on the frozen, ECO 1 and ECO 2 netlists; closed at
+       ``991153b``: the specification's Scan shift gives run
+       ``release-1.4``'s lengths in the frozen text (1,188, 1,188, 1,735
+       four times, 990, 989) and in ECO 1's and ECO 2's documentation
+       patches (chain 0 1,193, ECO 2 keeping ECO 1's chains); ``make
+       eco_copy`` and ``eco2_copy`` apply every patch with no offset
    * - SP-13
      - The count table
      - 74,000 cells over 48 islands is 1,541.7, not 1,545; the flow step's
@@ -1005,7 +1017,15 @@ the findings that each verdict rests on.
        acts on blocks that were not frozen. The plan gives the value that
        ``frozen_fail`` writes to register 46 with ``freeze``.
      - bench case ``frozen_fail`` with register 46 written as 3
-     - open
+     - closed at ``991153b``: the specification patch states that a frozen
+       block computes no update whatever its copy of ``fail_hold``, which
+       acts only on blocks that were not frozen (Update rule, register 46's
+       row, and the interface specification); the plan gives
+       ``frozen_fail``'s value 3 (2 from the next block); the case's model
+       check (freeze and ``fail_hold`` 1 in block k's copy, block k fails,
+       its update frozen, not dropped) fails with the write as 1; run
+       ``config_inflight`` passes on ECO 2's RTL (``make eco2_function`` at
+       ``991153b``: bench 16 of 16)
    * - E2R-2
      - 4. A reset in a run of failing blocks (found by the plan's planted
        faults, not by the review)
@@ -1034,7 +1054,21 @@ the findings that each verdict rests on.
        packet writes ``fail_hold`` 1, and the failing first block's update
        is dropped. The plan states when ``reset_clears_hold``'s reset comes.
      - run ``reset``
-     - open
+     - closed at ``991153b``: no run added (twelve). An acquisition with
+       ``fail_hold`` 1 now sends its packet to register 46 first, so that
+       its address word is the first word accepted after the reset, in
+       cycle r + 24: ``acquire_hold_1`` in run ``reset`` (first ``w_sob``
+       r + 33), ``hold_change_2`` and ``hold_change_3`` in run
+       ``lms_converge``; the first block takes ``fail_hold`` 1, fails and
+       its update is dropped. The plan names them, gives each E3 case's
+       first ``w_sob`` after r, and states that ``reset_clears_hold``'s
+       reset comes between blocks, 1,636 cycles after the standing block's
+       ``w_sob``, after its record. Model checks of both, each failing on a
+       changed generator (write second; reset inside the record). ``make
+       eco2_function`` at ``991153b``: runs ``reset`` and ``lms_converge``
+       pass on ECO 2's RTL; ``make eco2_on_eco1``: they fail on ECO 1's RTL
+       on exactly their 336 and 808 differing cycles, and every run passes
+       with vectors made without E3
    * - E2R-4
      - 6. Shift mode and test coverage through a used spare flop
      - The plan says that a capture loads the new function and that "no

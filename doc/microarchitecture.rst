@@ -2430,6 +2430,24 @@ Runs at ``10b7b4d``:
   own RTL in place of ECO 1's (``ECO2_ON_ECO1_RTL=build/eco2/src/rtl``) the
   check fails with 4 problems.
 
+Runs at ``991153b``, with the cases of design review E2R-1 and E2R-3, on
+two threads (``ECO2_JOBS=2``, BLAS on one thread), beside two flow runs:
+
+- ``make eco2_copy eco2_test``: 288 model and script tests pass (217 s),
+  among them the checks of ``frozen_fail`` under release 1.4, of the
+  packet to register 46 in cycle r + 24 and of ``reset_clears_hold``'s
+  reset between blocks, each with its changed generator that fails it.
+- ``make eco2_function``: bench 16 of 16 items, twelve runs, runs
+  ``config_inflight``, ``reset`` and ``lms_converge`` among them (bench
+  93 s); coverage 1,379 of 1,396 lines and 499 of 507 branches; mutants 27
+  of 30 and 17 of 20 in control, the same six survivors (869 s in all).
+- ``make eco2_on_eco1``: release 1.2's vectors pass all twelve runs on ECO
+  1's RTL; release 1.4's fail runs ``reset`` and ``lms_converge`` on
+  exactly their 336 and 808 differing cycles, as at ``10b7b4d``, since the
+  new order of the packets after a reset changes no expected output (52 s).
+
+The planted faults below were run at ``10b7b4d`` and not run again.
+
 Faults planted by hand in copies of ``build/eco2/src`` (under
 ``build/eco2/planted``, never in ``rtl/`` or the patches), each bench run
 twice, from zeros and from all ones (``+verilator+rand+reset+1``); the

@@ -63,7 +63,7 @@ Each figure is of ECO 2's final database (`anthem_mlse_eco2`) in run
 ## Closed and open
 
 Closed in run `release-1.4`: the spare cells of release 1.3 with their plan
-and review (design review SP-1 to SP-14; SP-10 open), ECO 1 on the new base
+and review (design review SP-1 to SP-14; SP-10 open in part: the specification, Spare cells, gives why the spares stay and their cost), ECO 1 on the new base
 with its leaf within 20 um (ECO-3) and ECO-1, ECO-12 and ECO-13 as bench
 cases and four-state runs, and ECO 2 built from 61 spare gates and 5 spare
 flops with no cell added, removed, moved or resized. Open:
@@ -76,7 +76,7 @@ flops with no cell added, removed, moved or resized. Open:
   and serve no function until used (SP-10).
 - The hand-off LEF has release 1.1's size and pins, but its sha256 differs
   from release 1.1's; release 1.1's LEF is not kept here to find the bytes.
-- ECO 2's review (E2R-1 to E2R-14): E2R-1, E2R-3, E2R-6, E2R-8 to E2R-11 and E2R-13 are open (design review, ECO 2).
+- ECO 2's review (E2R-1 to E2R-14): E2R-6, E2R-8 to E2R-11 and E2R-13 are open (design review, ECO 2); E2R-1 and E2R-3 are closed by bench cases in runs `config_inflight`, `reset` and `lms_converge` (`make eco2_function` at `991153b`).
 - Six mutants survive (3 of 30, 3 of 20 in control); the verification plan
   (Mutants) gives why no case at the ports catches them. Two hand-planted
   faults of E3 change no east output (microarchitecture, ECO 2, What shows
