@@ -2169,6 +2169,70 @@ reads 0.54% on VSS and 0.49% on VDD against the 2% limit. The trees gain
 about 1% of their sinks; the clock report at SS, TT and FF gives the skew
 and insertion of the three trees before and after.
 
+Equivalence of the spare flops (release 1.4.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``equiv`` compares the layout netlist with ``files.synth``
+register by register. The spare step creates the spare cells after global
+placement, so until release 1.4 the synthesized netlist held none of them.
+Of the 111 free spare flops, ``equiv`` decided 64 (all 44 on ``clk_core``,
+16 of 52 on ``clk_div2``, 4 of 15 on ``clk_div4``) and left 47 undecided, in
+runs ``release-1.3-try`` and ``release-1.4`` and again in run
+``equiv-spares`` (the tree database of this release's base, which is release
+1.4's). The check's log gives the prover's command,
+``&fraig -x -C 1000; &sat -a -z -C 1000``: a fixed limit of 1,000 conflicts a
+point, with the 47 left in ``abc.rest.aig``.
+
+The two groups differ in no property of the layout that
+``scripts/spare_flop_profile.py`` reads (run ``equiv-spares``,
+``runs/equiv-spares/profile.txt``):
+
+- Clock: every spare flop's ``CLK`` reaches its root gate through 5 to 7
+  buffers and no functional gate; leaves hold 1 to 24 sinks and 1 to 4
+  spare flops in both groups.
+- ``D`` on a tie net of its island; ``QN`` on the next flop's ``SI`` only.
+- Chains: the undecided ``clk_div2`` flops lie on chains 2 to 5 at
+  positions 26 to 1,711, the decided ones on the same chains at 26 to 1,734;
+  on ``clk_div4`` both groups share chains 6 and 7. Where two spare flops
+  follow each other on a chain, the first was decided and the second not
+  (4 pairs on ``clk_div2``, 4 on ``clk_div4``), but 39 undecided flops
+  follow a design flop, some through hold buffers.
+- Islands: both groups spread over islands 8 to 47 (``clk_div2``) and 0 to
+  16 (``clk_div4``).
+
+Three attempts, cheapest first (run ``equiv-spares``):
+
+1. Patience. The limit is one of effort, so the configuration's patience
+   went from 3 to 30 in a trial. The prover's command kept ``-C 1000``, and
+   the same 47 stayed undecided. Patience scales the tools' time-outs only;
+   the configurations keep 3.
+2. A structure of the decided group. None separates the groups (above), so
+   no change of the spare step or the stitch gives every spare flop what
+   the decided ones have. Not made.
+3. The spare cells in the netlist that ``equiv`` reads. ``make
+   synth_spares`` reads the spare list off the placed database
+   (``scripts/spare_netlist.py list``: each spare with its master, its
+   tie net, its flop's clock domain and scan enable; it stops on a spare
+   whose pins are on anything else) and adds the cells under their layout
+   names to the synthesized netlist (``1_3_synth_spares.v``): each spare flop
+   clocked from its domain's gate output (``clk_core_g``, ``clk_div2``,
+   ``clk_div4``), ``D`` on its island's tie net, ``SE`` on ``scan_en``,
+   ``SI`` and ``QN`` open. ``files.synth`` names that netlist, and ``equiv``
+   pairs each spare by name. ECO 1's ``files.synth`` is its synthesis with
+   the same list; ECO 2's leaves out the 66 spares that its assignment uses,
+   whose logic pairs with the synthesized RTL. In run ``equiv-spares``
+   ``equiv`` then proved every register of the tree database, 6 of 6 items.
+
+The issue's form of attempt 3 adds the spares at synthesis and has the
+spare step move them into their islands. Release 1.4.1 takes the list from
+the placed database instead, so that its base layout stays release 1.4's
+cell for cell: the spare step, the stitch and every later stage are
+unchanged, and the hand-off LEF stays the interface record. What ``equiv``
+proves is the same for both forms: the final layout holds every spare cell
+as the spare step made it, on its domain's clock with its inputs tied, and
+every other register as synthesized. Release 1.5, which builds the base
+anew, takes the spares into the netlist at synthesis.
+
 ECO 1 on the new base
 ~~~~~~~~~~~~~~~~~~~~~
 

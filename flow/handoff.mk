@@ -28,7 +28,7 @@ HANDOFF_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 # and the current release's notes, whose 'interface difference:' lines state
 # how the new LEF may differ from it
 HANDOFF_INTERFACE_RECORD ?= doc/interface/anthem_mlse.lef
-HANDOFF_RELEASE_NOTES    ?= doc/release-1.4.rst
+HANDOFF_RELEASE_NOTES    ?= doc/release-1.4.1.rst
 
 HO_CELL     = anthem_mlse
 HO_TOP      = anthem_mlse_context

@@ -1,0 +1,32 @@
+ANTHEM-MLSE release 1.4.1
+=========================
+
+Release 1.4.1 is release 1.4's design and layout with three changes in how
+the block is judged and handed off. The RTL, the flow stages that build the
+layout, ECO 1 and ECO 2 are release 1.4's.
+
+- Equivalence of the spare flops. Sign-off's ``equiv`` reads the
+  synthesized netlist with the spare cells added under their layout names
+  (``make synth_spares``; microarchitecture, Equivalence of the spare flops
+  (release 1.4.1)). Release 1.4 left 47 free spare flops undecided.
+- Interface record. The hand-off LEF is compared with the block's interface
+  record, ``doc/interface/anthem_mlse.lef``, and the hand-off fails on a
+  difference that these notes do not state (integration notes, Hand-off
+  checks).
+- Review items of release 1.4: the spare report gives each spare flop's
+  clock arrival at SS, TT and FF (SP-4); ECO 2's stage proves its spare
+  flops' next states by SAT (E2R-6), reports the nets that gain pins and
+  the setup through them (E2R-9), the spares left near the changed
+  registers (E2R-10), and the tied-off gates, and its edit fails on a net
+  with loads and no driver (E2R-11).
+
+Interface
+---------
+
+This release states no interface difference: its hand-off LEF must equal
+the record.
+
+Run
+---
+
+The release run and its figures follow in this file once run.
