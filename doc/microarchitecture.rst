@@ -2178,14 +2178,14 @@ placement, so until release 1.4 the synthesized netlist held none of them.
 Of the 111 free spare flops, ``equiv`` decided 64 (all 44 on ``clk_core``,
 16 of 52 on ``clk_div2``, 4 of 15 on ``clk_div4``) and left 47 undecided, in
 runs ``release-1.3-try`` and ``release-1.4`` and again in run
-``equiv-spares`` (the tree database of this release's base, which is release
-1.4's). The check's log gives the prover's command,
+``equiv-spares`` (the tree and final databases of this release's base,
+which is release 1.4's). The check's log gives the prover's command,
 ``&fraig -x -C 1000; &sat -a -z -C 1000``: a fixed limit of 1,000 conflicts a
 point, with the 47 left in ``abc.rest.aig``.
 
 The two groups differ in no property of the layout that
 ``scripts/spare_flop_profile.py`` reads (run ``equiv-spares``,
-``runs/equiv-spares/profile.txt``):
+``runs/equiv-spares/profile_final.txt``):
 
 - Clock: every spare flop's ``CLK`` reaches its root gate through 5 to 7
   buffers and no functional gate; leaves hold 1 to 24 sinks and 1 to 4
@@ -2221,7 +2221,8 @@ Three attempts, cheapest first (run ``equiv-spares``):
    pairs each spare by name. ECO 1's ``files.synth`` is its synthesis with
    the same list; ECO 2's leaves out the 66 spares that its assignment uses,
    whose logic pairs with the synthesized RTL. In run ``equiv-spares``
-   ``equiv`` then proved every register of the tree database, 6 of 6 items.
+   ``equiv`` then proved every register of the tree and of the final
+   database, 6 of 6 items.
 
 The issue's form of attempt 3 adds the spares at synthesis and has the
 spare step move them into their islands. Release 1.4.1 takes the list from

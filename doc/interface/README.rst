@@ -12,9 +12,15 @@ with no edit and no comment added, so that its sha256 is the hand-off file's.
 Record
 ------
 
-No record is committed yet. Until one is, the hand-off check ``interface``
-fails on the missing file, and so do ``make -j2 handoff`` and ``make
-handoff_interface_bad``.
+The record is release 1.4's hand-off LEF. Run ``release-1.4`` (``make
+signoff`` and ``make -j2 handoff`` at ``c6d0a47``) wrote it from ECO 1's and
+from ECO 2's final databases with the same sha256 (``runs/reports/
+release14_handoff_eco1.txt`` and ``release14_handoff_eco2.txt``). The file
+committed here was written by ``flow/handoff/write_layout_views.tcl`` and
+``flow/handoff/lef_cover.py`` (the hand-off's LEF rule, ``make
+build/handoff_base/anthem_mlse.lef`` with ``HANDOFF_RESULTS`` on the frozen
+final database) in run ``equiv-spares``, which rebuilt release 1.4's frozen
+design at ``1e1c2bd``; its bytes and sha256 equal release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +30,13 @@ handoff_interface_bad``.
      - Database
      - sha256
      - Bytes
-   * - none yet
-     -
-     -
-     -
-     -
+   * - 1.4
+     - ``release-1.4``, ``c6d0a47``; written again by run ``equiv-spares``
+       at ``1e1c2bd``
+     - ECO 1's and ECO 2's final (release 1.4); the frozen final (run
+       ``equiv-spares``)
+     - ``1a38464d2cf019768f323109aea58da8c6e6f98af47afa99968c8396c6f9808d``
+     - 14,574
 
 The check
 ---------
@@ -75,7 +83,7 @@ and the start of the reason on that line:
      to ...
 
 ``HANDOFF_RELEASE_NOTES`` in ``flow/handoff.mk`` names the notes, by default
-those of release 1.4; a new release names its own. Every other difference
+those of release 1.4.1; a new release names its own. Every other difference
 fails, and so do a missing LEF, record or notes file, a line of either LEF
 that the check does not parse (it knows the statements that
 ``write_abstract_lef`` and ``lef_cover.py`` write), a LEF without exactly one
