@@ -835,10 +835,27 @@ The interface check compares the LEF with the block's interface record, the
 last release's hand-off LEF kept in ``doc/interface`` (its README gives the
 keys of the differences and the line of the release notes that states one).
 A difference that the current release notes do not state fails it, and so
-does a missing record. No record is committed yet, so ``make handoff`` fails
-on this check until one is; it has run on no release's LEF.
-``make handoff_interface_bad`` runs it on a copy of the record with one pin
-moved, which must fail.
+does a missing record. The record is release 1.4's LEF (sha256
+``1a38464d...``, 14,574 bytes), which run ``equiv-spares`` wrote again from
+release 1.4's frozen final database. ``make handoff_interface_bad`` runs it
+on a copy of the record with one pin moved, which must fail; at ``528d1fc``
+it does, on ``pin clk_core shapes``.
+
+LEF of releases 1.1 and 1.2 against the record. Run ``release-1.2-rebuild``
+built release 1.2's frozen database again from ``60ca7ac`` and wrote its LEF
+with the hand-off's LEF rule at ``6f1b954``: sha256 ``a2afbb0c...``, release
+1.1's and 1.2's (``runs/release-1.2-rebuild.rst``). Against the record, size,
+origin, the 37 pins, their order, directions, uses and shapes are the same.
+The obstructions differ on 13 layers, the threshold implants (``LVTN`` to
+``SLVTP``) and M1 to M7, in their vertical extent only: they run from y =
+0.133 to 115.331 um in release 1.2 and from 0.085 to 115.304 um in the
+record, 48 nm lower at the south edge and 27 nm lower at the north edge.
+``write_abstract_lef -bloat_occupied_layers`` draws each layer's occupied
+extent; release 1.3, which added the spare cells, moved it, and which cell
+or wire sets the new extent was not traced. A chip top built on release 1.1's
+or 1.2's LEF places and connects the block as before. It reads the new LEF
+so that its router keeps out of the 48 nm strip at the block's south edge
+(``runs/reports/lef_release12_vs_record.txt``).
 
 .. list-table::
    :header-rows: 1
