@@ -47,7 +47,7 @@ MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
 .PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
-.PHONY: synth_spares check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
+.PHONY: power_breakdown synth_spares check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
 all: place
@@ -368,6 +368,19 @@ FINAL_DEF = $(RESULTS)/6_final.def
 measure_slvt_final: final_database
 	mkdir -p $(MEASURE)
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF) --max $(MAX_SLVT_PCT) | tee $(MEASURE)/slvt_final.txt
+
+# power of sign-off's power run by group of cells (scripts/power_breakdown.py)
+# It reads the folder of 'signoff run' (build/signoff/anthem_mlse): the power
+# check's power/instances.tsv and report.json, and the netlist, parasitics
+# and activity that the check used. 0.7 V is the supply of the kit's TT
+# Liberty (nom_voltage); clk_core and tck are the clock ports, and the limits
+# file gives the fixed power of each SRAM. The target fails when a cell falls
+# in no group or the groups miss the report's power_mw by over 0.01 mW.
+POWER_RUN = build/signoff/anthem_mlse
+power_breakdown:
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --limits signoff/anthem_mlse.limits.toml \
+	  --clock-port clk_core --clock-port tck --supply-v 0.7 | tee $(MEASURE)/power_breakdown.txt
 
 # the placed design against the floorplan and scan targets
 check_floorplan: placed_database
