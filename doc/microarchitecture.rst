@@ -2815,3 +2815,228 @@ The ECO's goals:
        68 neighbours; it stands on run ``release-1.4``'s 160 with 40 nets
        (25%) of margin for a base built again, whose router may move more
        neighbours (design review E2R-13)
+
+Power plan (release 1.5)
+------------------------
+
+Breakdown of the frozen final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``power-base`` is sign-off's power check on the frozen final database of
+``make finish`` at ``1e1c2bd``, which is release 1.4's base and has release
+1.4.1's base layout: the workload at TT in mode ``func``, ``clk_core`` at
+941 ps for 5,965 ns, extracted parasitics, activity from a run without cell
+delays (glitches not counted). It reads 42.603 mW, the figure of the frozen
+design in run ``release-1.4``. ``make power_breakdown``
+(``scripts/power_breakdown.py``) puts each of its 182,288 rows into one
+group; the groups add up to the check's ``power_mw`` (run record Run
+power-base, The breakdown).
+
+.. list-table:: Power by group, mW, run ``power-base`` (TT, workload)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Fixed
+     - Total
+     - Share
+   * - Clock tree buffers and inverters
+     - 1,740
+     - 3.816
+     - 2.083
+     - 0.086
+     - 0
+     - 5.985
+     - 14.0%
+   * - Clock gates (3 root, 193 unit)
+     - 196
+     - 0.093
+     - 0.036
+     - 0.009
+     - 0
+     - 0.137
+     - 0.3%
+   * - Registers
+     - 11,191
+     - 5.954
+     - 0.838
+     - 0.032
+     - 0
+     - 6.823
+     - 16.0%
+   * - Hold buffers
+     - 2,642
+     - 0.125
+     - 0.153
+     - 0.002
+     - 0
+     - 0.280
+     - 0.7%
+   * - Spare cells
+     - 1,983
+     - 0.098
+     - 0.000
+     - 0.000
+     - 0
+     - 0.099
+     - 0.2%
+   * - SRAMs
+     - 8
+     - 11.474
+     - 0.041
+     - 1.031
+     - 9.600
+     - 22.146
+     - 52.0%
+   * - Combinational logic (1,473 repair buffers among them)
+     - 62,890
+     - 3.408
+     - 3.647
+     - 0.075
+     - 0
+     - 7.130
+     - 16.7%
+   * - Port buffers, ties, scan output gates, fill, decap and tap cells
+     - 101,638
+     - 0.002
+     - 0.002
+     - 0.000
+     - 0
+     - 0.004
+     - 0.0%
+   * - Total
+     - 182,288
+     - 24.970
+     - 6.799
+     - 1.235
+     - 9.600
+     - 42.603
+     -
+
+The groups follow the flow's names and the clock paths. A trace from
+``clk_core`` and ``tck`` through buffers, the clock mux and the clock gates
+to the clock pins of registers and SRAMs finds the clock cells: the tree
+step's ``clock_*`` buffers, the clock ports' buffers and the mux's AO22 (5 uW
+together), and the ICGs. Hold buffers are ``eco_hold_*`` and
+``eco_route_hold_*``; spare cells ``spare_*``; repair buffers ORFS's
+``place``, ``wire`` and ``load_slew``. Fixed is the 1.2 mW of each SRAM in
+the limits file's ``[power] macro_mw``, which sign-off adds to the rows.
+
+Switching power stands in the row of the cell that drives the net, so the
+clock nets' switching, 2.119 mW, is in the tree buffers' and gates' rows.
+The SPEF's wire capacitance and each driver's transitions split it:
+
+.. list-table:: Clock nets, mW, run ``power-base``
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Wire, pF
+     - Switching
+     - Wire
+     - Load pins
+   * - All clock nets
+     - 1,936
+     - 4.758
+     - 2.119
+     - 0.693
+     - 1.426
+   * - Leaf nets (to 11,302 register and 8 SRAM clock pins)
+     - 1,091
+     - 3.095
+     - 1.397
+     - 0.414
+     - 0.983
+
+The tsv gives one internal figure per flop. 1,430 flops keep ``D`` and
+``QN`` still through the workload, the 111 spare flops among them; they
+spend 0.6267 fJ a clock transition (10% to 90%: 0.6262 to 0.6287 fJ), which
+is their clock pin's energy. That energy times each register's clock
+transitions estimates the registers' clock pin part:
+
+.. list-table:: Registers by clock, mW, run ``power-base``
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Mean clock, MHz
+     - Internal
+     - Clock pin (estimate)
+     - Rest
+   * - ``clk_core``, not gated
+     - 1,803
+     - 1,062.5
+     - 2.700
+     - 2.401
+     - 0.299
+   * - ``clk_core``, behind unit gates
+     - 529
+     - 142.8
+     - 0.150
+     - 0.095
+     - 0.055
+   * - ``clk_div2``, not gated
+     - 1,808
+     - 530.9
+     - 1.458
+     - 1.203
+     - 0.255
+   * - ``clk_div2``, behind unit gates
+     - 5,080
+     - 126.2
+     - 1.331
+     - 0.803
+     - 0.528
+   * - ``clk_div4``, not gated
+     - 275
+     - 265.4
+     - 0.111
+     - 0.091
+     - 0.019
+   * - ``clk_div4``, behind unit gates
+     - 1,689
+     - 67.0
+     - 0.192
+     - 0.142
+     - 0.050
+   * - ``clk_core`` ahead of the root gates (``u_clk``)
+     - 7
+     - 1,062.7
+     - 0.012
+     - 0.009
+     - 0.002
+   * - All registers
+     - 11,191
+     -
+     - 5.954
+     - 4.745
+     - 1.209
+
+Leakage by threshold class (run ``power-base``): LVT 0.047 mW over 26,690
+cells, RVT 0.004 mW over 47,275, SLVT 0.152 mW over 6,814, the SRAMs 1.031
+mW over 8; 1.235 mW in all. Of the SLVT leakage, the clock tree holds 0.086
+mW (1,732 cells), the clock gates 0.009 mW (196) and combinational logic
+0.058 mW (4,886).
+
+What the figures suggest:
+
+- SRAMs: 22.146 mW, 52.0% of the total. 9.600 mW of it is the fixed figure
+  of the limits file and 11.474 mW the kit's SRAM Liberty internal power;
+  sign-off marks both as estimates. The rest of the design takes 20.457 mW.
+- Clock network: tree buffers 5.985 mW, clock gates 0.137 mW and the
+  registers' clock pins 4.745 mW (estimate) come to 10.867 mW, 25.5% of the
+  total and 53.1% of the 20.457 mW outside the SRAMs. Clock wire is 0.693
+  mW of it, 0.414 mW on the leaf nets.
+- Registers: the clock pin estimate is 79.7% of their internal power. The
+  3,611 registers that no unit gate stops, on ``clk_core`` and ``clk_div2``,
+  account for 3.604 mW of the estimate (76.0%); the 7,298 behind unit gates
+  for 1.040 mW.
+- Combinational logic: 7.130 mW, 16.7%; repair buffers 0.683 mW of it.
+- Hold buffers 0.280 mW (0.7%) and spare cells 0.099 mW (0.2%), nearly all
+  the spare flops' clock pins.
+- Leakage: 1.235 mW, 2.9% of the total; the SRAMs hold 83.5% of it. Of the
+  standard cells' 0.204 mW, SLVT cells, 8.4% of the cells, give 0.152 mW
+  (74.5%).
