@@ -16,19 +16,18 @@ Final layout of release 1.4 (230.0 x 116.1 um die), ECO 2's database of run
 Yellow: ECO 1's 72 cells. Cyan: the 66 spares that ECO 2 connects by
 metal. Units are uncoloured.
 
-**State.** The current release is 1.4, commit `c6d0a47`
-([release 1.4](doc/release-1.4.rst)); the same commit is release 1.3
-([release 1.3](doc/release-1.3.rst)). Release 1.3 rebuilds the frozen design
-of release 1.1 with spare cells in its base layers and carries ECO 1 (E1:
-a failing block's update is dropped; E2: `fail_run` in record bits 4:0) onto
-it. Release 1.4 adds ECO 2 as a metal-only change from those spares: bit 1
-of register 46, `fail_hold`, chooses whether a failing block's update is
-dropped (E3). Run `release-1.4`, one `make signoff` on a clean clone of
-`c6d0a47`, reads **SIGNOFF OPEN** for all three configurations: 27, 28 and
-28 checks pass, and in each only `equiv` is open, since it
-cannot decide the spare flops of the divided trees (a `tool:` row in
-`signoff/pending`, with the project's spare report standing in). **The
-design is not signed off**: equiv is open and the cell-count measure fails.
+**State.** The current release is 1.4.1, commit `bb55089`
+([release 1.4.1](doc/release-1.4.1.rst)). It is release 1.4's design and
+layout (commit `c6d0a47`: the frozen design of release 1.1 with 1,983 spare
+cells, ECO 1 with E1 and E2, and ECO 2, E3, made from spares by metal only),
+judged and handed off anew: sign-off's `equiv` reads the synthesized netlist
+with the spare cells under their layout names (`make synth_spares`), and the
+hand-off LEF is checked against the interface record. In run
+`release-1.4.1`, one `make signoff` on a clean clone of `bb55089`, the
+frozen design reads **SIGNOFF PASS** (28 checks; `equiv` proves every
+register, the 111 spare flops among them). ECO 1's and ECO 2's verdicts of
+that run follow in its record (`runs/release-1.4.1.rst`). The cell-count
+measure fails (listed miss).
 Earlier releases' figures are in their notes:
 [1.0](doc/release-1.0.rst), [1.1 and 1.1.1](doc/release-1.1.rst),
 [1.2](doc/release-1.2.rst).
