@@ -718,8 +718,12 @@ fix, and "open" where a script, another document or a run must follow.
        report on its database keeps every crossing pair within the limit
        (``runs/eco2.rst``). ``make spare_report`` now runs one session at
        each of SS, TT and FF and joins the flops' arrivals
-       (``build/clocks/spare_arrivals.txt``); it has not run on a release
-       database yet
+       (``build/clocks/spare_arrivals.txt``). Closed by run
+       ``release-1.4.1``: the report gives the 111 spare flops' arrivals at
+       SS, TT and FF (``clk_core`` SS 284.8 to 320.3, FF 195.0 to 226.0 ps;
+       ``clk_div2`` SS 311.8 to 365.3, FF 210.9 to 258.0 ps; ``clk_div4``
+       SS 296.3 to 308.3, FF 203.8 to 215.4 ps;
+       ``runs/release-1.4.1/spare_arrivals.txt``)
    * - SP-5
      - A used spare flop's hold at FF, in func and shift mode
      - "A spare INV pair or BUFx4f" (about 18 or 16 ps at FF) is the only
