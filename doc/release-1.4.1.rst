@@ -29,4 +29,16 @@ the record.
 Run
 ---
 
-The release run and its figures follow in this file once run.
+Run ``release-1.4.1`` (``runs/release-1.4.1.rst``): one ``make signoff`` on
+a clean clone of ``bb55089`` from 16:09 UTC on 2026-12-23.
+
+- Frozen design: **SIGNOFF PASS** anthem_mlse, 28 checks pass. ``equiv``
+  proves every register, the 111 spare flops paired by name. Every figure
+  that the run records equals run ``release-1.4``'s but ``synth_cells``
+  (79,066: 77,083 synthesized cells and the 1,983 spare cells now in
+  ``files.synth``).
+- ECO 1 and ECO 2: see the run record.
+- The cell-count measure fails, as listed in ``signoff/pending``.
+- The interface check: the frozen final database's LEF, written by the
+  hand-off's LEF rule in run ``equiv-spares``, equals the record byte for
+  byte.
