@@ -37,7 +37,11 @@ a clean clone of ``bb55089`` from 16:09 UTC on 2026-12-23.
   that the run records equals run ``release-1.4``'s but ``synth_cells``
   (79,066: 77,083 synthesized cells and the 1,983 spare cells now in
   ``files.synth``).
-- ECO 1 and ECO 2: see the run record.
+- ECO 1: **SIGNOFF PASS** anthem_mlse_eco1, 29 checks pass; ``equiv``
+  proves every register with the spare cells in ``files.synth``. Its
+  recorded figures equal run ``release-1.4``'s but ``synth_cells``
+  (78,937).
+- ECO 2: see the run record.
 - The cell-count measure fails, as listed in ``signoff/pending``.
 - The interface check: the frozen final database's LEF, written by the
   hand-off's LEF rule in run ``equiv-spares``, equals the record byte for

@@ -18,8 +18,8 @@ reports.
   changed during the run but ``runs/signoff.csv``, which ``--record``
   writes.
 - Milestones: the final database at 18:45 (after three rounds of the routed
-  hold ECO, as in run ``release-1.4``), the frozen design's sign-off verdict
-  at 19:53.
+  hold ECO), the frozen design's sign-off verdict at 19:53, ECO 1's at
+  21:16.
 
 Frozen design
 -------------
@@ -43,3 +43,23 @@ antenna, rebuilt, levels, faults, record
   TT 246.3 to 294.3, FF 210.9 to 258.0 ps; ``clk_div4`` SS 296.3 to 308.3,
   TT 235.6 to 246.9, FF 203.8 to 215.4 ps (``runs/release-1.4.1/spare_arrivals.txt``).
 - The cell-count measure fails, as listed in ``signoff/pending``.
+
+ECO 1
+-----
+
+**SIGNOFF PASS** anthem_mlse_eco1, 29 checks pass; not applicable: antenna,
+rebuilt, levels, faults, record (``runs/reports/release141_eco1_signoff.txt``).
+
+- ``equiv``: 6 of 6 items, 467 s, with ECO 1's synthesis and the same 1,983
+  spare cells in ``files.synth`` (``make eco_synth_spares``). Run
+  ``release-1.4`` left 43 spare flops undecided.
+- ``frozen`` 7 of 7 and ``goals`` 9 of 9 items pass.
+- The stage's routed repair found two endpoints under its 5 ps margin at FF
+  in round 1 (``u_lms/slot_vp[2]/D`` +4.64 ps in func mode,
+  ``u_lms/slot_update_even[100]/SI`` +4.92 ps in shift mode), added 2 hold
+  buffers and routed 4 nets again; round 2 found none. Release 1.4's record
+  does not give its repair rounds, so whether run ``release-1.4`` took the
+  same two was not read.
+- Every figure that ``--record`` writes for anthem_mlse_eco1 equals run
+  ``release-1.4``'s but ``synth_cells``: 78,937, ECO 1's 76,954 and the
+  1,983 spares.
