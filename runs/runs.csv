@@ -29,3 +29,4 @@ release-1.1.1,24d23b5 (clean clone; release 1.1.1 commit),23,as release-1.1,make
 release-1.2,60ca7ac (clean clone; release 1.2 commit; hand-off at 6f1b954),23,as release-1.1 (frozen); ECO 1 patched copy,make signoff on a clean clone: SIGNOFF PASS anthem_mlse 28 checks and anthem_mlse_eco1 29 checks; make signoff ends on the cell-count measure,123.1,0,5.0,0,0,227.88x113.94,25965,76954 (ECO; frozen 77083),78852 (ECO final placed cells),,"frozen final DEF equal to release 1.1; ECO 1: 70 cells added, 17 removed, 0 moved, 164 nets rerouted, 0 hold buffers; hand-off from the ECO database, LEF equal; 2 h 7 min to the ECO verdict"
 release-1.3-try,4542f61 (clean clone),23,as release-1.1 (frozen) with spare cells,make signoff on a clean clone: SIGNOFF FAIL anthem_mlse (grid, ir: 3744 spare supply pins on no net; equiv: 47 spare flops undecided); ECO 1 not run,122.5,0,5.0,0,0,227.88x113.94,25965,77083,80779,8.4 (final),"fixed in edf7c0e (global_connect after the spares); 113 min 35 s"
 release-1.4,c6d0a47 (clean clone; release 1.3 and 1.4 commit),23,as release-1.1 (frozen) with 1983 spare cells; ECO 1 and ECO 2 patched copies,make signoff on a clean clone: SIGNOFF OPEN anthem_mlse 27 checks / anthem_mlse_eco1 28 / anthem_mlse_eco2 28; equiv open on spare flops (tool row); make signoff ends on the cell-count measure,123.1,0,5.1,0,0,227.88x113.94,25965,76879 (ECO 2; frozen 77083),80834 (ECO 2 final placed cells; frozen 80779),8.4 (frozen final),"ECO 1: 72 added, 17 removed, 0 moved, 0 resized, 159 rerouted; ECO 2 metal only: 0, 0, 0, 0, 160 rerouted, 61 spare gates and 5 spare flops, layers M1-M7 and V1-V6 changed; 196 min 20 s"
+release-1.4.1,bb55089 (clean clone; release 1.4.1 commit),23,as release-1.4 (frozen with 1983 spare cells; ECO 1 and ECO 2 patched copies),"make signoff on a clean clone: SIGNOFF PASS anthem_mlse 28 checks and anthem_mlse_eco1 29 checks; equiv proves every register with the spares in files.synth; ECO 2 see runs/release-1.4.1.rst",122.5,0,5.0,0,0,227.88x113.94,25965,79066 (frozen files.synth with spares; 77083 synthesized),80779 (frozen final placed cells),8.4 (frozen final),"frozen and ECO 1 figures equal to release-1.4 but synth_cells; ECO 1 repair added 2 hold buffers in round 1"

@@ -10,7 +10,7 @@ anthem_mlse,hold_slack_ns,0.005048
 anthem_mlse,period_ns,0.941176
 anthem_mlse,power_mw,42.6032
 anthem_mlse,setup_slack_ns,0.122509
-anthem_mlse,synth_cells,77083
+anthem_mlse,synth_cells,79066
 anthem_mlse,timed_endpoints,45940
 anthem_mlse,wire_length_um,379301
 anthem_mlse_eco1,bench_latency_cycles,1088
@@ -24,7 +24,7 @@ anthem_mlse_eco1,hold_slack_ns,0.005062
 anthem_mlse_eco1,period_ns,0.941176
 anthem_mlse_eco1,power_mw,42.6072
 anthem_mlse_eco1,setup_slack_ns,0.122485
-anthem_mlse_eco1,synth_cells,76954
+anthem_mlse_eco1,synth_cells,78937
 anthem_mlse_eco1,timed_endpoints,45960
 anthem_mlse_eco1,wire_length_um,380977
 anthem_mlse_eco2,bench_latency_cycles,1088

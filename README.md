@@ -25,9 +25,12 @@ with the spare cells under their layout names (`make synth_spares`), and the
 hand-off LEF is checked against the interface record. In run
 `release-1.4.1`, one `make signoff` on a clean clone of `bb55089`, the
 frozen design reads **SIGNOFF PASS** (28 checks; `equiv` proves every
-register, the 111 spare flops among them). ECO 1's and ECO 2's verdicts of
-that run follow in its record (`runs/release-1.4.1.rst`). The cell-count
-measure fails (listed miss).
+register, the 111 spare flops among them), and ECO 1 reads **SIGNOFF PASS**
+(29 checks). ECO 2's stage and sign-off in that run had not ended at this
+commit, so release 1.4.1 is not complete: its record
+(`runs/release-1.4.1.rst`) gives what ended. The cell-count measure fails
+(listed miss). **The frozen design and ECO 1 are signed off at `bb55089`;
+ECO 2, the current function, is not.**
 Earlier releases' figures are in their notes:
 [1.0](doc/release-1.0.rst), [1.1 and 1.1.1](doc/release-1.1.rst),
 [1.2](doc/release-1.2.rst).
@@ -50,38 +53,61 @@ Each figure is of ECO 2's final database (`anthem_mlse_eco2`) in run
 | Routing; slew, capacitance | M1 to M7; the library's limits | 381,472 um of wire, ECO 2's route 0 violations; no pin over the limits | `release-1.4`, `c6d0a47` | sign-off `routing`, `electrical` |
 | Static IR drop; power | at most 2% per rail; reported | 0.542% on VSS, 0.564% on VDD; 42.61 mW on the workload at TT; spare cells 72 uW under a default activity | `release-1.4`, `c6d0a47` | sign-off `ir`, `power`; `make spare_report` |
 | DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items on 58 of 288 windows; LVS 7 of 7 | `release-1.4`, `c6d0a47` | sign-off `drc`, `lvs` |
-| Function; layout against netlist and RTL | the specification with ECO 1 and ECO 2 (E1, E2, E3); proved where the proof completes | bench 16 of 16 items on the patched copy; `equiv` proves all 11,201 registers of the synthesis, 43 free spare flops undecided (open); `rtl` 11,606 of 11,662 proved, 0 differences in 64 random runs | `release-1.4`, `c6d0a47` | sign-off `bench`, `equiv`, `rtl` |
+| Function; layout against netlist and RTL | the specification with ECO 1 and ECO 2 (E1, E2, E3); proved where the proof completes | bench 16 of 16 items on the patched copy; `equiv` proves every register with the spare cells in `files.synth` (frozen design and ECO 1, run `release-1.4.1`; ECO 2 not yet judged with it); `rtl` 11,606 of 11,662 proved, 0 differences in 64 random runs | `release-1.4`, `c6d0a47` | sign-off `bench`, `equiv`, `rtl` |
 | E3's cases on ECO 1's RTL | they fail there, only where E3 changes the outputs | `reset` 336 and `lms_converge` 808 differing cycles fail; every run passes with vectors made without E3 | CI rehearsal, `0b5ff4e` | `make eco2_on_eco1` |
 | Coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | 98.8%, 98.4%; 27 of 30, 17 of 20 | `release-1.4`, `c6d0a47` | sign-off `coverage`, `mutants` |
 | Scan; four-state reset | every chain flushes; no control output unknown after reset | 8 of 8 chains, 1,992 cycles, 0 errors; func and shift pass after 8 reset cycles, func after 4 | `release-1.4`, `c6d0a47` | `make eco2_scan_flush`, `eco2_reset_x` |
 | Spare cells | derived from the design's fixes; placed, tied, findable | 1,983 in 48 islands; ECO 2 uses 61 gates and 5 flops within 30.56 um | `release-1.4`, `c6d0a47` | `make check_floorplan`, `spare_report`; `runs/eco2/spares.txt` |
 | ECO 2 bounds (metal only) | 0 cells added, removed, moved, resized; at most 200 nets rerouted; base layers, ports, pins, outline, trees kept | 0, 0, 0, 0, 160; `frozen` 6 of 6; layers M1 to M7 and V1 to V6 changed | `release-1.4`, `c6d0a47` | sign-off `goals`, `frozen`; `eco/gds_layers.py` |
 | Cell count | about 50,000 instances | 80,834 standard cells and 8 SRAMs final, 2,004 of them on the spares line; 76,376 placed instances of the frozen design fail the measure | `release-1.4`, `c6d0a47` | `scripts/count_cells.py` (listed miss) |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | every check passes; model port slacks within +6.7 and +1.9 ps of flat timing; LEF equal to release 1.3's, its sha256 not release 1.1's (open) | `release-1.4`, `c6d0a47` | `make -j2 handoff` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | release 1.4's hand-off: every check passed, model port slacks within +6.7 and +1.9 ps of flat timing (`release-1.4`, `c6d0a47`); the new interface check: the frozen final database's LEF equals the record, release 1.4's (run `equiv-spares`) | `release-1.4`, `c6d0a47` | `make -j2 handoff` |
 
 ## Closed and open
 
-Closed in run `release-1.4`: the spare cells of release 1.3 with their plan
-and review (design review SP-1 to SP-14; SP-10 open in part: the specification, Spare cells, gives why the spares stay and their cost), ECO 1 on the new base
-with its leaf within 20 um (ECO-3) and ECO-1, ECO-12 and ECO-13 as bench
-cases and four-state runs, and ECO 2 built from 61 spare gates and 5 spare
-flops with no cell added, removed, moved or resized. Open:
+Closed in release 1.4.1 (run `release-1.4.1` at `bb55089` unless a line
+says otherwise):
 
-- `equiv` is open in all three configurations: 47, 43 and 43
-  spare flops undecided (`signoff/pending`, `tool:` row); every design
-  register is proved.
+- `equiv` on the spare flops: release 1.4 left 47 free spare flops
+  undecided. With the spare cells in `files.synth` (`make synth_spares`),
+  the frozen design's `equiv` proves every register (microarchitecture,
+  Equivalence of the spare flops (release 1.4.1); run `equiv-spares` gives
+  the three attempts). The `tool:` row left `signoff/pending`.
+- Interface record: `doc/interface/anthem_mlse.lef`, release 1.4's LEF;
+  `make -j2 handoff` compares the LEF with it, and `make
+  handoff_interface_bad` shows the check failing on a pin moved. Release
+  1.1's and 1.2's LEF (rebuilt by run `release-1.2-rebuild`) differs from
+  it only in the obstructions' vertical extent (integration notes, Checks).
+- Review items: SP-4 (spare arrivals at SS, TT and FF), SP-12 (the
+  specification's chain lengths), E2R-1 and E2R-3 (bench cases, `make
+  eco2_function` at `991153b`), E2R-6 and E2R-13.
+
+Open:
+
+- ECO 2's verdict of run `release-1.4.1`, and `make -j2 handoff` from its
+  database with the interface check: not reached before this commit. Run
+  `release-1.4` read ECO 2 SIGNOFF OPEN on equiv alone (43 spare flops).
+- Release 1.2's `make signoff` stops on today's lock at its `early` step
+  (`tb/anthem_reset_x_tb.sv` is older than the lock); its frozen database
+  and LEF build (run `release-1.2-rebuild`).
 - The cell count, 1.6 times the plan, within the requirements' architecture
   (`signoff/pending`, `cell_count`); the spare cells are a line of their own
-  and serve no function until used (SP-10).
-- The hand-off LEF has release 1.1's size and pins, but its sha256 differs
-  from release 1.1's; release 1.1's LEF is not kept here to find the bytes.
-- ECO 2's review (E2R-1 to E2R-14): E2R-1 and E2R-3 are closed by bench cases in runs `config_inflight`, `reset` and `lms_converge` (`make eco2_function` at `991153b`); E2R-6 and E2R-13 are closed; E2R-8 to E2R-11 are open (design review, ECO 2). E2R-8 has no repair step for a hold miss; E2R-9 to E2R-11 have their report lines and checks, tested on small cases, and wait for the next release run's reports; E2R-9 still taps `rst_core_n` at its root.
+  and serve no function until used; whether the requirements accept them is
+  not decided (SP-10; the specification, Spare cells, gives why they stay
+  and their cost).
+- ECO 2's review: E2R-8 (no repair step for a hold miss in a metal-only
+  stage), E2R-9 to E2R-11 (report lines and the edit's net check in place,
+  tested on small cases; figures from the release run in
+  `runs/release-1.4.1.rst`); E2R-9 still taps `rst_core_n` at its root.
 - Six mutants survive (3 of 30, 3 of 20 in control); the verification plan
   (Mutants) gives why no case at the ports catches them. Two hand-planted
   faults of E3 change no east output (microarchitecture, ECO 2, What shows
   the function).
-- Hold at FF is +5.1 ps, at the repair margin. The first block after the
+- Hold at FF is +5.0 ps, at the repair margin. The first block after the
   3-cycle reset of `test=reset` is cut before its outputs.
+- Release 1.5 (power at most 38.3 mW): the breakdown of the frozen final
+  database is in the microarchitecture (Power plan (release 1.5), run
+  `power-base`: 42.603 mW, SRAMs 22.146, clock tree 5.985, registers 6.823,
+  logic 7.130, hold buffers 0.280); no recovery step is built yet.
 
 ## Building
 
