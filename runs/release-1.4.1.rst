@@ -63,3 +63,13 @@ rebuilt, levels, faults, record (``runs/reports/release141_eco1_signoff.txt``).
 - Every figure that ``--record`` writes for anthem_mlse_eco1 equals run
   ``release-1.4``'s but ``synth_cells``: 78,937, ECO 1's 76,954 and the
   1,983 spares.
+
+ECO 2
+-----
+
+At 21:45 UTC ECO 1's reports (``eco_timing``) were still running and ECO
+2's stage (``make eco2_signoff``) had not started. The session's time ran
+out before it, and the session's stop ends the run, so this run gives no ECO 2 verdict and
+no hand-off from ECO 2's database. Run ``release-1.4``'s ECO 2 verdict
+(SIGNOFF OPEN, ``equiv`` alone, 43 spare flops) stands as the last one
+read.

@@ -122,19 +122,19 @@ writes under `build/`, a link to an empty folder under `/var/cache`
 
 The test command is `make ci`, which `.ci/run` calls after installing
 pytest, numpy, jq and patch where they are missing. A rehearsal of `.ci/run`
-on a clean clone of `0b5ff4e` with an empty HOME (`env -i`) passed in
-2,868 s, at `nice 19` beside run `release-1.4`'s flow, so its times are
-long; the requirements aim at 20 minutes:
+on a clean clone of `e72451c` with an empty HOME (`env -i`) passed in
+4,243 s, at `nice 19` beside run `release-1.4.1`'s ECO stages and sign-off
+runs, so its times are long; the requirements aim at 20 minutes:
 
 | CI step | s |
 |---|---|
-| sign-off's lock, design, bench, mutants and coverage checks | 304 |
-| `make eco_function`, `eco_test`, `eco_margins`, `eco_frozen_rtl`, `eco_frozen_bench`: ECO 1's patched copy | 797, 100, 9, 29, 8 |
-| `make eco2_function`, `eco2_test`, `eco2_on_eco1`: ECO 2's patched copy, and its bench on ECO 1's RTL, which fails exactly where E3 changes the outputs | 701, 98, 20 |
-| `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 60, 2, 2 |
-| `make handoff_interface_bad`: the hand-off LEF's interface check on a copy of the interface record with one pin moved (`doc/interface`); added after the rehearsal, and fails until the record is committed | not run |
-| `make place`: synthesis, floorplan and global placement with the spares | 473 |
-| `make early`, `check_floorplan`, `check_floorplan_spares_bad`, `spare_report_bad`, `scan_flush` on the placed database | 72, 13, 15, 79, 83 |
+| sign-off's lock, design, bench, mutants and coverage checks | 285 |
+| `make eco_function`, `eco_test`, `eco_margins`, `eco_frozen_rtl`, `eco_frozen_bench`: ECO 1's patched copy | 376, 266, 20, 68, 19 |
+| `make eco2_function`, `eco2_test`, `eco2_on_eco1`: ECO 2's patched copy, and its bench on ECO 1's RTL, which fails exactly where E3 changes the outputs | 507, 326, 45 |
+| `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 279, 9, 9 |
+| `make handoff_interface_bad`: the hand-off LEF's interface check on a copy of the interface record with one pin moved (`doc/interface`) | 1 |
+| `make place`: synthesis, floorplan and global placement with the spares | 1,303 |
+| `make early`, `check_floorplan`, `check_floorplan_spares_bad`, `spare_report_bad`, `scan_flush` on the placed database | 195, 48, 43, 225, 216 |
 
 | Command | What it does |
 |---|---|
