@@ -96,8 +96,8 @@ Open:
   and their cost).
 - ECO 2's review: E2R-8 (no repair step for a hold miss in a metal-only
   stage), E2R-9 to E2R-11 (report lines and the edit's net check in place,
-  tested on small cases; figures from the release run in
-  `runs/release-1.4.1.rst`); E2R-9 still taps `rst_core_n` at its root.
+  tested on small cases; their figures wait for ECO 2's stage in a release
+  run); E2R-9 still taps `rst_core_n` at its root.
 - Six mutants survive (3 of 30, 3 of 20 in control); the verification plan
   (Mutants) gives why no case at the ports catches them. Two hand-planted
   faults of E3 change no east output (microarchitecture, ECO 2, What shows
