@@ -57,6 +57,8 @@ is in cycle t runs at divider phase (t - c - 1) mod 4. A reset of 5 cycles
 or more holds the divider; ``clk_div2`` rises again on edge r + 2 and
 ``clk_div4`` on r + 4, so no divided period is shortened, and a block runs at
 phase (t - r) mod 4. The first word taken stays at r + 24 for every length.
+A reset that starts before an earlier one's release or cycle r + 24
+replaces it: every figure counts from its own c and r.
 
 Latency does not depend on the phase. After every reset each block has
 ``e_sob`` 1152 cycles after its ``w_sob`` and its last decision 1088 cycles
@@ -1106,18 +1108,25 @@ wrote the working values back later (Adaptation through failing blocks,
 Start-up). Release 1.4 replaces that procedure:
 
 1. After the reset ``fail_hold`` is 0: the engine adapts from the reset
-   taps on every block, failing or not, with the working ``err_limit`` and
-   ``occ_min`` in place, so ``fail`` and ``fail_run`` report the channel
-   from the first block.
+   taps on every block, failing or not. Before the first block, write
+   ``err_threshold`` 12 and the working ``err_limit`` and ``occ_min`` (64
+   and 32 at reset) in one packet from address 43, so ``fail`` and
+   ``fail_run`` report the channel from the first block. At the reset
+   value of ``err_threshold``, 24, a channel that fails by noise passes:
+   in run ``err-threshold`` blocks with a symbol error rate of 0.31 all
+   pass at 24 and all fail at 12 (specification, Configuration packets).
 2. Once the records show ``fail`` 0 (``fail_run`` 0), write register 46 with
    2: from the block that takes the write, a failing block's update is
    dropped and the taps hold through a burst.
 3. To adapt again through failing blocks (a channel change), write 0.
 
-No write of ``err_limit`` or ``occ_min`` is needed for acquisition. The
-bench's cases ``acquire_hold_0``, ``acquire_hold_1``, ``hold_change_1`` to
-``hold_change_3`` and ``reset_clears_hold`` (runs ``reset`` and
-``lms_converge`` of the ECO 2 copy) show each step.
+Step 1's packet is the only write of ``err_threshold``, ``err_limit`` and
+``occ_min`` for acquisition: no relaxed values are written and written
+back. The bench's cases ``acquire_hold_0``, ``acquire_hold_1``,
+``hold_change_1`` to ``hold_change_3`` and ``reset_clears_hold`` (runs
+``reset`` and ``lms_converge`` of the ECO 2 copy) show the steps of
+``fail_hold``, with ``err_threshold`` at 24 on a channel with 75 % excess
+gain, which fails there.
 
 Spares after ECO 2
 ~~~~~~~~~~~~~~~~~~

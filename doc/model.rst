@@ -227,16 +227,21 @@ Known limit of the function
 The target has a 1 + D factor, and each sub-block starts from 16 equal path
 metrics after a zero-padded FFE. A sub-block whose symbols are all +1 or all
 -1 then has an alternating twin (a + 2(-1)^n stays within the levels) with
-equal metrics from step 1 on. The model decodes such a block as the twin:
-every decision of a constant -1 or +1 block is wrong for p from -96 to 96,
-and of a constant +1 block also at p = 127. At p = 0 the metrics tie exactly
-and the traceback's tie rule picks the twin. At p = -128 the target is
-1 - D^2 and a constant +3 block fails as well. Any sequence that holds +3 or -3 on
-both even and odd steps has no twin. The DR-3 tests and the ``noiseless`` run
-therefore use patterns that hold every level on both parities, and
+equal metrics from step 1 on. The model may decode such a block as the
+twin, every decision wrong: for p from -96 to 96 a constant -1 block decodes
+right at 21 values of p and as the twin at the other 172, a constant +1
+block right at 19 and as the twin at 174, the same at 23 and 39 taps
+(``runs/reports/constant_level_decoding.txt`` lists them, written by
+``scripts/constant_level_decoding.py``). A constant +1 block is also the
+twin at p = 127. At p = 0 the metrics tie exactly and the traceback's tie
+rule picks the twin. At p = -128 the target is 1 - D^2 and a constant +3
+block fails as well; from p = -127 to -117 constant +3 and -3 blocks fail at
+some p too. Any sequence that holds +3 or -3 on both even and odd steps has
+no twin. The DR-3 tests and the ``noiseless`` run therefore use patterns
+that hold every level on both parities, and
 ``test_inner_constant_level_decodes_as_its_alternating_twin`` records the
 limit.
 
-``FFE_TAPS`` is 31 in the model and in the generator. A different tap count
+``FFE_TAPS`` is 23 in the model and in the generator. A different tap count
 needs the constant in ``model/anthem_model.py`` changed and the vectors
 written again.

@@ -260,14 +260,16 @@ The internal resets are released together on the first core edge that is a
 ``clk_div4`` sees its reset on at least 4 of its own edges, ``clk_div2`` on
 9 and the core domain on 20. The west port ignores every word before cycle
 r + ``PORT_READY`` (r + 24), which is after the release for every reset
-length, and accepts the word of cycle r + 24. A reset of one cycle is
-enough. A reset clears all blocks in flight, all configuration (back to the
-reset values below), the adaptation state and the status counters. The east
-outputs are 0 from cycle c + 4 until the first decision of a new block; in
-cycles c to c + 3 they are not specified. This holds with the divided clocks
-stopped: the five east port registers (``e_dec``, ``e_valid``, ``e_sob``,
-``e_stat``) are clocked by ``clk_core`` and take the core reset, which is
-asserted from edge c+1.
+length, and accepts the word of cycle r + 24. A reset that starts before an
+earlier one's release or cycle r + 24 replaces it: every figure counts from
+its own c and r. A reset of one cycle is enough. A reset clears all blocks
+in flight, all configuration (back to the reset values below), the writes
+not yet taken at a ``w_sob``, the adaptation state and the status counters.
+The east outputs are 0 from cycle c + 4 until the first decision of a new
+block; in cycles c to c + 3 they are not specified. This holds with the
+divided clocks stopped: the five east port registers (``e_dec``,
+``e_valid``, ``e_sob``, ``e_stat``) are clocked by ``clk_core`` and take
+the core reset, which is asserted from edge c+1.
 
 Power-up. The divider, its record of the last four ``rst_n`` samples and
 the core gate's enable register have no reset. The integration holds
@@ -328,7 +330,7 @@ no output. Four faults are framing errors:
    * - Packet inside a block
      - a packet word inside a block
      - Abort the block; discard the packet up to the next word with
-       ``w_cfg = 0`` or ``w_valid = 0``.
+       ``w_cfg = 0`` or ``w_valid = 0``; that word is taken as usual.
    * - Missing ``w_sob``
      - a sample outside a block with ``w_sob = 0``
      - Drop the sample. A run of such samples counts as one error.
@@ -378,7 +380,11 @@ ignored. A write to an address not in the table is ignored.
      - [2:0]
      - 1
    * - 43
-     - ``err_threshold``
+     - ``err_threshold``. ``err_count`` counts decision errors only at
+       values below 16; 24 counts only samples far outside the levels.
+       Write 12: with ``err_limit`` 64, ``fail`` begins at a symbol error
+       rate of about 0.07 and takes nearly every block from about 0.1 (run
+       ``err-threshold``).
      - [7:0] unsigned
      - 24
    * - 44
