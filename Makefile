@@ -46,7 +46,7 @@ MAX_CELLS           = 50000
 MAX_SLVT_PCT        = 32
 MAX_UTILIZATION_PCT = 65
 
-.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
+.PHONY: all synth floorplan place cts cts_hold cts_resume route finish route_hold_eco route_eco_measure route_eco_repair final_names clock_report_cts clock_report_final clock_report_bad scan_flush_final early measure measure_cells measure_utilization measure_slvt measure_slvt_final
 .PHONY: power_breakdown synth_spares check_floorplan check_floorplan_spares_bad spare_report spare_report_bad scan_flush scan_flush_cts layout_image test ci signoff clean reset_x_final clock_gating_report_final placed_database cts_database final_database
 
 .DEFAULT_GOAL := all
@@ -265,22 +265,69 @@ LIB_VERSIONS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211
                SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
 corner_libs = $(foreach vt,L R SL,$(foreach file,$(LIB_VERSIONS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(file)))) $(SRAM_LIB)
 
+# The report exits 1 on a verdict other than ok (insertion, skew within a
+# clock, skew at a crossing register pair) or a section it could not compute,
+# and its last line names each miss. Every corner's report is written; the
+# target prints each last line and fails when a session failed or its last
+# line is no PASS: $(call clock_report_verdict,REPORT,CORNER)
+clock_report_verdict = echo "$(2): $$(tail -n 1 $(1))"; tail -n 1 $(1) | grep -q '^Clock report: PASS'
+
 clock_report_cts: cts_database
 	mkdir -p $(CLOCKS)
+	status=0; \
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(CTS_ODB) CLOCK_REPORT_CORNER=$$corner \
 	  CLOCK_REPORT_RC=flow/clock_rc_m5.tcl \
 	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
-	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/cts_$$corner.txt || exit 1; \
-	done
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/cts_$$corner.txt || status=1; \
+	  $(call clock_report_verdict,$(CLOCKS)/cts_$$corner.txt,$$corner) || status=1; \
+	done; \
+	exit $$status
 
 clock_report_final: final_database
 	mkdir -p $(CLOCKS)
+	status=0; \
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(FINAL_SPEF) \
 	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
-	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || exit 1; \
+	  $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCKS)/final_$$corner.txt || status=1; \
+	  $(call clock_report_verdict,$(CLOCKS)/final_$$corner.txt,$$corner) || status=1; \
+	done; \
+	exit $$status
+
+# the clock report on three small cases at SS (tests/cases/clock_report),
+# each placed from its netlist, with the design's root gate names and clocks
+# (case.sdc): 'good' passes, 'bad' fails on clk_core's insertion and skew and
+# on the skew of every crossing pair, 'crossing' on the pairs' skew alone.
+# The target passes only when each report ends so. It needs no flow database.
+CLOCK_REPORT_BAD = build/clock_report_bad
+CLOCK_CASES      = tests/cases/clock_report
+clock_report_bad:
+	mkdir -p $(CLOCK_REPORT_BAD)
+	for variant in good bad crossing; do \
+	  $(PYTHON) $(CLOCK_CASES)/make_netlist.py --variant $$variant --out $(CLOCK_REPORT_BAD)/$$variant.v || exit 1; \
+	  CASE_NETLIST=$(CLOCK_REPORT_BAD)/$$variant.v CASE_ODB=$(CLOCK_REPORT_BAD)/$$variant.odb \
+	    $(OPENROAD) -exit -no_splash $(CLOCK_CASES)/build_case.tcl > $(CLOCK_REPORT_BAD)/build_$$variant.log 2>&1 || \
+	    { tail -n 5 $(CLOCK_REPORT_BAD)/build_$$variant.log; exit 1; }; \
+	  CLOCK_REPORT_ODB=$(CLOCK_REPORT_BAD)/$$variant.odb CLOCK_REPORT_CORNER=SS CLOCK_REPORT_SDC=$(CLOCK_CASES)/case.sdc \
+	    CLOCK_REPORT_LIBS="$(call corner_libs,SS)" \
+	    $(OPENROAD) -threads 4 -exit -no_splash flow/clock_report.tcl > $(CLOCK_REPORT_BAD)/$$variant.txt 2>&1; \
+	  echo $$? > $(CLOCK_REPORT_BAD)/$$variant.status; \
+	  echo "$$variant: exit $$(cat $(CLOCK_REPORT_BAD)/$$variant.status); $$(tail -n 1 $(CLOCK_REPORT_BAD)/$$variant.txt)"; \
 	done
+	test "$$(cat $(CLOCK_REPORT_BAD)/good.status)" = 0 || { echo "clock_report_bad: the good case fails"; exit 1; }
+	grep -qx "Clock report: PASS, all sections computed, every verdict ok" $(CLOCK_REPORT_BAD)/good.txt || \
+	  { echo "clock_report_bad: the good case has no PASS line"; exit 1; }
+	for variant in bad crossing; do \
+	  test "$$(cat $(CLOCK_REPORT_BAD)/$$variant.status)" = 1 || { echo "clock_report_bad: the $$variant case exits 0"; exit 1; }; \
+	done
+	for line in "clk_core  all" "insertion over 350, skew over 80" \
+	            "Clock report: FAIL, 6 verdicts missed: clk_core insertion over 350; clk_core skew over 80; clk_core -> clk_div2 pair skew over 80"; do \
+	  grep -F -e "$$line" $(CLOCK_REPORT_BAD)/bad.txt > /dev/null || { echo "clock_report_bad: no line '$$line' in bad.txt"; exit 1; }; \
+	done
+	grep -qx "Clock report: FAIL, 2 verdicts missed: clk_core -> clk_div2 pair skew over 80; clk_div2 -> clk_core pair skew over 80" \
+	  $(CLOCK_REPORT_BAD)/crossing.txt || { echo "clock_report_bad: the crossing case misses otherwise"; exit 1; }
+	echo "clock_report_bad: PASS (good passes; bad and crossing fail on the verdicts above)"
 
 # the spare cells of the final database: count and area by kind, each spare
 # flop's clock arrival at SS, TT and FF, and their power against the block's
@@ -480,6 +527,7 @@ ci:
 	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
 	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)
 	$(call ci_step,handoff_interface_bad,$(MAKE) handoff_interface_bad)
+	$(call ci_step,clock_report_bad,$(MAKE) clock_report_bad)
 	$(call ci_step,place,$(MAKE) place)
 	$(call ci_step,early,$(MAKE) early)
 	$(call ci_step,check_floorplan,$(MAKE) check_floorplan)

@@ -232,15 +232,22 @@ $(ECO2_TIMING)/after_%.txt: $(ECO2_FINAL_ODB) $(ECO2_FINAL_SPEF) $(ECO1_SCRIPTS)
 	mv $@.tmp $@
 eco2_timing: $(foreach case,$(ECO1_TIMING_CASES),$(ECO2_TIMING)/before_$(case).txt $(ECO2_TIMING)/after_$(case).txt)
 
-# the project's clock report on the final database, one corner a session
+# the project's clock report on the final database, one corner a session;
+# it fails on a verdict other than ok at any corner (clock_report_verdict in
+# the Makefile)
 eco2_clock_report: $(ECO2_FINAL_ODB) $(ECO2_FINAL_SPEF)
 	mkdir -p $(ECO2)/clocks
+	status=0; \
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(ECO2_FINAL_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(ECO2_FINAL)/6_final_$$corner.spef \
 	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
-	  $(OPENROAD) -threads $(ECO2_THREADS) -exit -no_splash flow/clock_report.tcl > $(ECO2)/clocks/final_$$corner.txt || exit 1; \
-	done
-	grep -h -A1 "^clk_" $(ECO2)/clocks/final_*.txt
+	  $(OPENROAD) -threads $(ECO2_THREADS) -exit -no_splash flow/clock_report.tcl > $(ECO2)/clocks/final_$$corner.txt || status=1; \
+	done; \
+	grep -h -A1 "^clk_" $(ECO2)/clocks/final_*.txt; \
+	for corner in SS TT FF; do \
+	  $(call clock_report_verdict,$(ECO2)/clocks/final_$$corner.txt,$$corner) || status=1; \
+	done; \
+	exit $$status
 
 # scan flush through every chain: ECO 1's chain plan, with the used spare flops on their chains
 ECO2_SCAN_NETLIST = $(ECO2_FINAL)/6_final_scan.v

@@ -253,15 +253,22 @@ eco_leaf_report: $(ECO1_FINAL_ODB) $(ECO1_FINAL_SPEF)
 	done
 	head -n 100 $(ECO1_TIMING)/leaf_*.txt
 
-# the project's clock report on the ECO's final database, one corner a session
+# the project's clock report on the ECO's final database, one corner a session;
+# it fails on a verdict other than ok at any corner (clock_report_verdict in
+# the Makefile)
 eco_clock_report: $(ECO1_FINAL_ODB) $(ECO1_FINAL_SPEF)
 	mkdir -p $(ECO1)/clocks
+	status=0; \
 	for corner in SS TT FF; do \
 	  CLOCK_REPORT_ODB=$(ECO1_FINAL_ODB) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(ECO1_FINAL)/6_final_$$corner.spef \
 	  CLOCK_REPORT_LIBS="$(call corner_libs,$${corner})" \
-	  $(OPENROAD) -threads $(ECO1_THREADS) -exit -no_splash flow/clock_report.tcl > $(ECO1)/clocks/final_$$corner.txt || exit 1; \
-	done
-	grep -h -A1 "^clk_" $(ECO1)/clocks/final_*.txt
+	  $(OPENROAD) -threads $(ECO1_THREADS) -exit -no_splash flow/clock_report.tcl > $(ECO1)/clocks/final_$$corner.txt || status=1; \
+	done; \
+	grep -h -A1 "^clk_" $(ECO1)/clocks/final_*.txt; \
+	for corner in SS TT FF; do \
+	  $(call clock_report_verdict,$(ECO1)/clocks/final_$$corner.txt,$$corner) || status=1; \
+	done; \
+	exit $$status
 
 # scan flush on the ECO netlist with the updated chain plan
 ECO1_SCAN_NETLIST = $(ECO1_FINAL)/6_final_scan.v

@@ -2,13 +2,26 @@
 
 # One corner a session: with several corners loaded, a divided clock's latency mixes them.
 # Times are late arrivals at the pins in ps, with the SDC's derates, counted from the clk_core port.
+# The report judges insertion and skew of each clock and the skew of every crossing register pair
+# against the requirements' limits below. It exits 1 when a verdict is other than ok or a section
+# could not be computed; its last line names each miss.
 
-set report_failed 0
+# sections that could not be computed, and verdicts other than ok, in the order met
+set failed_sections {}
+set missed_verdicts {}
 
 proc fail_section {section message} {
-  global report_failed
+  global failed_sections
   puts "FAIL $section: $message"
-  set report_failed 1
+  if {[lsearch -exact $failed_sections $section] < 0} {
+    lappend failed_sections $section
+  }
+}
+
+# a verdict other than ok: "insertion over 350" and the like, for one clock or clock pair
+proc miss_verdict {verdict subject} {
+  global missed_verdicts
+  lappend missed_verdicts "$subject $verdict"
 }
 
 proc require_env {name} {
@@ -189,6 +202,9 @@ dict for {clock_name root_instance} $root_gates {
   if {$skew > $skew_limit} {
     lappend verdict "skew over $skew_limit"
   }
+  foreach miss $verdict {
+    miss_verdict $miss $clock_name
+  }
   if {$verdict eq ""} {
     set verdict ok
   }
@@ -317,11 +333,14 @@ foreach launch_clock {clk_core clk_div2 clk_div4} {
       }
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
+      # A clock gate's enable is no register pair, and the requirements set it no limit: its line
+      # is shown and not judged.
       set verdict ok
       if {$kind eq "gate"} {
         set verdict "clock gate enables, no limit"
       } elseif {abs($low) > $skew_limit || abs($high) > $skew_limit} {
         set verdict "skew over $skew_limit"
+        miss_verdict "pair $verdict" "$launch_clock -> $capture_clock"
       }
       set label [expr {$kind eq "gate" ? "$capture_clock gates" : $capture_clock}]
       puts [format "%-9s %-15s %6d %8.1f %8.1f  %-40s %s" $launch_clock $label [llength $values] $low $high [lindex [dict get $worst $kind] 1] $verdict]
@@ -358,8 +377,17 @@ if {[llength $core_times] == 0} {
   }
 }
 
-if {$report_failed} {
-  puts "Clock report: a section could not be computed"
+# the verdict, on the last line
+set faults {}
+if {[llength $missed_verdicts] > 0} {
+  set noun [expr {[llength $missed_verdicts] == 1 ? "verdict" : "verdicts"}]
+  lappend faults "[llength $missed_verdicts] $noun missed: [join $missed_verdicts {; }]"
+}
+if {[llength $failed_sections] > 0} {
+  lappend faults "not computed: [join $failed_sections {, }]"
+}
+if {[llength $faults] > 0} {
+  puts "Clock report: FAIL, [join $faults {; }]"
   exit 1
 }
-puts "Clock report: all sections computed"
+puts "Clock report: PASS, all sections computed, every verdict ok"

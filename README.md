@@ -46,7 +46,7 @@ Each figure is of ECO 2's final database (`anthem_mlse_eco2`) in run
 | Throughput; latency, last sample to last decision | one sample per core cycle; at most 1,200 core cycles, fixed | 1,000 samples per 1,000 cycles; 1,088 in every block, on the RTL and both netlists | `release-1.4`, `c6d0a47` | sign-off `bench`, `gatesim` |
 | Setup, func and shift | met at SS with 5% OCV; uncertainty 30, 50, 80 ps | func SS +123.1 ps (TT +209.7, FF +257.9); shift SS +4,602.2 ps | `release-1.4`, `c6d0a47` | sign-off `slack`; `make eco2_timing` |
 | Hold, func and shift | met at SS and FF; uncertainty 10 ps | SS +30.8, TT +15.7, FF +5.1 ps in both modes | `release-1.4`, `c6d0a47` | sign-off `slack` |
-| Insertion, skew at SS | insertion at most 350 ps (`clk_core`), 420 ps (divided); skew at most 80 ps in each clock and at every crossing pair | latest sink 327.7, 373.4, 345.9 ps; skew 52.0, 61.7, 52.2 ps; pairs -36.4 to +58.1 ps (FF -23.1 to +33.7) | `release-1.4`, `c6d0a47` | `make eco2_clock_report` |
+| Insertion, skew at SS | insertion at most 350 ps (`clk_core`), 420 ps (divided); skew at most 80 ps in each clock and at every crossing pair | latest sink 327.7, 373.4, 345.9 ps; skew 52.0, 61.7, 52.2 ps; pairs -36.4 to +58.1 ps (FF -23.1 to +33.7) | `release-1.4`, `c6d0a47` | `make eco2_clock_report` (fails on a miss); these figures were read from its table at `c6d0a47` and have not yet been judged by it |
 | SLVT share | at most 32% of cells | 8.4% final on the frozen database | `release-1.4`, `c6d0a47` | `scripts/slvt_share.py` |
 | Outline | 2:1, long side east-west; die at most 34,000 um2 (locked) and 27,000 um2 (goal) | 230.04 x 116.10 um, 26,708 um2, kept by both ECOs | `release-1.4`, `c6d0a47` | sign-off `goals`, `frozen` |
 | Utilization | 54% at the floorplan | 53.6% at the floorplan, 54.3% placed (spares in), 56.5% final | `release-1.4`, `c6d0a47` | `scripts/check_floorplan.py`, sign-off `routing` |
@@ -133,6 +133,7 @@ runs, so its times are long; the requirements aim at 20 minutes:
 | `make eco2_function`, `eco2_test`, `eco2_on_eco1`: ECO 2's patched copy, and its bench on ECO 1's RTL, which fails exactly where E3 changes the outputs | 507, 326, 45 |
 | `make test`, `reset_x_rtl`, `reset_x_bad`: model and script tests; four-state reset of the RTL and its bad-input case | 279, 9, 9 |
 | `make handoff_interface_bad`: the hand-off LEF's interface check on a copy of the interface record with one pin moved (`doc/interface`) | 1 |
+| `make clock_report_bad`: the clock report on three small placed cases at SS (`tests/cases/clock_report`), one within every limit and two that miss; not in the rehearsal, 23 s alone on branch `flow-checks` | 23 |
 | `make place`: synthesis, floorplan and global placement with the spares | 1,303 |
 | `make early`, `check_floorplan`, `check_floorplan_spares_bad`, `spare_report_bad`, `scan_flush` on the placed database | 195, 48, 43, 225, 216 |
 
@@ -143,7 +144,7 @@ runs, so its times are long; the requirements aim at 20 minutes:
 | `make eco2_stage`, `eco2_signoff` | ECO 2 (`eco/eco2/0*.patch` after ECO 1's, in `build/eco2/src`), metal only, on ECO 1's final database into `build/eco2/final`; its sign-off run and reports |
 | `make -j2 handoff` | the hand-off views of ECO 2's database and their checks into `build/handoff` (integration notes, Hand-off views), the LEF against the interface record in `doc/interface`; `HANDOFF_RESULTS=build/eco1/final HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1` hands off ECO 1's |
 | `make place`, `cts`, `route`, `finish` | the flow's stages, each with its database under `build/flow` |
-| `make clock_report_final`, `scan_flush_final`, `reset_x_final`, `spare_report`, `layout_image` | the project's clock report, chain flush, four-state run, spare report and layout pictures of the final database |
+| `make clock_report_final`, `scan_flush_final`, `reset_x_final`, `spare_report`, `layout_image` | the project's clock report, chain flush, four-state run, spare report and layout pictures of the final database; the clock report (also `clock_report_cts`, `eco_clock_report`, `eco2_clock_report`) fails when insertion, skew within a clock or skew at a crossing register pair misses its limit at SS, TT or FF |
 
 Thread counts are pinned: the flow on 8, routing and the routed ECO's repair
 on 12, sign-off on 15, the ECO stages on 4 with their routing on 8. To
