@@ -407,8 +407,13 @@ Hand-off views
      - copy of sign-off's extraction of the final database
    * - ``anthem_mlse_func_SS.sdc``, ``anthem_mlse_func_FF.sdc``,
        ``anthem_mlse_shift_SS.sdc``, ``anthem_mlse_shift_FF.sdc``
-     - stand-alone constraints of each mode and corner; they source nothing
-     - ``flow/handoff/write_sdc.py`` from the project's SDC and
+     - stand-alone constraints of each mode and corner; they source
+       nothing. The shift files set the clock gates' ``SE`` pins unknown
+       ahead of the case on ``scan_en`` (Shift-mode constraints below)
+     - ``flow/handoff/write_sdc.py`` from the SDC that the flat timing
+       reads (``constraints/anthem_mlse_func.sdc``;
+       ``constraints/anthem_mlse_shift_flow.sdc`` with
+       ``constraints/anthem_mlse_shift.sdc``) and
        ``flow/handoff/flat_timing.tcl``
    * - ``MANIFEST.txt``
      - size and hash of each view, the database, sign-off's verdict, the
@@ -452,6 +457,31 @@ at both commits. Each paragraph below names the run of its figures:
 with the defaults, in the release checkout after its ``make signoff``; about
 11 min, 10:56:27 to 11:07:21 UTC) where a paragraph compares with it, and
 ``full-pass`` where a paragraph says so.
+
+Shift-mode constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Shift mode holds ``scan_en`` at 1, and the constant reaches the ``SE`` pin
+of every clock gate. In the kit's Liberty the ICG cell's enabled arc from
+``CLK`` to ``GCLK`` is a fall arc with the condition ``ENA + !ENA * SE``;
+once that condition reads 1, OpenSTA disables the unconditioned arc, which
+carries the rise, and every register below a gate is left without a rising
+clock and untimed, with no message. The shift files therefore begin with
+OpenSTA's ``set_logic_dc`` on the ``SE`` pin of every ICG cell, ahead of
+the case on ``scan_en``; the constant still reaches the scan flops' ``SE``
+pins and the ``scan_out`` gates. OpenSTA then prints warning 1521 once for
+each gate ("propagated logic value 1 differs from constraint value of X"):
+the pins stay unknown, as intended. Keep that order, and read the files
+at the block's level, where the ``get_cells -hierarchical`` filter finds
+only the block's gates. ``set_logic_dc`` is an OpenSTA command; the files
+were loaded in OpenSTA only. On the shift case of ``tests/cases/handoff``
+(two scan flops below a root and a unit gate) the lines of
+``constraints/anthem_mlse_shift.sdc`` alone give 0 timed path ends at
+either ``SI`` pin; with ``set_logic_dc`` first, 2 at each (run
+``flow-checks``). The shift files of releases up to 1.4.1 were written from
+``constraints/anthem_mlse_shift.sdc`` alone and lack these lines: under
+that file OpenSTA gives 7 of the block's 11,199 registers a rising clock
+(run ``release-1.1-check``, the flow's hold measure).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -822,7 +852,9 @@ Checks
 on good and bad cases in ``tests/cases/handoff``. Each was seen to fail on a
 bad copy of a view of run ``full-pass``: a renamed and a moved pin, an SDC
 with a misspelt port, the flow's own SPEF, a model with one setup value moved
-by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``). These
+by 20 ps (``runs/reports/handoff_full_pass_bad_inputs.txt``). The SDC
+check's register count was seen to fail on the shift case of
+``tests/cases/handoff`` only (run ``flow-checks``). These
 demonstrations were not repeated on the views of runs ``release-1.0`` and
 ``release-1.1``. In run ``release-1.1`` every check passes
 (``runs/reports/release11_handoff_checks.txt``, the lines of ``checks/`` in
@@ -869,9 +901,16 @@ so that its router keeps out of the 48 nm strip at the block's south edge
        at the LEF's positions; outline 230.04 x 116.1 um in both;
        obstructions on M1 to M7 and on no pin
    * - ``flow/handoff/check_sdc.py``
-     - run ``release-1.1``: 4 of 4: each of the four SDC files sources
-       nothing and loads on the final netlist in OpenSTA with no warning (3
-       clocks in each functional file, ``tck`` in each shift file)
+     - each of the four SDC files sources nothing, loads on the final
+       netlist in OpenSTA with no warning, and leaves no register of the
+       netlist without a rising clock (``flow/handoff/load_sdc.tcl`` counts
+       them). Run ``release-1.1``, before the register count: 4 of 4 (3
+       clocks in each functional file, ``tck`` in each shift file). The
+       count has not yet run on a release's views; on the shift case of
+       ``tests/cases/handoff`` a shift file written from
+       ``constraints/anthem_mlse_shift.sdc`` alone fails (0 of 2 registers
+       with a rising clock) and one written from the flow's view passes (2
+       of 2)
    * - ``flow/handoff/check_parasitics.py``
      - run ``release-1.1``: the SPEF names no net or pin the database lacks
        and annotates every driver with a load, at SS and FF (16 drivers

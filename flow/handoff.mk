@@ -109,7 +109,8 @@ $(HANDOFF_DIR)/$(HO_CELL).lef: $(HO_WORK)/cover.lef $(HO_SCRIPTS)/lef_cover.py $
 # gates' SE pins unknown: with anthem_mlse_shift.sdc alone OpenSTA passes no
 # rising edge through the gates, and the port budgets took the reference
 # register from the 7 registers ahead of the root gates
-# (u_clk/source_phase[0], 240 ps at SS, against sign-off's 287 ps).
+# (u_clk/source_phase[0], 240 ps at SS, against sign-off's 287 ps). The
+# stand-alone shift SDC files are written from the same view.
 ho_timing_sdc = $(if $(filter shift,$(1)),constraints/anthem_mlse_shift_flow.sdc,constraints/anthem_mlse_$(1).sdc)
 $(HO_WORK)/flat_%.json: $(HO_ODB) $(HO_SPEF) $(HO_SCRIPTS)/flat_timing.tcl constraints/anthem_mlse_func.sdc constraints/anthem_mlse_shift.sdc constraints/anthem_mlse_shift_flow.sdc
 	mkdir -p $(HO_WORK)
@@ -119,9 +120,12 @@ $(HO_WORK)/flat_%.json: $(HO_ODB) $(HO_SPEF) $(HO_SCRIPTS)/flat_timing.tcl const
 	  $(STEP_TIME) $(HO_OPENROAD) $(HO_SCRIPTS)/flat_timing.tcl > $(HO_WORK)/flat_$*.log 2>&1
 	mv $@.tmp $@
 
-# stand-alone SDC of each mode and corner
-$(HANDOFF_DIR)/$(HO_CELL)_%.sdc: $(HO_WORK)/flat_%.json $(HO_SCRIPTS)/write_sdc.py
-	$(PYTHON) $(HO_SCRIPTS)/write_sdc.py --sdc constraints/anthem_mlse_$(call ho_mode,$*).sdc --timing $< --out $@
+# stand-alone SDC of each mode and corner, from the SDC that the flat timing read
+# The shift files thus set the clock gates' SE pins unknown ahead of the case
+# on scan_en, and OpenSTA times every register below a gate.
+$(HANDOFF_DIR)/$(HO_CELL)_%.sdc: $(HO_WORK)/flat_%.json $(HO_SCRIPTS)/write_sdc.py \
+                                 constraints/anthem_mlse_func.sdc constraints/anthem_mlse_shift.sdc constraints/anthem_mlse_shift_flow.sdc
+	$(PYTHON) $(HO_SCRIPTS)/write_sdc.py --sdc $(call ho_timing_sdc,$(call ho_mode,$*)) --timing $< --out $@
 
 # the model writer's constraints, the divided clocks' folds and the derates
 $(HO_WORK)/writer_func.sdc $(HO_WORK)/folds.json $(HO_WORK)/folds.txt &: constraints/anthem_mlse_func.sdc $(HO_SCRIPTS)/write_sdc.py
@@ -206,7 +210,8 @@ handoff_interface_bad:
 	  grep -F -e "$$line" $(HO_INTERFACE_BAD)/moved.txt || { echo "handoff_interface_bad: no line '$$line'"; exit 1; }; \
 	done
 
-# check: each SDC loads on the final netlist with no unmatched object
+# check: each SDC loads on the final netlist with no unmatched object, and
+# every register of the netlist has a rising clock under it
 $(HO_CHECKS)/sdc_$(HO_CELL)_%.txt: $(HANDOFF_DIR)/$(HO_CELL)_%.sdc $(HO_NETLIST) $(HO_SCRIPTS)/load_sdc.tcl $(HO_SCRIPTS)/check_sdc.py
 	mkdir -p $(HO_CHECKS)
 	HANDOFF_LIBS="$(call corner_libs,$(call ho_corner,$*))" HANDOFF_NETLIST=$(HO_NETLIST) HANDOFF_CELL=$(HO_CELL) \

@@ -63,3 +63,45 @@ their own.
 
 The report has not yet judged a flow database. Its figures in the README
 (run ``release-1.4``) were read from its table when it still exited 0.
+
+Hand-off shift constraints
+--------------------------
+
+The hand-off's shift SDC files were written from
+``constraints/anthem_mlse_shift.sdc``, whose case on ``scan_en`` shuts the
+ICG cells' rising arc in OpenSTA. The flow and the hand-off's flat timing
+read the flow's view of shift mode, which sets the gates' ``SE`` pins
+unknown first; the files for the top did not. ``flow/handoff/check_sdc.py``
+checked only that a file loads with no warning, and passed.
+
+``tests/cases/handoff/shift_case.v`` has two ``SDFHx1`` flops in one chain,
+clocked from ``tck`` through an ``ICGx4`` root gate and an ``ICGx1`` unit
+gate. ``write_sdc.py`` wrote a shift file from each SDC with the reference
+arrival of ``shift_timing.json``; ``shift_si_ends.tcl`` loaded each in
+OpenSTA 3.1.0 as ``flow/handoff/load_sdc.tcl`` does, with the kit's SS
+Liberty, and counted the path ends at each ``SI`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift file written from
+     - Registers with a rising clock
+     - Path ends at ``u_flop0/SI``, ``u_flop1/SI``
+     - ``check_sdc.py`` at ``8b1e982``
+     - ``check_sdc.py`` now
+   * - ``anthem_mlse_shift.sdc``
+     - 0 of 2
+     - 0, 0
+     - PASS
+     - FAIL: 2 of 2 registers have no rising clock
+   * - ``anthem_mlse_shift_flow.sdc``
+     - 2 of 2
+     - 2, 2 (setup and hold)
+     - PASS
+     - PASS
+
+``tests/test_handoff_checks.py::test_check_sdc_shift_registers`` runs both
+rows and passes only when the first fails and the second passes. With
+``set_logic_dc`` OpenSTA prints warning 1521 once for each gate's ``SE``
+pin, after the SDC is read. No release's hand-off views were built again:
+the register count has not run on the block's netlist.

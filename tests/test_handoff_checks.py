@@ -2,6 +2,7 @@
 
 import hashlib
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -98,6 +99,7 @@ def test_check_pins_unreadable(tmp_path):
     ("block_func_SS.sdc", "load_sdc_clean.log", 0),
     ("block_func_SS.sdc", "load_sdc_unmatched.log", 1),
     ("block_func_SS.sdc", "load_sdc_stopped.log", 1),
+    ("block_func_SS.sdc", "load_sdc_unclocked.log", 1),
     ("block_sourcing.sdc", "load_sdc_clean.log", 1),
 ])
 def test_check_sdc(sdc, log, expected):
@@ -105,6 +107,61 @@ def test_check_sdc(sdc, log, expected):
     assert code == expected
     if log == "load_sdc_unmatched.log":
         assert "'dd[0]' not found" in output
+    if log == "load_sdc_unclocked.log":
+        assert "2 of 2 registers have no rising clock, among them u_flop0/CLK, u_flop1/CLK" in output
+    if expected == 0:
+        assert "2 of 2 registers with a rising clock" in output
+
+
+@pytest.mark.parametrize("old, new", [
+    ("load_sdc: registers 2, with a rising clock 2\n", ""),
+    ("load_sdc: registers 2, with a rising clock 2", "load_sdc: registers 0, with a rising clock 0"),
+])
+def test_check_sdc_register_count(tmp_path, old, new):
+    log = edited(tmp_path, "load_sdc_clean.log", old, new)
+    code, output = run("check_sdc.py", "--sdc", CASES / "block_func_SS.sdc", "--log", log)
+    assert code == 1
+    assert ("has no register count" in output) if not new else ("the netlist has no register" in output)
+
+
+# The hand-off's shift SDC on a netlist with two scan flops below a root and a
+# unit clock gate (shift_case.v), loaded in OpenSTA as the hand-off loads it.
+# Written from anthem_mlse_shift.sdc alone, as release 1.4's hand-off was,
+# the case on scan_en shuts the gates' rising arc: no register has a rising
+# clock, no path ends at an SI pin, and the check fails. Written from the
+# flow's view of shift mode, with the gates' SE pins unknown first, both
+# flops are clocked and each SI pin has its setup and hold ends.
+SHIFT_LIBS = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM", name)
+              for name in ("asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+                           "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", "fakeram7_256x32.lib")]
+
+
+@pytest.mark.parametrize("source, expected, clocked, ends", [
+    ("anthem_mlse_shift.sdc", 1, 0, 0),
+    ("anthem_mlse_shift_flow.sdc", 0, 2, 2),
+])
+def test_check_sdc_shift_registers(tmp_path, source, expected, clocked, ends):
+    sdc = tmp_path / "shift_case_shift_SS.sdc"
+    code, output = run("write_sdc.py", "--sdc", ROOT / "constraints" / source,
+                       "--timing", CASES / "shift_timing.json", "--out", sdc)
+    assert code == 0
+    assert ("set_logic_dc" in sdc.read_text()) == (expected == 0)
+    environment = dict(os.environ, HANDOFF_LIBS=" ".join(SHIFT_LIBS), HANDOFF_NETLIST=str(CASES / "shift_case.v"),
+                       HANDOFF_CELL="shift_case", HANDOFF_SDC=str(sdc))
+    session = subprocess.run(["sta", "-threads", "1", "-exit", "-no_splash", str(CASES / "shift_si_ends.tcl")],
+                             capture_output=True, text=True, timeout=120, env=environment)
+    log = tmp_path / "load_sdc.log"
+    log.write_text(session.stdout + session.stderr)
+    assert session.returncode == 0, log.read_text()
+    assert f"load_sdc: registers 2, with a rising clock {clocked}" in session.stdout
+    assert f"shift_si_ends: u_flop0/SI {ends}" in session.stdout
+    assert f"shift_si_ends: u_flop1/SI {ends}" in session.stdout
+    code, output = run("check_sdc.py", "--sdc", sdc, "--log", log)
+    assert code == expected
+    if expected:
+        assert "2 of 2 registers have no rising clock, among them u_flop0/CLK, u_flop1/CLK" in output
+    else:
+        assert "1 clocks: tck; 2 of 2 registers with a rising clock" in output
 
 
 # write_sdc.py
@@ -134,6 +191,27 @@ def test_write_sdc_model_files(tmp_path):
     assert pins.read_text().split() == ["u_clk/u_gate/GCLK", "20.0"]
     derates = json.loads(folds.read_text())["derates"]
     assert derates["cell_delay"]["fakeram7_256x32"] == {"early": 0.9, "late": 1.1}
+
+
+def test_write_sdc_reads_beside(tmp_path):
+    # the flow's view of shift mode: its own lines, then anthem_mlse_shift.sdc's in place of the source line
+    out = tmp_path / "shift.sdc"
+    code, output = run("write_sdc.py", "--sdc", ROOT / "constraints" / "anthem_mlse_shift_flow.sdc",
+                       "--timing", CASES / "shift_timing.json", "--out", out)
+    assert code == 0
+    lines = [line for line in out.read_text().splitlines() if line and not line.startswith("#")]
+    assert not any(line.startswith("source") for line in lines)
+    assert lines.index('set_logic_dc [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]') < \
+        lines.index("set_case_analysis 1 [get_ports scan_en]")
+    assert "set_input_delay -clock tck -max 5045.811 [all_inputs -no_clocks]" in lines
+
+
+def test_write_sdc_beside_missing(tmp_path):
+    sdc = tmp_path / "view.sdc"
+    sdc.write_text("source [file join [file dirname [info script]] absent.sdc]\n")
+    code, output = run("write_sdc.py", "--sdc", sdc, "--timing", CASES / "shift_timing.json", "--out", tmp_path / "out.sdc")
+    assert code == 1
+    assert "absent.sdc: no such file" in output
 
 
 def test_write_sdc_unknown_helper(tmp_path):

@@ -9,6 +9,12 @@ that flow/handoff/flat_timing.tcl measured on the final database at this
 corner. OpenSTA counts a -max delay from the reference pin's late arrival and
 a -min delay from its early one, so the numbers do too.
 
+A line 'source [file join [file dirname [info script]] FILE]' reads another
+SDC beside the first, as the flow's view of shift mode
+(constraints/anthem_mlse_shift_flow.sdc) reads anthem_mlse_shift.sdc. The
+stand-alone SDC gets FILE's lines in its place, so that the view's own lines,
+which come first, stay ahead of them.
+
 Two more files come from the same reading of the SDC, for the Liberty model:
   --writer: the constraints given to write_timing_model: clocks on ports only,
     case analysis, no drivers, loads, derates or port delays. The divided
@@ -28,6 +34,7 @@ import sys
 from pathlib import Path
 
 HELPER_SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl\s*$")
+BESIDE_SOURCE = re.compile(r"^source\s+\[file\s+join\s+\[file\s+dirname\s+\[info\s+script\]\]\s+([\w.]+)\]\s*$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 PORT_DELAY = re.compile(
     r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[\d.]+)\s+(.*)$")
@@ -59,29 +66,56 @@ def logical_lines(text):
     return lines
 
 
+def sdc_lines(path, depth=0):
+    """Logical lines of the SDC, each with its file and line number, with each SDC read from beside it in place."""
+    if depth > 4:
+        fail(f"{path}: SDC files read each other more than 4 deep")
+    if not Path(path).is_file():
+        fail(f"{path}: no such file")
+    lines = []
+    for number, line in logical_lines(Path(path).read_text()):
+        where = f"{path}:{number}"
+        if match := BESIDE_SOURCE.match(line.strip()):
+            beside = Path(path).parent / match.group(1)
+            lines.append((where, f"# The lines of {beside} follow, as {Path(path).name} reads them there."))
+            lines.extend(sdc_lines(beside, depth + 1))
+            continue
+        lines.append((where, line))
+    return lines
+
+
+def read_files(path):
+    """The SDC and each SDC that it reads from beside it."""
+    files = [str(path)]
+    for number, line in logical_lines(Path(path).read_text()):
+        if match := BESIDE_SOURCE.match(line.strip()):
+            files.extend(read_files(Path(path).parent / match.group(1)))
+    return files
+
+
 def read_constraints(path):
     """Clocks, uncertainties, derates and helper calls of the project SDC."""
     found = {"clocks": {}, "generated": {}, "uncertainty": {}, "derates": [], "references": {}}
-    for number, line in logical_lines(Path(path).read_text()):
+    for where, line in sdc_lines(path):
         code = line.strip()
         if match := CLOCK.match(code):
             found["clocks"][match.group(1)] = match.group(2)
         elif match := GENERATED.match(code):
             name, source, pin = match.groups()
-            found["generated"][name] = {"source": source, "pin": pin, "line": number}
+            found["generated"][name] = {"source": source, "pin": pin, "line": where}
         elif code.startswith("create_generated_clock"):
-            fail(f"{path}:{number}: a generated clock this script can't read: {code}")
+            fail(f"{where}: a generated clock this script can't read: {code}")
         elif match := UNCERTAINTY.match(code):
             side, value, clocks = match.groups()
             for clock in clocks.split():
                 found["uncertainty"].setdefault(clock, {})[side] = float(value)
         elif code.startswith("set_clock_uncertainty"):
-            fail(f"{path}:{number}: an uncertainty this script can't read: {code}")
+            fail(f"{where}: an uncertainty this script can't read: {code}")
         elif match := DERATE.match(code):
             kind, side, value, lib_cell = match.groups()
             found["derates"].append({"kind": kind, "side": side, "value": float(value), "lib_cell": lib_cell})
         elif code.startswith("set_timing_derate"):
-            fail(f"{path}:{number}: a derate this script can't read: {code}")
+            fail(f"{where}: a derate this script can't read: {code}")
         elif match := REFERENCE.match(code):
             found["references"][match.group(1)] = match.group(2)
     return found
@@ -99,7 +133,7 @@ def standalone_lines(path, constraints, timing):
     """The project SDC with its helper calls replaced by the measured numbers."""
     references = timing["references"]
     out = []
-    for number, line in logical_lines(Path(path).read_text()):
+    for where, line in sdc_lines(path):
         code = line.strip()
         if HELPER_SOURCE.match(code):
             out.append("# The reference arrivals below were measured on the final database.")
@@ -107,7 +141,7 @@ def standalone_lines(path, constraints, timing):
         if match := REFERENCE.match(code):
             variable, clock = match.groups()
             if clock not in references:
-                fail(f"{path}:{number}: no measured reference arrival of {clock}")
+                fail(f"{where}: no measured reference arrival of {clock}")
             ref = references[clock]
             out.append(f"# {clock} reaches the reference register {ref['pin']}")
             out.append(f"# {ref['late_ps']:.3f} ps late and {ref['early_ps']:.3f} ps early; the mean over its")
@@ -117,14 +151,14 @@ def standalone_lines(path, constraints, timing):
             command, variable, side, budget, targets = match.groups()
             clock = constraints["references"].get(variable)
             if clock is None:
-                fail(f"{path}:{number}: ${variable} is not set by at_mean_arrival")
+                fail(f"{where}: ${variable} is not set by at_mean_arrival")
             value, arrival = budget_value(command, side, float(budget), references[clock])
             sign = "+" if command == "set_input_delay" else "-"
             out.append(f"# {budget} ps {sign} {arrival:.3f} ps, the reference's {'late' if side == 'max' else 'early'} arrival")
             out.append(f"{command} -clock {clock} -{side} {value:.3f} {targets}")
             continue
         if re.search(r"at_mean_arrival|mean_clock_arrival|\{\*\}\$|^source\s", code):
-            fail(f"{path}:{number}: a use of the arrival helper this script can't write as numbers: {code}")
+            fail(f"{where}: a use of the arrival helper this script can't write as numbers: {code}")
         out.append(line)
     return out
 
@@ -133,7 +167,7 @@ def writer_lines(path, constraints):
     """Constraints for write_timing_model: clocks on ports, uncertainty of those, case analysis."""
     port_clocks = set(constraints["clocks"])
     out = []
-    for number, line in logical_lines(Path(path).read_text()):
+    for where, line in sdc_lines(path):
         code = line.strip()
         keep = (
             CLOCK.match(code)
@@ -223,7 +257,7 @@ def main():
     if args.out:
         header = [
             f"# ANTHEM-MLSE {timing['mode']} mode at {timing['corner']}: stand-alone hand-off constraints",
-            f"# Generated by flow/handoff/write_sdc.py from {args.sdc} and the",
+            f"# Generated by flow/handoff/write_sdc.py from {' with '.join(read_files(args.sdc))} and the",
             "# reference arrivals measured on the final database with its parasitics.",
         ]
         body = standalone_lines(args.sdc, constraints, timing)

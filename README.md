@@ -102,6 +102,12 @@ Open:
   (Mutants) gives why no case at the ports catches them. Two hand-planted
   faults of E3 change no east output (microarchitecture, ECO 2, What shows
   the function).
+- The hand-off's shift SDC files up to release 1.4.1 lack the clock gates'
+  `set_logic_dc`, so OpenSTA gives only the registers ahead of the root
+  gates a rising clock under them. `make -j2 handoff` now writes them from
+  the flow's view of shift mode, and its SDC check fails on any register
+  without a rising clock (integration notes, Shift-mode constraints); not
+  yet run on a release database.
 - Hold at FF is +5.0 ps, at the repair margin. The first block after the
   3-cycle reset of `test=reset` is cut before its outputs.
 - Release 1.5 (power at most 38.3 mW): the breakdown of the frozen final
