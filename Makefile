@@ -17,6 +17,7 @@ RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include eco/stage.mk
 include eco/eco2_stage.mk
 include flow/handoff.mk
