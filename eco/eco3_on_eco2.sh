@@ -10,7 +10,10 @@
 # (signoff/anthem_mlse_eco3_taps.toml). On ECO 2's RTL
 # (label eco2) each is also built without the design's assertions
 # (--no-assert), so that the data of each case is judged apart from the
-# assertion that stops it. eco/judge_eco3_on_eco2.py then judges the logs.
+# assertion that stops it. On ECO 3's RTL run scan_shift is also built with
+# the copy's tb/anthem_reset_seen_probe.sv, which prints each unit's
+# reset_seen count, so that the run is seen to check its blocks with the
+# assertions on again. eco/judge_eco3_on_eco2.py then judges the logs.
 #
 # Settings from the environment: ECO_SRC (build/eco3/src), ECO3_OLD_RTL
 # (build/eco2/src/rtl, the RTL on which the new cases must fail),
@@ -83,6 +86,6 @@ run_label() {
 }
 
 run_label eco2 "$old_rtl" "${builds[@]}" "${no_assert_builds[@]}"
-run_label eco3 "$new_rtl" "${builds[@]}"
+run_label eco3 "$new_rtl" "${builds[@]}" "t23_probe|design.json|tb/anthem_reset_seen_probe.sv|+test=scan_shift"
 
 python3 eco/judge_eco3_on_eco2.py "$out" --stim "$src/tests/cases"

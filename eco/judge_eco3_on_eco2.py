@@ -11,8 +11,11 @@ Passes only when, on ECO 2's RTL (label eco2):
   later (block 4 is the first that uses an applied update), while taps33
   and scan_shift pass: at 33 taps the ring keeps its data, and after the
   shift and its reset the blocks work as specified;
-and on ECO 3's RTL (label eco3) every run passes. A missing log, file or
-verdict line fails.
+and on ECO 3's RTL (label eco3) every run passes, and in scan_shift with
+the reset_seen probe each of the 13 units with assertions ends with
+reset_seen 1 after two rises (the power-up reset, the reset after the
+shift) and one fall (test_mode 1), so the blocks after the shift are
+checked with the assertions on. A missing log, file or verdict line fails.
 """
 
 import argparse
@@ -29,6 +32,10 @@ TAPS_RUNS = {"test=taps39,ffe_taps=39": ("t39", "taps39"), "test=taps33,ffe_taps
 LAT_FIRST = 1152
 FIRST_BLOCK_WITH_UPDATE = 4
 
+# Instances of the units with assertions: u_clk, u_hist, u_lms, u_lms.u_front,
+# u_lms.u_grad, u_out, u_pf, and u_vit, u_buffer and u_traceback of each decoder
+PROBED_UNITS = 13
+PROBE_LINE = re.compile(r"^RESET_SEEN (\S+): (\d) at the end, (\d+) rises, (\d+) falls$", re.MULTILINE)
 FAIL_LINE = re.compile(r"BENCH FAIL: (\d+) mismatches, (\d+) check errors, (\d+) vector errors")
 ASSERTION_LINE = re.compile(r"Assertion failed in ([\w.$]+)")
 MISMATCH_LINE = re.compile(r"^MISMATCH cycle (\d+):", re.MULTILINE)
@@ -140,6 +147,15 @@ def judge(out, stim_dir):
     for name, (build, _) in TAPS_RUNS.items():
         seen = verdict(out, "eco3", build, name)
         note("eco3", build, name, seen, "PASS", seen == "PASS", "-")
+
+    # ECO 3's RTL, scan_shift with the probe: the assertions are on again after the shift
+    text = run_log(out, "eco3", "t23_probe", SCAN_RUN)
+    probes = PROBE_LINE.findall(text)
+    rearmed = [p for p in probes if p[1:] == ("1", "2", "1")]
+    ok = "BENCH PASS" in text and len(probes) == PROBED_UNITS and len(rearmed) == PROBED_UNITS
+    note("eco3", "t23_probe", SCAN_RUN, "PASS" if ok else "FAIL",
+         f"BENCH PASS and {PROBED_UNITS} units with reset_seen 1, 2 rises, 1 fall", ok,
+         f"{len(rearmed)} of {len(probes)} probed units re-armed")
     return rows, problems
 
 
@@ -164,7 +180,8 @@ def main():
         return 1
     print(f"{LABEL} PASS: on ECO 2's RTL the twelve runs pass, taps39 and taps33 stop on "
           f"ring_no_overwrite, scan_shift on an assertion in its shift, and without assertions "
-          f"taps39 fails from block 4 while taps33 and scan_shift pass; on ECO 3's RTL every run passes")
+          f"taps39 fails from block 4 while taps33 and scan_shift pass; on ECO 3's RTL every run passes, "
+          f"and scan_shift checks its blocks with the assertions on again")
     return 0
 
 

@@ -1,3 +1,29 @@
+ECO 3 (release 1.4.2): two RTL faults mended at their cause; no rule of the
+specification changes. Applies with patch -p1 --fuzz=0 on a copy that has
+ECO 1's and ECO 2's patches.
+
+1. anthem_lms_front: error_ring, ring_write and ring_read are sized from C =
+   (FFE_TAPS - 1) / 2. A write at step 16 + C + 4k finds floor(C/4) older
+   entries unread (one read on that edge when C is a multiple of 4), so the
+   ring needs floor(C/4) + 1 entries; RING_DEPTH rounds that up to a power
+   of two of at least 4: 4 entries with 2-bit pointers up to 31 taps, 8 with
+   3-bit pointers from 33 to 39. The assertion ring_no_overwrite compares
+   with RING_DEPTH. The pointer increments add 1'b1 in the place of 2'd1,
+   the same value at either width. At 23 taps the registers, their names
+   and widths, and every source line and column that synthesis records are
+   those of ECO 2.
+2. anthem_clk, anthem_hist, anthem_lms, anthem_lms_front, anthem_lms_grad,
+   anthem_out, anthem_pf, anthem_vit, anthem_vit_buffer,
+   anthem_vit_traceback: each simulation-only reset_seen (inside ifndef
+   SYNTHESIS, the only gate of its assertions with the reset) is cleared
+   while test_mode is 1 and set again by the first reset after it returns
+   to 0. The units other than anthem_clk read test_mode upwards from u_clk.
+   anthem_pf's block keeps its line count, since synthesized code follows
+   it; the others stand at the end of their files.
+
+Registers, gates and ports of the synthesized design: none changes at 23
+taps (microarchitecture, ECO 3, The 23-tap netlist).
+
 diff --git a/rtl/anthem_clk.sv b/rtl/anthem_clk.sv
 index f86b5de..7fc71a3 100644
 --- a/rtl/anthem_clk.sv
