@@ -658,8 +658,10 @@ table says so, else without wires.
      - bank D 492 to 771 ps without wires, of 3,765
      - unchanged
    * - L5
-     - Error ring of four entries: the step schedule keeps at most three
-       live.
+     - Error ring of floor(C/4) + 1 entries, C = (``FFE_TAPS`` - 1) / 2,
+       rounded up to a power of two of at least 4: four entries with 2-bit
+       pointers at 23 taps, where the step schedule keeps at most three in
+       use (ECO 3, The two mends).
      - 132
      - shorter read multiplexer
      - unchanged
@@ -2815,6 +2817,169 @@ The ECO's goals:
        68 neighbours; it stands on run ``release-1.4``'s 160 with 40 nets
        (25%) of margin for a base built again, whose router may move more
        neighbours (design review E2R-13)
+
+ECO 3 (release 1.4.2)
+---------------------
+
+Release 1.4.2 mends two faults of release 1.4's RTL, the frozen RTL with
+ECO 1 and ECO 2. No rule of the specification changes: ports, latency,
+throughput, every field and the expected outputs of the bench's twelve runs
+stay as they are. The change comes as two patches under ``eco/eco3/``,
+applied after ECO 1's and ECO 2's by ``make eco3_copy`` to a copy of the
+project in ``build/eco3/src``: ``01-rtl.patch`` (the RTL) and
+``03-tests.patch`` (the bench, the bench runner, the vector generator, the
+vectors and the Python tests). The model, the specification and the
+interface need no change. ``signoff/anthem_mlse_eco3.toml`` judges the copy;
+its layout part (``eco/eco3_stage.mk``) is the physical side's.
+
+The two mends
+~~~~~~~~~~~~~
+
+- Error ring (``u_lms/u_front``). The error of a gradient step waits in
+  ``error_ring`` from that step, 16 + C + 4k, to the end of its window,
+  16 + 2C + 4k, with C = (``FFE_TAPS`` - 1) / 2 (specification, Adaptation,
+  FFE gradient). A write finds floor(C/4) older entries unread, one of them
+  read on the write's edge when C is a multiple of 4, so the ring needs
+  floor(C/4) + 1 entries. ``RING_DEPTH`` is that count rounded up to a power
+  of two of at least 4, and ``ring_write`` and ``ring_read`` have
+  log2(``RING_DEPTH``) bits: 4 entries and 2-bit pointers from 23 to 31
+  taps, 8 entries and 3-bit pointers from 33 to 39. ``ring_no_overwrite``
+  fires when a write finds all ``RING_DEPTH`` entries in use. The other
+  step-schedule structures of the adaptation hold at every tap count from
+  23 to 39 as they stand: the gradient accumulators' 21 bits bound the
+  largest block sum, which is at 23 taps (102 gradient steps; 94 at 39);
+  ``x_history`` holds ``FFE_TAPS`` - 4 samples; the alignment delay and the
+  step phases follow from C; the shift by ``mu_ffe`` and the two update
+  slots have more time at a larger C, since a block's first gradient step
+  comes at its step 16 + 2C; ``u_stats`` and ``u_apply`` have no step that
+  depends on C.
+- Assertions in a scan shift. A shift clocks every register from ``tck``
+  with every clock gate open (integration notes, Scan test), outside the
+  schedule that the assertions check. In each unit that has assertions
+  (``anthem_clk``, ``anthem_hist``, ``anthem_lms``, ``anthem_lms_front``,
+  ``anthem_lms_grad``, ``anthem_out``, ``anthem_pf``, ``anthem_vit``,
+  ``anthem_vit_buffer``, ``anthem_vit_traceback``), the simulation-only
+  ``reset_seen`` that holds them is cleared while ``test_mode`` is 1 and set
+  again by the unit's first reset after ``test_mode`` returns to 0. The
+  units other than ``anthem_clk`` read ``test_mode`` upwards from ``u_clk``,
+  since an input port would stay in the synthesized netlist. Synthesis
+  defines ``SYNTHESIS`` and builds none of it. Run ``test_mode``, which
+  the bench clocks from ``tck`` with ``test_mode`` at 1 from start to end,
+  therefore runs with every assertion held.
+
+The 23-tap netlist
+~~~~~~~~~~~~~~~~~~
+
+At 23 taps ``u_lms/u_front`` keeps its registers, their names and widths
+(``error_ring[0]`` to ``[3]``, 2-bit ``ring_write`` and ``ring_read``).
+Synthesis writes each cell's source line and column into ``1_2_yosys.v``,
+and none of them moves: ``RING_DEPTH`` stands on a line that was blank, the
+ring's comment keeps its eight lines, the pointer increments add ``1'b1``
+where they added ``2'd1`` (the same count of characters), and
+``anthem_pf``'s simulation-only block, the one with synthesized code after
+it, keeps its line count; the other blocks end their files.
+``make eco3_netlist_same`` synthesizes ECO 2's and ECO 3's copies as
+``make eco2_synth`` does, with ``NUM_CORES=4``, and compares the two
+``1_2_yosys.v``. At ``d097ebe`` they are byte-identical (SHA-256
+``3386fa53...``, 11,201 registers, 318 s for both). The equivalence of the
+23-tap design is therefore that of one file with itself, and ECO 2's
+layout stands for ECO 3: ``signoff/anthem_mlse_eco3.toml`` takes ECO 2's
+final database and keeps everything of it, with goals of 0 cells added,
+removed, moved or resized and 0 nets rerouted. ``make
+eco3_netlist_same_bad`` shows the comparison failing on a copy of ECO 3's
+with one line added at the top of ``anthem_lms_front.sv`` (``d097ebe``,
+161 s).
+
+What shows the function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench holds at most twelve runs and overrides no parameter, the design
+stands in it once, and sign-off's mutants read the RTL through Yosys
+without parameters, so a bench that sets ``FFE_TAPS`` does not build there.
+ECO 3's cases are therefore three runs of their own, written by the copy's
+``tests/gen_cases.py`` (the copy's ``tests/cases/README.rst``, ECO 3 runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Judged by
+   * - ``taps39``, ``taps33``
+     - the design at 39 or 33 taps, from the reset taps; the packet 41, 0,
+       5, 0, 0 in cycles r + 24 to r + 28 (``mu_ffe`` 5, ``mu_pf`` 0); eight
+       blocks back to back from r + 29 on the channel 7 (a(n) + 0.3 a(n-1) +
+       0.1 a(n-2)) with noise of sigma 1.5; expected outputs from the model
+       at that tap count, equal to the 23-tap model's up to block 4, the
+       first that uses an applied update
+     - sign-off's design and bench checks of the copy's ``design_t39.json``
+       and ``design_t33.json`` (``make eco3_taps``,
+       ``signoff/anthem_mlse_eco3_taps.toml``). ``eco/design_taps.py``
+       writes them from the copy's ``design.json``: their top is
+       ``anthem_mlse_taps`` (the copy's ``tb/anthem_mlse_taps.sv``), which
+       holds ``anthem_mlse`` at ``FFE_TAPS`` = ``ANTHEM_FFE_TAPS``, a define
+       of the design
+   * - ``scan_shift``
+     - a block with its ``w_sob`` in cycle r + 24; 100 idle cycles after
+       its last sample, with both clocks low, ``test_mode`` 1, 1 ns later
+       ``scan_en`` 1, 2,048 ``tck`` edges at 100 MHz with random ``scan_in``
+       and ``rst_n`` high, then ``scan_en`` and ``test_mode`` 0; a reset of
+       8 cycles, the taps and five checked blocks. Bit 6 of the stimulus
+       word that starts the reset marks the shift.
+     - an ``[[extra_bench]]`` of ``signoff/anthem_mlse_eco3.toml``, which
+       sign-off runs in its coverage and mutants (every run must pass
+       without a mutant), not in its bench check and not at a release
+
+``make eco3_on_eco2`` (``eco/eco3_on_eco2.sh``, judged by
+``eco/judge_eco3_on_eco2.py``) builds the copy's bench with the project's
+runner as sign-off builds it, on ECO 2's RTL and on ECO 3's. ``make
+eco3_on_eco2_bad`` runs it with ECO 3's RTL in the place of ECO 2's, where
+it must fail: at ``d097ebe`` it fails with 4 problems, the four judged
+failures on ECO 2's RTL (126 s).
+
+Runs at ``d097ebe``, one after another on at most 4 threads (run record
+``eco3-function``):
+
+- ``make eco3_test``: 374 model and script tests pass (181 s), among them
+  ``tests/test_eco3_bench_cases.py``: the ring's depth in
+  ``anthem_lms_front.sv`` against the schedule at every tap count from 23
+  to 39, and each case in the generated traffic, each check failing on a
+  generator changed so that its case does not hold.
+- ``make eco3_function`` (``build/signoff/eco3_function``, 466 s): lock 2
+  of 2, design 14 of 14, bench 16 of 16 items (the twelve runs); coverage
+  1,397 of 1,414 lines (98.8%) and 509 of 517 branches (98.5%), no
+  uncovered point in ECO 3's code; mutants 27 of 30 (90%, one set aside)
+  and 17 of 20 in control logic (85%, two proved equivalent). The six
+  survivors are the faults of ECO 2's six (verification plan, Mutants,
+  survivors 0, 5, 12, 93, 95 and 107), numbered 0, 5, 11, 93, 96 and 108
+  in this draw.
+- ``make eco3_taps`` (22 s): design 14 of 14 and bench 5 of 5 items at 39
+  and at 33 taps; the bench prints 39 and 33 taps.
+- ``make eco3_on_eco2`` (119 s): on ECO 2's RTL the twelve runs pass;
+  ``taps39`` stops on ``u_lms.u_front.ring_no_overwrite`` at 1,156 ns
+  (cycle 1,228) and ``taps33`` at 1,151 ns; ``scan_shift`` stops on
+  ``u_hist.fifo_no_underflow`` at 6,003 ns, about 540 ``tck`` edges into
+  its shift. Built without assertions, ``taps39`` fails with 304
+  mismatches from cycle 3,259 (block 4's decision 22) and no check or
+  vector error, while ``taps33`` and ``scan_shift`` pass: at 33 taps the
+  ring keeps its data, and after the shift and its reset the blocks work
+  as specified. On ECO 3's RTL all fifteen runs pass, and in
+  ``scan_shift`` with the copy's ``tb/anthem_reset_seen_probe.sv`` each of
+  the 13 units with assertions ends with ``reset_seen`` 1 after two rises
+  and one fall, so its checked blocks run with the assertions on.
+- A sweep outside make, on the same RTL patch before ``d097ebe``: the
+  traffic of ``taps39`` at every odd tap count from 23 to 39, the expected
+  outputs from the model at that count, each built with and without
+  assertions. On ECO 2's RTL 23 to 31 taps pass, 33 stops on
+  ``ring_no_overwrite`` and passes without assertions, and 35, 37 and 39
+  stop on it and fail without assertions with 270, 183 and 206
+  mismatches; on ECO 3's RTL all eighteen builds pass.
+
+Not covered: the tap runs count in neither coverage nor mutants, whose
+bars are those of the 23-tap design; ``scan_shift`` is in neither
+sign-off's bench check, its gate-level simulation nor a release's coverage
+and mutants, and no netlist has been simulated through a scan shift by
+the bench; run ``test_mode`` holds its assertions from start to end.
 
 Power plan (release 1.5)
 ------------------------
