@@ -17,6 +17,7 @@ RESULTS      = $(WORK_HOME)/results/asap7/anthem_mlse/base
 LOGS         = $(WORK_HOME)/logs/asap7/anthem_mlse/base
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include eco/stage.mk
 include eco/eco2_stage.mk
 include flow/handoff.mk
@@ -523,6 +524,11 @@ ci:
 	$(call ci_step,eco2_function,$(MAKE) eco2_function)
 	$(call ci_step,eco2_test,$(MAKE) eco2_test)
 	$(call ci_step,eco2_on_eco1,$(MAKE) eco2_on_eco1)
+	$(call ci_step,eco3_function,$(MAKE) eco3_function)
+	$(call ci_step,eco3_taps,$(MAKE) eco3_taps)
+	$(call ci_step,eco3_test,$(MAKE) eco3_test)
+	$(call ci_step,eco3_on_eco2,$(MAKE) eco3_on_eco2)
+	$(call ci_step,eco3_on_eco2_bad,$(MAKE) eco3_on_eco2_bad)
 	$(call ci_step,test,$(MAKE) test)
 	$(call ci_step,reset_x,$(MAKE) reset_x_rtl)
 	$(call ci_step,reset_x_bad,$(MAKE) reset_x_bad)
