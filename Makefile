@@ -20,6 +20,7 @@ include eco/eco2.mk
 include eco/eco3.mk
 include eco/stage.mk
 include eco/eco2_stage.mk
+include eco/eco3_stage.mk
 include flow/handoff.mk
 include flow/reset_x.mk
 ANTHEM_FLOW_SDC = constraints/anthem_mlse_flow.sdc
@@ -559,6 +560,7 @@ signoff:
 	$(MAKE) test
 	$(MAKE) eco_test
 	$(MAKE) eco2_test
+	$(MAKE) eco3_test
 	$(MAKE) reset_x_rtl
 	$(MAKE) finish
 	$(MAKE) early
@@ -574,6 +576,7 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --record || exit 1; \
 	$(MAKE) eco_signoff || exit 1; \
 	$(MAKE) eco2_signoff || exit 1; \
+	$(MAKE) eco3_signoff || exit 1; \
 	if [ $$measure_status -ne 0 ]; then \
 	  echo "make signoff: a project measure failed (build/measure/*.txt); the sign-off run above is complete"; \
 	  exit 1; \

@@ -12,13 +12,15 @@
 
 HO_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-# Release 1.4 hands off ECO 2's final database (eco/eco2_stage.mk); ECO 1's
+# Release 1.4.2 hands off ECO 2's final database (eco/eco2_stage.mk), which
+# ECO 3's sign-off run judges against ECO 3's RTL (eco/eco3_stage.mk); ECO 2's
+# own is HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco2. ECO 1's database
 # is handed off with HANDOFF_RESULTS=$(ECO1_FINAL) and
 # HANDOFF_SIGNOFF=build/signoff/anthem_mlse_eco1, the frozen design's with
 # HANDOFF_RESULTS=$(RESULTS) and HANDOFF_SIGNOFF=build/signoff/anthem_mlse.
 HANDOFF_RESULTS ?= $(ECO2_FINAL)
 HANDOFF_DIR     ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/anthem_mlse_eco2
+HANDOFF_SIGNOFF ?= build/signoff/anthem_mlse_eco3
 HANDOFF_THREADS ?= 4
 # largest difference between a port slack of a model and of the flat database (ps)
 HANDOFF_MODEL_TOLERANCE ?= 10
@@ -28,7 +30,7 @@ HANDOFF_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 # and the current release's notes, whose 'interface difference:' lines state
 # how the new LEF may differ from it
 HANDOFF_INTERFACE_RECORD ?= doc/interface/anthem_mlse.lef
-HANDOFF_RELEASE_NOTES    ?= doc/release-1.4.1.rst
+HANDOFF_RELEASE_NOTES    ?= doc/release-1.4.2.rst
 
 HO_CELL     = anthem_mlse
 HO_TOP      = anthem_mlse_context

@@ -15,9 +15,10 @@ design = "build/eco3/src/design.json"
 patience = 3
 
 # The ECO's netlist and final database
-# TODO(layout, eco/eco3_stage.mk): ECO 3 changes no synthesized cell at 23
-# taps, so the final database is ECO 2's; synth is ECO 3's synthesized netlist
-# with the spare cells that ECO 2 leaves free, written by the stage.
+# ECO 3 changes no synthesized cell at 23 taps (make eco3_netlist_same), so
+# the final database is ECO 2's; synth is ECO 3's synthesized netlist with the
+# spare cells that ECO 2 leaves free (make eco3_synth_spares,
+# eco/eco3_stage.mk).
 [files]
 synth = "build/eco3/synth/1_3_synth_spares.v"
 odb = "build/eco2/final/6_final.odb"
@@ -60,9 +61,9 @@ max = 27000
 # ECO 3 starts from ECO 2's final database and keeps everything: at 23 taps
 # its synthesized netlist is ECO 2's (microarchitecture, ECO 3, The 23-tap
 # netlist), so no cell, connection, place or wire may change.
-# TODO(layout, eco/eco3_stage.mk): the layer names of the kit's metal and via
-# layers as the frozen check reads them, and the stage that states the
-# database.
+# The start is the final database itself: ECO 3 has no layout step
+# (eco/eco3_stage.mk). layers names every routing and via layer of the
+# block, M1 to M7 (the top routing and supply layer) and V1 to V6.
 [frozen]
 start = "build/eco2/final/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
