@@ -2883,9 +2883,11 @@ it, keeps its line count; the other blocks end their files.
 ``1_2_yosys.v``. At ``d097ebe`` they are byte-identical (SHA-256
 ``3386fa53...``, 11,201 registers, 318 s for both). The equivalence of the
 23-tap design is therefore that of one file with itself, and ECO 2's
-layout stands for ECO 3: ``signoff/anthem_mlse_eco3.toml`` takes ECO 2's
-final database and keeps everything of it, with goals of 0 cells added,
-removed, moved or resized and 0 nets rerouted. ``make
+layout stands for ECO 3: ``signoff/anthem_mlse_eco3.toml`` names ECO 2's
+final database and GDS as ECO 3's. Sign-off takes no ``[frozen]`` start
+that is the final layout itself, so ECO 3's ``[frozen]`` and goals are ECO
+2's: a metal-only change on ECO 1's final database, 0 cells added, removed,
+moved or resized, at most 200 nets rerouted. ``make
 eco3_netlist_same_bad`` shows the comparison failing on a copy of ECO 3's
 with one line added at the top of ``anthem_lms_front.sv`` (``d097ebe``,
 161 s).

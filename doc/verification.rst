@@ -592,6 +592,9 @@ without them, and the netlists have none. Each file keeps its assertions in
 an ```ifndef SYNTHESIS`` block with a ``reset_seen`` register, which turns 1
 at the first edge of the assertions' clock that samples their reset low;
 each assertion is disabled while its reset is low or ``reset_seen`` is 0.
+In ECO 3's copy ``reset_seen`` is also cleared while ``test_mode`` is 1, so
+the assertions stay off through a scan shift until the first reset after it
+(microarchitecture, ECO 3).
 Registers start at any value, and an internal reset can read high before
 its first edge, so ``disable iff`` on the reset alone did not hold them:
 from random starts (``+verilator+rand+reset+2``, seeds 2 and 3)
