@@ -1249,8 +1249,9 @@ the findings that each verdict rests on.
        tested on the ``spare_assign`` case in ``make test``, where a tight
        clock and an unknown net are seen to fail. Open: ``rst_core_n`` is
        still tapped at the root of the core reset's buffering, not at the
-       nearest buffered branch; the figures come with the next release
-       run
+       nearest buffered branch. Run ``release-1.4.2``: 40 layout nets gain
+       68 pins (about 707 um by estimate); setup at SS through them is
+       +202.81 ps at worst (``rst_core_n`` to ``u_ffe/_17782_/ENA``)
    * - E2R-10
      - 8. Not enough spares of a kind near the logic
      - The plan says that islands 16 and 17 keep most of their spares and
@@ -1274,7 +1275,11 @@ the findings that each verdict rests on.
        flops does (a spare flop beyond 40 um with its hop timed, or an
        all-layer ECO).
      - ``spares.txt`` of the release run
-     - open until the next release run's ``spares.txt``. Landed: the plan's
+     - closed by run ``release-1.4.2``: its ``spares.txt`` lists the
+       spares left within 40 um of each changed register (at
+       ``u_lms/live[0]`` AOI21 25, INV 49, NAND2 40, NOR2 49, OAI21 12, one
+       ``clk_div4`` flop) and the nearest free ``clk_div4`` flop 31.75 to
+       34.18 um from ``live[3:0]``. Landed before: the plan's
        text corrected from run ``release-1.4``'s spares left by island, and
        what a further need of ``clk_div4`` flops does (a spare flop beyond
        40 um with the reach raised and the hop timed by step 7 and
@@ -1304,8 +1309,10 @@ the findings that each verdict rests on.
        the pins left on it, and the edit fails on a net with loads and no
        driver.
      - ``spares.txt`` and the edit's net check on the release run
-     - open until the next release run's ``spares.txt`` and edit record.
-       Landed: the plan leaves the 25 out of the spare count;
+     - closed by run ``release-1.4.2``: ``spares.txt`` lists the 25 gates
+       by master and the 25 cut nets, each without a pin left; the edit set
+       ``dont_touch`` on the 25 gates and their 10 tie nets and found 0 nets
+       without a driver. Landed before: the plan leaves the 25 out of the spare count;
        ``spares.txt`` lists them with their masters, by master too, and
        each cut output net with the pins left on it; ``spare_assign.py``
        stops before any edit on a cut net that keeps a pin. The edit's net

@@ -34,4 +34,19 @@ the record.
 Run
 ---
 
-Run ``release-1.4.2`` (``runs/release-1.4.2.rst``).
+Release 1.4.2 is commit ``a531b1e``. Run ``release-1.4.2``
+(``runs/release-1.4.2.rst``) built every database from a clean clone of
+``7f74965`` and read **SIGNOFF PASS** for the frozen design (28 checks), ECO
+1 (29) and ECO 2 (29). ECO 3's sign-off there failed on its configuration,
+which named ECO 2's final database as its ``[frozen]`` start; ``a531b1e``
+gives ECO 3 ECO 2's ``[frozen]`` and goals and changes no other input, and
+on the same databases ECO 3 reads **SIGNOFF PASS** (29 checks). ``make -j2
+handoff`` at ``a531b1e`` passes every check: its LEF equals the interface
+record, and each SDC file gives all 11,315 registers a rising clock.
+
+Figures of ECO 3's sign-off: setup +123.1 ps at SS, hold +5.1 ps at FF,
+42.61 mW at TT, IR drop 0.564%, 160 nets rerouted against ECO 1's final
+database, 0 cells added, removed, moved or resized. The clock report on ECO
+2's final database passes at SS, TT and FF: latest sinks 327.7, 373.4,
+345.9 ps and skew 52.0, 61.7, 52.2 ps at SS, crossing pairs -36.4 to +58.1
+ps.

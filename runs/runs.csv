@@ -30,3 +30,4 @@ release-1.2,60ca7ac (clean clone; release 1.2 commit; hand-off at 6f1b954),23,as
 release-1.3-try,4542f61 (clean clone),23,as release-1.1 (frozen) with spare cells,make signoff on a clean clone: SIGNOFF FAIL anthem_mlse (grid, ir: 3744 spare supply pins on no net; equiv: 47 spare flops undecided); ECO 1 not run,122.5,0,5.0,0,0,227.88x113.94,25965,77083,80779,8.4 (final),"fixed in edf7c0e (global_connect after the spares); 113 min 35 s"
 release-1.4,c6d0a47 (clean clone; release 1.3 and 1.4 commit),23,as release-1.1 (frozen) with 1983 spare cells; ECO 1 and ECO 2 patched copies,make signoff on a clean clone: SIGNOFF OPEN anthem_mlse 27 checks / anthem_mlse_eco1 28 / anthem_mlse_eco2 28; equiv open on spare flops (tool row); make signoff ends on the cell-count measure,123.1,0,5.1,0,0,227.88x113.94,25965,76879 (ECO 2; frozen 77083),80834 (ECO 2 final placed cells; frozen 80779),8.4 (frozen final),"ECO 1: 72 added, 17 removed, 0 moved, 0 resized, 159 rerouted; ECO 2 metal only: 0, 0, 0, 0, 160 rerouted, 61 spare gates and 5 spare flops, layers M1-M7 and V1-V6 changed; 196 min 20 s"
 release-1.4.1,bb55089 (clean clone; release 1.4.1 commit),23,as release-1.4 (frozen with 1983 spare cells; ECO 1 and ECO 2 patched copies),"make signoff on a clean clone: SIGNOFF PASS anthem_mlse 28 checks and anthem_mlse_eco1 29 checks; equiv proves every register with the spares in files.synth; ECO 2 see runs/release-1.4.1.rst",122.5,0,5.0,0,0,227.88x113.94,25965,79066 (frozen files.synth with spares; 77083 synthesized),80779 (frozen final placed cells),8.4 (frozen final),"frozen and ECO 1 figures equal to release-1.4 but synth_cells; ECO 1 repair added 2 hold buffers in round 1"
+release-1.4.2,"7f74965 (clean clone; databases, frozen/ECO 1/ECO 2 sign-off); a531b1e (ECO 3 sign-off, hand-off; release 1.4.2 commit)",23,as release-1.4.1 (frozen with 1983 spare cells; ECO 1 and ECO 2 patched copies); ECO 3 RTL patch with a byte-identical 23-tap netlist,"release.sh: make signoff's targets side by side, then make -j2 handoff: SIGNOFF PASS anthem_mlse 28 checks, anthem_mlse_eco1 29, anthem_mlse_eco2 29; anthem_mlse_eco3 FAIL at 7f74965 (frozen.start was the final layout), PASS 29 at a531b1e; hand-off every check PASS; make signoff's measures end on the cell count",123.1,0,5.1,0,0,227.88x113.94,25965,78796 (ECO 2 and ECO 3 files.synth with 1917 free spares),80834 (ECO 2 final standard cells; frozen 80779),8.4 (frozen and ECO 2 final),"frozen, ECO 1, ECO 2 figures equal to release-1.4.1 and release-1.4 but synth_cells; routed hold ECO 62+1+0 buffers; ECO 1 repair 2 hold buffers; ECO 2 160 nets rerouted; clock reports PASS at SS/TT/FF; 3 h 21 min part 1, 19 min part 2"

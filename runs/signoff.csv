@@ -38,6 +38,20 @@ anthem_mlse_eco2,hold_slack_ns,0.005149
 anthem_mlse_eco2,period_ns,0.941176
 anthem_mlse_eco2,power_mw,42.6093
 anthem_mlse_eco2,setup_slack_ns,0.12307
-anthem_mlse_eco2,synth_cells,76879
+anthem_mlse_eco2,synth_cells,78796
 anthem_mlse_eco2,timed_endpoints,45970
 anthem_mlse_eco2,wire_length_um,381472
+anthem_mlse_eco3,bench_latency_cycles,1088
+anthem_mlse_eco3,bench_samples_per_kcycle,1000
+anthem_mlse_eco3,cell_area_um2,11746.1
+anthem_mlse_eco3,core_area_um2,25964.6
+anthem_mlse_eco3,die_area_um2,26707.6
+anthem_mlse_eco3,excepted_endpoints,0
+anthem_mlse_eco3,exceptions,4
+anthem_mlse_eco3,hold_slack_ns,0.005149
+anthem_mlse_eco3,period_ns,0.941176
+anthem_mlse_eco3,power_mw,42.6093
+anthem_mlse_eco3,setup_slack_ns,0.12307
+anthem_mlse_eco3,synth_cells,78796
+anthem_mlse_eco3,timed_endpoints,45970
+anthem_mlse_eco3,wire_length_um,381472
